@@ -1,0 +1,20 @@
+// Behavioural model of the integrated clock gate
+module ICGx1_ASAP7_75t_L (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latch;
+
+    // Open the latch while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
