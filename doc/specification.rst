@@ -106,8 +106,12 @@ three coordinates on an axis is NaN, that axis gets ``lo = 0`` and
 Morton key
 ~~~~~~~~~~
 
-The centroid cell on each axis is ``(lo + hi) >> 1``. The 30-bit key
-interleaves the centroid cells ``cx``, ``cy`` and ``cz`` with x highest:
+The centroid cell on each axis is the mean of the three vertex cells, rounded
+down: ``(c(v0) + c(v1) + c(v2)) / 3``. On a NaN axis it is 511. The triangle's
+centroid is used rather than its box's, because the two triangles of a quad
+that is aligned with the grid share one box, and a box centroid would give them
+one key and cost a leaf record for every quad. The 30-bit key interleaves the
+centroid cells ``cx``, ``cy`` and ``cz`` with x highest:
 
 .. math:: \mathrm{key}[3i+2] = cx[i],\quad \mathrm{key}[3i+1] = cy[i],\quad \mathrm{key}[3i] = cz[i],\qquad i = 0 \ldots 9
 
