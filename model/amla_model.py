@@ -86,9 +86,10 @@ class Descriptor:
 
 # Quantizer
 
-def triangle_box(data, exponent, origin_cells):
-    """Box (xlo, xhi, ylo, yhi, zlo, zhi) in cells of nine FP32 bit patterns."""
+def quantize(data, exponent, origin_cells):
+    """Box (xlo, xhi, ylo, yhi, zlo, zhi) and centroid cells of nine FP32 bit patterns."""
     box = []
+    centroid = []
     for axis in range(3):
         cells = []
         nan = False
@@ -98,13 +99,14 @@ def triangle_box(data, exponent, origin_cells):
             cells.append(cell(value, origin_cells[axis]))
         if nan:
             box += [0, CELLS - 1]
+            centroid.append(511)
         else:
             box += [min(cells), max(cells)]
-    return tuple(box)
+            centroid.append(sum(cells) // 3)
+    return tuple(box), tuple(centroid)
 
 
-def morton_key(box):
-    centroid = [(box[2 * axis] + box[2 * axis + 1]) >> 1 for axis in range(3)]
+def morton_key(centroid):
     key = 0
     for bit in range(10):
         key |= ((centroid[0] >> bit) & 1) << (3 * bit + 2)
@@ -350,8 +352,10 @@ class Build:
         origin_cells = descriptor.origin_cells()
 
         # quantize
-        self.boxes = [triangle_box(data, exponent, origin_cells) for _, data in triangles]
-        self.keys = [morton_key(box) for box in self.boxes]
+        quantized = [quantize(data, exponent, origin_cells) for _, data in triangles]
+        self.boxes = [box for box, _ in quantized]
+        self.centroids = [centroid for _, centroid in quantized]
+        self.keys = [morton_key(centroid) for centroid in self.centroids]
 
         # sort
         self.order = sorted(range(len(triangles)), key=lambda arrival: (self.keys[arrival], arrival))

@@ -2,13 +2,15 @@
 # Reference model self-test
 
 import os
+import random
 import sys
 import traceback
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from amla_model import (Build, Builder, Claims, Descriptor, float_bits, grid_value, triangle_box, morton_key,
+from amla_model import (Build, Builder, Claims, Descriptor, float_bits, grid_value, quantize, morton_key,
                         line_words, split_chunks, encode_leaf_record, NOT_ARMED, CLAIMED)
+from geometry import WORKLOADS, chunk
 
 INT32_MAX = 2147483647
 INT32_MIN = -2147483648
@@ -65,18 +67,21 @@ def test_box_and_key():
     check(descriptor.origin_cells(), (128, 256, -512), "origin cells")
     vertices = [(1.5, 2.25, -4.0), (2.0, 3.0, -3.5), (1.25, 10.0, -5.0)]
     data = [float_bits(value) for vertex in vertices for value in vertex]
-    box = triangle_box(data, descriptor.exponent, descriptor.origin_cells())
+    box, centroid = quantize(data, descriptor.exponent, descriptor.origin_cells())
 
     # x cells 64, 128, 32; y cells 32, 128, 1024 clamped; z cells 0, 64, -128 clamped
     check(box, (32, 128, 32, 1023, 0, 64), "box")
+    check(centroid, (74, 394, 21), "centroid")
 
-    # centroid (80, 527, 32), digits 9 to 0 are 2 0 0 4 1 4 2 2 2 2
-    check(morton_key(box), 0o2004142222, "key")
+    # digits 9 to 0 are 0 2 2 4 0 1 6 1 6 1
+    check(morton_key(centroid), 0o0224016161, "key")
 
-    # NaN on one axis covers that axis
+    # NaN on one axis covers that axis and centres it at 511
     data[4] = 0x7FC00000
-    box = triangle_box(data, descriptor.exponent, descriptor.origin_cells())
+    box, centroid = quantize(data, descriptor.exponent, descriptor.origin_cells())
     check(box, (32, 128, 0, 1023, 0, 64), "NaN box")
+    check(centroid, (74, 511, 21), "NaN centroid")
+    check(morton_key(centroid), 0o0226236363, "NaN key")
 
 
 # Two-triangle chunk
@@ -187,6 +192,66 @@ def test_root_with_one_child():
     check(slot_summary(build.nodes[1]), [(0, False)], "root slots")
     check(len(build.prim_lines), 16, "primitive lines")
     check(build.lines()[1][0], 0x40040, "root address")
+
+
+# Tree invariants
+
+def decode(line):
+    """Return (kind, slots) with slots as (decoded box, reference, leaf), or a leaf record's (first, count)."""
+    if line >> 506 & 1:
+        return 1, (line >> 442 & 0xFF, (line >> 450 & 0xFF) + 1)
+    lows = [line >> (384 + 10 * axis) & 0x3FF for axis in range(3)]
+    exponents = [line >> (414 + 4 * axis) & 0xF for axis in range(3)]
+    slots = []
+    for position in range(8):
+        if not line >> (426 + position) & 1:
+            continue
+        box = []
+        for axis in range(3):
+            plane_low = line >> (48 * position + 16 * axis) & 0xFF
+            plane_high = line >> (48 * position + 16 * axis + 8) & 0xFF
+            box += [lows[axis] + (plane_low << exponents[axis]),
+                    lows[axis] + ((plane_high + 1) << exponents[axis]) - 1]
+        slots.append((tuple(box), line >> (442 + 8 * position) & 0xFF, bool(line >> (434 + position) & 1)))
+    return 0, slots
+
+
+def contains(outer, inner):
+    return all(outer[2 * axis] <= inner[2 * axis] and inner[2 * axis + 1] <= outer[2 * axis + 1] for axis in range(3))
+
+
+def test_tree_invariants():
+    rng = random.Random(7)
+    chunks = [chunk(workload, seed) for workload in WORKLOADS for seed in range(3)]
+    for count in (1, 2, 3, 9, 64, 200):
+        triangles = [(index, [rng.getrandbits(32) for _ in range(9)]) for index in range(count)]
+        chunks.append((triangles, Descriptor([rng.getrandbits(32) for _ in range(3)], rng.getrandbits(8), 0, 0)))
+
+    for triangles, descriptor in chunks:
+        build = Build(descriptor, triangles)
+        sorted_boxes = [build.boxes[arrival] for arrival in build.order]
+
+        # walk from the root, checking that every decoded slot holds the triangles below it
+        def visit(index):
+            kind, content = decode(build.node_lines[index])
+            if kind == 1:
+                first, count = content
+                return list(range(first, first + count))
+            below = []
+            for box, reference, leaf in content:
+                if leaf:
+                    prims = [reference]
+                else:
+                    check(reference < index, True, "post-order")
+                    prims = visit(reference)
+                for prim in prims:
+                    check(contains(box, sorted_boxes[prim]), True, f"primitive {prim} inside its slot")
+                below += prims
+            return below
+
+        seen = visit(build.node_count - 1)
+        check(sorted(seen), list(range(len(triangles))), "every primitive once")
+        check(seen, list(range(len(triangles))), "primitives in sorted order")
 
 
 # Claims and chunks
