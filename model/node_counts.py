@@ -6,7 +6,7 @@ import sys
 from amla_model import Build
 from geometry import WORKLOADS, SURFACES, chunk
 
-SEEDS = 16
+SEEDS = 32
 TARGET = 110
 BUDGET = 118
 
@@ -79,9 +79,6 @@ def main():
     if over_budget:
         output.append("The port budget is exceeded by the " + " and the ".join(over_budget) + " patches,")
         output.append("so two lanes of such chunks stall on the node port.")
-        output.append("Most of their nodes are leaf records. On a grid that is aligned with the axes in x")
-        output.append("and y, the two triangles of a quad have the same box or the same centroid cell, so")
-        output.append("they share a key and every quad costs one leaf record.")
     print("\n".join(output))
 
 
