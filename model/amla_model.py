@@ -49,6 +49,7 @@ def grid_value(bits, exponent):
         return 0, False
 
     # v * 2**(10-E) = mantissa * 2**shift, floored
+    # A right shift of a negative Python integer rounds toward minus infinity, which is the floor.
     mantissa = fraction | (1 << 23)
     if sign:
         mantissa = -mantissa
@@ -295,6 +296,8 @@ class Builder:
         slots.append(self.node_slot(node))
 
     def run(self):
+        # Pending items are keyed by boundary, because within one step level l - 1 runs first and
+        # may pass up the next boundary's item before level l has taken the previous one.
         count = len(self.keys)
         run_start = 0
         for step in range(count + LEVELS):
