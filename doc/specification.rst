@@ -42,13 +42,16 @@ triangle of a chunk is accepted, the lane copies the descriptor of its tag
 into its own registers and claims the tag. The chunk is then built with that
 copy, whatever software writes to the descriptor afterwards.
 
-A chunk that reaches 256 triangles without ``last`` is closed after its
-256th triangle as if ``last`` had been set, and the overlength error of its
-tag is raised. The next triangle starts a new chunk.
+The tag of a chunk is the tag of its first triangle, and the tags of its
+later triangles are ignored. A chunk that reaches 256 triangles without
+``last`` is closed after its 256th triangle as if ``last`` had been set, and
+the overlength error of its tag is raised, whether the chunk is built or
+dropped. The next triangle starts a new chunk.
 
 A chunk whose tag is not armed, or is claimed by an earlier build that has not
 been released, is accepted at full rate and dropped. Nothing is written, and
-the tag's not-armed or claimed error is raised instead.
+the tag's not-armed or claimed error is raised instead. A chunk on a tag that
+is both unarmed and claimed raises only the not-armed error.
 
 Claim rules
 ~~~~~~~~~~~
@@ -293,7 +296,8 @@ line. ID of primitive ``p`` goes to line ``p >> 4``, bits
 zero. A build of ``n`` triangles writes ``ceil(n / 16)`` primitive lines.
 
 Node ``i`` of a build is written to ``NODE_BASE + 64 * i`` and primitive line
-``j`` to ``PRIM_BASE + 64 * j``. The bases are 64-byte aligned. The order in
+``j`` to ``PRIM_BASE + 64 * j``, modulo 2\ :sup:`32`. The bases are 64-byte
+aligned. The order in
 which lines appear on the node port is free, and lines of the two lanes are
 interleaved.
 
