@@ -1,0 +1,23 @@
+# Tool commands
+
+# Synthesis
+# Arguments: TOP FILE_LIST SDC OUT_DIR THREADS LIBERTY...
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Equivalence checking
+# Arguments as tools/eqcheck_job.py --help lists them.
+PROVE = python3 tools/eqcheck_job.py
+PROVE_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Place and route
+# The OpenROAD flow runs on this executable.
+OPENROAD_EXE := $(shell command -v laypnr)
+PLACE_ROUTE_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Simulation
+# Arguments: -f FILE_LIST --top TOP --seed N
+SIMULATE = poppy sim
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+TOOL_VERSIONS = $(SYNTH_VERSION); $(PROVE_VERSION); $(PLACE_ROUTE_VERSION); $(SIM_VERSION)
