@@ -1,0 +1,92 @@
+# Amla-BVH build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth report-synth eqcheck early place route bench model signoff ci clean FORCE
+
+TOP := amla_bvh
+THREADS ?= 8
+FILES ?= rtl/files.f
+SDC := constraints/amla_bvh.sdc
+RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILES) 2>/dev/null)
+
+# Outputs
+# build is a link to /var/cache/amla-bvh that each developer makes by hand.
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+EQCHECK_DIR ?= $(BUILD)/eqcheck
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+# Slow-corner libraries
+# LVT comes first and gives the flip-flops. SLVT adds logic only. The
+# memories come last because their views are in ns and pF.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LOGIC_LIBS := SIMPLE_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz AO_VT_SS_nldm_211120.lib.gz OA_VT_SS_nldm_211120.lib.gz
+MEMORIES := fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+LIBERTY := $(addprefix $(PLATFORM_LIB)/asap7sc7p5t_,$(subst _VT_,_LVT_,$(LOGIC_LIBS)) SEQ_LVT_SS_nldm_220123.lib $(subst _VT_,_SLVT_,$(LOGIC_LIBS))) \
+           $(addprefix $(PLATFORM_LIB)/,$(addsuffix .lib,$(MEMORIES)))
+
+# Stamp the content of a stage's inputs
+# The stamp is rewritten only when the hashes change, so a stage is redone
+# after an edit and never after a mere touch.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+all: synth report-synth eqcheck
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(FILES) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(LIBERTY),$(SYNTH_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(SYNTHESIZE) $(TOP) $(FILES) $(SDC) $(SYNTH_DIR) $(THREADS) $(LIBERTY) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Synthesis figures
+report-synth: $(SYNTH_DIR)/figures.txt
+	@cat $<
+	@tail -n +2 $(SYNTH_DIR)/reports/results.txt
+
+$(SYNTH_DIR)/figures.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) scripts/report_synth.py,)
+
+$(SYNTH_DIR)/figures.txt: $(SYNTH_DIR)/figures.sha256
+	python3 scripts/report_synth.py $(NETLIST) --liberty $(LIBERTY) --json $(SYNTH_DIR)/figures.json > $@
+
+# Equivalence of the synthesized netlist
+eqcheck: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FILES) $(RTL) tools/eqcheck_job.py tools/tools.mk $(LIBERTY),$(PROVE_VERSION))
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+	rm -f $@
+	$(PROVE) --top $(TOP) --files $(FILES) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --liberty $(LIBERTY) --work $(EQCHECK_DIR)/job --threads $(THREADS) 2>&1 | tee $(EQCHECK_DIR)/eqcheck.log
+	cp $< $@
+
+# Early sign-off of the constraints on the synthesized netlist
+early: $(NETLIST)
+	signoff run signoff/$(TOP).toml --early $(NETLIST)
+
+# Later stages
+# The layout, testbench, model and sign-off rules replace these recipes.
+place route bench model signoff:
+	@echo "make $@: no rules for this stage yet" >&2
+	@false
+
+ci: synth report-synth eqcheck early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+
+FORCE:
