@@ -110,8 +110,8 @@ self-test in ``tests/model/``.
      - medium
      - The top node is always written, even with one child. A leaf record
        covers up to 256 triangles of one key.
-     - Run ``keys`` (256 equal keys) and run ``mixed`` (one-triangle chunks),
-       both checked against the model.
+     - Run ``keys`` (256 equal keys, and a chunk of one triangle) and run
+       ``mixed`` (chunks of one and two triangles), checked against the model.
    * - 8
      - ``s_axi_aresetn`` is low for 20 AXI cycles while lane 0 starts a chunk
        on an armed tag. The lane copies the default, unarmed slot, drops 256

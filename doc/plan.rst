@@ -1,0 +1,500 @@
+Implementation plan
+===================
+
+Amla-BVH is one flat block on ASAP7 with about 80,000 cells and 18 SRAMs,
+nine in each lane. Its core clock runs at 1.40 GHz at the slow corner (SS,
+0.63 V, 100 C). This page adds the outline, pins, macro placement, clock
+trees, power grid and timing budgets to the specification, which gives the
+function, and to the interface page, which gives the ports and registers.
+
+Figures that depend on the synthesized netlist are given here as ranges. The
+outline is fixed at RTL freeze from the measured scan netlist, and measured
+figures from then on are kept in ``runs/``. The SRAMs have typical-only
+timing views, so every figure for a path into or out of an SRAM carries a 10%
+derate and is an estimate.
+
+Outline
+-------
+
+The outline is 2.5:1 with its long edge north. It is sized so that the scan
+netlist fills 62% of the core, where utilization is the area of the standard
+cells and the SRAMs over the area of the core. Every flip-flop is counted as
+``SDFHx1`` (0.3645 um2), not as ``DFFHQNx1`` (0.2916 um2), because the swap
+to scan flip-flops happens after the floorplan.
+
+The SRAM sizes are those of the platform's LEF views.
+
+======================  ==============  ==========  =====  ============
+Macro                   Size (um)       Area (um2)  Count  Total (um2)
+======================  ==============  ==========  =====  ============
+``fakeregfile_32x46``   6.08 x 16.8     102.1       2      204.3
+``fakeregfile_64x64``   8.36 x 28.0     234.1       2      468.2
+``fakeregfile_128x64``  8.36 x 33.6     280.9       6      1,685.4
+``fakeram_256x64``      16.72 x 42.0    702.2       4      2,809.0
+``fakeram7_256x32``     8.36 x 42.0     351.1       4      1,404.5
+All                                                 18     6,571.3
+======================  ==============  ==========  =====  ============
+
+Each lane has one memory of 32, 64 and 128 rows for sorter stages 5, 6 and 7,
+two 128x64 memories in the builder, and a 256x64 and a 256x32 memory in each
+of its two record buffers.
+
+===========================================  ===============  ===============
+Step                                         Low              High
+===========================================  ===============  ===============
+Flip-flops (estimate)                        15,000           20,000
+Standard-cell area, scan netlist             11,000 um2       12,700 um2
+SRAM area                                    6,571 um2        6,571 um2
+Core area at 62%                             28,340 um2       31,080 um2
+Die at 2.5:1, 2.16 um margin (w x h)         273.8 x 109.5    286.3 x 114.5
+Core inside the margin (w x h)               269.4 x 105.2    282.0 x 110.2
+===========================================  ===============  ===============
+
+The die is solved from ``(W - 4.32)(W / 2.5 - 4.32) = core area``. The margin
+of 2.16 um (8 rows, 40 sites) keeps the pin shapes and their first vias clear
+of the rows. The core height is snapped to whole rows of 0.27 um and its width
+to whole sites of 0.054 um, so the core comes out at about 2.56:1 inside a
+2.5:1 die.
+
+At 62% overall, the standard cells fill about 53% of the core that the SRAMs
+and their halos leave free. The difference is the room that the clock tree,
+timing repair and the B0 revision will need, since cell area grows from the
+scan netlist to the routed database.
+
+Pins
+----
+
+=============  ==================================================  =====  =====
+Edge           Group, in order                                     Pins   Layer
+=============  ==================================================  =====  =====
+North          ``tri0_*``, ``node_*``, ``tri1_*``, west to east    1,198  M5
+West           ``s_axi_*`` (with ``s_axi_aclk`` and                142    M4
+               ``s_axi_aresetn``), ``irq``, ``scan_*``
+South, middle  ``clk``, ``rst_n``                                  2      M5
+=============  ==================================================  =====  =====
+
+The north edge follows the L2 port stack's order: triangle slot 0 (326 pins),
+the node port (546) and triangle slot 1 (326). Over a die width of 273.8 to
+286.3 um, that is one pin every 0.229 to 0.239 um, or 4.8 to 5.0 M5 tracks of
+0.048 um. The slots then take about 75 to 78 um each and the node port 125 to
+131 um. If the frozen die is narrower than about 230 um (four M5 tracks a
+pin), the north pins alternate between M5 and M7.
+
+On the west edge the AXI4-Lite group sits at mid-height in front of the
+register block, with ``s_axi_aclk`` in its middle. ``irq`` and the scan ports
+follow it.
+
+Placement
+---------
+
+Lane 0 takes the west half of the core and lane 1 the east half, as mirror
+images about the vertical center line. Each lane's data runs down its outer
+side and back up its inner side. The quantizer sits under its triangle pins,
+the sorter below it, and the record store and builder memories along the
+south edge. The builder's levels and the encoder sit on the inner side, next
+to the node arbiter. The arbiter, the two output queues and the node output
+stage sit in the middle under the node pins. The register block sits on the
+west edge behind the AXI pins and sends each lane the descriptor of its tag
+through a mux.
+
+Only the macros, pins and keep-outs are fixed. Standard cells are not fenced
+into regions, so lane 1's logic may use the strip of the east edge that
+matches the register block on the west.
+
+Memories
+~~~~~~~~
+
+The SRAMs' signal pins are all on one side edge, on M4. Each SRAM is placed
+in R0 (pins west) or MY (pins east) so that its pin edge faces a channel of
+logic, and two SRAMs that share an address or a unit face each other across
+one channel. The table gives lane 0. Lane 1 swaps R0 and MY.
+
+======================  ========================  ======  ========================
+Macro                   Use                       Lane 0  Place
+======================  ========================  ======  ========================
+``fakeram_256x64``      record buffer 0 boxes     MY      south edge, outermost
+``fakeram7_256x32``     record buffer 0 IDs       R0      faces buffer 0 boxes
+``fakeram_256x64``      record buffer 1 boxes     MY      south edge, next
+``fakeram7_256x32``     record buffer 1 IDs       R0      faces buffer 1 boxes
+``fakeregfile_128x64``  builder, first memory     MY      south edge, inner pair
+``fakeregfile_128x64``  builder, second memory    R0      faces the first
+``fakeregfile_128x64``  sorter stage 7            MY      above record buffer 1
+``fakeregfile_64x64``   sorter stage 6            R0      faces stage 7
+``fakeregfile_32x46``   sorter stage 5            R0      above stage 6
+======================  ========================  ======  ========================
+
+The south row of one lane is three facing pairs with a channel each, and the
+pairs stand back to back with a gap of 1.08 um.
+
+==========================================  ============
+Item                                        Width (um)
+==========================================  ============
+Two record buffers, 2 x (16.72 + 8.36)      50.16
+Builder pair, 2 x 8.36                      16.72
+Three channels, 3 x 14.0                    42.00
+Two back-to-back gaps, 2 x 1.08             2.16
+One lane's south row                        111.04
+==========================================  ============
+
+The two rows together take 222 um of the 269 to 282 um core width, which
+leaves 47 to 60 um in the middle for the arbiter and the lanes' inner paths.
+The south row is 42 um high. The register block takes the west edge above
+record buffer 0, and the sorter's memories stand above record buffer 1. Its
+column of stage 6 and stage 5 is 28.0 + 1.08 + 16.8 = 45.9 um high on the
+row's halo, so its top is about 89 um above the south edge, under the port
+band.
+
+Channels
+~~~~~~~~
+
+Every channel in front of a pin edge is at least 14 um wide, for two reasons.
+Rows narrower than 14 um beside a macro get no tap cells in this platform's
+flow, so they cannot hold cells. And every SRAM input needs 55 ps of hold at
+every corner, plus the hold uncertainty, which takes about five small delay
+buffers an input, placed in the channel next to the pin.
+
+===========================  ======  ============  ================  =========
+Channel                      Inputs  Hold buffers  Output registers  Area used
+===========================  ======  ============  ================  =========
+Record buffer (64 + 32)      116     about 580     96                about 15%
+Builder pair                 160     about 800     128               about 20%
+Sorter stages 5 to 7         216     about 1,080   174               about 20%
+===========================  ======  ============  ================  =========
+
+The write mask inputs of the two-port memories are tied in their wrappers and
+need no buffers. The rest of each channel holds the unit's own logic next to
+the memory, such as address counters and the read pipeline.
+
+Keep-outs
+~~~~~~~~~
+
+====================  ==========================  ==========  =================
+Keep-out              Size                        Kind        Reason
+====================  ==========================  ==========  =================
+North port band       full width, 10.8 um deep    partial,    port registers,
+                      (40 rows)                   50% at      node output stage
+                                                  most        and B0 hold repair
+Sorter register       each sorter's stages 0 to   partial,    B0 hold repair on
+stages                4 (outer side of the lane)  55% at      short flip-flop
+                                                  most        paths
+SRAM side and top     1.08 um on every edge but   hard        no stranded rows
+edges                 the pin edge
+Back-to-back SRAMs    1.08 um gap                 hard        no stranded rows
+====================  ==========================  ==========  =================
+
+The port band holds about 650 triangle port registers, the 545 registers of
+the node output stage and 545 skid entries, with their load-enable muxes and
+the ``node_ready`` buffer tree, about 750 um2 of cells. The node part alone is
+about 510 um2 under 125 to 131 um of pins, which fills 7.8 to 8.1 um at 50%.
+The 10.8 um band leaves the rest for the tree and for the hold buffers that
+B0 adds on the port paths.
+
+Clocks
+------
+
+====================  ===========  ==============  ============================
+Clock                 Period       Enters          Sinks (estimate)
+====================  ===========  ==============  ============================
+``clk``               714 ps       south, middle   13,500 to 18,500 flip-flops
+                                                   and 28 SRAM clock pins
+``s_axi_aclk``        1,428 ps     west, with the  about 1,500 flip-flops of the
+                                   AXI pins        register block
+====================  ===========  ==============  ============================
+
+Both clocks come from one source outside the block. ``s_axi_aclk`` is divided
+from it and rises with every other rising edge of ``clk``. Both are primary
+clocks in the constraints, with aligned waveforms, and paths between them are
+timed as synchronous with no exception. A crossing in either direction gets
+one core cycle for setup, and hold is checked on the shared edge.
+
+Uncertainty
+~~~~~~~~~~~
+
+Chip integration keeps the two clock pins within 25 ps of each other. The
+functional constraints add those 25 ps to the uncertainty of every path
+between the two clocks, in both directions.
+
+=======  ==========  ==========  ===============  ===============
+Check    Within a    Within a    Between the      Between the
+         clock, A0   clock, B0   clocks, A0       clocks, B0
+=======  ==========  ==========  ===============  ===============
+Setup    20 ps       20 ps       45 ps            45 ps
+Hold     5 ps        10 ps       30 ps            35 ps
+=======  ==========  ==========  ===============  ===============
+
+Trees
+~~~~~
+
+``clk`` enters at the middle of the south edge, so that its trunk reaches both
+lanes alike. The tree is built with a skew bound of 30 ps over all of its
+sinks at the slow corner, gated and ungated. The port registers of each port
+must sit within 30 ps of their mean clock arrival, which is where sign-off
+judges port skew on this platform. The insertion delay is expected at 200 to
+300 ps at the slow corner. Clock nets have a maximum transition of 80 ps.
+
+``s_axi_aclk`` drives only the register block. Its own tree is short, so
+delay is added at its root until its mean insertion at the register block is
+within 15 ps of the mean insertion of ``clk`` at the registers that exchange
+data with it. With the 25 ps outside, crossings then see at most 40 ps between
+the trees.
+
+The project's clock report gives each tree's skew and insertion delay, and
+the offset between the two trees, after the tree is built and after routing.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs are clocked from the register tree, on the same leaf nets as the
+registers that drive their inputs and capture their outputs. A separate macro
+tree would balance the SRAMs among themselves but not against those
+registers, and any skew between an SRAM and its address registers adds to
+the 55 ps of hold padding on every input.
+
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+Each lane has one ``ICGx1`` behind ``amla_clock_gate``. Its enable is the
+register ``run`` on ``clk`` and its test enable is ``scan_en``, so the gate is
+open during scan shift. The gated clock drives the lane's quantizer, record
+store, sorter and builder front end. The builder's levels, the encoder and
+the output queue stay on ``clk``.
+
+The gate is placed near the middle of its gated sinks, and ``run`` beside it.
+The tree below the gate is balanced against the lane's ungated sinks within
+the same 30 ps. The gate is not cloned, so that ``run`` drives a single gate
+right beside it.
+
+The enable is checked at the gate's clock pin, which sees the clock earlier
+than the leaves by the delay of the gated subtree (80 to 150 ps, estimate).
+``run`` therefore has about 714 - 20 - 49 - 30 - 150 = 465 ps to reach the
+gate, which is ample for its few gates of logic.
+
+Scan shift
+~~~~~~~~~~
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The 16 chains
+each stay inside one clock domain. The same trees serve both modes.
+
+Power
+-----
+
+========  ================================  ===========  ======================
+Layer     Use                               Direction    Size
+========  ================================  ===========  ======================
+M1, M2    rails on every row boundary       horizontal   0.018 um wide, each
+                                                         net every 0.54 um
+M5        macro grid over each SRAM         vertical     as many as the stack
+                                                         count below needs
+M8        straps                            horizontal   1.6 um wide, each net
+                                                         every 10.8 um
+M9        straps, the block's supply pins   vertical     1.6 um wide, each net
+                                                         every 10.8 um
+========  ================================  ===========  ======================
+
+Signals use M1 to M7, and nothing but the grid runs on M8 and M9, so those
+straps can be wide. M8 runs parallel to the rails, so the rails are joined to
+the M9 straps by via stacks from M2 to M9 wherever a strap crosses a rail of
+its net. Each stack has at least two cuts on every level, at a cut pitch that
+meets the via spacing rules. M8 joins M9 at every crossing. Over each SRAM the
+M5 straps are joined to every M4 supply pin below and to the M8 straps above.
+
+===============================================  ======================
+Figure                                           Value
+===============================================  ======================
+Design power density                             5 W/mm2
+Die area                                         29,980 to 32,800 um2
+Block power at the design density                150 to 164 mW
+SRAMs, 8 single-port at 3 mW and 10 two-port     49 mW
+at 2.5 mW
+Logic and clock                                  101 to 115 mW
+Supply current at 0.63 V                         238 to 260 mA
+Static drop limit, 2.5% of the supply per rail   15.8 mV at 0.63 V
+===============================================  ======================
+
+The drop analysis feeds the block over its M9 straps, which are its supply
+pins, so the drop is shared out between the rails, the via stacks and the
+SRAM grids. The budget below is at the design density, with the platform's
+resistances (M1 70.4 and M2 46.2 ohm/um, so 27.9 ohm/um for a rail pair; a
+single-cut stack from M2 to M9 is 80.7 ohm).
+
+===================================  ==========  ===========================
+Part                                 Drop (mV)   Basis
+===================================  ==========  ===========================
+Rails between straps 10.8 um apart   1.7         4.3 uA per um of rail, fed
+                                                 from both ends
+Via stacks, M2 to M9                 1.9         46 uA a stack, two cuts
+Hot spots at twice the density       3.6         rails and stacks doubled
+SRAM macro grid                      2.5         4.8 mA a single-port SRAM
+                                                 over 28 stacks
+Margin                               6.1
+Total                                15.8        2.5% of 0.63 V
+===================================  ==========  ===========================
+
+Each SRAM's current reaches the M8 straps through stacks from M5 to M8
+(28.2 ohm for a single cut, 14.1 ohm for two). To stay within 2.5 mV, a
+single-port SRAM (3 mW, 4.8 mA) needs at least 28 two-cut stacks a net and a
+two-port SRAM (2.5 mW, 4.0 mA) at least 24. The 32x46 memories are too short
+for enough crossings with the regular M8 straps, so extra M8 straps are laid
+over them.
+
+The measured drop comes from the workload run's activity on the final
+netlist. The SRAMs are counted at 3 mW for a single-port and 2.5 mW for a
+two-port instance.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Each outside delay counts from the mean clock arrival at the port registers,
+and every minimum delay is 0. The block's share is the period less the
+outside delay and the setup uncertainty of 20 ps.
+
+=======================================  ==========  =======  ===============
+Ports                                    Period      Outside  Block's share
+=======================================  ==========  =======  ===============
+``tri0_*``, ``tri1_*`` inputs            714 ps      285 ps   409 ps
+``tri0_ready``, ``tri1_ready``           714 ps      285 ps   409 ps
+``node_valid``, ``node_addr``,           714 ps      320 ps   374 ps
+``node_data``
+``node_ready``                           714 ps      320 ps   374 ps
+``rst_n`` and other ports in ``func``    714 ps      285 ps   409 ps
+``s_axi_*``                              1,428 ps    715 ps   693 ps
+``irq``                                  1,428 ps    390 ps   1,018 ps
+Every port in ``shift``                  10 ns       3.0 ns   6,980 ps
+=======================================  ==========  =======  ===============
+
+Every port is registered right behind its pin except the ready inputs
+``node_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive their
+output stage's load enables directly. ``s_axi_bready`` and ``s_axi_rready``
+reach only a few dozen enables in 693 ps. ``node_ready`` is the tight one.
+
+``node_ready``
+~~~~~~~~~~~~~~
+
+``node_ready`` has 714 - 320 - 20 = 374 ps to reach about 545 load enables
+(``node_valid``, ``node_addr`` and ``node_data`` with their skid entries),
+spread under 125 to 131 um of node pins. The estimate uses the slow LVT
+library at typical loads.
+
+=============================================  ===============
+Step                                           Estimate (ps)
+=============================================  ===============
+Pin wire and first buffer                      25 to 35
+Buffer tree to 545 loads, 4 to 5 levels        130 to 175
+Wire along the node band                       15 to 30
+Load-enable mux                                25 to 35
+Register setup                                 23
+5% derate                                      11 to 15
+Capture register ahead of the mean arrival     up to 30
+Total                                          230 to 345
+=============================================  ===============
+
+The node output stage therefore stays inside the port band, directly under
+its pins, and the tree may use SLVT cells within the 25% limit.
+
+SRAM paths
+~~~~~~~~~~
+
+=======================  ======================  ====================
+Figure                   Typical view            With the 10% derate
+=======================  ======================  ====================
+Clock to read data       218 ps                  240 ps
+Setup, every input       50 ps                   55 ps
+Hold, every input        50 ps                   55 ps
+=======================  ======================  ====================
+
+Read data leaves 714 - 20 - 240 - 23 = 431 ps for the wire and the capturing
+logic. That is enough for one compare of 30 bits (about eight gate levels,
+200 to 250 ps), so every SRAM output goes straight into a register or into a
+single compare, never through a longer cone. An input path from a register
+has 714 - 20 - 49 - 55 = 590 ps, less the delay of its hold padding, which is
+100 to 130 ps at the slow corner for the 60 ps (A0) or 65 ps (B0) of minimum
+delay.
+
+Sorter loop
+~~~~~~~~~~~
+
+Each merge stage compares the heads of its two queues, selects the winner and
+loads the next heads in one cycle. Each queue keeps its first entries in
+registers, and the next read address comes from a register as well, so the
+loop runs from registers to registers and the SRAM output goes only into a
+register.
+
+=============================================  ===============
+Step                                           Estimate (ps)
+=============================================  ===============
+Clock to output, ``SDFHx1``                    49
+Compare of key and index, 38 bits              220 to 270
+Winner select, fanout to the head registers    60 to 90
+Head register input mux                        30 to 50
+Register setup                                 23
+5% derate                                      20 to 25
+Total, against 694                             400 to 510
+=============================================  ===============
+
+The branch to the read address adds a link-chain mux of 30 to 50 ps and the
+SRAM's 55 ps setup after the winner select, and carries the hold padding of
+``raddr_in`` at 100 to 130 ps. It comes to 530 to 670 ps against 694, which is
+the tighter of the two. The hold buffers must therefore sit on the address
+branch after its last fork, never on the compare, and the link mux must stay
+one level deep. The
+placed timing record in ``runs/`` lists the worst sorter paths at both
+corners.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+A crossing has 714 ps less 45 ps of uncertainty and up to 15 ps of offset
+between the trees, about 650 ps. The longest crossing is the descriptor of
+lane 1, which runs from the register block's mux on the west edge to lane 1's
+copy registers across about 200 um. It is estimated at 250 to 350 ps. Hold on
+the crossings needs 30 ps (A0) or 35 ps (B0) plus the tree offset, which short
+paths get from a few hold buffers.
+
+Throughput budgets
+------------------
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The workload run must reach 1,900 triangles per kcycle on two lanes, which is
+0.95 triangles a cycle per lane. A full chunk of 256 triangles may therefore
+take at most 269 cycles, or 13 idle cycles between chunks
+(2 x 256 / 269 = 1,903 per kcycle).
+
+A lane has two record buffers, so chunks k and k + 2 use the same buffer.
+Chunk k + 2 starts 2 x 269 = 538 cycles after chunk k, which is 283 cycles
+after chunk k's last triangle. The builder needs 256 of those cycles to read
+chunk k's entries at one a cycle. That leaves 27 cycles from the acceptance of
+the last triangle to the first read of the record store. The sorter's latency
+counts in full, because the smallest key may belong to the last triangle, so
+the sorter can put out its first entry only after its last entry has arrived.
+
+===========================================  =======================
+Stage                                        Allocation (cycles)
+===========================================  =======================
+Port register and quantizer                  3 to 5
+Sorter, last entry in to first entry out     16 to 20
+Builder read pipeline and buffer release     2 to 4
+Total                                        27 at most
+===========================================  =======================
+
+The sorter's unit bench measures its latency, and the workload run measures
+the rate. Shorter chunks sustain less, as the specification gives against
+chunk length.
+
+Node port
+~~~~~~~~~
+
+The node port takes one line a cycle for both lanes. In the 269 cycles of a
+full chunk, each lane may send 134 lines, of which 16 are primitive lines, so
+at most 118 are nodes. The design target is 110 nodes for a full surface
+chunk, which leaves eight lines of margin for a chunk above the mean. The
+reference model's node counts (Node counts page) are well below the target
+for every workload, up to 58 nodes and 74 lines per chunk.
+
+A lane whose tree exceeds the budget does not lose lines. Its output queue
+fills, the lane stalls as a whole behind the quantizer, and ``triN_ready``
+falls inside the chunk.
