@@ -42,9 +42,17 @@ foreach line [split [read [open $file_list]] "\n"] {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Count port delays from the registers
+# The budgets count from the mean clock arrival at the registers. Without a
+# given latency the estimate would start inputs earlier and outputs later by
+# the depth of the clock tree.
+set_clock_latency 0 [all_clocks]
+
 # Keep the lane clock gates
+# The wrapper amla_clock_gate names its cell u_cell. Looking the cells up by
+# that name keeps the query off the registers, which have no cell yet.
 set gates {}
-foreach cell [get_cells -hierarchical *] {
+foreach cell [get_cells -hierarchical -quiet *u_cell] {
     if {[string match ICG* [get_property $cell ref_name]]} {
         lappend gates $cell
     }
@@ -52,6 +60,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+puts "synth: keeping [llength $gates] clock gates"
 
 # Synthesize
 synthesize -stages $out_dir/stages
