@@ -168,19 +168,18 @@ the memory, such as address counters and the read pipeline.
 Keep-outs
 ~~~~~~~~~
 
-====================  ==========================  ==========  =================
-Keep-out              Size                        Kind        Reason
-====================  ==========================  ==========  =================
-North port band       full width, 10.8 um deep    partial,    port registers,
-                      (40 rows)                   50% at      node output stage
-                                                  most        and B0 hold repair
-Sorter register       each sorter's stages 0 to   partial,    B0 hold repair on
-stages                4 (outer side of the lane)  55% at      short flip-flop
-                                                  most        paths
-SRAM side and top     1.08 um on every edge but   hard        no stranded rows
-edges                 the pin edge
-Back-to-back SRAMs    1.08 um gap                 hard        no stranded rows
-====================  ==========================  ==========  =================
+==================  ==============================  ====================  ===========================
+Keep-out            Size                            Kind                  Reason
+==================  ==============================  ====================  ===========================
+Port band           full width, 10.8 um (40 rows)   partial, 50% at most  port registers, node output
+                                                                          stage, B0 hold repair
+Sorter registers    each sorter's stages 0 to 4     partial, 55% at most  B0 hold repair on short
+                                                                          flip-flop paths
+SRAM edges          1.08 um on every edge but the   hard                  no stranded rows
+                    pin edge
+SRAM gaps           1.08 um between back-to-back    hard                  no stranded rows
+                    SRAMs
+==================  ==============================  ====================  ===========================
 
 The port band holds about 650 triangle port registers, the 545 registers of
 the node output stage and 545 skid entries, with their load-enable muxes and
@@ -304,8 +303,7 @@ Figure                                           Value
 Design power density                             5 W/mm2
 Die area                                         29,980 to 32,800 um2
 Block power at the design density                150 to 164 mW
-SRAMs, 8 single-port at 3 mW and 10 two-port     49 mW
-at 2.5 mW
+SRAMs, 3 mW single-port and 2.5 mW two-port      49 mW
 Logic and clock                                  101 to 115 mW
 Supply current at 0.63 V                         238 to 260 mA
 Static drop limit, 2.5% of the supply per rail   15.8 mV at 0.63 V
@@ -351,19 +349,18 @@ Each outside delay counts from the mean clock arrival at the port registers,
 and every minimum delay is 0. The block's share is the period less the
 outside delay and the setup uncertainty of 20 ps.
 
-=======================================  ==========  =======  ===============
-Ports                                    Period      Outside  Block's share
-=======================================  ==========  =======  ===============
-``tri0_*``, ``tri1_*`` inputs            714 ps      285 ps   409 ps
-``tri0_ready``, ``tri1_ready``           714 ps      285 ps   409 ps
-``node_valid``, ``node_addr``,           714 ps      320 ps   374 ps
-``node_data``
-``node_ready``                           714 ps      320 ps   374 ps
-``rst_n`` and other ports in ``func``    714 ps      285 ps   409 ps
-``s_axi_*``                              1,428 ps    715 ps   693 ps
-``irq``                                  1,428 ps    390 ps   1,018 ps
-Every port in ``shift``                  10 ns       3.0 ns   6,980 ps
-=======================================  ==========  =======  ===============
+==============================================  ==========  =======  ===============
+Ports                                           Period      Outside  Block's share
+==============================================  ==========  =======  ===============
+``tri0_*``, ``tri1_*`` inputs                   714 ps      285 ps   409 ps
+``tri0_ready``, ``tri1_ready``                  714 ps      285 ps   409 ps
+``node_valid``, ``node_addr``, ``node_data``    714 ps      320 ps   374 ps
+``node_ready``                                  714 ps      320 ps   374 ps
+``rst_n`` and other ports in ``func``           714 ps      285 ps   409 ps
+``s_axi_*``                                     1,428 ps    715 ps   693 ps
+``irq``                                         1,428 ps    390 ps   1,018 ps
+Every port in ``shift``                         10 ns       3.0 ns   6,980 ps
+==============================================  ==========  =======  ===============
 
 Every port is registered right behind its pin except the ready inputs
 ``node_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive their
