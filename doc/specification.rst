@@ -26,11 +26,15 @@ AXI4-Lite        ``s_axi_aclk`` 1,428 ps register block, ``irq``
 and rises on every other rising edge of ``clk``. Paths between the domains
 are timed as synchronous. A level sent from ``clk`` to ``s_axi_aclk`` is held
 for at least two core cycles, because ``s_axi_aclk`` samples only every other
-core edge.
+core edge. The rising edges at the two clock pins must lie within 25 ps of
+each other, and the constraints add that skew to the uncertainty of every path
+between the clocks.
 
 Both resets are active low and synchronous to their own clock: ``rst_n``
-resets the core and ``s_axi_aresetn`` the register block. There is no
-asynchronous reset.
+resets the core and ``s_axi_aresetn`` the register block. Each must be held
+low for at least two cycles of its own clock. There is no asynchronous reset.
+After a reset ends, wait for the ready or valid signals rather than counting
+cycles.
 
 Chunks and builds
 -----------------
@@ -341,3 +345,9 @@ starts a chunk only when one of its two record buffers is free. Inside a chunk
 it lowers ``triN_ready`` only when its output queue is full, which happens
 only when the node port is held off or a chunk's tree exceeds the port's
 budget of 134 lines per full chunk and lane.
+
+Each record buffer is busy from the first write of a chunk to the builder's
+last read of it, so two buffers sustain one triangle a cycle only if a full
+chunk's first sorted entry is read from the record store at most 27 cycles
+after the chunk's last triangle is accepted. The sustained rate of back-to-back
+chunks of one length is measured by the testbench's mixed run.
