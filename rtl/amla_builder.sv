@@ -1,0 +1,644 @@
+// Tree builder
+module amla_builder (
+    input  logic         clk,
+    input  logic         lane_clk,
+    input  logic         run,
+    input  logic         reset,
+
+    input  logic         in_valid,
+    input  logic [29:0]  in_key,
+    input  logic [7:0]   in_index,
+    input  logic         in_last,
+
+    output logic         rs_read,
+    output logic         rs_buffer,
+    output logic [7:0]   rs_index,
+    input  logic [59:0]  rs_box,
+    input  logic [31:0]  rs_id,
+
+    input  logic [25:0]  ctx_node_base [2],
+    input  logic [25:0]  ctx_prim_base [2],
+    output logic         buffer_release,
+    output logic         hold_request,
+
+    output logic         job_valid,
+    output logic         job_leaf_record,
+    output logic         job_parent,
+    output logic [3:0]   job_count,
+    output logic [63:0]  job_rows,
+    output logic [63:0]  job_refs,
+    output logic [7:0]   job_leaves,
+    output logic [59:0]  job_box,
+    output logic [5:0]   job_exponents,
+    output logic [7:0]   job_index,
+    output logic [1:0]   job_chunk,
+    input  logic         job_take,
+
+    output logic         box_write,
+    output logic         box_memory,
+    output logic [6:0]   box_row,
+    output logic [59:0]  box_data,
+
+    input  logic [1:0]   row_release,
+    input  logic [13:0]  row_release_row,
+
+    output logic [103:0] node_bases,
+    input  logic         build_done,
+    input  logic [1:0]   build_chunk,
+
+    output logic         prim_valid,
+    output logic [25:0]  prim_address,
+    output logic [511:0] prim_data,
+    input  logic         prim_take
+);
+
+    localparam logic [3:0] EQUAL = 4'd15;
+    localparam logic [3:0] END   = 4'd10;
+
+    // Step enable: freeze inside a chunk when no entry arrives
+    logic f1_valid;
+    logic f1_last;
+    logic advance;
+    logic step;
+
+    assign advance = in_valid | ~(f1_valid & ~f1_last);
+    assign step    = run & advance;
+
+    // First front stage: sorted entry, record read
+    logic [29:0] f1_key;
+    logic [7:0]  f1_index;
+    logic [1:0]  f1_chunk;
+    logic [7:0]  f1_position;
+    logic        expect_first;
+    logic [1:0]  chunk_next;
+    logic        chunk_start;
+
+    assign chunk_start = in_valid & expect_first;
+
+    always_ff @(posedge lane_clk) begin
+        if (reset) begin
+            f1_valid        <= 1'b0;
+            f1_last         <= 1'b0;
+            expect_first    <= 1'b1;
+            chunk_next      <= 2'd0;
+        end else begin
+            if (advance) begin
+                f1_valid <= in_valid;
+                if (in_valid) begin
+                    f1_last      <= in_last;
+                    expect_first <= in_last;
+                    if (expect_first) begin
+                        chunk_next <= chunk_next + 2'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        if (advance && in_valid) begin
+            f1_key      <= in_key;
+            f1_index    <= in_index;
+            f1_chunk    <= expect_first ? chunk_next : f1_chunk;
+            f1_position <= expect_first ? 8'd0 : f1_position + 8'd1;
+        end
+    end
+
+    assign rs_read        = f1_valid & advance;
+    assign rs_buffer      = f1_chunk[0];
+    assign rs_index       = f1_index;
+
+    // Find the highest differing key digit
+    logic [3:0] boundary;
+
+    always_comb begin
+        boundary = EQUAL;
+        for (int digit = 0; digit < 10; digit++) begin
+            if (f1_key[3 * digit +: 3] != in_key[3 * digit +: 3]) begin
+                boundary = 4'(digit);
+            end
+        end
+        if (f1_last) begin
+            boundary = END;
+        end
+    end
+
+    // Chunk contexts, one per chunk in flight
+    logic [25:0] ring_node_base [4];
+    logic [25:0] ring_prim_base [4];
+    logic [3:0]  busy;
+    logic [8:0]  counters [4];
+    logic [19:0] increments;
+
+    always_ff @(posedge lane_clk) begin
+        if (advance && chunk_start) begin
+            ring_node_base[chunk_next] <= ctx_node_base[chunk_next[0]];
+            ring_prim_base[chunk_next] <= ctx_prim_base[chunk_next[0]];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            busy <= 4'd0;
+        end else begin
+            for (int slot = 0; slot < 4; slot++) begin
+                if (step && chunk_start && chunk_next == 2'(slot)) begin
+                    busy[slot] <= 1'b1;
+                end else if (build_done && build_chunk == 2'(slot)) begin
+                    busy[slot] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Count each chunk's nodes
+    always_ff @(posedge lane_clk) begin
+        if (reset) begin
+            for (int slot = 0; slot < 4; slot++) begin
+                counters[slot] <= 9'd0;
+            end
+        end else if (advance) begin
+            for (int slot = 0; slot < 4; slot++) begin
+                if (chunk_start && chunk_next == 2'(slot)) begin
+                    counters[slot] <= 9'd0;
+                end else begin
+                    counters[slot] <= counters[slot] + {4'd0, increments[5 * slot +: 5]};
+                end
+            end
+        end
+    end
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_bases
+        assign node_bases[26 * slot +: 26] = ring_node_base[slot];
+    end
+
+    // Release a record buffer once its chunk is read and the context slot of
+    // the chunk that will reuse the buffer is free. Holding the lane instead
+    // would also stop the flush that frees the slot.
+    logic [1:0] release_waiting;
+    logic [1:0] release_slot [2];
+    logic       release_next;
+
+    assign buffer_release = run & release_waiting[release_next] & ~busy[release_slot[release_next]];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            release_waiting <= 2'd0;
+            release_next    <= 1'b0;
+        end else begin
+            if (buffer_release) begin
+                release_waiting[release_next] <= 1'b0;
+                release_next                  <= ~release_next;
+            end
+            if (step && f1_valid && f1_last) begin
+                release_waiting[f1_chunk[0]] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step && f1_valid && f1_last) begin
+            release_slot[f1_chunk[0]] <= f1_chunk ^ 2'd2;
+        end
+    end
+
+    // Second to fifth front stages: record data, then delay to the leaf stage
+    logic        f2_valid;
+    logic        f2_last;
+    logic [1:0]  f2_chunk;
+    logic [7:0]  f2_position;
+    logic [3:0]  f2_boundary;
+    logic        f3_valid;
+    logic        f3_last;
+    logic [1:0]  f3_chunk;
+    logic [7:0]  f3_position;
+    logic [3:0]  f3_boundary;
+    logic [59:0] f3_box;
+    logic [31:0] f3_id;
+    logic        f4_valid;
+    logic [1:0]  f4_chunk;
+    logic [7:0]  f4_position;
+    logic [3:0]  f4_boundary;
+    logic [59:0] f4_box;
+    logic        f5_valid;
+    logic [1:0]  f5_chunk;
+    logic [7:0]  f5_position;
+    logic [3:0]  f5_boundary;
+    logic [59:0] f5_box;
+
+    always_ff @(posedge lane_clk) begin
+        if (reset) begin
+            f2_valid <= 1'b0;
+            f3_valid <= 1'b0;
+            f4_valid <= 1'b0;
+            f5_valid <= 1'b0;
+        end else if (advance) begin
+            f2_valid <= f1_valid;
+            f3_valid <= f2_valid;
+            f4_valid <= f3_valid;
+            f5_valid <= f4_valid;
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        if (advance) begin
+            f2_last     <= f1_last;
+            f2_chunk    <= f1_chunk;
+            f2_position <= f1_position;
+            f2_boundary <= boundary;
+            f3_last     <= f2_last;
+            f3_chunk    <= f2_chunk;
+            f3_position <= f2_position;
+            f3_boundary <= f2_boundary;
+            f3_box      <= rs_box;
+            f3_id       <= rs_id;
+            f4_chunk    <= f3_chunk;
+            f4_position <= f3_position;
+            f4_boundary <= f3_boundary;
+            f4_box      <= f3_box;
+            f5_chunk    <= f4_chunk;
+            f5_position <= f4_position;
+            f5_boundary <= f4_boundary;
+            f5_box      <= f4_box;
+        end
+    end
+
+    // Lookahead runs three steps ahead of the levels
+    logic [49:0] ranks;
+    logic [6:0]  next_jobs;
+    logic [6:0]  later_jobs;
+
+    amla_builder_lookahead u_lookahead (
+        .clk            (lane_clk),
+        .reset          (reset),
+        .advance        (advance),
+        .entry_valid    (f2_valid),
+        .entry_boundary (f2_boundary),
+        .entry_chunk    (f2_chunk),
+        .ranks          (ranks),
+        .increments     (increments),
+        .next_jobs      (next_jobs),
+        .later_jobs     (later_jobs)
+    );
+
+    // Primitive lines
+    logic prim_hold;
+    logic [103:0] prim_bases;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_prim_bases
+        assign prim_bases[26 * slot +: 26] = ring_prim_base[slot];
+    end
+
+    amla_primitive_packer u_packer (
+        .clk          (clk),
+        .reset        (reset),
+        .id_valid     (step & f3_valid),
+        .id           (f3_id),
+        .id_last      (f3_last),
+        .id_chunk     (f3_chunk),
+        .prim_bases   (prim_bases),
+        .line_valid   (prim_valid),
+        .line_address (prim_address),
+        .line_data    (prim_data),
+        .line_take    (prim_take),
+        .hold         (prim_hold)
+    );
+
+    // Rows for leaf boxes, alternating between the memories
+    logic [1:0]  row_ready;
+    logic [13:0] ready_row;
+    logic [1:0]  row_take;
+    logic        leaf_memory;
+
+    amla_row_allocator u_rows (
+        .clk           (clk),
+        .reset         (reset),
+        .take          (row_take),
+        .ready         (row_ready),
+        .ready_row     (ready_row),
+        .release_valid (row_release),
+        .release_row   (row_release_row)
+    );
+
+    // Leaf stage
+    logic        leaf_multiple;
+    logic [7:0]  leaf_first;
+    logic [7:0]  leaf_extra;
+    logic [59:0] leaf_box;
+    logic [59:0] leaf_merged;
+    logic [7:0]  merged_first;
+    logic [7:0]  merged_extra;
+    logic        leaf_closes;
+    logic        leaf_record;
+    logic [7:0]  leaf_record_index;
+    logic [6:0]  leaf_row;
+
+    for (genvar axis = 0; axis < 3; axis++) begin : g_leaf_merge
+        logic [9:0] own_low;
+        logic [9:0] own_high;
+        logic [9:0] new_low;
+        logic [9:0] new_high;
+
+        assign own_low  = leaf_box[20 * axis +: 10];
+        assign own_high = leaf_box[20 * axis + 10 +: 10];
+        assign new_low  = f5_box[20 * axis +: 10];
+        assign new_high = f5_box[20 * axis + 10 +: 10];
+
+        assign leaf_merged[20 * axis +: 10]      = (leaf_multiple && own_low < new_low) ? own_low : new_low;
+        assign leaf_merged[20 * axis + 10 +: 10] = (leaf_multiple && own_high > new_high) ? own_high : new_high;
+    end
+
+    assign merged_first      = leaf_multiple ? leaf_first : f5_position;
+    assign merged_extra      = leaf_multiple ? leaf_extra + 8'd1 : 8'd0;
+    assign leaf_closes       = f5_valid & (f5_boundary != EQUAL);
+    assign leaf_record       = leaf_closes & (merged_extra != 8'd0);
+    assign leaf_record_index = counters[f5_chunk][7:0];
+    assign leaf_row          = ready_row[7 * leaf_memory +: 7];
+    assign row_take          = {step & leaf_closes & leaf_memory, step & leaf_closes & ~leaf_memory};
+
+    // Set below level 0: the closed leaf as a one-slot item
+    logic        leaf_item_closed;
+    logic [7:0]  leaf_item_row;
+    logic [7:0]  leaf_item_ref;
+    logic        leaf_item_leaf;
+    logic [59:0] leaf_item_box;
+    logic [1:0]  leaf_item_chunk;
+    logic [3:0]  leaf_item_boundary;
+
+    always_ff @(posedge lane_clk) begin
+        if (reset) begin
+            leaf_multiple    <= 1'b0;
+            leaf_memory      <= 1'b0;
+            leaf_item_closed <= 1'b0;
+        end else if (advance) begin
+            leaf_item_closed <= leaf_closes;
+            if (f5_valid) begin
+                leaf_multiple <= ~leaf_closes;
+            end
+            if (leaf_closes) begin
+                leaf_memory <= ~leaf_memory;
+            end
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        if (advance && f5_valid) begin
+            leaf_box   <= leaf_merged;
+            leaf_first <= merged_first;
+            leaf_extra <= merged_extra;
+        end
+        if (advance && leaf_closes) begin
+            leaf_item_row      <= {leaf_memory, leaf_row};
+            leaf_item_ref      <= leaf_record ? leaf_record_index : merged_first;
+            leaf_item_leaf     <= ~leaf_record;
+            leaf_item_box      <= leaf_merged;
+            leaf_item_chunk    <= f5_chunk;
+            leaf_item_boundary <= f5_boundary;
+        end
+    end
+
+    // Write the leaf box one cycle after its step
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            box_write <= 1'b0;
+        end else begin
+            box_write <= step & leaf_closes;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step && leaf_closes) begin
+            box_memory <= leaf_memory;
+            box_row    <= leaf_row;
+            box_data   <= leaf_merged;
+        end
+    end
+
+    // Levels
+    logic        set_closed   [-1:9];
+    logic [3:0]  set_count    [-1:9];
+    logic [63:0] set_rows     [-1:9];
+    logic [63:0] set_refs     [-1:9];
+    logic [7:0]  set_leaves   [-1:9];
+    logic [59:0] set_box      [-1:9];
+    logic [1:0]  set_chunk    [-1:9];
+    logic [3:0]  set_boundary [-1:9];
+    logic [9:0]  spill;
+    logic [9:0]  item_node;
+    logic [7:0]  spill_index [10];
+    logic [7:0]  item_index [10];
+    logic [35:0] counter_values;
+
+    assign set_closed[-1]   = leaf_item_closed;
+    assign set_count[-1]    = 4'd1;
+    assign set_rows[-1]     = {56'd0, leaf_item_row};
+    assign set_refs[-1]     = {56'd0, leaf_item_ref};
+    assign set_leaves[-1]   = {7'd0, leaf_item_leaf};
+    assign set_box[-1]      = leaf_item_box;
+    assign set_chunk[-1]    = leaf_item_chunk;
+    assign set_boundary[-1] = leaf_item_boundary;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_counter_values
+        assign counter_values[9 * slot +: 9] = counters[slot];
+    end
+
+    for (genvar level = 0; level < 10; level++) begin : g_level
+        amla_builder_level #(
+            .LEVEL (level)
+        ) u_level (
+            .clk           (lane_clk),
+            .reset         (reset),
+            .advance       (advance),
+            .item_valid    (set_closed[level - 1]),
+            .item_count    (set_count[level - 1]),
+            .item_rows     (set_rows[level - 1]),
+            .item_refs     (set_refs[level - 1]),
+            .item_leaves   (set_leaves[level - 1]),
+            .item_box      (set_box[level - 1]),
+            .item_chunk    (set_chunk[level - 1]),
+            .item_boundary (set_boundary[level - 1]),
+            .counters      (counter_values),
+            .rank          (ranks[5 * level +: 5]),
+            .closed        (set_closed[level]),
+            .count         (set_count[level]),
+            .rows          (set_rows[level]),
+            .refs          (set_refs[level]),
+            .leaves        (set_leaves[level]),
+            .box           (set_box[level]),
+            .chunk         (set_chunk[level]),
+            .boundary      (set_boundary[level]),
+            .spill         (spill[level]),
+            .item_node     (item_node[level]),
+            .spill_index   (spill_index[level]),
+            .item_index    (item_index[level])
+        );
+    end
+
+    // Jobs of the step: each set is the source of at most one node
+    localparam int JOB_WIDTH = 218;
+
+    logic [9:0]  set_job;
+    logic [7:0]  set_index [10];
+    logic [7:0]  root_index;
+
+    assign root_index = counters[set_chunk[9]][7:0];
+
+    for (genvar set = 0; set < 10; set++) begin : g_set_job
+        if (set < 9) begin : g_inner
+            assign set_job[set]   = spill[set] | item_node[set + 1];
+            assign set_index[set] = spill[set] ? spill_index[set] : item_index[set + 1];
+        end else begin : g_top
+            assign set_job[set]   = spill[set] | set_closed[9];
+            assign set_index[set] = spill[set] ? spill_index[set] : root_index;
+        end
+    end
+
+    // Capture ports: even sets, odd sets and leaf records
+    logic [4:0] captured_even;
+    logic [4:0] captured_odd;
+    logic       captured_leaf;
+    logic [4:0] remaining_even;
+    logic [4:0] remaining_odd;
+    logic       remaining_leaf;
+    logic [4:0] pick_even;
+    logic [4:0] pick_odd;
+    logic [2:0] free_count;
+    logic [2:0] write_valid;
+    logic [JOB_WIDTH-1:0] write_data [3];
+
+    for (genvar port = 0; port < 5; port++) begin : g_remaining
+        assign remaining_even[port] = set_job[2 * port] & ~captured_even[port];
+        assign remaining_odd[port]  = set_job[2 * port + 1] & ~captured_odd[port];
+    end
+
+    assign remaining_leaf = leaf_record & ~captured_leaf;
+    assign pick_even      = remaining_even & (~remaining_even + 5'd1);
+    assign pick_odd       = remaining_odd & (~remaining_odd + 5'd1);
+
+    assign write_valid[0] = remaining_leaf & (free_count != 3'd0);
+    assign write_valid[1] = (remaining_even != 5'd0) & (free_count > {2'd0, write_valid[0]});
+    assign write_valid[2] = (remaining_odd != 5'd0) & (free_count > 3'(write_valid[0]) + 3'(write_valid[1]));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            captured_even <= 5'd0;
+            captured_odd  <= 5'd0;
+            captured_leaf <= 1'b0;
+        end else if (step) begin
+            captured_even <= 5'd0;
+            captured_odd  <= 5'd0;
+            captured_leaf <= 1'b0;
+        end else begin
+            captured_even <= captured_even | (write_valid[1] ? pick_even : 5'd0);
+            captured_odd  <= captured_odd | (write_valid[2] ? pick_odd : 5'd0);
+            captured_leaf <= captured_leaf | write_valid[0];
+        end
+    end
+
+    // Leaf record entry
+    assign write_data[0] = {1'b1, 1'b0, 4'd0, 64'd0, {48'd0, merged_extra, merged_first}, 8'd0,
+                            60'd0, 6'd0, leaf_record_index, f5_chunk};
+
+    // Node entries from the picked sets
+    for (genvar port = 0; port < 2; port++) begin : g_capture
+        logic [4:0]  pick;
+        logic        parent;
+        logic [3:0]  count;
+        logic [63:0] rows;
+        logic [63:0] refs;
+        logic [7:0]  leaves;
+        logic [59:0] box;
+        logic [7:0]  index;
+        logic [1:0]  chunk;
+        logic [5:0]  exponents;
+
+        assign pick = (port == 0) ? pick_even : pick_odd;
+
+        always_comb begin
+            count  = 4'd0;
+            rows   = 64'd0;
+            refs   = 64'd0;
+            leaves = 8'd0;
+            box    = 60'd0;
+            index  = 8'd0;
+            chunk  = 2'd0;
+            for (int position = 0; position < 5; position++) begin
+                if (pick[position]) begin
+                    count  = count | set_count[2 * position + port];
+                    rows   = rows | set_rows[2 * position + port];
+                    refs   = refs | set_refs[2 * position + port];
+                    leaves = leaves | set_leaves[2 * position + port];
+                    box    = box | set_box[2 * position + port];
+                    index  = index | set_index[2 * position + port];
+                    chunk  = chunk | set_chunk[2 * position + port];
+                end
+            end
+        end
+
+        // Only the root, from set 9 after level 9 closed, has no parent
+        assign parent = ~(port == 1 && pick[4] && !spill[9]);
+
+        // Choose the scale exponent of each axis
+        for (genvar axis = 0; axis < 3; axis++) begin : g_exponent
+            logic [9:0] extent;
+            assign extent = box[20 * axis + 10 +: 10] - box[20 * axis +: 10];
+            assign exponents[2 * axis +: 2] = (extent < 10'd256) ? 2'd0 : (extent < 10'd512) ? 2'd1 : 2'd2;
+        end
+
+        assign write_data[port + 1] = {1'b0, parent, count, rows, refs, leaves, box, exponents, index, chunk};
+    end
+
+    // Job queue in node order
+    logic [JOB_WIDTH-1:0] job_data;
+
+    amla_job_queue #(
+        .WIDTH (JOB_WIDTH),
+        .DEPTH (4)
+    ) u_jobs (
+        .clk         (clk),
+        .reset       (reset),
+        .write_valid (write_valid),
+        .write_data  (write_data),
+        .read_valid  (job_valid),
+        .read_data   (job_data),
+        .read_take   (job_take),
+        .free_count  (free_count)
+    );
+
+    assign {job_leaf_record, job_parent, job_count, job_rows, job_refs, job_leaves, job_box,
+            job_exponents, job_index, job_chunk} = job_data;
+
+    // Hold conditions
+    logic [2:0] step_even;
+    logic [2:0] step_odd;
+    logic [3:0] jobs_ahead;
+    logic       jobs_unsafe;
+
+    always_comb begin
+        step_even = 3'd0;
+        step_odd  = 3'd0;
+        for (int position = 0; position < 5; position++) begin
+            step_even = step_even + {2'd0, remaining_even[position]};
+            step_odd  = step_odd + {2'd0, remaining_odd[position]};
+        end
+    end
+
+    assign jobs_ahead = {1'b0, step_even} + {1'b0, step_odd} + {3'd0, remaining_leaf}
+                      + {1'b0, next_jobs[2:0]} + {1'b0, next_jobs[5:3]} + {3'd0, next_jobs[6]}
+                      + {1'b0, later_jobs[2:0]} + {1'b0, later_jobs[5:3]} + {3'd0, later_jobs[6]};
+
+    // Each step must be captured at its own edge, one job per port
+    assign jobs_unsafe = (step_even > 3'd1) | (step_odd > 3'd1)
+                       | (next_jobs[2:0] > 3'd1) | (next_jobs[5:3] > 3'd1)
+                       | (later_jobs[2:0] > 3'd1) | (later_jobs[5:3] > 3'd1)
+                       | (jobs_ahead > {1'b0, free_count});
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            hold_request <= 1'b0;
+        end else begin
+            hold_request <= jobs_unsafe | prim_hold;
+        end
+    end
+
+endmodule
