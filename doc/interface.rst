@@ -78,6 +78,9 @@ Address                    Access  Register
                                    tag's last done build
 =========================  ======  ==========================================
 
-All registers reset to zero. ``irq`` is the registered OR of
-``IRQ_STATUS & IRQ_ENABLE``. A write to ``EXTENT`` with bit 31 set arms the tag
-and releases its claim in the core, even when the tag was already armed.
+All registers reset to zero, except ``STATUS.STALE_BUSY``, which shows the
+core's state. ``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. A
+write to ``EXTENT`` with byte strobe 3 enabled and bit 31 set arms the tag and
+releases its claim in the core, even when the tag was already armed. When an
+event sets a write-one-to-clear bit in the cycle that a write clears it, the
+event wins.

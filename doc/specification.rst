@@ -65,10 +65,12 @@ Claim rules
   armed, unclaimed tag.
 * When both lanes start a chunk on the same unclaimed tag in the same cycle,
   lane 0 wins and lane 1's chunk is dropped with the claimed error.
-* A write to a descriptor's ``EXTENT`` register with ``ARMED`` set releases
-  the tag's claim. The release reaches the core two core cycles after the
-  write is accepted at the latest. A lane that starts a chunk in the same core
-  cycle as the release sees the tag as released.
+* A write to a descriptor's ``EXTENT`` register with ``ARMED`` set (byte
+  strobe 3 enabled and bit 31 of the data set) arms the tag and releases its
+  claim. The release reaches the core as a single core-cycle event at the
+  first core edge after ``EXTENT`` holds the new value, so a lane that starts
+  a chunk on that edge sees the tag as released and copies the new
+  descriptor. A claim made on that edge is kept.
 * A reset of the register block clears every claim (see `Resets`_).
 
 Quantization
@@ -223,8 +225,10 @@ Every operation has a step number:
 Operations are carried out in order of step, then of level (lowest first).
 Within one level's operation, writes happen in the order the rules above give
 them (spill, then item), and the root is written last. Nodes are numbered
-from 0 in this order. Every node closes after all of its children, so the
-numbering is a post-order, and the root is the last node of the build. A build
+from 0 in this order. Every node closes after all of its children, so every
+child is numbered before its parent, and the root is the last node of the
+build. The numbering is not a strict post-order: a leaf record can be
+numbered before a spill of earlier children at a higher level. A build
 of ``n`` triangles writes at most 256 nodes.
 
 Node format
@@ -313,7 +317,10 @@ The lane then sends a done event with the build's node count (1 to 256) to the
 register block, which sets the tag's done flag, stores the count and sets the
 done interrupt status. Error events (not armed, claimed, overlength) set the
 tag's error flags and the error interrupt status. Events wait in the core
-until the register block has taken them.
+until the register block has taken them. Error events of one tag merge into
+one pending set of flags, so chunks that are dropped at full rate never back
+up. When an event sets a flag in the same cycle as a write clears it, the
+event wins, and ``COUNT`` takes that event's count.
 
 Resets
 ------
@@ -335,7 +342,8 @@ Register-block reset alone (``s_axi_aresetn`` low)
   and every waiting event is marked stale. Stale builds finish writing with
   their copied descriptors, but their done and error events are discarded,
   so that an event of an old build is never reported for a new one. The
-  ``STALE_BUSY`` status bit is set while a stale build is still writing.
+  ``STALE_BUSY`` status bit is a live view of the core, not a register that
+  the reset clears, and reads 1 while a stale build is still writing.
 
 Throughput
 ----------
