@@ -1,5 +1,7 @@
 // Tree builder
-module amla_builder (
+module amla_builder #(
+    parameter int JOB_DEPTH = 4
+) (
     input  logic         clk,
     input  logic         lane_clk,
     input  logic         run,
@@ -21,8 +23,13 @@ module amla_builder (
     output logic         buffer_release,
     output logic         hold_request,
 
+    output logic         record_valid,
+    output logic [25:0]  record_address,
+    output logic [7:0]   record_first,
+    output logic [7:0]   record_extra,
+    input  logic         record_take,
+
     output logic         job_valid,
-    output logic         job_leaf_record,
     output logic         job_parent,
     output logic [3:0]   job_count,
     output logic [63:0]  job_rows,
@@ -475,7 +482,7 @@ module amla_builder (
     end
 
     // Jobs of the step: each set is the source of at most one node
-    localparam int JOB_WIDTH = 218;
+    localparam int JOB_WIDTH = 217;
 
     logic [9:0]  set_job;
     logic [7:0]  set_index [10];
@@ -502,9 +509,11 @@ module amla_builder (
     logic       remaining_leaf;
     logic [4:0] pick_even;
     logic [4:0] pick_odd;
-    logic [2:0] free_count;
-    logic [2:0] write_valid;
-    logic [JOB_WIDTH-1:0] write_data [3];
+    logic [3:0] free_count;
+    logic [2:0] record_free;
+    logic       record_write;
+    logic [1:0] write_valid;
+    logic [JOB_WIDTH-1:0] write_data [2];
 
     for (genvar port = 0; port < 5; port++) begin : g_remaining
         assign remaining_even[port] = set_job[2 * port] & ~captured_even[port];
@@ -515,9 +524,9 @@ module amla_builder (
     assign pick_even      = remaining_even & (~remaining_even + 5'd1);
     assign pick_odd       = remaining_odd & (~remaining_odd + 5'd1);
 
-    assign write_valid[0] = remaining_leaf & (free_count != 3'd0);
-    assign write_valid[1] = (remaining_even != 5'd0) & (free_count > {2'd0, write_valid[0]});
-    assign write_valid[2] = (remaining_odd != 5'd0) & (free_count > 3'(write_valid[0]) + 3'(write_valid[1]));
+    assign record_write   = remaining_leaf & (record_free != 3'd0);
+    assign write_valid[0] = (remaining_even != 5'd0) & (free_count != 4'd0);
+    assign write_valid[1] = (remaining_odd != 5'd0) & (free_count > {3'd0, write_valid[0]});
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -529,15 +538,39 @@ module amla_builder (
             captured_odd  <= 5'd0;
             captured_leaf <= 1'b0;
         end else begin
-            captured_even <= captured_even | (write_valid[1] ? pick_even : 5'd0);
-            captured_odd  <= captured_odd | (write_valid[2] ? pick_odd : 5'd0);
-            captured_leaf <= captured_leaf | write_valid[0];
+            captured_even <= captured_even | (write_valid[0] ? pick_even : 5'd0);
+            captured_odd  <= captured_odd | (write_valid[1] ? pick_odd : 5'd0);
+            captured_leaf <= captured_leaf | record_write;
         end
     end
 
-    // Leaf record entry
-    assign write_data[0] = {1'b1, 1'b0, 4'd0, 64'd0, {48'd0, merged_extra, merged_first}, 8'd0,
-                            60'd0, 6'd0, leaf_record_index, f5_chunk};
+    // Leaf records go straight to the line stream, in order of capture
+    logic [41:0] records [4];
+    logic [1:0]  record_write_pointer;
+    logic [1:0]  record_read_pointer;
+    logic [2:0]  record_used;
+
+    always_ff @(posedge clk) begin
+        if (record_write) begin
+            records[record_write_pointer] <= {ring_node_base[f5_chunk] + {18'd0, leaf_record_index}, merged_extra, merged_first};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            record_write_pointer <= 2'd0;
+            record_read_pointer  <= 2'd0;
+            record_used          <= 3'd0;
+        end else begin
+            record_write_pointer <= record_write_pointer + 2'(record_write);
+            record_read_pointer  <= record_read_pointer + 2'(record_take);
+            record_used          <= record_used + 3'(record_write) - 3'(record_take);
+        end
+    end
+
+    assign record_valid = record_used != 3'd0;
+    assign {record_address, record_extra, record_first} = records[record_read_pointer];
+    assign record_free  = 3'd4 - record_used;
 
     // Node entries from the picked sets
     for (genvar port = 0; port < 2; port++) begin : g_capture
@@ -585,7 +618,7 @@ module amla_builder (
             assign exponents[2 * axis +: 2] = (extent < 10'd256) ? 2'd0 : (extent < 10'd512) ? 2'd1 : 2'd2;
         end
 
-        assign write_data[port + 1] = {1'b0, parent, count, rows, refs, leaves, box, exponents, index, chunk};
+        assign write_data[port] = {parent, count, rows, refs, leaves, box, exponents, index, chunk};
     end
 
     // Job queue in node order
@@ -593,7 +626,7 @@ module amla_builder (
 
     amla_job_queue #(
         .WIDTH (JOB_WIDTH),
-        .DEPTH (4)
+        .DEPTH (JOB_DEPTH)
     ) u_jobs (
         .clk         (clk),
         .reset       (reset),
@@ -605,13 +638,14 @@ module amla_builder (
         .free_count  (free_count)
     );
 
-    assign {job_leaf_record, job_parent, job_count, job_rows, job_refs, job_leaves, job_box,
+    assign {job_parent, job_count, job_rows, job_refs, job_leaves, job_box,
             job_exponents, job_index, job_chunk} = job_data;
 
     // Hold conditions
     logic [2:0] step_even;
     logic [2:0] step_odd;
     logic [3:0] jobs_ahead;
+    logic [1:0] records_ahead;
     logic       jobs_unsafe;
 
     always_comb begin
@@ -623,15 +657,16 @@ module amla_builder (
         end
     end
 
-    assign jobs_ahead = {1'b0, step_even} + {1'b0, step_odd} + {3'd0, remaining_leaf}
-                      + {1'b0, next_jobs[2:0]} + {1'b0, next_jobs[5:3]} + {3'd0, next_jobs[6]}
-                      + {1'b0, later_jobs[2:0]} + {1'b0, later_jobs[5:3]} + {3'd0, later_jobs[6]};
+    assign jobs_ahead = {1'b0, step_even} + {1'b0, step_odd}
+                      + {1'b0, next_jobs[2:0]} + {1'b0, next_jobs[5:3]}
+                      + {1'b0, later_jobs[2:0]} + {1'b0, later_jobs[5:3]};
+    assign records_ahead = 2'(remaining_leaf) + 2'(next_jobs[6]) + 2'(later_jobs[6]);
 
     // Each step must be captured at its own edge, one job per port
     assign jobs_unsafe = (step_even > 3'd1) | (step_odd > 3'd1)
                        | (next_jobs[2:0] > 3'd1) | (next_jobs[5:3] > 3'd1)
                        | (later_jobs[2:0] > 3'd1) | (later_jobs[5:3] > 3'd1)
-                       | (jobs_ahead > {1'b0, free_count});
+                       | (jobs_ahead > free_count) | ({1'b0, records_ahead} > record_free);
 
     always_ff @(posedge clk) begin
         if (reset) begin

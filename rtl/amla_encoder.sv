@@ -4,7 +4,6 @@ module amla_encoder (
     input  logic         reset,
 
     input  logic         job_valid,
-    input  logic         job_leaf_record,
     input  logic         job_parent,
     input  logic [3:0]   job_count,
     input  logic [63:0]  job_rows,
@@ -27,6 +26,12 @@ module amla_encoder (
     input  logic [103:0] node_bases,
     output logic         build_done,
     output logic [1:0]   build_chunk,
+
+    input  logic         record_valid,
+    input  logic [25:0]  record_address,
+    input  logic [7:0]   record_first,
+    input  logic [7:0]   record_extra,
+    output logic         record_take,
 
     input  logic         prim_valid,
     input  logic [25:0]  prim_address,
@@ -68,7 +73,7 @@ module amla_encoder (
 
     for (genvar child = 0; child < 8; child++) begin : g_memory_bit
         assign memory_bits[child] = job_rows[8 * child + 7];
-        assign child_mask[child]  = ~job_leaf_record & (job_count > 4'(child));
+        assign child_mask[child]  = job_count > 4'(child);
     end
 
     assign pending        = started ? unread : child_mask;
@@ -160,14 +165,13 @@ module amla_encoder (
     logic [29:0] read_origin;
     logic [5:0] read_exponents;
     logic [3:0] read_count;
-    logic       read_kind;
     logic       read_root;
     logic [7:0] read_index;
     logic [1:0] read_chunk;
     logic [2:0] issue_slot [2];
 
-    assign issue_slot[0] = job_leaf_record ? 3'd0 : slot_first;
-    assign issue_slot[1] = job_leaf_record ? 3'd1 : slot_second;
+    assign issue_slot[0] = slot_first;
+    assign issue_slot[1] = slot_second;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -180,10 +184,9 @@ module amla_encoder (
     always_ff @(posedge clk) begin
         if (advance && issue) begin
             read_last      <= job_take;
-            read_write     <= {read_second | job_leaf_record, read_first | job_leaf_record};
-            read_kind      <= job_leaf_record;
-            read_root      <= ~job_parent & ~job_leaf_record;
-            read_count     <= job_leaf_record ? 4'd0 : job_count;
+            read_write     <= {read_second, read_first};
+            read_root      <= ~job_parent;
+            read_count     <= job_count;
             read_index     <= job_index;
             read_chunk     <= job_chunk;
             read_exponents <= job_exponents;
@@ -209,7 +212,6 @@ module amla_encoder (
     logic [29:0] box_origin;
     logic [5:0]  box_exponents;
     logic [3:0]  box_count;
-    logic        box_kind;
     logic        box_root;
     logic [7:0]  box_index;
     logic [1:0]  box_chunk;
@@ -232,7 +234,6 @@ module amla_encoder (
             box_origin     <= read_origin;
             box_exponents  <= read_exponents;
             box_count      <= read_count;
-            box_kind       <= read_kind;
             box_root       <= read_root;
             box_index      <= read_index;
             box_chunk      <= read_chunk;
@@ -259,7 +260,6 @@ module amla_encoder (
     logic [7:0]  line_mask;
     logic [29:0] line_origin;
     logic [5:0]  line_exponents;
-    logic        line_kind;
     logic        line_root;
     logic [25:0] line_node_address;
     logic [8:0]  line_node_count;
@@ -283,7 +283,6 @@ module amla_encoder (
                 end
                 line_origin       <= box_origin;
                 line_exponents    <= box_exponents;
-                line_kind         <= box_kind;
                 line_root         <= box_root;
                 line_chunk        <= box_chunk;
                 line_node_address <= node_base + {18'd0, box_index};
@@ -309,7 +308,7 @@ module amla_encoder (
 
     for (genvar child = 0; child < 8; child++) begin : g_line
         assign node_data[48 * child +: 48]     = line_mask[child] ? line_planes[child] : 48'd0;
-        assign node_data[442 + 8 * child +: 8] = (line_mask[child] | (line_kind & child < 2)) ? line_refs[child] : 8'd0;
+        assign node_data[442 + 8 * child +: 8] = line_mask[child] ? line_refs[child] : 8'd0;
         assign node_data[434 + child]          = line_mask[child] & line_leaves[child];
     end
 
@@ -318,32 +317,74 @@ module amla_encoder (
     assign node_data[421:418] = {2'd0, line_exponents[3:2]};
     assign node_data[425:422] = {2'd0, line_exponents[5:4]};
     assign node_data[433:426] = line_mask;
-    assign node_data[506]     = line_kind;
-    assign node_data[511:507] = 5'd0;
+    assign node_data[511:506] = 6'd0;
 
-    // Choose between primitive and node lines; a shown line stays until taken
-    logic locked;
-    logic locked_prim;
-    logic show_prim;
+    // Leaf record line
+    logic [511:0] record_data;
 
-    assign show_prim = locked ? locked_prim : prim_valid;
+    assign record_data = {5'd0, 1'b1, 48'd0, record_extra, record_first, 442'd0};
 
-    assign line_valid      = show_prim ? prim_valid : line_complete;
-    assign line_addr       = {show_prim ? prim_address : line_node_address, 6'd0};
-    assign line_data       = show_prim ? prim_data : node_data;
-    assign line_build_last = ~show_prim & line_complete & line_root;
+    // Choose the next line: primitive lines, then leaf records, then nodes.
+    // A shown line stays until it is taken.
+    logic       locked;
+    logic [1:0] locked_source;
+    logic [1:0] source;
+    logic       show_prim;
+    logic       show_record;
+
+    localparam logic [1:0] NODE   = 2'd0;
+    localparam logic [1:0] RECORD = 2'd1;
+    localparam logic [1:0] PRIM   = 2'd2;
+
+    always_comb begin
+        if (locked) begin
+            source = locked_source;
+        end else if (prim_valid) begin
+            source = PRIM;
+        end else if (record_valid) begin
+            source = RECORD;
+        end else begin
+            source = NODE;
+        end
+    end
+
+    assign show_prim   = source == PRIM;
+    assign show_record = source == RECORD;
+
+    always_comb begin
+        case (source)
+            PRIM: begin
+                line_valid = prim_valid;
+                line_addr  = {prim_address, 6'd0};
+                line_data  = prim_data;
+            end
+            RECORD: begin
+                line_valid = record_valid;
+                line_addr  = {record_address, 6'd0};
+                line_data  = record_data;
+            end
+            default: begin
+                line_valid = line_complete;
+                line_addr  = {line_node_address, 6'd0};
+                line_data  = node_data;
+            end
+        endcase
+    end
+
+    assign line_build_last = (source == NODE) & line_complete & line_root;
     assign line_count      = line_node_count;
 
-    assign prim_take = show_prim & prim_valid & line_ready;
-    assign node_take = ~show_prim & line_complete & line_ready;
+    assign prim_take   = show_prim & prim_valid & line_ready;
+    assign record_take = show_record & record_valid & line_ready;
+    assign node_take   = (source == NODE) & line_complete & line_ready;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            locked      <= 1'b0;
-            locked_prim <= 1'b0;
+            locked        <= 1'b0;
+            locked_source <= NODE;
         end else begin
-            locked      <= line_valid & ~line_ready;
-            locked_prim <= show_prim;
+            locked        <= line_valid & ~line_ready;
+            locked_source <= source;
         end
     end
 

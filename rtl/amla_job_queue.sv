@@ -1,19 +1,19 @@
 // Encoder job queue
 module amla_job_queue #(
-    parameter int WIDTH = 218,
+    parameter int WIDTH = 217,
     parameter int DEPTH = 4
 ) (
     input  logic               clk,
     input  logic               reset,
 
-    input  logic [2:0]         write_valid,
-    input  logic [WIDTH-1:0]   write_data [3],
+    input  logic [1:0]         write_valid,
+    input  logic [WIDTH-1:0]   write_data [2],
 
     output logic               read_valid,
     output logic [WIDTH-1:0]   read_data,
     input  logic               read_take,
 
-    output logic [2:0]         free_count
+    output logic [3:0]         free_count
 );
 
     localparam int POINTER = $clog2(DEPTH);
@@ -21,19 +21,18 @@ module amla_job_queue #(
     logic [WIDTH-1:0]   entries [DEPTH];
     logic [POINTER-1:0] write_pointer;
     logic [POINTER-1:0] read_pointer;
-    logic [2:0]         used;
+    logic [3:0]         used;
     logic [1:0]         write_total;
-    logic [POINTER-1:0] target [3];
+    logic [POINTER-1:0] target [2];
 
     // Place the ports' writes one after another
     assign target[0]   = write_pointer;
     assign target[1]   = write_pointer + POINTER'(write_valid[0]);
-    assign target[2]   = write_pointer + POINTER'(write_valid[0]) + POINTER'(write_valid[1]);
-    assign write_total = 2'(write_valid[0]) + 2'(write_valid[1]) + 2'(write_valid[2]);
+    assign write_total = 2'(write_valid[0]) + 2'(write_valid[1]);
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-            for (int port = 0; port < 3; port++) begin
+            for (int port = 0; port < 2; port++) begin
                 if (write_valid[port] && target[port] == POINTER'(entry)) begin
                     entries[entry] <= write_data[port];
                 end
@@ -45,16 +44,16 @@ module amla_job_queue #(
         if (reset) begin
             write_pointer <= '0;
             read_pointer  <= '0;
-            used          <= 3'd0;
+            used          <= 4'd0;
         end else begin
             write_pointer <= write_pointer + POINTER'(write_total);
             read_pointer  <= read_pointer + POINTER'(read_take);
-            used          <= used + 3'(write_total) - 3'(read_take);
+            used          <= used + 4'(write_total) - 4'(read_take);
         end
     end
 
-    assign read_valid = used != 3'd0;
+    assign read_valid = used != 4'd0;
     assign read_data  = entries[read_pointer];
-    assign free_count = 3'(DEPTH) - used;
+    assign free_count = 4'(DEPTH) - used;
 
 endmodule

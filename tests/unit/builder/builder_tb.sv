@@ -1,6 +1,10 @@
 // Builder and encoder unit testbench
 `timescale 1ns / 1ps
 
+`ifndef JOB_DEPTH
+`define JOB_DEPTH 4
+`endif
+
 module builder_tb;
 
     localparam int WORDS = 1 << 20;
@@ -46,8 +50,12 @@ module builder_tb;
     logic        hold_request;
 
     // Builder to encoder
+    logic         record_valid;
+    logic [25:0]  record_address;
+    logic [7:0]   record_first;
+    logic [7:0]   record_extra;
+    logic         record_take;
     logic         job_valid;
-    logic         job_leaf_record;
     logic         job_parent;
     logic [3:0]   job_count;
     logic [63:0]  job_rows;
@@ -87,7 +95,9 @@ module builder_tb;
         .gated_clk   (lane_clk)
     );
 
-    amla_builder u_builder (
+    amla_builder #(
+        .JOB_DEPTH (`JOB_DEPTH)
+    ) u_builder (
         .clk             (clk),
         .lane_clk        (lane_clk),
         .run             (run),
@@ -105,8 +115,12 @@ module builder_tb;
         .ctx_prim_base   (ctx_prim_base),
         .buffer_release  (buffer_release),
         .hold_request    (hold_request),
+        .record_valid    (record_valid),
+        .record_address  (record_address),
+        .record_first    (record_first),
+        .record_extra    (record_extra),
+        .record_take     (record_take),
         .job_valid       (job_valid),
-        .job_leaf_record (job_leaf_record),
         .job_parent      (job_parent),
         .job_count       (job_count),
         .job_rows        (job_rows),
@@ -135,8 +149,12 @@ module builder_tb;
     amla_encoder u_encoder (
         .clk             (clk),
         .reset           (reset),
+        .record_valid    (record_valid),
+        .record_address  (record_address),
+        .record_first    (record_first),
+        .record_extra    (record_extra),
+        .record_take     (record_take),
         .job_valid       (job_valid),
-        .job_leaf_record (job_leaf_record),
         .job_parent      (job_parent),
         .job_count       (job_count),
         .job_rows        (job_rows),
