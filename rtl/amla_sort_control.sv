@@ -18,7 +18,7 @@ module amla_sort_control #(
     output logic [38:0] out_entry
 );
 
-    localparam int COUNT = LEVEL + 3;
+    localparam int COUNT = LEVEL + 2;
 
     logic [LEVEL:0]   position;
     logic             run_start;
@@ -26,11 +26,9 @@ module amla_sort_control #(
     logic             a_only_end;
     logic [COUNT-1:0] a_only_in;
     logic [COUNT-1:0] a_only_out;
-    logic [COUNT-1:0] stamp_first;
-    logic [COUNT-1:0] stamp_second;
-    logic [1:0]       stamp_count;
-    logic             stamp_push;
-    logic             stamp_pop;
+    logic [1:0]       b_waiting;
+    logic             a_only_finish;
+    logic             count_match;
     logic             a_done;
     logic             b_done;
     logic             b_started;
@@ -73,45 +71,35 @@ module amla_sort_control #(
         end
     end
 
-    // Each second run carries the count of single-run pairs that arrived
-    // before it. The merge compares it with its own count to tell whether
-    // the pair it works on has a second run, because a later pair's second
-    // run can already wait in queue B when a short chunk's pair starts.
-    assign stamp_push = b_start;
-    assign stamp_pop = pop_b && !b_started;
-
+    // Count second runs that have begun to arrive but not to leave. While
+    // one waits, the pair being merged has a second run: a stage holds at
+    // most one run and one arrival, so a single-run pair has always left
+    // before a later pair's second run can arrive.
     always_ff @(posedge clk) begin
         if (reset) begin
-            stamp_count <= '0;
+            b_waiting <= '0;
         end else begin
-            stamp_count <= stamp_count + stamp_push - stamp_pop;
+            b_waiting <= b_waiting + b_start - (pop_b && !b_started);
         end
     end
 
+    // Compare the pair counts in a register
+    // The next flag is picked by the late finish signal from comparisons of
+    // registers, so the counters stay out of the merge loop.
+    assign a_only_finish = finish && a_only;
+
     always_ff @(posedge clk) begin
-        if (stamp_pop) begin
-            if (stamp_count == 2'd2) begin
-                stamp_first <= stamp_second;
-            end else begin
-                stamp_first <= a_only_in;
-            end
-            stamp_second <= a_only_in;
-        end else if (stamp_push) begin
-            if (stamp_count == 2'd0) begin
-                stamp_first <= a_only_in;
-            end
-            stamp_second <= a_only_in;
+        if (reset) begin
+            count_match <= 1'b1;
+        end else if (a_only_end && !a_only_finish) begin
+            count_match <= (a_only_in + 1'b1 == a_only_out);
+        end else if (a_only_finish && !a_only_end) begin
+            count_match <= (a_only_in == a_only_out + 1'b1);
         end
     end
 
     // Choose the next entry
-    always_comb begin
-        if (stamp_count != 2'd0) begin
-            a_only = !b_started && (stamp_first != a_only_out);
-        end else begin
-            a_only = !b_started && (a_only_in != a_only_out);
-        end
-    end
+    assign a_only = !b_started && (b_waiting == '0) && !count_match;
 
     assign a_wins = head_a[39:2] < head_b[39:2];
 
@@ -145,7 +133,7 @@ module amla_sort_control #(
             b_done <= 1'b0;
             b_started <= 1'b0;
             pair_chunk_end <= 1'b0;
-            if (a_only) begin
+            if (a_only_finish) begin
                 a_only_out <= a_only_out + 1'b1;
             end
         end else begin

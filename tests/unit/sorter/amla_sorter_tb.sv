@@ -285,6 +285,17 @@ module amla_sorter_tb;
         end
         drain("mixed chunks with gaps 0 to 20");
 
+        // Tiny chunks between long ones, so single-run pairs meet second runs
+        for (int n = 0; n < 40; n++) begin
+            send_chunk($urandom_range(0, 1) ? 256 : $urandom_range(129, 256), $urandom_range(0, PATTERNS - 1), 0);
+            repeat ($urandom_range(1, 4)) begin
+                send_chunk($urandom_range(1, 3), $urandom_range(0, PATTERNS - 1), 0);
+                idle($urandom_range(0, 1));
+            end
+            send_chunk(1 << $urandom_range(0, 8), $urandom_range(0, PATTERNS - 1), 0);
+        end
+        drain("tiny chunks between long ones");
+
         // Idle cycles inside chunks
         for (int n = 0; n < 30; n++) begin
             send_chunk($urandom_range(1, 256), $urandom_range(0, PATTERNS - 1), $urandom_range(1, 30));
