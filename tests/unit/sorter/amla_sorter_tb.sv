@@ -14,6 +14,7 @@ module amla_sorter_tb;
     localparam int PATTERNS = 6;
 
     int boundary_lengths [11] = '{31, 32, 33, 63, 64, 65, 127, 128, 129, 200, 255};
+    int latency_lengths [14] = '{1, 2, 3, 4, 8, 16, 32, 33, 64, 100, 128, 129, 200, 256};
 
     logic        clk = 1'b0;
     logic        reset = 1'b1;
@@ -52,6 +53,7 @@ module amla_sorter_tb;
     int          chunks_checked = 0;
     int          entries_checked = 0;
     int          worst_latency = 0;
+    int          chunk_latency = 0;
     int          group_failures = 0;
     int          groups_passed = 0;
     int          groups_failed = 0;
@@ -89,7 +91,10 @@ module amla_sorter_tb;
                 open_gapless = chunk_gapless.size() > 0 && chunk_gapless[0];
                 if (last_in_cycle.size() == 0) begin
                     fail("chunk output began before its last entry arrived");
-                end else if (chunk_timed.size() > 0 && chunk_timed[0]) begin
+                end else begin
+                    chunk_latency = cycle - last_in_cycle[0];
+                end
+                if (last_in_cycle.size() != 0 && chunk_timed.size() > 0 && chunk_timed[0]) begin
                     latency = cycle - last_in_cycle[0];
                     if (latency > worst_latency) begin
                         worst_latency = latency;
@@ -165,6 +170,15 @@ module amla_sorter_tb;
         in_index <= 'x;
         in_last <= 1'b0;
         repeat (cycles) @(posedge clk);
+    endtask
+
+    task automatic wait_empty();
+        int waited;
+        waited = 0;
+        while (expected.size() != 0 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
     endtask
 
     // Wait until every sent chunk has left
@@ -311,6 +325,28 @@ module amla_sorter_tb;
             idle(($urandom_range(0, 3) == 0) ? $urandom_range(0, 20) : 0);
         end
         drain("random traffic");
+
+        // Latency of lone chunks by length
+        // A stage whose runs are at least as long as the chunk waits for the
+        // chunk's last entry, so the expected figure is 17 cycles plus the
+        // sum over the stages of min(2**s, length - 1), less length - 1.
+        foreach (latency_lengths[i]) begin
+            int length;
+            int expected_latency;
+            length = latency_lengths[i];
+            expected_latency = 17 - (length - 1);
+            for (int stage = 0; stage < 8; stage++) begin
+                expected_latency += ((1 << stage) < length - 1) ? (1 << stage) : length - 1;
+            end
+            idle(10);
+            send_chunk(length, RANDOM, 0);
+            wait_empty();
+            $display("sorter: chunk of %0d entries leaves %0d cycles after its last entry", length, chunk_latency);
+            if (chunk_latency != expected_latency) begin
+                fail($sformatf("chunk of %0d entries: latency %0d, expected %0d", length, chunk_latency, expected_latency));
+            end
+        end
+        drain("latency by chunk length");
 
         // Reset with a chunk and a half in flight
         send_chunk(256, RANDOM, 0);
