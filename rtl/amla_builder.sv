@@ -644,8 +644,11 @@ module amla_builder #(
     // Hold conditions
     logic [2:0] step_even;
     logic [2:0] step_odd;
+    logic       third_step;
     logic [3:0] jobs_ahead;
     logic [1:0] records_ahead;
+    logic [4:0] jobs_room;
+    logic [3:0] records_room;
     logic       jobs_unsafe;
 
     always_comb begin
@@ -657,16 +660,22 @@ module amla_builder #(
         end
     end
 
-    assign jobs_ahead = {1'b0, step_even} + {1'b0, step_odd}
-                      + {1'b0, next_jobs[2:0]} + {1'b0, next_jobs[5:3]}
-                      + {1'b0, later_jobs[2:0]} + {1'b0, later_jobs[5:3]};
-    assign records_ahead = 2'(remaining_leaf) + 2'(next_jobs[6]) + 2'(later_jobs[6]);
+    // Count the jobs of the steps that can still run before a hold raised
+    // now takes effect: the third step only if the lane runs and no hold is
+    // pending. A job the encoder takes now frees its entry at the next edge.
+    assign third_step   = run & ~hold_request;
+    assign jobs_ahead   = {1'b0, step_even} + {1'b0, step_odd}
+                        + {1'b0, next_jobs[2:0]} + {1'b0, next_jobs[5:3]}
+                        + (third_step ? {1'b0, later_jobs[2:0]} + {1'b0, later_jobs[5:3]} : 4'd0);
+    assign records_ahead = 2'(remaining_leaf) + 2'(next_jobs[6]) + 2'(third_step & later_jobs[6]);
+    assign jobs_room     = {1'b0, free_count} + {4'd0, job_take};
+    assign records_room  = {1'b0, record_free} + {3'd0, record_take};
 
     // Each step must be captured at its own edge, one job per port
     assign jobs_unsafe = (step_even > 3'd1) | (step_odd > 3'd1)
                        | (next_jobs[2:0] > 3'd1) | (next_jobs[5:3] > 3'd1)
                        | (later_jobs[2:0] > 3'd1) | (later_jobs[5:3] > 3'd1)
-                       | (jobs_ahead > free_count) | ({1'b0, records_ahead} > record_free);
+                       | ({1'b0, jobs_ahead} > jobs_room) | ({2'd0, records_ahead} > records_room);
 
     always_ff @(posedge clk) begin
         if (reset) begin

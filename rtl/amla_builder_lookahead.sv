@@ -167,7 +167,6 @@ module amla_builder_lookahead (
 
     // Rank each level's writes within its chunk
     logic [4:0] rank_value [10];
-    logic [4:0] increment_value [4];
 
     always_comb begin
         for (int level = 0; level < 10; level++) begin
@@ -178,40 +177,73 @@ module amla_builder_lookahead (
                 end
             end
         end
-        for (int slot = 0; slot < 4; slot++) begin
-            increment_value[slot] = {4'd0, first_leaf_record && first_leaf_chunk == 2'(slot)};
-            increment_value[slot] = increment_value[slot] + {4'd0, first_root && first_root_chunk == 2'(slot)};
-            for (int level = 0; level < 10; level++) begin
-                if (first_chunk[level] == 2'(slot)) begin
-                    increment_value[slot] = increment_value[slot] + {4'd0, first_spill[level]} + {4'd0, first_item_node[level]};
-                end
-            end
-        end
     end
 
-    // Second and third stages
+    // Second stage: ranks, and the step's writes again for the chunk counts
     logic [49:0] second_ranks;
-    logic [19:0] second_increments;
+    logic [9:0]  second_spill;
+    logic [9:0]  second_item_node;
+    logic        second_leaf_record;
+    logic        second_root;
+    logic [1:0]  second_leaf_chunk;
+    logic [1:0]  second_root_chunk;
+    logic [1:0]  second_chunk [10];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            second_increments <= '0;
-            next_jobs         <= '0;
-            increments        <= '0;
+            second_spill       <= '0;
+            second_item_node   <= '0;
+            second_leaf_record <= 1'b0;
+            second_root        <= 1'b0;
+            next_jobs          <= '0;
         end else if (advance) begin
-            for (int slot = 0; slot < 4; slot++) begin
-                second_increments[5 * slot +: 5] <= increment_value[slot];
-            end
-            next_jobs  <= later_jobs;
-            increments <= second_increments;
+            second_spill       <= first_spill;
+            second_item_node   <= first_item_node;
+            second_leaf_record <= first_leaf_record;
+            second_root        <= first_root;
+            next_jobs          <= later_jobs;
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance) begin
+            second_leaf_chunk <= first_leaf_chunk;
+            second_root_chunk <= first_root_chunk;
             for (int level = 0; level < 10; level++) begin
+                second_chunk[level]          <= first_chunk[level];
                 second_ranks[5 * level +: 5] <= rank_value[level];
             end
+        end
+    end
+
+    // Count each chunk's writes of the step
+    logic [4:0] increment_value [4];
+
+    always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+            increment_value[slot] = {4'd0, second_leaf_record && second_leaf_chunk == 2'(slot)};
+            increment_value[slot] = increment_value[slot] + {4'd0, second_root && second_root_chunk == 2'(slot)};
+            for (int level = 0; level < 10; level++) begin
+                if (second_chunk[level] == 2'(slot)) begin
+                    increment_value[slot] = increment_value[slot] + {4'd0, second_spill[level]} + {4'd0, second_item_node[level]};
+                end
+            end
+        end
+    end
+
+    // Third stage, aligned with the levels
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            increments <= '0;
+        end else if (advance) begin
+            for (int slot = 0; slot < 4; slot++) begin
+                increments[5 * slot +: 5] <= increment_value[slot];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
             ranks <= second_ranks;
         end
     end

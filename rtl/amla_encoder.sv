@@ -76,9 +76,27 @@ module amla_encoder (
         assign child_mask[child]  = job_count > 4'(child);
     end
 
+    // A node box that lost its write port waits one entry deep; a read of
+    // that row holds until the write is done
+    logic        waiting_valid;
+    logic        waiting_memory;
+    logic [6:0]  waiting_row;
+    logic [59:0] waiting_box;
+    logic [1:0]  builder_uses;
+    logic        waiting_go;
+    logic        direct_write;
+    logic        to_waiting;
+    logic [7:0]  blocked;
+
+    assign builder_uses = {box_write & box_memory, box_write & ~box_memory};
+
+    for (genvar child = 0; child < 8; child++) begin : g_blocked
+        assign blocked[child] = waiting_valid & (job_rows[8 * child +: 8] == {waiting_memory, waiting_row});
+    end
+
     assign pending        = started ? unread : child_mask;
-    assign pending_first  = pending & ~memory_bits;
-    assign pending_second = pending & memory_bits;
+    assign pending_first  = pending & ~memory_bits & ~blocked;
+    assign pending_second = pending & memory_bits & ~blocked;
     assign pick_first     = pending_first & (~pending_first + 8'd1);
     assign pick_second    = pending_second & (~pending_second + 8'd1);
     assign remaining      = pending & ~pick_first & ~pick_second;
@@ -98,21 +116,33 @@ module amla_encoder (
         end
     end
 
-    // Write the node's own box over its first child's row, which is read in the
-    // job's first cycle; the builder's leaf write keeps the port when both want it
-    assign issue      = job_valid & advance;
-    assign need_own   = job_parent & ~own_done;
-    assign own_memory = job_rows[7];
-    assign own_write  = issue & need_own & ~(box_write & box_memory == own_memory);
-    assign job_take   = issue & (remaining == 8'd0) & (~need_own | own_write);
+    // Write the node's own box over its first child's row once that row has
+    // been read. The builder's leaf writes keep their port.
+    assign issue        = job_valid & advance;
+    assign need_own     = job_parent & ~own_done & (~pending[0] | pick_first[0] | pick_second[0]);
+    assign own_memory   = job_rows[7];
+    assign waiting_go   = waiting_valid & ~builder_uses[waiting_memory];
+    assign direct_write = issue & need_own & ~builder_uses[own_memory]
+                        & ~(waiting_go & waiting_memory == own_memory);
+    assign to_waiting   = issue & need_own & ~direct_write & (~waiting_valid | waiting_go);
+    assign own_write    = direct_write | to_waiting;
+    assign job_take     = issue & (remaining == 8'd0) & (~need_own | own_write);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            started  <= 1'b0;
-            own_done <= 1'b0;
-        end else if (issue) begin
-            started  <= ~job_take;
-            own_done <= ~job_take & (own_done | own_write);
+            started       <= 1'b0;
+            own_done      <= 1'b0;
+            waiting_valid <= 1'b0;
+        end else begin
+            if (issue) begin
+                started  <= ~job_take;
+                own_done <= ~job_take & (own_done | own_write);
+            end
+            if (to_waiting) begin
+                waiting_valid <= 1'b1;
+            end else if (waiting_go) begin
+                waiting_valid <= 1'b0;
+            end
         end
     end
 
@@ -120,11 +150,16 @@ module amla_encoder (
         if (issue) begin
             unread <= remaining;
         end
+        if (to_waiting) begin
+            waiting_memory <= own_memory;
+            waiting_row    <= job_rows[6:0];
+            waiting_box    <= job_box;
+        end
     end
 
     // Release every child row except the one that takes the node's box
-    assign row_release[0]       = issue & read_first & ~(job_parent & pick_first[0]);
-    assign row_release[1]       = issue & read_second & ~(job_parent & pick_second[0]);
+    assign row_release[0]        = issue & read_first & ~(job_parent & pick_first[0]);
+    assign row_release[1]        = issue & read_second & ~(job_parent & pick_second[0]);
     assign row_release_row[6:0]  = job_rows[8 * slot_first +: 7];
     assign row_release_row[13:7] = job_rows[8 * slot_second +: 7];
 
@@ -132,15 +167,19 @@ module amla_encoder (
     logic [63:0] read_data [2];
 
     for (genvar memory = 0; memory < 2; memory++) begin : g_memory
-        logic       write_enable;
-        logic [6:0] write_address;
+        logic        write_enable;
+        logic [6:0]  write_address;
         logic [63:0] write_data;
-        logic       read_enable;
-        logic [6:0] read_address;
+        logic        read_enable;
+        logic [6:0]  read_address;
+        logic        waiting_here;
+        logic        direct_here;
 
-        assign write_enable  = (box_write & box_memory == 1'(memory)) | (own_write & own_memory == 1'(memory));
-        assign write_address = (box_write & box_memory == 1'(memory)) ? box_row : job_rows[6:0];
-        assign write_data    = {4'd0, (box_write & box_memory == 1'(memory)) ? box_data : job_box};
+        assign waiting_here  = waiting_go & (waiting_memory == 1'(memory));
+        assign direct_here   = direct_write & (own_memory == 1'(memory));
+        assign write_enable  = builder_uses[memory] | waiting_here | direct_here;
+        assign write_address = builder_uses[memory] ? box_row : waiting_here ? waiting_row : job_rows[6:0];
+        assign write_data    = {4'd0, builder_uses[memory] ? box_data : waiting_here ? waiting_box : job_box};
         assign read_enable   = issue & ((memory == 0) ? read_first : read_second);
         assign read_address  = (memory == 0) ? job_rows[8 * slot_first +: 7] : job_rows[8 * slot_second +: 7];
 

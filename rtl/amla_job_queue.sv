@@ -27,7 +27,8 @@ module amla_job_queue #(
 
     // Place the ports' writes one after another
     assign target[0]   = write_pointer;
-    assign target[1]   = write_pointer + POINTER'(write_valid[0]);
+    assign target[1]   = (write_valid[0] && write_pointer == POINTER'(DEPTH - 1)) ? '0
+                       : write_pointer + POINTER'(write_valid[0]);
     assign write_total = 2'(write_valid[0]) + 2'(write_valid[1]);
 
     always_ff @(posedge clk) begin
@@ -46,8 +47,14 @@ module amla_job_queue #(
             read_pointer  <= '0;
             used          <= 4'd0;
         end else begin
-            write_pointer <= write_pointer + POINTER'(write_total);
-            read_pointer  <= read_pointer + POINTER'(read_take);
+            if (write_valid[1]) begin
+                write_pointer <= (target[1] == POINTER'(DEPTH - 1)) ? '0 : target[1] + POINTER'(1);
+            end else if (write_valid[0]) begin
+                write_pointer <= target[1];
+            end
+            if (read_take) begin
+                read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + POINTER'(1);
+            end
             used          <= used + 4'(write_total) - 4'(read_take);
         end
     end

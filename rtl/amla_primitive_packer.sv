@@ -18,7 +18,6 @@ module amla_primitive_packer (
 );
 
     logic [31:0]  slots [16];
-    logic [15:0]  filled;
     logic [3:0]   position;
     logic [3:0]   line_number;
     logic [31:0]  waiting_id [2];
@@ -52,17 +51,11 @@ module amla_primitive_packer (
             line_valid  <= 1'b0;
             position    <= 4'd0;
             line_number <= 4'd0;
-            filled      <= '0;
         end else begin
             if (line_take) begin
                 line_valid <= 1'b0;
             end
             if (write) begin
-                if (position == 4'd0) begin
-                    filled <= 16'd1;
-                end else begin
-                    filled[position] <= 1'b1;
-                end
                 if (completes) begin
                     line_valid  <= 1'b1;
                     position    <= 4'd0;
@@ -74,12 +67,17 @@ module amla_primitive_packer (
         end
     end
 
+    // Start each line from zeros, so that a chunk's short last line is padded
     always_ff @(posedge clk) begin
-        if (write) begin
-            slots[position] <= source_id;
-            if (position == 4'd0) begin
-                line_address <= base + {22'd0, line_number};
+        for (int slot = 0; slot < 16; slot++) begin
+            if (write && position == 4'(slot)) begin
+                slots[slot] <= source_id;
+            end else if (write && position == 4'd0) begin
+                slots[slot] <= 32'd0;
             end
+        end
+        if (write && position == 4'd0) begin
+            line_address <= base + {22'd0, line_number};
         end
     end
 
@@ -115,7 +113,7 @@ module amla_primitive_packer (
     assign hold = (line_valid & ~line_take) | (waiting_count != 2'd0) | push;
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_data
-        assign line_data[32 * slot +: 32] = filled[slot] ? slots[slot] : 32'd0;
+        assign line_data[32 * slot +: 32] = slots[slot];
     end
 
 endmodule

@@ -7,24 +7,16 @@ import os
 import random
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import tree_reference  # noqa: E402
-
-
-def morton(cx, cy, cz):
-    key = 0
-    for bit in range(10):
-        key |= ((cx >> bit) & 1) << (3 * bit + 2)
-        key |= ((cy >> bit) & 1) << (3 * bit + 1)
-        key |= ((cz >> bit) & 1) << (3 * bit)
-    return key
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+import amla_model  # noqa: E402
+import geometry  # noqa: E402
 
 
 def cell_box(cells):
-    """Box and key of a triangle given its three vertex cells."""
-    box = tuple((min(c[a] for c in cells), max(c[a] for c in cells)) for a in range(3))
-    centroid = [(low + high) >> 1 for low, high in box]
-    return morton(*centroid), box
+    """Key and box (x low, x high, y low, ...) of a triangle given its three vertex cells."""
+    box = tuple(f(c[a] for c in cells) for a in range(3) for f in (min, max))
+    centroid = [(box[2 * a] + box[2 * a + 1]) >> 1 for a in range(3)]
+    return amla_model.morton_key(centroid), box
 
 
 def point(x, y, z):
@@ -59,7 +51,16 @@ def surface_patch(rnd, kind):
     return triangles
 
 
+def model_chunk(workload, seed):
+    """Keys and boxes of a reference-model workload chunk, in arrival order."""
+    triangles, descriptor = geometry.chunk(workload, seed)
+    build = amla_model.Build(descriptor, triangles)
+    return list(zip(build.keys, build.boxes))
+
+
 def chunk_of(name, rnd):
+    if name in geometry.WORKLOADS:
+        return model_chunk(name, rnd.randrange(1 << 16))
     if name == 'one':
         return [point(3, 700, 9)]
     if name == 'two':
@@ -104,6 +105,9 @@ SUITES = {
     'plane': ['plane'],
     'random': ['points', 'random', 'random', 'clustered', 'clustered'],
     'surface': ['sphere', 'height', 'height', 'sphere', 'height', 'height'],
+    'workload': list(geometry.SURFACES) * 2,
+    'workload_long': list(geometry.SURFACES) * 10,
+    'adversarial': [name for name in geometry.WORKLOADS if name not in geometry.SURFACES],
     'mixed': ['one', 'two', 'one', 'two_equal', 'one', 'equal', 'one', 'spill', 'random', 'one', 'one',
               'one', 'one', 'strand_z', 'clustered', 'two', 'height', 'one'],
 }
@@ -124,12 +128,16 @@ def write_suite(path, names, seed):
         keys = [triangles[a][0] for a in order]
         boxes = [triangles[a][1] for a in order]
         sorted_ids = [ids[a] for a in order]
-        lines, count = tree_reference.expected_lines(keys, boxes, sorted_ids, node_base, prim_base)
+        nodes = amla_model.Builder(keys, boxes).run()
+        lines = [(node_base + 64 * index, node.encode()) for index, node in enumerate(nodes)]
+        lines += [(prim_base + 64 * index, line)
+                  for index, line in enumerate(amla_model.primitive_lines(sorted_ids))]
+        count = len(nodes)
         words += [n, node_base >> 6, prim_base >> 6, count]
         for a in order:
             words += [triangles[a][0], a]
         for a in range(n):
-            packed = tree_reference.pack_box(triangles[a][1])
+            packed = amla_model.pack_box(triangles[a][1])
             words += [packed & 0xFFFFFFFF, packed >> 32, ids[a]]
         words.append(len(lines))
         for address, line in lines:
