@@ -78,9 +78,12 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 early: $(NETLIST)
 	signoff run signoff/$(TOP).toml --early $(NETLIST)
 
+# Layout
+include flow/layout.mk
+
 # Later stages
 # The layout, testbench, model and sign-off rules replace these recipes.
-place route bench model signoff:
+route bench model signoff:
 	@echo "make $@: no rules for this stage yet" >&2
 	@false
 

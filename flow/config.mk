@@ -1,0 +1,78 @@
+# Amla-BVH layout settings
+
+export DESIGN_NAME     = amla_bvh
+export DESIGN_NICKNAME = amla_bvh
+export PLATFORM        = asap7
+
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export LAYOUT_DIR
+
+# Netlist and constraints
+# The netlist comes from synthesis and is copied into the results folder as
+# 1_2_yosys.v before the first stage, so the flow never synthesizes itself.
+LAYOUT_NETLIST ?= $(LAYOUT_DIR)/../build/synth/amla_bvh.v
+LAYOUT_SDC     ?= $(LAYOUT_DIR)/../constraints/amla_bvh.sdc
+export VERILOG_FILES = $(LAYOUT_NETLIST)
+export SDC_FILE      = $(LAYOUT_SDC)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64 \
+              fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The SRAM views are typical only, so both corners read the same file.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# M8 and M9 carry only the grid but need a resistance for grid analysis.
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
+
+# Floorplan
+export OUTLINE_UTILIZATION = 62
+export OUTLINE_ASPECT      = 2.5
+export OUTLINE_MARGIN      = 2.16
+export SCAN_FLOP_MASTER    = SDFHx1_ASAP7_75t_L
+export PLAIN_FLOP_PATTERN  = DFFHQN*
+
+export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(LAYOUT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
+
+# Pins
+# The band under the north pins is sized for each port's register, its port
+# buffer and four hold buffers of the later repair.
+export NORTH_PIN_BAND_BUFFER  = BUFx2_ASAP7_75t_L
+export NORTH_PIN_BAND_BUFFERS = 5
+export NORTH_PIN_BAND_DENSITY = 50
+
+# Macros and keep-outs
+# Each channel takes the hold buffers of the two memories whose pins face it.
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export MACRO_CHANNEL       = 8.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+
+# Power grid
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export SCAN_CHAINS                   = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/port_registers.tcl
+export PLACE_DENSITY                 = 0.68
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+# Runs
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,63 @@
+# Layout stages
+
+# Every stage runs the OpenROAD flow on the synthesized netlist with the
+# settings and scripts in flow/. Each stage keeps its databases in the flow's
+# results folder and is redone only when the content of its inputs changes.
+LAYOUT_DIR := flow
+LAYOUT_WORK ?= $(BUILD)/flow
+LAYOUT_THREADS := 8
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
+LAYOUT_IMAGE ?= doc/amla_bvh_placed.png
+LAYOUT_SETTINGS = $(LAYOUT_DIR)/config.mk $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/layer_rc.tcl
+LAYOUT_VERSION = $(PLACE_ROUTE_VERSION)
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+    LAYOUT_NETLIST=$(abspath $(NETLIST)) LAYOUT_SDC=$(abspath $(SDC)) \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(LAYOUT_THREADS)
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES)))
+
+.PHONY: floorplan place picture check-floorplan
+
+# Floorplan, macros, taps, power grid and the scan swap
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+
+$(LAYOUT_WORK)/floorplan.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl),$(LAYOUT_VERSION))
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_WORK)/floorplan.sha256
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth do-floorplan
+	ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(LAYOUT_RESULTS)/2_floorplan.def) \
+	    $(LAYOUT_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
+
+# Placement with scan stitching, then timing, limits and congestion
+place: $(LAYOUT_RESULTS)/3_place.odb
+
+$(LAYOUT_WORK)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,scan_stitch.tcl port_registers.tcl report_place.tcl),$(LAYOUT_VERSION))
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.sha256
+	$(LAYOUT_FLOW) do-place
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/report_place.tcl) RUN_LOG_NAME_STEM=3_report
+	@cat $(LAYOUT_REPORTS)/3_place_setup.txt
+
+# Picture of the placed design, drawn by OpenROAD from the placed DEF
+picture: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(LAYOUT_RESULTS)/3_place.odb scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_IMAGE=$@ \
+	    LAYOUT_IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+
+# Placed design against the floorplan targets
+check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
+	    --floorplan-def $(LAYOUT_RESULTS)/2_floorplan.def --config $(LAYOUT_DIR)/config.mk \
+	    --lef $(LAYOUT_LEFS)

@@ -1,0 +1,173 @@
+# Pin placement
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr { [$core xMin] / double($dbu) }]
+set core_y0 [expr { [$core yMin] / double($dbu) }]
+set core_x1 [expr { [$core xMax] / double($dbu) }]
+set core_y1 [expr { [$core yMax] / double($dbu) }]
+
+# Ports of one bus or bit, lowest bit first
+proc ports_named { name } {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if { $port eq $name } {
+      lappend found [list -1 $port]
+    } elseif { [string first "$name\[" $port] == 0 && [regexp {\[([0-9]+)\]$} $port -> bit] } {
+      lappend found [list $bit $port]
+    }
+  }
+  if { [llength $found] == 0 } {
+    utl::error FLW 501 "Pins: no port named $name"
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+# Track positions of a layer along its own direction
+proc track_positions { layer_name } {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { [$layer getDirection] eq "VERTICAL" } {
+    set positions [$grid getGridX]
+  } else {
+    set positions [$grid getGridY]
+  }
+  return [lmap position $positions { expr { $position / double($dbu) } }]
+}
+
+# Nearest free track to a position
+proc snap_to_track { tracks position used_name } {
+  upvar $used_name used
+  set best ""
+  foreach track $tracks {
+    if { [info exists used($track)] } {
+      continue
+    }
+    if { $best eq "" || abs($track - $position) < abs($best - $position) } {
+      set best $track
+    }
+  }
+  set used($best) 1
+  return $best
+}
+
+# Spread ports evenly over a stretch of one edge
+proc place_edge { edge ports start end layers } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set count [llength $ports]
+  set pitch [expr { ($end - $start) / double($count) }]
+  foreach layer $layers {
+    set tracks($layer) [track_positions $layer]
+  }
+  set index 0
+  foreach port $ports {
+    set layer [lindex $layers [expr { $index % [llength $layers] }]]
+    set along [expr { $start + ($index + 0.5) * $pitch }]
+    set along [snap_to_track $tracks($layer) $along used_$layer]
+    switch $edge {
+      north { set location [list $along [expr { [$die yMax] / double($dbu) }]] }
+      south { set location [list $along [expr { [$die yMin] / double($dbu) }]] }
+      west { set location [list [expr { [$die xMin] / double($dbu) }] $along] }
+      east { set location [list [expr { [$die xMax] / double($dbu) }] $along] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  return $pitch
+}
+
+# North edge in the L2 port stack's order
+set north_ports {}
+foreach slot {tri0 node tri1} {
+  if { $slot eq "node" } {
+    set fields {valid ready addr data}
+  } else {
+    set fields {valid ready last tag id data}
+  }
+  foreach field $fields {
+    lappend north_ports {*}[ports_named ${slot}_${field}]
+  }
+}
+
+# Alternate M5 and M7 where M5 alone would leave under four tracks a pin
+set m5_pitch [expr { [[$tech findLayer M5] getPitch] / double($dbu) }]
+set north_pitch [expr { ($core_x1 - $core_x0) / [llength $north_ports] }]
+if { $north_pitch < 4 * $m5_pitch } {
+  set north_layers {M5 M7}
+} else {
+  set north_layers {M5}
+}
+place_edge north $north_ports $core_x0 $core_x1 $north_layers
+puts [format "Pins: %d on the north edge, %.3f um apart, on %s" \
+  [llength $north_ports] $north_pitch [join $north_layers " and "]]
+
+# Reserve the band under the north pins
+# The band holds the port registers with their buffers and the hold repair
+# that comes later, at the given density. It is soft, so the global placer
+# keeps all logic out of it and the port registers are moved in by script.
+set flop_master [[ord::get_db] findMaster $::env(SCAN_FLOP_MASTER)]
+set buffer_master [[ord::get_db] findMaster $::env(NORTH_PIN_BAND_BUFFER)]
+set port_cell_area [expr { ([$flop_master getWidth] * [$flop_master getHeight] \
+  + $::env(NORTH_PIN_BAND_BUFFERS) * [$buffer_master getWidth] * [$buffer_master getHeight]) \
+  / double($dbu) / $dbu }]
+set band_depth [expr { [llength $north_ports] * $port_cell_area \
+  / ($core_x1 - $core_x0) / ($::env(NORTH_PIN_BAND_DENSITY) / 100.0) }]
+set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
+set band_depth [expr { ceil($band_depth / $row_height) * $row_height }]
+create_blockage -region [list $core_x0 [expr { $core_y1 - $band_depth }] $core_x1 $core_y1] -soft
+puts [format "Pins: north band %.2f um deep for %d %% density" $band_depth $::env(NORTH_PIN_BAND_DENSITY)]
+
+# West edge, register block ports from the top down
+set west_ports {}
+foreach name {
+  s_axi_aclk s_axi_aresetn
+  s_axi_awaddr s_axi_awvalid s_axi_awready
+  s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+  s_axi_bresp s_axi_bvalid s_axi_bready
+  s_axi_araddr s_axi_arvalid s_axi_arready
+  s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
+  irq scan_en scan_in scan_out
+} {
+  lappend west_ports {*}[ports_named $name]
+}
+
+# Keep the west pins between the south macro row and the north pin band
+set tallest_macro 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set tallest_macro [expr { max($tallest_macro, [$master getHeight] / double($dbu)) }]
+  }
+}
+set west_top [expr { $core_y1 - $band_depth }]
+set west_bottom [expr { $core_y0 + $tallest_macro + $::env(MACRO_CHANNEL) }]
+set west_pitch [place_edge west [lreverse $west_ports] $west_bottom $west_top {M4}]
+puts [format "Pins: %d on the west edge, %.3f um apart" [llength $west_ports] $west_pitch]
+
+# South edge, core clock and reset in the middle
+set middle [expr { ($core_x0 + $core_x1) / 2.0 }]
+place_edge south {rst_n clk} [expr { $middle - 1.0 }] [expr { $middle + 1.0 }] {M5}
+puts "Pins: clk and rst_n in the middle of the south edge"
+
+# Every port must have a side
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if { [$bpin getPlacementStatus] ne "NONE" } {
+      set placed 1
+    }
+  }
+  if { !$placed } {
+    lappend unplaced [$bterm getName]
+  }
+}
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 502 "Pins: no edge for [llength $unplaced] ports, such as [lindex $unplaced 0]"
+}

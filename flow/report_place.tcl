@@ -1,0 +1,51 @@
+# Placed design report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+
+# Write the placed design for the checks and the picture
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# Setup at the slow corner
+report_worst_slack -max -digits 1 > $reports/3_place_setup.txt
+report_tns -digits 1 >> $reports/3_place_setup.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.txt
+
+# Slew, load and fanout limits
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $reports/3_place_limits.txt
+
+# Cell flavours
+set counts [dict create LVT 0 SLVT 0 other 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [string match TAPCELL* [$master getName]] } {
+    continue
+  }
+  incr total
+  switch -glob [$master getName] {
+    *_ASAP7_75t_L { dict incr counts LVT }
+    *_ASAP7_75t_SL { dict incr counts SLVT }
+    default { dict incr counts other }
+  }
+}
+set stream [open $reports/3_place_cells.txt w]
+dict for {flavour count} $counts {
+  set line [format "%-6s %6d cells, %5.1f %%" $flavour $count [expr { 100.0 * $count / $total }]]
+  puts "Cells: $line"
+  puts $stream $line
+}
+close $stream
+
+# Scan enable tree
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+puts "Scan enable: [llength [$scan_enable getITerms]] pins on the port's own net"
+
+# Congestion after a trial global route
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt

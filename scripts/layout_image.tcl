@@ -1,0 +1,34 @@
+# Layout picture
+
+# Read the views and the design
+# LAYOUT_LEFS names the technology and cell views, LAYOUT_DEF the design,
+# LAYOUT_IMAGE the PNG and LAYOUT_IMAGE_WIDTH its width in pixels.
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+proc draw_picture { } {
+  # Show cells, memories, blockages and the pins on their layers
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  foreach layer {M4 M5 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+
+  # Size the picture from the die's width
+  set block [ord::get_db_block]
+  set width_um [expr { [[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) }]
+  set resolution [expr { $width_um / $::env(LAYOUT_IMAGE_WIDTH) }]
+  gui::fit
+  save_image -resolution $resolution $::env(LAYOUT_IMAGE)
+  puts "Picture: $::env(LAYOUT_IMAGE) at [format %.3f $resolution] um a pixel"
+}
+
+gui::show draw_picture false
