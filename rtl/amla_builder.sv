@@ -209,7 +209,7 @@ module amla_builder #(
         end
     end
 
-    // Second to fifth front stages: record data, then delay to the leaf stage
+    // Second to fourth front stages: record data, then delay to the leaf stage
     logic        f2_valid;
     logic        f2_last;
     logic [1:0]  f2_chunk;
@@ -227,23 +227,16 @@ module amla_builder #(
     logic [7:0]  f4_position;
     logic [3:0]  f4_boundary;
     logic [59:0] f4_box;
-    logic        f5_valid;
-    logic [1:0]  f5_chunk;
-    logic [7:0]  f5_position;
-    logic [3:0]  f5_boundary;
-    logic [59:0] f5_box;
 
     always_ff @(posedge lane_clk) begin
         if (reset) begin
             f2_valid <= 1'b0;
             f3_valid <= 1'b0;
             f4_valid <= 1'b0;
-            f5_valid <= 1'b0;
         end else if (advance) begin
             f2_valid <= f1_valid;
             f3_valid <= f2_valid;
             f4_valid <= f3_valid;
-            f5_valid <= f4_valid;
         end
     end
 
@@ -263,10 +256,6 @@ module amla_builder #(
             f4_position <= f3_position;
             f4_boundary <= f3_boundary;
             f4_box      <= f3_box;
-            f5_chunk    <= f4_chunk;
-            f5_position <= f4_position;
-            f5_boundary <= f4_boundary;
-            f5_box      <= f4_box;
         end
     end
 
@@ -279,9 +268,9 @@ module amla_builder #(
         .clk            (lane_clk),
         .reset          (reset),
         .advance        (advance),
-        .entry_valid    (f2_valid),
-        .entry_boundary (f2_boundary),
-        .entry_chunk    (f2_chunk),
+        .entry_valid    (f1_valid),
+        .entry_boundary (boundary),
+        .entry_chunk    (f1_chunk),
         .ranks          (ranks),
         .increments     (increments),
         .next_jobs      (next_jobs),
@@ -348,18 +337,18 @@ module amla_builder #(
 
         assign own_low  = leaf_box[20 * axis +: 10];
         assign own_high = leaf_box[20 * axis + 10 +: 10];
-        assign new_low  = f5_box[20 * axis +: 10];
-        assign new_high = f5_box[20 * axis + 10 +: 10];
+        assign new_low  = f4_box[20 * axis +: 10];
+        assign new_high = f4_box[20 * axis + 10 +: 10];
 
         assign leaf_merged[20 * axis +: 10]      = (leaf_multiple && own_low < new_low) ? own_low : new_low;
         assign leaf_merged[20 * axis + 10 +: 10] = (leaf_multiple && own_high > new_high) ? own_high : new_high;
     end
 
-    assign merged_first      = leaf_multiple ? leaf_first : f5_position;
+    assign merged_first      = leaf_multiple ? leaf_first : f4_position;
     assign merged_extra      = leaf_multiple ? leaf_extra + 8'd1 : 8'd0;
-    assign leaf_closes       = f5_valid & (f5_boundary != EQUAL);
+    assign leaf_closes       = f4_valid & (f4_boundary != EQUAL);
     assign leaf_record       = leaf_closes & (merged_extra != 8'd0);
-    assign leaf_record_index = counters[f5_chunk][7:0];
+    assign leaf_record_index = counters[f4_chunk][7:0];
     assign leaf_row          = ready_row[7 * leaf_memory +: 7];
     assign row_take          = {step & leaf_closes & leaf_memory, step & leaf_closes & ~leaf_memory};
 
@@ -379,7 +368,7 @@ module amla_builder #(
             leaf_item_closed <= 1'b0;
         end else if (advance) begin
             leaf_item_closed <= leaf_closes;
-            if (f5_valid) begin
+            if (f4_valid) begin
                 leaf_multiple <= ~leaf_closes;
             end
             if (leaf_closes) begin
@@ -389,7 +378,7 @@ module amla_builder #(
     end
 
     always_ff @(posedge lane_clk) begin
-        if (advance && f5_valid) begin
+        if (advance && f4_valid) begin
             leaf_box   <= leaf_merged;
             leaf_first <= merged_first;
             leaf_extra <= merged_extra;
@@ -399,8 +388,8 @@ module amla_builder #(
             leaf_item_ref      <= leaf_record ? leaf_record_index : merged_first;
             leaf_item_leaf     <= ~leaf_record;
             leaf_item_box      <= leaf_merged;
-            leaf_item_chunk    <= f5_chunk;
-            leaf_item_boundary <= f5_boundary;
+            leaf_item_chunk    <= f4_chunk;
+            leaf_item_boundary <= f4_boundary;
         end
     end
 
@@ -552,7 +541,7 @@ module amla_builder #(
 
     always_ff @(posedge clk) begin
         if (record_write) begin
-            records[record_write_pointer] <= {ring_node_base[f5_chunk] + {18'd0, leaf_record_index}, merged_extra, merged_first};
+            records[record_write_pointer] <= {ring_node_base[f4_chunk] + {18'd0, leaf_record_index}, merged_extra, merged_first};
         end
     end
 

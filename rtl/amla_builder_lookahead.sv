@@ -113,34 +113,46 @@ module amla_builder_lookahead (
     end
 
     // Register the writes of the step (first stage)
-    logic [9:0] first_spill;
-    logic [9:0] first_item_node;
+    logic [1:0] first_writes [10];
     logic       first_leaf_record;
     logic       first_root;
-    logic [1:0] first_leaf_chunk;
-    logic [1:0] first_root_chunk;
-    logic [1:0] first_chunk [10];
+    logic [9:0] first_same [10];
+    logic [9:0] first_leaf_same;
+    logic [3:0] first_slot [10];
+    logic [3:0] first_leaf_slot;
+    logic [3:0] first_root_slot;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            first_spill       <= '0;
-            first_item_node   <= '0;
             first_leaf_record <= 1'b0;
             first_root        <= 1'b0;
+            later_jobs        <= '0;
         end else if (advance) begin
-            first_spill       <= spill;
-            first_item_node   <= item_node;
             first_leaf_record <= leaf_record;
             first_root        <= closed[9];
+            later_jobs        <= port_jobs(spill, item_node, closed[9], leaf_record);
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            first_leaf_chunk <= entry_chunk;
-            first_root_chunk <= chunk[9];
             for (int level = 0; level < 10; level++) begin
-                first_chunk[level] <= item_chunk[level];
+                first_writes[level] <= 2'(spill[level]) + 2'(item_node[level]);
+            end
+        end
+    end
+
+    // Compare the levels' chunks ahead of the ranking
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            first_leaf_slot  <= 4'b0001 << entry_chunk;
+            first_root_slot  <= 4'b0001 << chunk[9];
+            for (int level = 0; level < 10; level++) begin
+                first_slot[level]      <= 4'b0001 << item_chunk[level];
+                first_leaf_same[level] <= entry_chunk == item_chunk[level];
+                for (int lower = 0; lower < 10; lower++) begin
+                    first_same[level][lower] <= item_chunk[lower] == item_chunk[level];
+                end
             end
         end
     end
@@ -163,42 +175,34 @@ module amla_builder_lookahead (
         return {leaf, odd, even};
     endfunction
 
-    assign later_jobs = port_jobs(first_spill, first_item_node, first_root, first_leaf_record);
 
     // Rank each level's writes within its chunk
     logic [4:0] rank_value [10];
 
     always_comb begin
         for (int level = 0; level < 10; level++) begin
-            rank_value[level] = {4'd0, first_leaf_record && first_leaf_chunk == first_chunk[level]};
+            rank_value[level] = {4'd0, first_leaf_record & first_leaf_same[level]};
             for (int lower = 0; lower < level; lower++) begin
-                if (first_chunk[lower] == first_chunk[level]) begin
-                    rank_value[level] = rank_value[level] + {4'd0, first_spill[lower]} + {4'd0, first_item_node[lower]};
-                end
+                rank_value[level] = rank_value[level] + {3'd0, first_same[level][lower] ? first_writes[lower] : 2'd0};
             end
         end
     end
 
     // Second stage: ranks, and the step's writes again for the chunk counts
     logic [49:0] second_ranks;
-    logic [9:0]  second_spill;
-    logic [9:0]  second_item_node;
     logic        second_leaf_record;
     logic        second_root;
-    logic [1:0]  second_leaf_chunk;
-    logic [1:0]  second_root_chunk;
-    logic [1:0]  second_chunk [10];
+    logic [3:0]  second_leaf_slot;
+    logic [3:0]  second_root_slot;
+    logic [3:0]  second_slot [10];
+    logic [1:0]  second_writes [10];
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            second_spill       <= '0;
-            second_item_node   <= '0;
             second_leaf_record <= 1'b0;
             second_root        <= 1'b0;
             next_jobs          <= '0;
         end else if (advance) begin
-            second_spill       <= first_spill;
-            second_item_node   <= first_item_node;
             second_leaf_record <= first_leaf_record;
             second_root        <= first_root;
             next_jobs          <= later_jobs;
@@ -207,10 +211,11 @@ module amla_builder_lookahead (
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            second_leaf_chunk <= first_leaf_chunk;
-            second_root_chunk <= first_root_chunk;
+            second_leaf_slot <= first_leaf_slot;
+            second_root_slot <= first_root_slot;
             for (int level = 0; level < 10; level++) begin
-                second_chunk[level]          <= first_chunk[level];
+                second_slot[level]           <= first_slot[level];
+                second_writes[level]         <= first_writes[level];
                 second_ranks[5 * level +: 5] <= rank_value[level];
             end
         end
@@ -221,12 +226,10 @@ module amla_builder_lookahead (
 
     always_comb begin
         for (int slot = 0; slot < 4; slot++) begin
-            increment_value[slot] = {4'd0, second_leaf_record && second_leaf_chunk == 2'(slot)};
-            increment_value[slot] = increment_value[slot] + {4'd0, second_root && second_root_chunk == 2'(slot)};
+            increment_value[slot] = {4'd0, second_leaf_record & second_leaf_slot[slot]}
+                                  + {4'd0, second_root & second_root_slot[slot]};
             for (int level = 0; level < 10; level++) begin
-                if (second_chunk[level] == 2'(slot)) begin
-                    increment_value[slot] = increment_value[slot] + {4'd0, second_spill[level]} + {4'd0, second_item_node[level]};
-                end
+                increment_value[slot] = increment_value[slot] + {3'd0, second_slot[level][slot] ? second_writes[level] : 2'd0};
             end
         end
     end

@@ -13,20 +13,39 @@ module amla_row_allocator (
 
     for (genvar memory = 0; memory < 2; memory++) begin : g_memory
         logic [127:0] free;
-        logic [127:0] first_free;
         logic [6:0]   first_row;
         logic         found;
         logic         refill;
 
-        // Find the lowest free row
-        assign first_free = free & (~free + 128'd1);
-        assign found      = free != '0;
+        // Find the lowest free row: first the group of eight, then the row
+        logic [15:0] group_free;
+        logic [15:0] first_group;
+        logic [3:0]  group;
+        logic [7:0]  group_rows;
+        logic [7:0]  first_in_group;
+        logic [2:0]  row_in_group;
+
+        for (genvar part = 0; part < 16; part++) begin : g_group
+            assign group_free[part] = free[8 * part +: 8] != 8'd0;
+        end
+
+        assign first_group    = group_free & (~group_free + 16'd1);
+        assign group_rows     = free[8 * group +: 8];
+        assign first_in_group = group_rows & (~group_rows + 8'd1);
+        assign found          = group_free != 16'd0;
+        assign first_row      = {group, row_in_group};
 
         always_comb begin
-            first_row = 7'd0;
-            for (int row = 0; row < 128; row++) begin
-                if (first_free[row]) begin
-                    first_row = first_row | 7'(row);
+            group        = 4'd0;
+            row_in_group = 3'd0;
+            for (int part = 0; part < 16; part++) begin
+                if (first_group[part]) begin
+                    group = group | 4'(part);
+                end
+            end
+            for (int row = 0; row < 8; row++) begin
+                if (first_in_group[row]) begin
+                    row_in_group = row_in_group | 3'(row);
                 end
             end
         end
@@ -42,7 +61,7 @@ module amla_row_allocator (
                 for (int row = 0; row < 128; row++) begin
                     if (release_valid[memory] && release_row[7 * memory +: 7] == 7'(row)) begin
                         free[row] <= 1'b1;
-                    end else if (refill && first_free[row]) begin
+                    end else if (refill && found && first_row == 7'(row)) begin
                         free[row] <= 1'b0;
                     end
                 end
