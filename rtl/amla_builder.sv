@@ -610,6 +610,18 @@ module amla_builder #(
         assign write_data[port] = {parent, count, rows, refs, leaves, box, exponents, index, chunk};
     end
 
+    // A step may only run once all its writes are captured
+    always_ff @(posedge clk) begin
+        if (!reset && step) begin
+            assert ((remaining_even & ~(write_valid[0] ? pick_even : 5'd0)) == 5'd0
+                    && (remaining_odd & ~(write_valid[1] ? pick_odd : 5'd0)) == 5'd0
+                    && (remaining_leaf & ~record_write) == 1'b0)
+                else $error("builder step ran with writes not captured");
+            assert (!leaf_closes || row_ready[leaf_memory])
+                else $error("builder leaf closed without a free row");
+        end
+    end
+
     // Job queue in node order
     logic [JOB_WIDTH-1:0] job_data;
 

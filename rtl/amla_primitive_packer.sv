@@ -109,6 +109,13 @@ module amla_primitive_packer (
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(push && waiting_count == 2'd2 && !write))
+                else $error("primitive packer lost an ID");
+        end
+    end
+
     // Hold the lane while a finished line is refused or IDs wait
     assign hold = (line_valid & ~line_take) | (waiting_count != 2'd0) | push;
 
