@@ -44,18 +44,18 @@ export FOOTPRINT_TCL       = $(LAYOUT_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
 
 # Pins
-# The band under the north pins is sized for each port's register, its port
-# buffer and four hold buffers of the later repair.
-export NORTH_PIN_BAND_BUFFER  = BUFx2_ASAP7_75t_L
-export NORTH_PIN_BAND_BUFFERS = 5
-export NORTH_PIN_BAND_DENSITY = 50
+# The band under the north pins is 40 rows deep, as the plan derives it.
+export NORTH_PIN_BAND_DEPTH = 10.8
 
 # Macros and keep-outs
-# Each channel takes the hold buffers of the two memories whose pins face it.
+# Channels are 14 um wide, because narrower rows beside a memory get no
+# taps. A strip of each channel in front of the pins is kept for the hold
+# buffers. Halos of 1.08 um (four rows) keep rows off the other edges.
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
-export MACRO_CHANNEL       = 8.0
-export MACRO_ROWS_HALO_X   = 1.0
-export MACRO_ROWS_HALO_Y   = 1.0
+export MACRO_CHANNEL       = 14.0
+export MACRO_PIN_STRIP     = 2.0
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
 
 # Power grid
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
@@ -69,6 +69,8 @@ export MAX_ROUTING_LAYER     = M7
 export SCAN_CHAINS                   = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/port_registers.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(LAYOUT_DIR)/sorter_padding.tcl
+export PRE_DETAIL_PLACE_TCL          = $(LAYOUT_DIR)/sorter_padding.tcl
 export PLACE_DENSITY                 = 0.68
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1

@@ -42,7 +42,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_WORK)/floorplan.sha256
 place: $(LAYOUT_RESULTS)/3_place.odb
 
 $(LAYOUT_WORK)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,scan_stitch.tcl port_registers.tcl report_place.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,scan_stitch.tcl sorter_padding.tcl port_registers.tcl report_place.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.sha256
 	$(LAYOUT_FLOW) do-place
@@ -54,6 +54,7 @@ picture: $(LAYOUT_IMAGE)
 
 $(LAYOUT_IMAGE): $(LAYOUT_RESULTS)/3_place.odb scripts/layout_image.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_IMAGE=$@ \
+	    LAYOUT_CONGESTION_IMAGE=$(LAYOUT_REPORTS)/3_place_congestion.png \
 	    LAYOUT_IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
 
 # Placed design against the floorplan targets

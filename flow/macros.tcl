@@ -2,15 +2,14 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr { [$core xMin] / double($dbu) }]
-set core_y0 [expr { [$core yMin] / double($dbu) }]
-set core_x1 [expr { [$core xMax] / double($dbu) }]
-set core_y1 [expr { [$core yMax] / double($dbu) }]
+set channel $::env(MACRO_CHANNEL)
+set gap $::env(MACRO_ROWS_HALO_X)
 
 # Name each memory by lane and role from its master and hierarchy
 # Two memories of one role in a lane are told apart by name order, which
-# puts record buffer 0 before buffer 1.
+# puts record buffer 0 before buffer 1. The builder's two child memories
+# are the lane's 128x64 memories outside the sorter, wherever the RTL puts
+# their ports.
 set found {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -18,7 +17,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { ![regexp {u_lane_?\[?([0-9]+)} $name -> lane] } {
+  if { ![regexp {lane_?\[?([0-9]+)} $name -> lane] } {
     utl::error FLW 511 "Macros: $name is in no lane"
   }
   set role ""
@@ -26,7 +25,7 @@ foreach inst [$block getInsts] {
     "fakeregfile_32x46 *sorter*" { set role sorter5 }
     "fakeregfile_64x64 *sorter*" { set role sorter6 }
     "fakeregfile_128x64 *sorter*" { set role sorter7 }
-    "fakeregfile_128x64 *builder*" { set role builder }
+    "fakeregfile_128x64 *" { set role builder }
     "fakeram_256x64 *record_store*" { set role box }
     "fakeram7_256x32 *record_store*" { set role id }
   }
@@ -54,67 +53,66 @@ dict for {lane roles} $found {
   }
 }
 
-# Order along the south edge, from the lane's outer edge inwards
-# The sorter sits under the quantizer at the outer side, the record buffers
-# follow, and the builder memories end the row next to the encoder.
-set row_order {sorter5 sorter6 sorter7 box0 id0 id1 box1 builder0 builder1}
-
-# Width of a lane's row with its channels
-set macro_width 0.0
-set first_lane [lindex [dict keys $lane_memories] 0]
-foreach role $row_order {
-  set inst [$block findInst [dict get $lane_memories $first_lane $role]]
-  set macro_width [expr { $macro_width + [[$inst getMaster] getWidth] / double($dbu) }]
-}
-set channel_count [expr { [llength $row_order] / 2 }]
-set half_width [expr { ($core_x1 - $core_x0) / 2.0 }]
-set channel [expr { min($::env(MACRO_CHANNEL), \
-  ($half_width - $macro_width - $::env(MACRO_CHANNEL)) / $channel_count) }]
-if { $channel < $::env(MACRO_CHANNEL) / 2.0 } {
-  utl::error FLW 513 [format "Macros: a lane's row needs %.1f um, the half core is %.1f um" \
-    [expr { $macro_width + ($channel_count + 1) * $::env(MACRO_CHANNEL) }] $half_width]
-}
-puts [format "Macros: row of %.1f um of memories with %.2f um channels per lane" $macro_width $channel]
-
-# Place lane 0 from the west edge and lane 1 mirrored from the east edge
-# Every memory has its pins on its west edge in R0. Pairs stand back to back,
-# so each channel has the pins of two memories facing into it, and the last
-# memory faces the encoder's side.
-set channels {}
-dict for {lane memories} $lane_memories {
-  set east_side [expr { $lane % 2 == 1 }]
-  set offset 0.0
-  set index 0
-  foreach role $row_order {
-    set inst [$block findInst [dict get $memories $role]]
-    set width [expr { [[$inst getMaster] getWidth] / double($dbu) }]
-    set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
-    set pins_inward [expr { $index % 2 == 0 }]
-    if { $east_side } {
-      set x [expr { $core_x1 - $offset - $width }]
-      set orientation [expr { $pins_inward ? "R0" : "MY" }]
-    } else {
-      set x [expr { $core_x0 + $offset }]
-      set orientation [expr { $pins_inward ? "MY" : "R0" }]
-    }
-    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
-    set offset [expr { $offset + $width }]
-    if { $pins_inward } {
-      if { $east_side } {
-        set channel_x1 [expr { $core_x1 - $offset }]
-        set channel_x0 [expr { $channel_x1 - $channel }]
-      } else {
-        set channel_x0 [expr { $core_x0 + $offset }]
-        set channel_x1 [expr { $channel_x0 + $channel }]
-      }
-      lappend channels [list $channel_x0 $channel_x1 $height]
-      set offset [expr { $offset + $channel }]
-    } else {
-      set previous [lindex $channels end]
-      lset channels end 2 [expr { max([lindex $previous 2], $height) }]
-    }
-    incr index
+# Place one memory of a lane, counting x from the lane's outer edge
+# Lane 0 grows from the west edge. Lane 1 is its mirror image from the east
+# edge, so its memories take the other orientation. R0 has the pins west.
+set ::macro_pin_edges {}
+proc place_memory { lane inst outward up orientation } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set width [expr { [[$inst getMaster] getWidth] / double($dbu) }]
+  set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
+  if { $lane % 2 == 0 } {
+    set x [expr { [$core xMin] / double($dbu) + $outward }]
+  } else {
+    set x [expr { [$core xMax] / double($dbu) - $outward - $width }]
+    set orientation [expr { $orientation eq "R0" ? "MY" : "R0" }]
   }
+  set y [expr { [$core yMin] / double($dbu) + $up }]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  lassign [$inst getLocation] x y
+  set x [expr { $x / double($dbu) }]
+  set y [expr { $y / double($dbu) }]
+  set pin_x [expr { $orientation eq "R0" ? $x : $x + $width }]
+  lappend ::macro_pin_edges [list $pin_x $y [expr { $y + $height }] [expr { $orientation eq "R0" ? -1 : 1 }]]
+  return [list $width $height]
+}
+
+# South row of each lane, from the outer edge inwards
+# Each record buffer's two memories and the builder's two memories face each
+# other across a channel, and the pairs stand back to back.
+set south_row {{box0 MY} channel {id0 R0} gap {box1 MY} channel {id1 R0} gap {builder0 MY} channel {builder1 R0}}
+dict for {lane memories} $lane_memories {
+  set outward 0.0
+  set row_height 0.0
+  foreach entry $south_row {
+    lassign $entry item orientation
+    switch $item {
+      channel { set outward [expr { $outward + $channel }]; continue }
+      gap { set outward [expr { $outward + $gap }]; continue }
+    }
+    if { $item eq "box1" } {
+      set sorter_outward $outward
+    }
+    lassign [place_memory $lane [$block findInst [dict get $memories $item]] $outward 0.0 $orientation] \
+      width height
+    set outward [expr { $outward + $width }]
+    set row_height [expr { max($row_height, $height) }]
+  }
+
+  # Sorter memories above record buffer 1
+  # Stages 7 and 6 face each other across a channel, and stage 5 stands on
+  # stage 6 with its pins on the same side.
+  set tier [expr { $row_height + $gap }]
+  set stage7 [$block findInst [dict get $memories sorter7]]
+  set stage6 [$block findInst [dict get $memories sorter6]]
+  set stage5 [$block findInst [dict get $memories sorter5]]
+  lassign [place_memory $lane $stage7 $sorter_outward $tier MY] width7
+  set stage6_outward [expr { $sorter_outward + $width7 + $channel }]
+  lassign [place_memory $lane $stage6 $stage6_outward $tier R0] width6 height6
+  place_memory $lane $stage5 $stage6_outward [expr { $tier + $height6 + $gap }] R0
+  puts [format "Macros: lane %d row %.2f um wide, sorter tier at %.2f um" $lane $outward $tier]
 }
 
 # Report where each memory went
@@ -127,11 +125,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep the global placer out of the channels
-# Hold buffers for the memory inputs and the repair go there later, and logic
-# crowding the channel mouths would block the pins.
-foreach channel_box $channels {
-  lassign $channel_box x0 x1 height
-  create_blockage -region [list $x0 $core_y0 $x1 [expr { $core_y0 + $height }]] -soft
+# Keep the global placer off a strip in front of every pin edge
+# The hold buffers of the memory inputs and the registers of their outputs
+# need that strip, and logic crowding the pins would block them. The rest of
+# each channel takes the unit's own logic.
+set strip $::env(MACRO_PIN_STRIP)
+foreach edge $::macro_pin_edges {
+  lassign $edge x y0 y1 side
+  set x_far [expr { $x + $side * $strip }]
+  create_blockage -region [list [expr { min($x, $x_far) }] $y0 [expr { max($x, $x_far) }] $y1] -soft
 }
-puts "Macros: [llength $channels] channels kept free of logic"
+puts "Macros: [llength $::macro_pin_edges] pin edges with a strip of $strip um kept for hold buffers"

@@ -28,19 +28,24 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area_um2 $master] }]
 }
 
-# Size the core unless the outline is frozen
-# Height snaps to the row and width to a step that is whole in sites and in
-# M5 tracks, so both lanes see the same grid when mirrored.
+# Size the die unless the outline is frozen
+# The die is 2.5:1 and the core lies a margin inside it, so the die width W
+# solves (W - 2m)(W / 2.5 - 2m) = core area. The core then snaps to whole
+# rows and sites, which leaves it slightly wider than 2.5:1.
 set row_height 0.27
-set width_step 0.432
+set site_width 0.054
 set utilization [expr { $::env(OUTLINE_UTILIZATION) / 100.0 }]
 set aspect $::env(OUTLINE_ASPECT)
 set margin $::env(OUTLINE_MARGIN)
 set frozen [expr { [env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA] }]
 if { !$frozen } {
   set target_area [expr { ($cell_area + $macro_area) / $utilization }]
-  set core_height [expr { round(sqrt($target_area / $aspect) / $row_height) * $row_height }]
-  set core_width [expr { round($target_area / $core_height / $width_step) * $width_step }]
+  set a [expr { 1.0 / $aspect }]
+  set b [expr { -2.0 * $margin * (1.0 + 1.0 / $aspect) }]
+  set c [expr { 4.0 * $margin * $margin - $target_area }]
+  set die_width [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
+  set core_height [expr { round(($die_width / $aspect - 2 * $margin) / $row_height) * $row_height }]
+  set core_width [expr { round($target_area / $core_height / $site_width) * $site_width }]
   set die_width [expr { $core_width + 2 * $margin }]
   set die_height [expr { $core_height + 2 * $margin }]
   set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -63,7 +68,7 @@ set report [list \
   [format "macro area: %.1f um2 in %d macros" $macro_area $macro_count] \
   [format "die: %.3f x %.3f um, %.1f um2" $die_width $die_height [expr { $die_width * $die_height }]] \
   [format "core: %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area] \
-  [format "core aspect: %.3f" [expr { $core_width / $core_height }]] \
+  [format "aspect: die %.3f, core %.3f" [expr { $die_width / $die_height }] [expr { $core_width / $core_height }]] \
   [format "utilization: %.2f %%" [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]]
 file mkdir $::env(REPORTS_DIR)
 set stream [open $::env(REPORTS_DIR)/2_outline.txt w]

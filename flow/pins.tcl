@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_x0 [expr { [$die xMin] / double($dbu) }]
+set die_x1 [expr { [$die xMax] / double($dbu) }]
 set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_y0 [expr { [$core yMin] / double($dbu) }]
 set core_x1 [expr { [$core xMax] / double($dbu) }]
@@ -97,39 +100,33 @@ foreach slot {tri0 node tri1} {
 
 # Alternate M5 and M7 where M5 alone would leave under four tracks a pin
 set m5_pitch [expr { [[$tech findLayer M5] getPitch] / double($dbu) }]
-set north_pitch [expr { ($core_x1 - $core_x0) / [llength $north_ports] }]
+set north_pitch [expr { ($die_x1 - $die_x0) / [llength $north_ports] }]
 if { $north_pitch < 4 * $m5_pitch } {
   set north_layers {M5 M7}
 } else {
   set north_layers {M5}
 }
-place_edge north $north_ports $core_x0 $core_x1 $north_layers
+place_edge north $north_ports $die_x0 $die_x1 $north_layers
 puts [format "Pins: %d on the north edge, %.3f um apart, on %s" \
   [llength $north_ports] $north_pitch [join $north_layers " and "]]
 
 # Reserve the band under the north pins
-# The band holds the port registers with their buffers and the hold repair
-# that comes later, at the given density. It is soft, so the global placer
-# keeps all logic out of it and the port registers are moved in by script.
-set flop_master [[ord::get_db] findMaster $::env(SCAN_FLOP_MASTER)]
-set buffer_master [[ord::get_db] findMaster $::env(NORTH_PIN_BAND_BUFFER)]
-set port_cell_area [expr { ([$flop_master getWidth] * [$flop_master getHeight] \
-  + $::env(NORTH_PIN_BAND_BUFFERS) * [$buffer_master getWidth] * [$buffer_master getHeight]) \
-  / double($dbu) / $dbu }]
-set band_depth [expr { [llength $north_ports] * $port_cell_area \
-  / ($core_x1 - $core_x0) / ($::env(NORTH_PIN_BAND_DENSITY) / 100.0) }]
-set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
-set band_depth [expr { ceil($band_depth / $row_height) * $row_height }]
+# The band holds the port registers, the node output stage and the hold
+# repair that comes later. It is soft, so the global placer keeps all logic
+# out of it, and the port registers are moved in by script after placement.
+set band_depth $::env(NORTH_PIN_BAND_DEPTH)
 create_blockage -region [list $core_x0 [expr { $core_y1 - $band_depth }] $core_x1 $core_y1] -soft
-puts [format "Pins: north band %.2f um deep for %d %% density" $band_depth $::env(NORTH_PIN_BAND_DENSITY)]
+puts [format "Pins: north band %.2f um deep" $band_depth]
 
-# West edge, register block ports from the top down
+# West edge from the top down
+# The AXI4-Lite group stands in front of the register block with its clock in
+# the middle, and the interrupt and scan ports follow below it.
 set west_ports {}
 foreach name {
-  s_axi_aclk s_axi_aresetn
   s_axi_awaddr s_axi_awvalid s_axi_awready
   s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
   s_axi_bresp s_axi_bvalid s_axi_bready
+  s_axi_aclk s_axi_aresetn
   s_axi_araddr s_axi_arvalid s_axi_arready
   s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
   irq scan_en scan_in scan_out
@@ -137,7 +134,7 @@ foreach name {
   lappend west_ports {*}[ports_named $name]
 }
 
-# Keep the west pins between the south macro row and the north pin band
+# Keep the west pins between the south row of memories and the north band
 set tallest_macro 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -146,7 +143,7 @@ foreach inst [$block getInsts] {
   }
 }
 set west_top [expr { $core_y1 - $band_depth }]
-set west_bottom [expr { $core_y0 + $tallest_macro + $::env(MACRO_CHANNEL) }]
+set west_bottom [expr { $core_y0 + $tallest_macro + $::env(MACRO_ROWS_HALO_Y) }]
 set west_pitch [place_edge west [lreverse $west_ports] $west_bottom $west_top {M4}]
 puts [format "Pins: %d on the west edge, %.3f um apart" [llength $west_ports] $west_pitch]
 

@@ -43,9 +43,15 @@ dict for {flavour count} $counts {
 }
 close $stream
 
-# Scan enable tree
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-puts "Scan enable: [llength [$scan_enable getITerms]] pins on the port's own net"
+# Clock gates
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    incr gates
+  }
+}
+puts "Clock gates: $gates"
 
-# Congestion after a trial global route
-global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
+# Congestion after a trial global route with the flow's layer adjustments
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt

@@ -15,6 +15,7 @@ NORTH_SLOTS = (
 WEST_PREFIXES = ("s_axi_", "irq", "scan_")
 SOUTH_PORTS = ("clk", "rst_n")
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 ORIENTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -227,11 +228,14 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     # Outline
-    aspect = core_width / core_height
+    die = layout.die
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
     target_aspect = float(settings.get("OUTLINE_ASPECT", "2.5"))
-    checks.report("outline", abs(aspect - target_aspect) <= 0.02 * target_aspect and core_width > core_height,
-                  f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, long edge "
-                  f"{'north' if core_width > core_height else 'west'} (target {target_aspect}:1, long edge north)")
+    checks.report("outline", abs(aspect - target_aspect) <= 0.02 * target_aspect and die_width > die_height,
+                  f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}, long edge "
+                  f"{'north' if die_width > die_height else 'west'}; core {core_width:.2f} x {core_height:.2f} um "
+                  f"(target {target_aspect}:1, long edge north)")
 
     # Utilization
     target = float(settings.get("OUTLINE_UTILIZATION", "62"))
@@ -294,7 +298,6 @@ def main():
                   f"{len(unguarded)} pin edges without one, such as {unguarded[0]}")
 
     # Pin sides and the north order
-    die = layout.die
     sides = {}
     for name, pin in layout.pins.items():
         if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
@@ -389,7 +392,7 @@ def check_chains(layout, settings, checks):
                 reached.append(component)
             elif component in layout.components and pin == "A" and component not in seen:
                 master = layout.components[component]["master"]
-                if master.startswith(("BUF", "INV", "HB")):
+                if master.startswith(REPEATERS):
                     seen.add(component)
                     reached += follow(layout.net_of.get((component, "Y")), seen)
         return reached
@@ -399,7 +402,7 @@ def check_chains(layout, settings, checks):
             if component == "PIN" and pin.startswith("scan_out["):
                 return pin
             if component in layout.components and pin == "A" and component not in seen:
-                if layout.components[component]["master"].startswith(("BUF", "INV", "HB")):
+                if layout.components[component]["master"].startswith(REPEATERS):
                     seen.add(component)
                     port = reaches_port(layout.net_of.get((component, "Y")), seen)
                     if port:
@@ -483,9 +486,9 @@ def check_chains(layout, settings, checks):
                 (inverted if inverting else enabled).add(component)
             elif component in layout.components and pin == "A" and component not in seen:
                 master = layout.components[component]["master"]
-                if master.startswith(("BUF", "INV", "HB")):
+                if master.startswith(REPEATERS):
                     seen.add(component)
-                    stack.append((layout.net_of.get((component, "Y")), inverting != master.startswith("INV")))
+                    stack.append((layout.net_of.get((component, "Y")), inverting != ("INV" in master)))
     checks.report("scan enable", len(enabled) == len(flops) and not inverted and bool(flops),
                   f"reaches {len(enabled)} of {len(flops)} scan enables through {len(seen)} buffers and inverters"
                   + (f", {len(inverted)} inverted" if inverted else ""))

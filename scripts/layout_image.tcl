@@ -2,7 +2,8 @@
 
 # Read the views and the design
 # LAYOUT_LEFS names the technology and cell views, LAYOUT_DEF the design,
-# LAYOUT_IMAGE the PNG and LAYOUT_IMAGE_WIDTH its width in pixels.
+# LAYOUT_IMAGE the PNG and LAYOUT_IMAGE_WIDTH its width in pixels. The
+# congestion map goes to LAYOUT_CONGESTION_IMAGE if that is set.
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
@@ -29,6 +30,16 @@ proc draw_picture { } {
   gui::fit
   save_image -resolution $resolution $::env(LAYOUT_IMAGE)
   puts "Picture: $::env(LAYOUT_IMAGE) at [format %.3f $resolution] um a pixel"
+
+  # Draw the estimated routing congestion over the memories where asked
+  if { [info exists ::env(LAYOUT_CONGESTION_IMAGE)] } {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_heatmap RUDY ShowLegend 1
+    save_image -resolution $resolution $::env(LAYOUT_CONGESTION_IMAGE)
+    puts "Picture: $::env(LAYOUT_CONGESTION_IMAGE)"
+  }
 }
 
 gui::show draw_picture false
