@@ -82,8 +82,11 @@ Capture and jobs
 ----------------
 
 Each register set is the source of at most one write per step. The even sets
-and the odd sets each have a capture port into ``amla_job_queue`` (four
-entries), so a step can hand over two nodes in one edge. Leaf records need no
+and the odd sets each have a capture port into ``amla_job_queue``, so a step
+can hand over two nodes in one edge. The queue holds six jobs
+(``JOB_DEPTH``), because the top nodes of a chunk, with eight children each,
+close in successive steps while the next chunk starts. With four entries the
+model's surface chunks see about one hold cycle in three chunks. Leaf records need no
 box reads: they go to a four-entry queue of their own and straight to the
 line choice. Within a step the jobs may go in any order, because no node
 written in a step is the parent of another node of that step.
@@ -120,12 +123,14 @@ free entries                taken)
 Leaf records likewise       the record queue
 A primitive line is not     IDs arriving meanwhile wait in two registers
 taken in its first cycle
+Fewer than two free rows    at most one leaf row a step, alternating
+in a memory
 ==========================  ================================================
 
-The third step counts only when the lane runs and no hold is pending. Rows
-need no hold: the levels hold at most 80 slots, the queued jobs 32 and the
-leaf stage one, so even if all of them sat in one memory it would hold 113
-live rows and one reserved row of its 128.
+The third step counts only when the lane runs and no hold is pending. A
+further hold is raised while either memory has fewer than two free rows
+besides its reserved one. It cannot lock up: the levels hold at most 80 live
+rows, and the queued jobs free theirs as the encoder reads them.
 
 A record buffer is released only when the last entry of its chunk has been
 read and the context of the chunk that will reuse the buffer (``k + 2``) is

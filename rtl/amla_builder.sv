@@ -1,6 +1,6 @@
 // Tree builder
 module amla_builder #(
-    parameter int JOB_DEPTH = 4
+    parameter int JOB_DEPTH = 6
 ) (
     input  logic         clk,
     input  logic         lane_clk,
@@ -40,6 +40,7 @@ module amla_builder #(
     output logic [7:0]   job_index,
     output logic [1:0]   job_chunk,
     input  logic         job_take,
+    input  logic [1:0]   job_leaving,
 
     output logic         box_write,
     output logic         box_memory,
@@ -305,6 +306,7 @@ module amla_builder #(
     logic [13:0] ready_row;
     logic [1:0]  row_take;
     logic        leaf_memory;
+    logic        rows_short;
 
     amla_row_allocator u_rows (
         .clk           (clk),
@@ -313,7 +315,8 @@ module amla_builder #(
         .ready         (row_ready),
         .ready_row     (ready_row),
         .release_valid (row_release),
-        .release_row   (row_release_row)
+        .release_row   (row_release_row),
+        .short         (rows_short)
     );
 
     // Leaf stage
@@ -663,13 +666,13 @@ module amla_builder #(
 
     // Count the jobs of the steps that can still run before a hold raised
     // now takes effect: the third step only if the lane runs and no hold is
-    // pending. A job the encoder takes now frees its entry at the next edge.
+    // pending. Jobs that the encoder is sure to take free their entries.
     assign third_step   = run & ~hold_request;
     assign jobs_ahead   = {1'b0, step_even} + {1'b0, step_odd}
                         + {1'b0, next_jobs[2:0]} + {1'b0, next_jobs[5:3]}
                         + (third_step ? {1'b0, later_jobs[2:0]} + {1'b0, later_jobs[5:3]} : 4'd0);
     assign records_ahead = 2'(remaining_leaf) + 2'(next_jobs[6]) + 2'(third_step & later_jobs[6]);
-    assign jobs_room     = {1'b0, free_count} + {4'd0, job_take};
+    assign jobs_room     = {1'b0, free_count} + {3'd0, job_leaving};
     assign records_room  = {1'b0, record_free} + {3'd0, record_take};
 
     // Each step must be captured at its own edge, one job per port
@@ -682,7 +685,7 @@ module amla_builder #(
         if (reset) begin
             hold_request <= 1'b0;
         end else begin
-            hold_request <= jobs_unsafe | prim_hold;
+            hold_request <= jobs_unsafe | prim_hold | rows_short;
         end
     end
 

@@ -14,6 +14,7 @@ module amla_encoder (
     input  logic [7:0]   job_index,
     input  logic [1:0]   job_chunk,
     output logic         job_take,
+    output logic [1:0]   job_leaving,
 
     input  logic         box_write,
     input  logic         box_memory,
@@ -357,6 +358,26 @@ module amla_encoder (
     assign node_data[425:422] = {2'd0, line_exponents[5:4]};
     assign node_data[433:426] = line_mask;
     assign node_data[511:506] = 6'd0;
+
+    // Count the jobs sure to leave the queue by the edge after next: the one
+    // taken now, and the head if its last reads fit one cycle, its box write
+    // cannot be refused and no finished line can stop the pipeline
+    logic [7:0] left_after;
+    logic [7:0] left_first;
+    logic [7:0] left_second;
+    logic       left_fits;
+    logic       waiting_next;
+    logic       complete_next;
+    logic       next_take;
+
+    assign left_after    = issue ? remaining : pending;
+    assign left_first    = left_after & ~memory_bits;
+    assign left_second   = left_after & memory_bits;
+    assign left_fits     = ((left_first & (left_first - 8'd1)) == 8'd0) & ((left_second & (left_second - 8'd1)) == 8'd0);
+    assign waiting_next  = to_waiting | (waiting_valid & ~waiting_go);
+    assign complete_next = (line_complete & ~node_take) | (advance & box_valid & box_last);
+    assign next_take     = job_valid & ~job_take & left_fits & ~waiting_next & ~complete_next;
+    assign job_leaving   = 2'(job_take) + 2'(next_take);
 
     // Leaf record line
     logic [511:0] record_data;

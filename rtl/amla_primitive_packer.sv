@@ -77,7 +77,7 @@ module amla_primitive_packer (
             end
         end
         if (write && position == 4'd0) begin
-            line_address <= base + {22'd0, line_number};
+            line_address <= (line_number == 4'd0) ? base : line_address + 26'd1;
         end
     end
 

@@ -8,8 +8,14 @@ module amla_row_allocator (
     output logic [13:0] ready_row,
 
     input  logic [1:0]  release_valid,
-    input  logic [13:0] release_row
+    input  logic [13:0] release_row,
+
+    output logic        short
 );
+
+    logic [1:0] memory_short;
+
+    assign short = memory_short != 2'd0;
 
     for (genvar memory = 0; memory < 2; memory++) begin : g_memory
         logic [127:0] free;
@@ -51,6 +57,19 @@ module amla_row_allocator (
         end
 
         assign refill = ~ready[memory] | take[memory];
+
+        // Count the free rows behind the ready one
+        logic [7:0] free_rows;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                free_rows <= 8'd128;
+            end else begin
+                free_rows <= free_rows + {7'd0, release_valid[memory]} - {7'd0, refill & found};
+            end
+        end
+
+        assign memory_short[memory] = free_rows < 8'd2;
 
         // Keep one reserved row ready for the next leaf
         always_ff @(posedge clk) begin

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 
 `ifndef JOB_DEPTH
-`define JOB_DEPTH 4
+`define JOB_DEPTH 6
 `endif
 
 module builder_tb;
@@ -66,6 +66,7 @@ module builder_tb;
     logic [7:0]   job_index;
     logic [1:0]   job_chunk;
     logic         job_take;
+    logic [1:0]   job_leaving;
     logic         box_write;
     logic         box_memory;
     logic [6:0]   box_row;
@@ -131,6 +132,7 @@ module builder_tb;
         .job_index       (job_index),
         .job_chunk       (job_chunk),
         .job_take        (job_take),
+        .job_leaving     (job_leaving),
         .box_write       (box_write),
         .box_memory      (box_memory),
         .box_row         (box_row),
@@ -165,6 +167,7 @@ module builder_tb;
         .job_index       (job_index),
         .job_chunk       (job_chunk),
         .job_take        (job_take),
+        .job_leaving     (job_leaving),
         .box_write       (box_write),
         .box_memory      (box_memory),
         .box_row         (box_row),
