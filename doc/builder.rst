@@ -137,6 +137,31 @@ read and the context of the chunk that will reuse the buffer (``k + 2``) is
 free. A hold could not free a context, because it would also stop the steps
 that finish the older chunk.
 
+Size and timing
+---------------
+
+These figures come from synthesizing the builder and encoder together at the
+slow corner with LVT cells only, and are estimates before placement.
+
+==========================  ========  ==========
+Part                        Cells     Registers
+==========================  ========  ==========
+Ten levels                  11,370    2,070
+Encoder                     4,890     899
+Job queue (six entries)     4,898     1,312
+Lookahead                   2,290     442
+Primitive packer            2,115     619
+Row allocator               1,638     288
+Front, contexts, capture    5,866     916
+Total                       33,067    6,546
+==========================  ========  ==========
+
+The worst path has 2 ps of slack at 714 ps. It computes a leaf record's
+address (chunk counter, node base, add) into the record queue. The next
+paths, through the level decisions and the capture muxes into the job queue,
+have 6 to 17 ps. No path to or from the memories is among the twenty worst,
+and the memory outputs go straight into registers.
+
 Ports
 -----
 
