@@ -159,7 +159,7 @@ Total                       33,067    6,546
 The worst path has 2 ps of slack at 714 ps. It computes a leaf record's
 address (chunk counter, node base, add) into the record queue. The next
 paths, through the level decisions and the capture muxes into the job queue,
-have 6 to 17 ps. No path to or from the memories is among the twenty worst,
+have 6 to 10 ps. No path to or from the memories is among the twenty worst,
 and the memory outputs go straight into registers.
 
 Ports

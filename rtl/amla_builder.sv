@@ -260,7 +260,7 @@ module amla_builder #(
         end
     end
 
-    // Lookahead runs three steps ahead of the levels
+    // Run the lookahead three steps ahead of the levels
     logic [49:0] ranks;
     logic [6:0]  next_jobs;
     logic [6:0]  later_jobs;
@@ -413,7 +413,7 @@ module amla_builder #(
         end
     end
 
-    // Levels
+    // Level stages
     logic        set_closed   [-1:9];
     logic [3:0]  set_count    [-1:9];
     logic [63:0] set_rows     [-1:9];

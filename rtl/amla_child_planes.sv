@@ -11,7 +11,7 @@ module amla_child_planes (
         logic [9:0] high_offset;
         logic [1:0] exponent;
 
-        // Round the minimum down and the maximum up, both by truncation
+        // Truncate both planes; the decoder adds one step to the maximum
         assign low_offset  = box[20 * axis +: 10] - origin[10 * axis +: 10];
         assign high_offset = box[20 * axis + 10 +: 10] - origin[10 * axis +: 10];
         assign exponent    = exponents[2 * axis +: 2];
