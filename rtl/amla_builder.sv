@@ -18,8 +18,8 @@ module amla_builder #(
     input  logic [59:0]  rs_box,
     input  logic [31:0]  rs_id,
 
-    input  logic [25:0]  ctx_node_base [2],
-    input  logic [25:0]  ctx_prim_base [2],
+    input  logic [1:0][25:0] ctx_node_base,
+    input  logic [1:0][25:0] ctx_prim_base,
     output logic         buffer_release,
     output logic         hold_request,
 

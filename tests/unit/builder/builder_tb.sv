@@ -44,8 +44,8 @@ module builder_tb;
     logic [31:0] rs_id;
     logic [59:0] store_box [2][256];
     logic [31:0] store_id [2][256];
-    logic [25:0] ctx_node_base [2];
-    logic [25:0] ctx_prim_base [2];
+    logic [1:0][25:0] ctx_node_base;
+    logic [1:0][25:0] ctx_prim_base;
     logic        buffer_release;
     logic        hold_request;
 
