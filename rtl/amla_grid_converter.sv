@@ -40,8 +40,8 @@ module amla_grid_converter (
     end
 
     // Shift stage
-    logic [54:0] shifted;
-    assign shifted = {31'd0, 1'b1, decode_fraction} << decode_shift;
+    logic [53:0] shifted;
+    assign shifted = {30'd0, 1'b1, decode_fraction} << decode_shift;
 
     logic [30:0] shift_integer;
     logic        shift_inexact;

@@ -37,7 +37,7 @@ module amla_node_arbiter #(
             take  = (head_valid[0] || head_valid[LANES-1]) && !skid_valid;
         end
         for (int lane = 0; lane < LANES; lane++) begin
-            head_take[lane] = take && grant == lane;
+            head_take[lane] = take && grant == 1'(lane);
         end
     end
 
@@ -54,10 +54,18 @@ module amla_node_arbiter #(
     logic         chosen_build_last;
     logic [8:0]   chosen_count;
 
-    assign chosen_address    = head_address[grant];
-    assign chosen_data       = head_data[grant];
-    assign chosen_build_last = head_build_last[grant];
-    assign chosen_count      = head_count[grant];
+    always_comb begin
+        chosen_address    = head_address[0];
+        chosen_data       = head_data[0];
+        chosen_build_last = head_build_last[0];
+        chosen_count      = head_count[0];
+        if (grant) begin
+            chosen_address    = head_address[LANES-1];
+            chosen_data       = head_data[LANES-1];
+            chosen_build_last = head_build_last[LANES-1];
+            chosen_count      = head_count[LANES-1];
+        end
+    end
 
     // Skid entry behind the output stage
     logic [31:0]  skid_address;
@@ -130,7 +138,7 @@ module amla_node_arbiter #(
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            done_valid[lane] = accepted_last && accepted_lane == lane;
+            done_valid[lane] = accepted_last && accepted_lane == 1'(lane);
         end
     end
 

@@ -172,9 +172,7 @@ module amla_quantizer (
 
     always_comb begin
         for (int axis = 0; axis < 3; axis++) begin
-            logic [24:0] product;
-            product = 25'(cell_sum[axis]) * 25'd2731;
-            centroid[axis] = axis_nan[axis] ? 10'd511 : product[22:13];
+            centroid[axis] = axis_nan[axis] ? 10'd511 : 10'((23'(cell_sum[axis]) * 23'd2731) >> 13);
         end
         for (int bit_index = 0; bit_index < 10; bit_index++) begin
             morton[3*bit_index+2] = centroid[0][bit_index];

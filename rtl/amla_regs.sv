@@ -59,12 +59,12 @@ module amla_regs #(
 
     // Write and read requests behind the port
     logic        write_address_held;
-    logic [11:0] write_address;
+    logic [11:2] write_address;
     logic        write_data_held;
     logic [31:0] write_data;
     logic [3:0]  write_strobe;
     logic        read_address_held;
-    logic [11:0] read_address;
+    logic [11:2] read_address;
 
     logic write_now;
     logic read_now;
@@ -99,14 +99,14 @@ module amla_regs #(
 
     always_ff @(posedge clk) begin
         if (awready) begin
-            write_address <= awaddr;
+            write_address <= awaddr[11:2];
         end
         if (wready) begin
             write_data   <= wdata;
             write_strobe <= wstrb;
         end
         if (arready) begin
-            read_address <= araddr;
+            read_address <= araddr[11:2];
         end
     end
 
@@ -147,13 +147,13 @@ module amla_regs #(
     assign write_tag    = write_address[7:5];
     assign write_field  = write_address[4:2];
 
-    logic [31:0] clear;
+    logic [23:0] clear;
     logic        clear_done;
     logic        clear_error;
     logic        clear_status;
     logic        write_enable_register;
 
-    assign clear                 = write_data & mask;
+    assign clear                 = write_data[23:0] & mask[23:0];
     assign clear_done            = write_global && write_address[4:2] == 3'd2;
     assign clear_error           = write_global && write_address[4:2] == 3'd3;
     assign write_enable_register = write_global && write_address[4:2] == 3'd4;
