@@ -136,22 +136,59 @@ module amla_lane #(
     logic [2:0] builds_used;
     logic       buffer_release;
     logic       room;
-    logic       start;
 
     assign room = buffers_used != 2'd2 && builds_used != 3'(BUILDS);
 
-    // Decide on the beat in the port register
-    logic dropping;
+    // Decide on a chunk in the cycle after its first triangle is taken, so that claims follow the order of
+    // acceptance; a chunk that is built may then wait in the port register for a record buffer
+    logic port_decided;
+    logic decide;
     logic drop_first;
     logic drop;
+    logic dropping;
+    logic allocate;
 
     assign descriptor_tag = port_tag;
+    assign decide         = port_valid && port_first && !port_decided;
     assign drop_first     = !descriptor_armed || claim_busy;
-    assign drop           = port_first ? drop_first : dropping;
-    assign consume        = port_valid && run && (!port_first || drop_first || room);
-    assign claim_start    = port_valid && run && port_first && descriptor_armed && room;
-    assign start          = claim_start && !claim_busy;
+    assign drop           = port_first ? decide && drop_first : dropping;
+    assign consume        = port_valid && (drop || (run && (!port_first || room)));
+    assign allocate       = consume && port_first && !drop;
+    assign claim_start    = decide && descriptor_armed;
 
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            port_decided <= 1'b0;
+        end else begin
+            port_decided <= !tri_ready && !consume && (port_decided || decide);
+        end
+    end
+
+    // Copy of the descriptor taken at the decision
+    logic [7:0]  copy_exponent;
+    logic [95:0] copy_origin;
+    logic [25:0] copy_node_base;
+    logic [25:0] copy_prim_base;
+    logic [7:0]  chunk_exponent;
+    logic [95:0] chunk_origin;
+    logic [25:0] chunk_node_base;
+    logic [25:0] chunk_prim_base;
+
+    always_ff @(posedge clk) begin
+        if (decide) begin
+            copy_exponent  <= descriptor_exponent;
+            copy_origin    <= descriptor_origin;
+            copy_node_base <= descriptor_node_base;
+            copy_prim_base <= descriptor_prim_base;
+        end
+    end
+
+    assign chunk_exponent  = port_decided ? copy_exponent : descriptor_exponent;
+    assign chunk_origin    = port_decided ? copy_origin : descriptor_origin;
+    assign chunk_node_base = port_decided ? copy_node_base : descriptor_node_base;
+    assign chunk_prim_base = port_decided ? copy_prim_base : descriptor_prim_base;
+
+    // Chunk state
     logic [2:0] chunk_tag;
     logic       chunk_stale;
 
@@ -160,7 +197,7 @@ module amla_lane #(
             dropping    <= 1'b0;
             chunk_stale <= 1'b0;
         end else begin
-            if (consume && port_first) begin
+            if (decide) begin
                 dropping    <= drop_first;
                 chunk_stale <= axi_clear;
             end else begin
@@ -170,7 +207,7 @@ module amla_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (consume && port_first) begin
+        if (decide) begin
             chunk_tag <= port_tag;
         end
     end
@@ -185,39 +222,48 @@ module amla_lane #(
             buffers_used <= 2'd0;
             builds_used  <= 3'd0;
         end else begin
-            if (start) begin
+            if (allocate) begin
                 next_buffer <= !next_buffer;
             end
-            buffers_used <= buffers_used + {1'b0, start} - {1'b0, buffer_release};
-            builds_used  <= builds_used + {2'b0, start} - {2'b0, port_done};
+            buffers_used <= buffers_used + {1'b0, allocate} - {1'b0, buffer_release};
+            builds_used  <= builds_used + {2'b0, allocate} - {2'b0, port_done};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (start) begin
-            context_node_base[next_buffer] <= descriptor_node_base;
-            context_prim_base[next_buffer] <= descriptor_prim_base;
+        if (allocate) begin
+            context_node_base[next_buffer] <= chunk_node_base;
+            context_prim_base[next_buffer] <= chunk_prim_base;
         end
     end
 
-    // Ready for the next beat only if it can be taken at the next edge; a first beat that may start takes a buffer
-    logic       next_first;
-    logic       maybe_start;
+    // Ready for the next beat only if the beat then held leaves at the next edge, and only if a first triangle
+    // then taken finds a record buffer at its decision. tri_valid and tri_last reach tri_ready through a few gates
+    // because their registered copies would tell one cycle late that the next triangle starts a chunk.
+    logic       arriving;
+    logic       held_first;
+    logic       following_first;
+    logic       maybe_allocate;
     logic [1:0] buffers_next;
     logic [2:0] builds_next;
     logic       room_next;
+    logic       room_two_next;
 
-    assign next_first   = (port_valid && !consume) ? port_first : (port_valid ? port_end : recent_end);
-    assign maybe_start  = port_valid && run && port_first && room;
-    assign buffers_next = buffers_used + {1'b0, maybe_start} - {1'b0, buffer_release};
-    assign builds_next  = builds_used + {2'b0, maybe_start} - {2'b0, port_done};
-    assign room_next    = buffers_next != 2'd2 && builds_next != 3'(BUILDS);
+    assign arriving        = tri_ready && tri_valid;
+    assign held_first      = arriving ? arrival_index == 8'd0 : port_valid && !consume && port_first;
+    assign following_first = arriving ? tri_last || arrival_index == 8'd255 : (port_valid ? port_end : recent_end);
+    assign maybe_allocate  = port_valid && run && port_first && room;
+    assign buffers_next    = buffers_used + {1'b0, maybe_allocate} - {1'b0, buffer_release};
+    assign builds_next     = builds_used + {2'b0, maybe_allocate} - {2'b0, port_done};
+    assign room_next       = buffers_next != 2'd2 && builds_next != 3'(BUILDS);
+    assign room_two_next   = buffers_next == 2'd0 && builds_next < 3'(BUILDS - 1);
 
     always_ff @(posedge clk) begin
         if (reset || quiet || axi_pending) begin
             tri_ready <= 1'b0;
         end else begin
-            tri_ready <= run_next && (!next_first || room_next);
+            tri_ready <= run_next && (!held_first || room_next)
+                && (!following_first || (held_first ? room_two_next : room_next));
         end
     end
 
@@ -246,8 +292,8 @@ module amla_lane #(
         .in_id              (port_id),
         .in_data            (port_data),
         .in_load_descriptor (port_valid && port_first),
-        .in_exponent        (descriptor_exponent),
-        .in_origin          (descriptor_origin),
+        .in_exponent        (chunk_exponent),
+        .in_origin          (chunk_origin),
         .id_write           (id_write),
         .id_buffer          (id_buffer),
         .id_index           (id_index),
@@ -500,9 +546,9 @@ module amla_lane #(
             build_read  <= 2'd0;
         end else begin
             for (int entry = 0; entry < BUILDS; entry++) begin
-                if (start && build_write == 2'(entry)) begin
+                if (allocate && build_write == 2'(entry)) begin
                     build_valid[entry] <= 1'b1;
-                    build_stale[entry] <= axi_clear;
+                    build_stale[entry] <= axi_clear || (chunk_stale && !decide);
                 end else begin
                     if (port_done && build_read == 2'(entry)) begin
                         build_valid[entry] <= 1'b0;
@@ -512,7 +558,7 @@ module amla_lane #(
                     end
                 end
             end
-            if (start) begin
+            if (allocate) begin
                 build_write <= build_write + 2'd1;
             end
             if (port_done) begin
@@ -522,7 +568,7 @@ module amla_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (start) begin
+        if (allocate) begin
             build_tag[build_write] <= port_tag;
         end
     end
@@ -539,8 +585,7 @@ module amla_lane #(
         if (reset) begin
             error_valid <= 1'b0;
         end else begin
-            error_valid <= consume && !axi_clear
-                && ((port_first && drop_first) || (port_overlength && !chunk_stale));
+            error_valid <= !axi_clear && ((decide && drop_first) || (consume && port_overlength && !chunk_stale));
         end
     end
 
