@@ -1,0 +1,109 @@
+{
+  "top": "amla_bvh",
+  "files": [
+    "rtl/amla_sram_32x46.sv",
+    "rtl/amla_sram_64x64.sv",
+    "rtl/amla_sram_128x64.sv",
+    "rtl/amla_sram_256x32.sv",
+    "rtl/amla_sram_256x64.sv",
+    "rtl/amla_clock_gate.sv",
+    "rtl/amla_reset_pipeline.sv",
+    "rtl/amla_grid_converter.sv",
+    "rtl/amla_quantizer.sv",
+    "rtl/amla_record_store.sv",
+    "rtl/amla_sort_control.sv",
+    "rtl/amla_sort_stage.sv",
+    "rtl/amla_sort_stage_memory.sv",
+    "rtl/amla_sorter.sv",
+    "rtl/amla_builder_decision.sv",
+    "rtl/amla_builder_level.sv",
+    "rtl/amla_builder_lookahead.sv",
+    "rtl/amla_row_allocator.sv",
+    "rtl/amla_primitive_packer.sv",
+    "rtl/amla_job_queue.sv",
+    "rtl/amla_builder.sv",
+    "rtl/amla_child_planes.sv",
+    "rtl/amla_encoder.sv",
+    "rtl/amla_lane.sv",
+    "rtl/amla_node_arbiter.sv",
+    "rtl/amla_tag_claims.sv",
+    "rtl/amla_event_collector.sv",
+    "rtl/amla_regs.sv",
+    "rtl/amla_bvh.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "amla_bvh_tb",
+    "files": [
+      "tb/amla_axi_master.sv",
+      "tb/amla_bvh_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=backpressure",
+      "+test=keys",
+      "+test=tags",
+      "+test=special",
+      "+test=nolast",
+      "+test=strand",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/amla_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/amla_bvh.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_triangles_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
