@@ -1,6 +1,6 @@
 // Build lane
 module amla_lane #(
-    parameter int QUEUE_DEPTH = 3
+    parameter int QUEUE_DEPTH = 2
 ) (
     input  logic         clk,
     input  logic         reset,
@@ -48,14 +48,15 @@ module amla_lane #(
 
     localparam int BUILDS = 4;
 
-    // Lane run and clock gate
+    // Lane run and clock gate. A full output queue holds the encoder through line_ready, and the builder counts
+    // that in its own hold, so the queue does not stop the lane.
     logic run;
     logic run_next;
     logic hold_request;
     logic queue_full;
     logic lane_clk;
 
-    assign run_next = !(hold_request || queue_full);
+    assign run_next = !hold_request;
 
     always_ff @(posedge clk) begin
         if (reset) begin
