@@ -67,8 +67,8 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement
 export SCAN_CHAINS                   = 16
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_release.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/global_place_done.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(LAYOUT_DIR)/sorter_padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(LAYOUT_DIR)/sorter_padding.tcl
 export PLACE_DENSITY                 = 0.68

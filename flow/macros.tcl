@@ -17,11 +17,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { ![regexp {lane_?\[?([0-9]+)} $name -> lane] } {
+  set plain [string map {\\ {}} $name]
+  if { ![regexp {lane_?\[?([0-9]+)} $plain -> lane] } {
     utl::error FLW 511 "Macros: $name is in no lane"
   }
   set role ""
-  switch -glob -- "$master $name" {
+  switch -glob -- "$master $plain" {
     "fakeregfile_32x46 *sorter*" { set role sorter5 }
     "fakeregfile_64x64 *sorter*" { set role sorter6 }
     "fakeregfile_128x64 *sorter*" { set role sorter7 }

@@ -16,6 +16,10 @@ report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.txt
 
+# Gaps in the constraints
+check_setup -verbose > $reports/3_place_check_setup.txt
+check_setup
+
 # Slew, load and fanout limits
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > $reports/3_place_limits.txt

@@ -1,21 +1,6 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Place once to learn where the flops are
-# The flow skips its first placement because every pin is fixed already.
-set unplaced 0
-foreach inst [$block getInsts] {
-  if { ![$inst isPlaced] } {
-    incr unplaced
-  }
-}
-if { $unplaced > 0 } {
-  global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
 
 # Clock port that a clock pin traces back to
 proc clock_root { net } {
@@ -89,26 +74,22 @@ proc location_of { inst } {
   return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
 
-# Order each domain's flops into strips from west to east, and each strip
-# back and forth through bands of ten rows
-set band_height [expr { 10 * [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
+# Order each domain's flops into bands from north to south
+# Each chain runs east along the lower half of its band and back west along
+# the upper half, so that it starts and ends near its ports on the west edge.
 set chains {}
 dict for {domain flops} $domains {
-  set located [lsort -real -index 1 [lmap inst $flops { list $inst {*}[location_of $inst] }]]
+  set located [lsort -real -decreasing -index 2 [lmap inst $flops { list $inst {*}[location_of $inst] }]]
   set count [dict get $chains_of $domain]
   set total [llength $located]
-  for { set strip 0 } { $strip < $count } { incr strip } {
-    set first [expr { $strip * $total / $count }]
-    set last [expr { ($strip + 1) * $total / $count - 1 }]
-    set keyed {}
-    foreach entry [lrange $located $first $last] {
-      lassign $entry inst x y
-      set band [expr { int(floor($y / $band_height)) }]
-      set along [expr { $band % 2 == 0 ? $x : -$x }]
-      lappend keyed [list $inst $band $along]
-    }
-    set ordered [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
-    lappend chains [list $domain [lmap entry $ordered { lindex $entry 0 }]]
+  for { set band 0 } { $band < $count } { incr band } {
+    set first [expr { $band * $total / $count }]
+    set last [expr { ($band + 1) * $total / $count - 1 }]
+    set members [lrange $located $first $last]
+    set middle [expr { [llength $members] / 2 }]
+    set upper [lsort -real -decreasing -index 1 [lrange $members 0 [expr { $middle - 1 }]]]
+    set lower [lsort -real -index 1 [lrange $members $middle end]]
+    lappend chains [list $domain [lmap entry [concat $lower $upper] { lindex $entry 0 }]]
   }
 }
 
@@ -134,22 +115,6 @@ proc port_net { port } {
     $bterm connect $net
   }
   return $net
-}
-
-# Free the scan pins from their tie cells
-foreach inst [$block getInsts] {
-  if { [string match scan_tie_* [$inst getName]] } {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        lappend nets [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      odb::dbNet_destroy $net
-    }
-  }
 }
 
 # Stitch each chain from its scan input to its scan output

@@ -6,7 +6,8 @@
 set registers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isSequential]
-       && [regexp {sorter.*stage_?\\?\[?([0-9]+)} [$inst getName] -> stage] && $stage <= 4 } {
+       && [regexp {sorter.*stage_?\[?([0-9]+)} [string map {\\ {}} [$inst getName]] -> stage]
+       && $stage <= 4 } {
     lappend registers [$inst getName]
   }
 }
