@@ -212,9 +212,9 @@ Register block
 The register block holds one write address, one write data and one read
 address behind its registered ready outputs. Each ready is offered for one
 register cycle and is then low for at least one, so that a registered ready
-never takes a second request. A write is performed when both halves are in
-and no write response is waiting, and a read when no read response is
-waiting. ``s_axi_bready`` and ``s_axi_rready`` drive only the response valid
+never takes a second request. A request is taken only while no response of
+its kind waits, so a write is performed at the register edge after its second
+half is taken, and a read at the edge after its address. ``s_axi_bready`` and ``s_axi_rready`` drive only the response valid
 registers. ``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY.
 
 Verification

@@ -110,16 +110,18 @@ module amla_regs #(
         end
     end
 
-    // Offer each ready for one cycle at a time, so that a registered ready never takes a second request
+    // Offer each ready for one cycle at a time, so that a registered ready never takes a second request. A request
+    // is taken only while no response waits, so a write is performed at the edge after its second half arrives and
+    // a claim release reaches the core in time.
     always_ff @(posedge clk) begin
         if (reset || quiet) begin
             awready <= 1'b0;
             wready  <= 1'b0;
             arready <= 1'b0;
         end else begin
-            awready <= !awready && !(write_address_held && !write_now);
-            wready  <= !wready && !(write_data_held && !write_now);
-            arready <= !arready && !(read_address_held && !read_now);
+            awready <= !awready && !write_address_held && !bvalid;
+            wready  <= !wready && !write_data_held && !bvalid;
+            arready <= !arready && !read_address_held && !rvalid;
         end
     end
 

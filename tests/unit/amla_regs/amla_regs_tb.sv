@@ -126,6 +126,48 @@ module amla_regs_tb;
         #1;
     endtask
 
+    // Every arming write must toggle its release at the edge after its second half is taken
+    logic [11:0] taken_address;
+    logic [31:0] taken_data;
+    logic [3:0]  taken_strobe;
+    bit          address_taken;
+    bit          data_taken;
+    int          toggle_due;
+    logic [7:0]  toggles_before;
+
+    always @(posedge clk) begin
+        // The write is performed at the next edge, so its toggle shows at the one after
+        if (toggle_due == 1) begin
+            if (release_toggle !== (toggles_before ^ (8'd1 << taken_address[7:5]))) begin
+                $error("arming write at %h did not release at the next edge", taken_address);
+                errors++;
+            end
+        end
+        if (toggle_due > 0) begin
+            toggle_due--;
+        end
+        if (awvalid && awready) begin
+            taken_address = awaddr;
+            address_taken = 1'b1;
+        end
+        if (wvalid && wready) begin
+            taken_data   = wdata;
+            taken_strobe = wstrb;
+            data_taken   = 1'b1;
+        end
+        if (address_taken && data_taken) begin
+            address_taken = 1'b0;
+            data_taken    = 1'b0;
+            toggle_due     = (!quiet && taken_address[11:8] == 4'h1 && taken_address[4:2] == 3'd3
+                              && taken_strobe[3] && taken_data[31]) ? 2 : 0;
+            toggles_before = release_toggle;
+        end
+        if (quiet) begin
+            address_taken = 1'b0;
+            data_taken    = 1'b0;
+        end
+    end
+
     task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
         fork
             begin
@@ -150,6 +192,20 @@ module amla_regs_tb;
         join
         while (!(bvalid && bready)) settle();
         settle();
+        model_write(address, data, strobe);
+    endtask
+
+    // A write that does not wait for its response
+    task automatic axi_write_posted(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+        awaddr  = address;
+        awvalid = 1'b1;
+        wdata   = data;
+        wstrb   = strobe;
+        wvalid  = 1'b1;
+        while (!(awready && wready)) settle();
+        settle();
+        awvalid = 1'b0;
+        wvalid  = 1'b0;
         model_write(address, data, strobe);
     endtask
 
@@ -246,6 +302,9 @@ module amla_regs_tb;
         stale_busy = 1'b0;
         held_b = 1'b0;
         held_r = 1'b0;
+        toggle_due = 0;
+        address_taken = 1'b0;
+        data_taken = 1'b0;
         lane_tag[0] = 3'd0;
         lane_tag[1] = 3'd0;
         aresetn = 1'b0;
@@ -272,7 +331,22 @@ module amla_regs_tb;
         end
         check_descriptors();
 
-        $display("regs: arming releases the claim");
+        $display("regs: arming releases the claim, also behind a response that waits");
+        ready_percent = 10;
+        for (int tag = 0; tag < 8; tag++) begin
+            axi_write(12'h10C + 12'(32 * tag), 32'h8000_0000 | 32'(tag), 4'b1001);
+        end
+        ready_percent = 0;
+        settle();
+        axi_write_posted(12'h100, 32'h1111_2222, 4'b1111);
+        fork
+            axi_write(12'h10C + 12'h20 * 6, 32'h8000_0006, 4'b1000);
+            begin
+                repeat (6) settle();
+                ready_percent = 100;
+            end
+        join
+        ready_percent = 50;
         toggles = release_toggle;
         axi_write(12'h10C + 12'h20 * 3, 32'h8000_0005, 4'b1000);
         if (release_toggle !== (toggles ^ 8'h08)) begin
