@@ -50,12 +50,16 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.sha256
 	@cat $(LAYOUT_REPORTS)/3_place_setup.txt
 
 # Picture of the placed design, drawn by OpenROAD from the placed DEF
+# The picture is cut down to 24 colours, which keeps it small enough to
+# commit.
 picture: $(LAYOUT_IMAGE)
 
 $(LAYOUT_IMAGE): $(LAYOUT_RESULTS)/3_place.odb scripts/layout_image.tcl
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_IMAGE=$@ \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	    LAYOUT_IMAGE=$(LAYOUT_REPORTS)/3_place_layout.png \
 	    LAYOUT_CONGESTION_IMAGE=$(LAYOUT_REPORTS)/3_place_congestion.png \
 	    LAYOUT_IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+	magick $(LAYOUT_REPORTS)/3_place_layout.png -colors 24 $@
 
 # Placed design against the floorplan targets
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb

@@ -18,8 +18,9 @@ if { $band eq "" } {
 
 # Register behind a port, with the cells between them
 # The walk goes at most three cells deep. From an input it follows only nets
-# with a single load, so an input that fans out is left to the placer. An
-# output register may also feed its own hold mux, which moves with it.
+# with a single load, so of an input that fans out only the port buffer
+# moves. An output register may also feed its own hold mux, which moves with
+# it.
 proc flop_of { inst } {
   return [[$inst getMaster] isSequential]
 }
@@ -93,10 +94,18 @@ proc output_cells { net } {
 }
 
 proc port_cells { bterm } {
+  set net [$bterm getNet]
   if { [$bterm getIoType] eq "INPUT" } {
-    return [input_cells [$bterm getNet]]
+    set cells [input_cells $net]
+    set attached [loads_of $net]
+  } else {
+    set cells [output_cells $net]
+    set attached [driver_of $net]
   }
-  return [output_cells [$bterm getNet]]
+  if { [llength $cells] == 0 && [llength $attached] == 1 } {
+    set cells $attached
+  }
+  return $cells
 }
 
 # North ports from west to east
@@ -125,14 +134,16 @@ foreach entry $ports {
   }
   set x [expr { $pin_x - $width / 2 }]
   set y [expr { [$band yMax] - ($index % $band_rows + 1) * $row_height }]
+  set with_register 0
   foreach inst $cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr x [[$inst getMaster] getWidth]
+    if { [flop_of $inst] } {
+      set with_register 1
+    }
   }
-  if { [llength $cells] > 0 } {
-    incr moved
-  }
+  incr moved $with_register
   incr index
 }
 puts "Ports: registers of $moved of [llength $ports] north ports moved under their pins"

@@ -121,14 +121,14 @@ proc port_net { port } {
 # The scan flop has only QN, so every stage inverts the shifted data, and a
 # chain of odd length delivers its input inverted.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
-set scan_enable [port_net scan_en]
+set enables {}
 set index 0
 foreach chain $chains {
   lassign $chain domain flops
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
-    [$inst findITerm SE] connect $scan_enable
+    lappend enables [$inst findITerm SE]
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_out"]
   }
 
@@ -160,3 +160,11 @@ foreach chain $chains {
   incr index
 }
 close $report
+
+# Hang the scan enables on the port
+# The repair after placement builds their tree from the port.
+set scan_enable [port_net scan_en]
+foreach iterm $enables {
+  $iterm connect $scan_enable
+}
+puts "Scan: [llength $enables] scan enables on the scan_en port"

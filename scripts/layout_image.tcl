@@ -17,11 +17,20 @@ proc draw_picture { } {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Nets/Signal" visible true
   foreach layer {M4 M5 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
+
+  # Colour the units of both lanes alike
+  set group 0
+  foreach unit {u_quantizer u_sorter u_record_store u_builder u_encoder u_arbiter u_regs} {
+    select -type Inst -name "*${unit}*" -highlight $group
+    incr group
+  }
+  gui::clear_selections
 
   # Size the picture from the die's width
   set block [ord::get_db_block]
@@ -33,6 +42,7 @@ proc draw_picture { } {
 
   # Draw the estimated routing congestion over the memories where asked
   if { [info exists ::env(LAYOUT_CONGESTION_IMAGE)] } {
+    gui::clear_highlights -1
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/Macro" visible true
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
