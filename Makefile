@@ -87,7 +87,7 @@ route bench model signoff:
 	@echo "make $@: no rules for this stage yet" >&2
 	@false
 
-ci: synth report-synth eqcheck early
+ci: synth report-synth eqcheck early check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)

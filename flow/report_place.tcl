@@ -16,6 +16,21 @@ report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.txt
 
+# Setup by where paths start
+# The layout constraints leave scan_en free, while the functional mode holds
+# it at 0, so its paths are reported apart from the functional ones.
+set functional_inputs [get_ports {tri0_* tri1_* node_ready rst_n s_axi_* scan_in*}]
+foreach {title starts} [list "registers" [all_registers -clock_pins] "functional inputs" $functional_inputs \
+                          "scan enable" [get_ports scan_en]] {
+  puts $title
+  report_checks -path_delay max -corner slow -from $starts -group_path_count 1 -format end -digits 1
+  set stream [open $reports/3_place_setup.txt a]
+  puts $stream "paths from $title"
+  close $stream
+  report_checks -path_delay max -corner slow -from $starts -group_path_count 1 -format end -digits 1 \
+    >> $reports/3_place_setup.txt
+}
+
 # Gaps in the constraints
 check_setup -verbose > $reports/3_place_check_setup.txt
 check_setup
