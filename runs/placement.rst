@@ -126,11 +126,17 @@ did the same. A location-built tree for the scan enables, put in before the
 repair, came out at -184.8 ps and 2,002 ns, worse than the repair's own tree,
 and was dropped.
 
+A first static drop analysis of ``place-4``, with the tool's default activity
+(445 mW, three times the plan's 150 mW) and the grid fed over its M9 straps,
+gave a median of 2.7 mV and a drop of 19.5 mV at most away from the two lane
+clock gates. Each gate drives its 8,591 registers alone until the clock tree
+is built, so the drop next to it (up to 449 mV) says nothing about the grid.
+
 Not checked
 -----------
 
-Hold, the clock trees, routing, the power grid's drop and the sign-off
-checks were not run. The memories have typical views only, so every path
+Hold, the clock trees, routing, the sign-off drop analysis with the
+workload's activity and the sign-off checks were not run. The memories have typical views only, so every path
 into or out of them is an estimate. The netlist changed twice during these
 runs, as the RTL was still being written, so ``place-1`` is not comparable
 with the others.

@@ -1,0 +1,98 @@
+Layout flow
+===========
+
+The layout of Amla-BVH runs the OpenROAD flow on the synthesized netlist in
+``build/synth``, with the settings in ``flow/config.mk`` and the project's own
+scripts in ``flow/`` as the flow's hooks. The plan gives the floorplan that
+these scripts build. The tools that run each step are listed in
+``tools/README.rst``.
+
+Stages
+------
+
+=========================  =====================================================
+Target                     What it does
+=========================  =====================================================
+``make floorplan``         outline, pins, scan swap, macros, taps, power grid
+``make place``             placement, scan stitching, placement repair, report
+``make picture``           ``doc/amla_bvh_placed.png`` and a congestion map
+``make check-floorplan``   holds the placed design to the floorplan targets
+=========================  =====================================================
+
+Each stage hashes its inputs (the netlist or the previous stage's database,
+the constraints, the settings and its scripts) and runs again only when the
+hash changes. Every step of the flow leaves its database in
+``build/flow/results/asap7/amla_bvh/base``, its log in ``build/flow/logs`` and
+its reports in ``build/flow/reports``. A run uses eight threads. You can run
+the stages on another netlist with ``SYNTH_DIR=folder`` and keep them apart
+with ``LAYOUT_WORK=folder``.
+
+Floorplan
+---------
+
+The floorplan step runs these scripts in order:
+
+=======================  ==========================================================
+Script                   Step
+=======================  ==========================================================
+``outline.tcl``          sizes the die at 2.5:1 for 62% of the scan netlist and the
+                         memories, and prints die and core
+``pins.tcl``             places the north pins in the port stack's order, the west
+                         and south pins, and the soft band under the north pins
+``scan_swap.tcl``        replaces every ``DFFHQN`` with ``SDFHx1`` under its own
+                         name and ties its scan pins low
+``macros.tcl``           finds the memories by master and hierarchy and places
+                         them by lane, with soft strips in front of their pins
+``pdn.tcl``              builds the rails, the M9 straps and the memory grids
+=======================  ==========================================================
+
+The outline follows the netlist until RTL freeze. To freeze it, you set
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``, and ``outline.tcl`` then
+only reports the utilization. ``build/flow/reports/.../2_outline.txt`` keeps
+the figures of the last floorplan.
+
+Power grid
+----------
+
+The core grid has rails on M1 and M2 and straps on M9, each net every 5.4 um
+and 1.2 um wide, joined to the rails by via stacks of at most two cuts a
+level. M8 straps cross only the memories. An M8 strap over the rows would
+cover rails of the other net along their whole length and cut them off from
+M9. Over each memory, M5 straps join its M4 supply pins to M8, and M8 joins
+M9. The cut pitches are 78 nm through V6 and 114 nm through V8.
+
+Placement
+---------
+
+The scan pins stay open through the first placement. Right after it,
+``scan_stitch.tcl`` groups the scan flip-flops by the clock port behind them,
+shares the 16 chains out so that the longest is as short as it can be, and
+stitches each chain along a band, east and back west, so that both ends sit
+near the scan ports. ``SDFHx1`` has only QN, so every stage inverts. The chain
+list, with each chain's length and whether it delivers its input inverted,
+is written to ``scan_chains.txt`` in the results folder.
+
+``port_registers.tcl`` then moves the register behind each north port, with
+its port buffer and hold mux, into the band under its pin, and
+``clock_gates.tcl`` moves each lane clock gate to the middle of its registers.
+After the placement repair, ``ready_cone.tcl`` swaps the cells between
+``node_ready`` and its registers to SLVT.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the floorplan DEF, the
+settings and the LEF views. It prints one line for each check and exits with
+1 if any fails:
+
+* die aspect 2.5:1 with the long edge north;
+* utilization of the scan netlist 62% at the floorplan, and 61% to 70% placed;
+* the band under the north pins, and a soft strip in front of every memory's
+  pin edge;
+* every memory in R0 or MY, with its pin edge facing a channel;
+* pin sides, ``clk`` and ``rst_n`` in the middle of the south edge, and the
+  north order;
+* signal pins and wires on M1 to M7, rails on M1 and M2 and straps on M8 and M9;
+* SLVT at most 25% of the cells;
+* 16 chains through every scan flip-flop, each in one clock domain and
+  balanced within it, and every scan enable reached through repeaters.
