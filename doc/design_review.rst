@@ -6,7 +6,9 @@ Each fault below was shown with a concrete case, worked step by step or
 recomputed from the plan's own budgets, and the plan was changed for it.
 Rows 1 to 9 come from the first review, which covered ordinary operation,
 limits and mode changes, and budgets. Rows 10 to 15 were found by a second
-reading of the fixed plan. A later change to the architecture is reviewed
+reading of the fixed plan. Row 16 came from the reference model's node counts
+before the builder was written, and rows 17 to 27 from a review of the plan
+after the key, leaf-record, stale and register rules had changed. A later change to the architecture is reviewed
 the same way, and its findings are added here.
 
 High severity means lost or wrong data, or a missed sign-off target. Medium
@@ -48,10 +50,9 @@ self-test in ``tests/model/``.
        level let a closed node's children be overwritten before they were
        read.
      - high
-     - Each node's eight slots are split four and four between the two
-       memories, and the starting memory alternates from node to node. Each
-       level has three row sets of eight slots, 120 of each memory's 128
-       rows.
+     - Superseded by row 12. Rows are allocated one at a time, alternating
+       between the two memories, so both memories load evenly whatever the
+       key pattern, and no row is reused before it is read.
      - Run ``keys`` (one plane, one line along each axis, all keys equal),
        with the assertion that no row is written again before it is read.
        Builder unit bench (``tests/unit/builder``).
@@ -189,3 +190,107 @@ self-test in ``tests/model/``.
        events are discarded, and ``STATUS.STALE_BUSY`` is set while a stale
        build still writes.
      - Run ``reset_axi``.
+   * - 16
+     - Keys formed from the box centroid give both triangles of a quad that is
+       aligned with the grid the same key. An axis-aligned plane patch then
+       costs 128 leaf records and 148 to 156 nodes per full chunk, against the
+       target of 110 and the port's 118.
+     - high
+     - The key is formed from the triangle centroid, the mean of the three
+       clamped vertex cells. The same patches then need 38 to 56 nodes.
+     - Node counts (``model/node_counts.py``). Model self-test. Run
+       ``workload``.
+   * - 17
+     - M8 straps laid over the rows run parallel to the M2 rails and cover
+       rails of the other net, whose stacks to M9 then have no landing. Three
+       rails of each net in every 10.8 um would be left unconnected.
+     - high
+     - Over the rows the rails are stacked straight to the M9 straps. M8
+       straps are laid only in the memory grids, over the SRAMs.
+     - The grid check of the flow and of sign-off (every supply pin on a
+       connected net).
+   * - 18
+     - Quads whose vertices lie one cell apart still share a key under the
+       triangle centroid. A chunk of such quads costs a leaf record per quad,
+       152 nodes and 168 lines, so the lane stalls on the node port.
+     - medium
+     - None. The driver gives each chunk the smallest power-of-two box that
+       holds it, so the long axis of a full surface chunk spans at least 512
+       cells and its quads at least 32. A chunk of tiny triangles in a large
+       box is still built correctly and only stalls.
+     - Runs ``keys`` (equal keys) and ``strand`` (node port held off, no line
+       lost).
+   * - 19
+     - The plan's allocation of the 27-cycle record-buffer budget adds up to
+       29 cycles at the upper ends of its ranges, which gives 1,889 triangles
+       per kcycle.
+     - medium
+     - Measured instead of allocated. A full chunk's first sorted entry leaves
+       the sorter 17 cycles after its last entry enters, and the builder reads
+       the record store one cycle later.
+     - Sorter unit bench (latency bound). Run ``workload`` (sustained
+       figure).
+   * - 20
+     - With the reset pin registered like every other port, ``tri0_ready``
+       can still be high at the edge after the one that samples ``rst_n``
+       low, and a triangle is accepted while the lane is in reset.
+     - medium
+     - ``rst_n`` and ``s_axi_aresetn`` also enter the reset terms of the ready
+       and valid output registers directly, so that these are low from the
+       first edge that samples the pin low.
+     - Runs ``reset_core`` and ``reset_axi``.
+   * - 21
+     - ``STALE_BUSY`` was both a register that the register-block reset
+       clears and a flag that must read 1 after that reset while stale builds
+       write. Software that reads 0 re-arms the tag, and stale lines then
+       overwrite the new build.
+     - medium
+     - ``STALE_BUSY`` is a live view of the core, which no reset of the
+       register block clears.
+     - Run ``reset_axi``.
+   * - 22
+     - A done event and a write-one-to-clear of the same bit in one cycle had
+       no stated outcome. If the clear wins, the interrupt is lost and
+       software waits forever.
+     - medium
+     - The event wins, and ``COUNT`` takes the event's count.
+     - Register block unit bench (``tests/unit/amla_regs``). Run
+       ``regs``.
+   * - 23
+     - A claim release held for one ``s_axi_aclk`` cycle is seen at two core
+       edges, and clears a claim made at the first of them, so two builds
+       run on one tag.
+     - medium
+     - The release is a toggle per tag, which the core turns into a single
+       core-cycle event. A claim made on that edge is kept.
+     - Register block unit bench (release timing of every arming write). Run
+       ``tags``.
+   * - 24
+     - A release that reaches the core before ``EXTENT`` holds the new value
+       lets a chunk start with the old exponent.
+     - medium
+     - The release toggle is written in the same cycle as ``EXTENT``, and the
+       core sees it one core edge later, when the descriptor mux already
+       gives the new value.
+     - Run ``tags``. Register block unit bench.
+   * - 25
+     - One-triangle chunks on unarmed tags on both lanes raise four error
+       events per ``s_axi_aclk`` cycle, so any finite event queue fills.
+     - medium
+     - Error flags are merged per tag in the core and cleared when the
+       register block takes them, so repeated events cost nothing.
+     - Run ``tags``.
+   * - 26
+     - A write to ``EXTENT`` with ``wstrb`` = 0x1 and bit 31 of the data set
+       would release the claim without arming the tag.
+     - low
+     - A write arms and releases only with byte strobe 3 enabled and bit 31
+       set.
+     - Register block unit bench (byte strobes). Run ``regs``.
+   * - 27
+     - The numbering was called a post-order, but a leaf record can be
+       numbered before a spill of earlier children at a higher level.
+     - low
+     - The specification now says that every child is numbered before its
+       parent and the root last. The order of operations is unchanged.
+     - Model self-test. Builder unit bench, every line against the model.
