@@ -89,7 +89,8 @@ settings and the LEF views. It prints one line for each check and exits with
 * utilization of the scan netlist 62% at the floorplan, and 61% to 70% placed;
 * the band under the north pins, and a soft strip in front of every memory's
   pin edge;
-* every memory in R0 or MY, with its pin edge facing a channel;
+* every memory in R0 or MY, with its horizontal pins on their tracks and its
+  pin edge facing a channel;
 * pin sides, ``clk`` and ``rst_n`` in the middle of the south edge, and the
   north order;
 * signal pins and wires on M1 to M7, rails on M1 and M2 and straps on M8 and M9;

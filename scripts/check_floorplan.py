@@ -83,6 +83,7 @@ def def_sections(path):
     header, sections = {}, {}
     for match in re.finditer(r"^(DIEAREA|UNITS DISTANCE MICRONS)\s+(.*?);", text, re.M):
         header[match.group(1)] = match.group(2)
+    header["tracks"] = re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M)
     header["rows"] = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
     for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
         sections[match.group(1)] = [statement.split() for statement in match.group(2).split(";") if statement.strip()]
@@ -97,6 +98,7 @@ class Layout:
     def __init__(self, path, macros):
         header, sections = def_sections(path)
         self.dbu = float(header["UNITS DISTANCE MICRONS"])
+        self.tracks = {(layer, axis): (int(start), int(step)) for axis, start, step, layer in header["tracks"]}
         numbers = [int(value) for value in re.findall(r"-?\d+", header["DIEAREA"])]
         self.die = tuple(value / self.dbu for value in (numbers[0], numbers[1], numbers[2], numbers[3]))
 
@@ -290,6 +292,23 @@ def main():
             blocked.append(f"{name} faces {'the core edge' if outside else crowded[0]}")
         if not any(kind == "soft" and overlaps(front, box) for kind, box in layout.blockages):
             unguarded.append(name)
+    # Horizontal pins on their tracks: R0 and MY keep the pins' heights
+    off_track = []
+    for name, component in layout.macros.items():
+        master = macros[component["master"]]
+        for pin_name, pin in master["pins"].items():
+            if pin["use"] != "SIGNAL":
+                continue
+            for layer, x0, y0, x1, y1 in pin["rects"]:
+                track = layout.tracks.get((layer, "Y"))
+                if track is None:
+                    continue
+                centre = round((component["y"] + (y0 + y1) / 2.0) * layout.dbu)
+                if (centre - track[0]) % track[1] != 0:
+                    off_track.append(f"{name}/{pin_name}")
+    checks.report("macro pins on track", not off_track and bool(layout.macros),
+                  "every horizontal signal pin of every memory lies on a track of its layer" if not off_track
+                  else f"{len(off_track)} pins off track, such as {off_track[0]}")
     checks.report("macro pins face logic", not blocked,
                   f"every pin edge faces a channel of at least {channel:.1f} um" if not blocked else
                   f"{len(blocked)} blocked, such as {blocked[0]}")
