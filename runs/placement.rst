@@ -82,7 +82,10 @@ reach 30,278 scan enables in 326 ps, which takes a tree as fast as the clock
 tree. The functional mode holds ``scan_en`` at 0, and the shift mode gives it
 3 ns of a 10 ns period. The layout constraints need the shift budget for this
 port, or another reasoned exception, before the repair after the clock tree
-spends cells on it.
+spends cells on it. Timed with ``set_multicycle_path -setup 14`` and
+``-hold 13`` from ``scan_en`` in an analysis session (14 core cycles are the
+10 ns shift period), ``place-4`` has -34.5 ps and 0.83 ns over all paths, and
+the enables have 9.1 ns to spare.
 
 The worst functional paths after ``place-4`` are in the RTL:
 
