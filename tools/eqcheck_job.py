@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence job for eqcheck"""
+"""Equivalence jobs for eqcheck"""
 
 import argparse
 import os
@@ -25,25 +25,6 @@ def read_sources(file_list):
     return sources
 
 
-def write_reference(top, sources, liberty, inputs):
-    # Write the RTL as word-level cells, without the scan outputs
-    command = ["gatesyn", "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
-               "--findings", os.path.join(inputs, "findings.txt")]
-    for library in liberty:
-        command += ["--lib", library]
-    for port in SCAN_OUTPUTS:
-        command += ["--remove-port", port]
-    command += sources
-    print("eqcheck_job: writing the reference", flush=True)
-    subprocess.run(command, check=True)
-    kinds = set()
-    with open(os.path.join(inputs, "findings.txt")) as handle:
-        for line in handle:
-            if line.strip():
-                kinds.add(line.split()[0])
-    return kinds & LOOSE_FINDINGS
-
-
 def copy_netlist(top, netlist, target):
     # Turn the scan outputs into wires, since the RTL ties them off and the
     # layout drives them from the chains
@@ -56,81 +37,134 @@ def copy_netlist(top, netlist, target):
     kept = [port for port in ports if port not in SCAN_OUTPUTS]
     text = text[:header.start(1)] + ", ".join(kept) + text[header.end(1):]
     for port in SCAN_OUTPUTS:
-        text, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)",
-                              r"\1wire\2", text, count=1, flags=re.M)
+        declaration = r"(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)"
+        if re.search(r"^\s*wire" + declaration, text, re.M):
+            text, count = re.subn(r"^\s*output" + declaration + r"\n", "", text, count=1, flags=re.M)
+        else:
+            text, count = re.subn(r"^(\s*)output" + declaration, r"\1wire\2", text, count=1, flags=re.M)
         if count != 1:
             sys.exit(f"eqcheck_job: no output {port} in {netlist}")
     with open(target, "w") as handle:
         handle.write(text)
 
 
+def write_reference(top, sources, liberty, inputs):
+    # Write the RTL as word-level cells, without the scan outputs
+    command = ["gatesyn", "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
+               "--findings", os.path.join(inputs, "findings.txt")]
+    for library in liberty:
+        command += ["--lib", library]
+    for port in SCAN_OUTPUTS:
+        command += ["--remove-port", port]
+    subprocess.run(command + sources, check=True)
+    kinds = set()
+    with open(os.path.join(inputs, "findings.txt")) as handle:
+        for line in handle:
+            if line.strip():
+                kinds.add(line.split()[0])
+    return kinds & LOOSE_FINDINGS
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--files", required=True, help="RTL file list")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--work", required=True, help="folder of the job")
-    parser.add_argument("--threads", type=int, default=8)
-    parser.add_argument("--budget", type=int, default=900, help="wall-clock budget in seconds")
-    args = parser.parse_args()
-
-    # Run in the real folder, with the inputs one folder below
-    work = os.path.realpath(args.work)
-    inputs = os.path.join(work, "in")
-    shutil.rmtree(work, ignore_errors=True)
-    os.makedirs(inputs)
-
-    loose = write_reference(args.top, read_sources(args.files), args.liberty, inputs)
-    copy_netlist(args.top, args.netlist, os.path.join(inputs, "net.v"))
-    hints = []
-    if args.stages:
-        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
-        hints = ["in/stages"]
-
-    # Write the job
-    # Registers pair by name. ASAP7's DFFHQN stores the complement of D in
-    # its Liberty model, so each pair may differ in polarity, which needs
-    # plain controls.
-    lines = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+def common_keys(args):
+    return [
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(library) for library in args.liberty)}",
-        "registers: paired",
-        "polarity: either",
-        "controls: plain",
         f"clock: {quoted(CLOCKS)}",
         "control_rule: off",
         f"constants: {{{SCAN_ENABLE}: 0}}",
-        f"golden_x: {'dont_care' if loose else 'free'}",
-        "coarse_cells: true",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
-    if hints:
-        lines.append(f"hints: {quoted(hints)}")
-    with open(os.path.join(work, "job.yaml"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    if loose:
-        print(f"eqcheck_job: the reference holds {', '.join(sorted(loose))}, so its x values are don't-cares")
 
-    # Run the proof
-    print(f"eqcheck_job: proving {args.netlist} against the RTL", flush=True)
+
+def make_folder(path):
+    # Run in the real folder, with the inputs one folder below
+    shutil.rmtree(path, ignore_errors=True)
+    os.makedirs(os.path.join(path, "in"))
+    return path
+
+
+def paired_job(args, work):
+    # Pair every flip-flop with its RTL register
+    # The golden is the RTL as synthesis read it, in word-level cells, with
+    # the flip-flop cells of the netlist under their names.
+    folder = make_folder(os.path.join(work, "paired"))
+    copy_netlist(args.top, args.words, os.path.join(folder, "in", "words.v"))
+    copy_netlist(args.top, args.netlist, os.path.join(folder, "in", "net.v"))
+    lines = [
+        "input_paths:",
+        "  - ['in/words.v']",
+        "  - ['in/net.v']",
+        "registers: paired",
+        "golden_x: free",
+        "coarse_cells: words",
+    ]
+    return folder, lines + common_keys(args)
+
+
+def free_job(args, work):
+    # Prove against the RTL written afresh, with registers free
+    # This does not rest on the synthesis record of removed register bits.
+    folder = make_folder(os.path.join(work, "free"))
+    inputs = os.path.join(folder, "in")
+    print("eqcheck_job: writing the reference", flush=True)
+    loose = write_reference(args.top, read_sources(args.files), args.liberty, inputs)
+    copy_netlist(args.top, args.netlist, os.path.join(inputs, "net.v"))
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "mode: replace",
+        f"golden_x: {'dont_care' if loose else 'free'}",
+        "coarse_cells: true",
+    ]
+    if loose:
+        print(f"eqcheck_job: the reference holds {', '.join(sorted(loose))} (in/findings.txt), so its x values are don't-cares")
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+        lines.append("hints: ['in/stages']")
+    return folder, lines + common_keys(args)
+
+
+def run(name, folder, lines):
+    with open(os.path.join(folder, "job.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"eqcheck_job: running the {name} job in {folder}", flush=True)
     start = time.monotonic()
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder)
     verdict = "passed" if result.returncode == 0 else f"failed (exit {result.returncode})"
-    print(f"eqcheck_job: {verdict} in {time.monotonic() - start:.0f} s")
+    print(f"eqcheck_job: {name} job {verdict} in {time.monotonic() - start:.0f} s", flush=True)
     return result.returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--words", required=True, help="word-level reference of the synthesis run")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--work", required=True, help="folder of the jobs")
+    parser.add_argument("--free", action="store_true", help="also prove against the RTL with registers free")
+    parser.add_argument("--files", help="RTL file list, for the free job")
+    parser.add_argument("--stages", help="stages of the synthesis run, as hints for the free job")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--budget", type=int, default=900, help="wall-clock budget of each job in seconds")
+    args = parser.parse_args()
+    if args.free and not args.files:
+        parser.error("--free needs --files")
+
+    work = os.path.realpath(args.work)
+    status = run("paired", *paired_job(args, work))
+    if args.free:
+        status = run("free", *free_job(args, work)) or status
+    return status
 
 
 if __name__ == "__main__":

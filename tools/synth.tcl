@@ -21,13 +21,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Keep every register as written
 # Equivalence is proved register by register, so registers keep their
-# names, polarity and codes, and nothing is retimed.
+# names and polarity. Retiming, clock gating and new state codes are off
+# by default, and naming them even with -off stops the word-level
+# reference from being written.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_state_encoding keep
-set_retiming -off
-set_clock_gating -off
 set_thread_count $threads
 
 # Read the design
@@ -39,7 +38,7 @@ foreach line [split [read [open $file_list]] "\n"] {
     }
     lappend sources $line
 }
-read_rtl -top $top {*}$sources
+read_rtl -top $top -undefined fixed {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Count port delays from the registers
@@ -63,7 +62,9 @@ if {[llength $gates]} {
 puts "synth: keeping [llength $gates] clock gates"
 
 # Synthesize
-synthesize -stages $out_dir/stages
+# The stages guide equivalence checking, and the word-level reference holds
+# the RTL as read with the flip-flops of this netlist, for a paired proof.
+synthesize -stages $out_dir/stages -words $out_dir/words.v
 
 # Write the netlist and register record
 write_netlist -flat $out_dir/$top.v
