@@ -63,15 +63,19 @@ $(SYNTH_DIR)/figures.txt: $(SYNTH_DIR)/figures.sha256
 	python3 scripts/report_synth.py $(NETLIST) --liberty $(LIBERTY) --json $(SYNTH_DIR)/figures.json > $@
 
 # Equivalence of the synthesized netlist
+# A paired proof against the RTL as synthesis read it, and a proof with free
+# registers against the RTL written afresh, which does not rest on the
+# synthesis record of removed register bits.
 eqcheck: $(EQCHECK_DIR)/passed
 
 $(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FILES) $(RTL) tools/eqcheck_job.py tools/tools.mk $(LIBERTY),$(PROVE_VERSION))
+	$(call stamp,$(NETLIST) $(SYNTH_DIR)/words.v $(FILES) $(RTL) tools/eqcheck_job.py tools/tools.mk $(LIBERTY),$(PROVE_VERSION))
 
 $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 	rm -f $@
-	$(PROVE) --top $(TOP) --files $(FILES) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
-	    --liberty $(LIBERTY) --work $(EQCHECK_DIR)/job --threads $(THREADS) 2>&1 | tee $(EQCHECK_DIR)/eqcheck.log
+	$(PROVE) --top $(TOP) --netlist $(NETLIST) --words $(SYNTH_DIR)/words.v --free --files $(FILES) \
+	    --stages $(SYNTH_DIR)/stages --liberty $(LIBERTY) --work $(EQCHECK_DIR)/job --threads $(THREADS) \
+	    2>&1 | tee $(EQCHECK_DIR)/eqcheck.log
 	cp $< $@
 
 # Early sign-off of the constraints on the synthesized netlist
