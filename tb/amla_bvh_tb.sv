@@ -167,6 +167,7 @@ module amla_bvh_tb;
     longint progress_limit = 30000;
     bit bubbles_are_errors = 0;
     bit prewrite_enabled = 0;
+    bit scramble_tags = 0;
     int node_mode = NODE_ALWAYS;
 
     // Core edge count; s_axi_aclk rises on odd edges
@@ -235,6 +236,9 @@ module amla_bvh_tb;
     int pending_bit [$];
     longint pending_edge [$];
     bit pending_optional [$];
+    int matched_record [$];
+    int matched_bit [$];
+    longint matched_edge [$];
 
     // Lane drivers
     int lane_queue [2][$];
@@ -513,7 +517,7 @@ module amla_bvh_tb;
         rec_started[record] = 1;
         rec_sends[record]++;
         rec_start_edge[record] = cycle;
-        rec_cost[record] = 0;
+        rec_cost[record] = 1;
         if (!is_dropped(record)) begin
             register_lines(record);
         end
@@ -548,7 +552,11 @@ module amla_bvh_tb;
         record = lane_record[lane];
         accepted = tri_valid[lane] === 1 && tri_ready[lane] === 1;
 
-        // cost of the chunk for the mixed rates
+        if (accepted && record >= 0 && lane_beat[lane] == 0) begin
+            lane_cost_record[lane] = record;
+        end
+
+        // Charge each cycle that the lane was busy or not ready to the chunk it follows
         if (lane_cost_record[lane] >= 0 && (tri_valid[lane] === 1 || tri_ready[lane] !== 1)) begin
             rec_cost[lane_cost_record[lane]]++;
         end
@@ -566,7 +574,6 @@ module amla_bvh_tb;
                 end
                 lane_plan_edge[lane] = 0;
                 record_started(record, lane);
-                lane_cost_record[lane] = record;
             end
             lane_beat[lane]++;
             lane_accepted[lane]++;
@@ -717,6 +724,11 @@ module amla_bvh_tb;
         position = rec_triangles[record] + 10 * lane_beat[lane];
         tri_valid[lane] = 1;
         tri_tag[lane] = 3'(rec_tag[record]);
+
+        // Only the first triangle's tag counts, so the later ones may carry any tag
+        if (scramble_tags && lane_beat[lane] > 0) begin
+            tri_tag[lane] = 3'($urandom_range(7));
+        end
         tri_id[lane] = words[position];
         for (int word = 0; word < 9; word++) begin
             tri_data[lane][32 * word +: 32] = words[position + 1 + word];
@@ -1014,10 +1026,23 @@ module amla_bvh_tb;
                         && pending_edge[index] < returned) begin
                         note($sformatf("error bit %0d of tag %0d from record %0d", error_bit, tag,
                                        pending_record[index]));
+                        matched_record.push_back(pending_record[index]);
+                        matched_bit.push_back(pending_bit[index]);
+                        matched_edge.push_back(returned);
                         pending_record.delete(index);
                         pending_bit.delete(index);
                         pending_edge.delete(index);
                         pending_optional.delete(index);
+                        matched = 1;
+                    end
+                end
+                // A chunk matched by an earlier read may have raised its event only after that read
+                for (int index = matched_record.size() - 1; index >= 0 && !matched; index--) begin
+                    if (rec_tag[matched_record[index]] == tag && matched_bit[index] == (1 << error_bit)
+                        && returned - matched_edge[index] < 4000) begin
+                        matched_record.delete(index);
+                        matched_bit.delete(index);
+                        matched_edge.delete(index);
                         matched = 1;
                     end
                 end
@@ -1155,12 +1180,16 @@ module amla_bvh_tb;
         return 1;
     endfunction
 
-    task automatic finish_traffic();
-        logic [31:0] value;
+    task automatic wait_traffic();
         while (!traffic_finished()) begin
             @(posedge clk);
         end
         note("every record is sent and every build reported");
+    endtask
+
+    task automatic finish_traffic();
+        logic [31:0] value;
+        wait_traffic();
         repeat (300) @(posedge clk);
         pause_software();
         poll_once(1);
@@ -1216,10 +1245,44 @@ module amla_bvh_tb;
     endtask
 
     // mixed: rate for each chunk length
+    function automatic int copy_record(int source, int lane, int tag, logic [31:0] node_base,
+                                       logic [31:0] prim_base);
+        int record;
+        int position;
+        int length;
+
+        // Lines depend on the bases only through their addresses
+        record = record_count;
+        record_count++;
+        position = word_count;
+        length = rec_lines[source] + 17 * rec_line_total[source] - rec_word[source];
+        for (int word = 0; word < length; word++) begin
+            words[position + word] = words[rec_word[source] + word];
+        end
+        words[position] = {8'(lane), 8'(tag), 16'(ARM)};
+        words[position + 1 + NODE_BASE] = node_base;
+        words[position + 1 + PRIM_BASE] = prim_base;
+        void'(parse_records(record, position, 1));
+        for (int line = 0; line < rec_line_total[record]; line++) begin
+            if (line < rec_nodes[record]) begin
+                words[rec_lines[record] + 17 * line] = node_base + 64 * line;
+            end else begin
+                words[rec_lines[record] + 17 * line] = prim_base + 64 * (line - rec_nodes[record]);
+            end
+        end
+        word_count = position + length;
+        return record;
+    endfunction
+
     task automatic run_mixed();
+        localparam int COPIES = 6;
         int lengths [$];
+        int copies [2][$];
+        int built;
+
+        // Mixed order from the case file
         start_traffic();
-        finish_traffic();
+        wait_traffic();
         for (int record = 0; record < record_count; record++) begin
             bit known;
             known = 0;
@@ -1228,24 +1291,49 @@ module amla_bvh_tb;
                     known = 1;
                 end
             end
-            if (!known) begin
+            if (!known && !is_dropped(record)) begin
                 lengths.push_back(rec_size[record]);
             end
         end
         lengths.sort();
+
+        // Back-to-back copies of one length on both lanes, measured after the first two
+        built = 0;
         foreach (lengths[index]) begin
             real rate;
+            note($sformatf("back-to-back chunks of %0d triangles", lengths[index]));
+            for (int lane = 0; lane < 2; lane++) begin
+                int source;
+                source = -1;
+                copies[lane].delete();
+                for (int record = 0; record < record_count && source < 0; record++) begin
+                    if (rec_lane[record] == lane && rec_size[record] == lengths[index] && !is_dropped(record)) begin
+                        source = record;
+                    end
+                end
+                if (source < 0) begin
+                    continue;
+                end
+                for (int copy = 0; copy < COPIES; copy++) begin
+                    int record;
+                    record = copy_record(source, lane, 4 * lane + copy % 4, 32'h4000_0000 + 32'h4000 * built,
+                                         32'h6000_0000 + 32'h400 * built);
+                    built++;
+                    copies[lane].push_back(record);
+                    lane_queue[lane].push_back(record);
+                end
+            end
+            last_progress_edge = cycle;
+            wait_traffic();
             rate = 0;
             for (int lane = 0; lane < 2; lane++) begin
                 longint triangles;
                 longint cost;
                 triangles = 0;
                 cost = 0;
-                for (int record = 0; record < record_count; record++) begin
-                    if (rec_lane[record] == lane && rec_size[record] == lengths[index]) begin
-                        triangles += rec_size[record];
-                        cost += rec_cost[record];
-                    end
+                for (int copy = 2; copy < copies[lane].size(); copy++) begin
+                    triangles += rec_size[copies[lane][copy]];
+                    cost += rec_cost[copies[lane][copy]];
                 end
                 if (cost > 0) begin
                     rate += 1000.0 * triangles / cost;
@@ -1253,6 +1341,7 @@ module amla_bvh_tb;
             end
             $display("RATE length=%0d triangles_per_kcycle=%0d", lengths[index], int'(rate));
         end
+        finish_traffic();
     endtask
 
     // reset_core: core reset alone in mid-traffic
@@ -1462,6 +1551,9 @@ module amla_bvh_tb;
         end
 
         // Flags set before the reset are cleared, later events of stale builds discarded
+        matched_record.delete();
+        matched_bit.delete();
+        matched_edge.delete();
         pending_record.delete();
         pending_bit.delete();
         pending_edge.delete();
@@ -1558,7 +1650,7 @@ module amla_bvh_tb;
     endfunction
 
     function automatic int add_small_record(int lane, int tag, int copies, int error_bits, logic [31:0] node_base,
-                                            logic [31:0] prim_base, int first_id);
+                                            logic [31:0] prim_base, int first_id, int flags = 0);
         int record;
         int position;
         int vertex [9];
@@ -1571,7 +1663,7 @@ module amla_bvh_tb;
         record = record_count;
         record_count++;
         position = word_count;
-        words[position] = {8'(lane), 8'(tag), 16'(error_bits != 0 ? DROPPED : 0)};
+        words[position] = {8'(lane), 8'(tag), 16'(flags | (error_bits != 0 ? DROPPED : 0))};
         words[position + 1] = 0;
         words[position + 2] = 0;
         words[position + 3] = 0;
@@ -1645,7 +1737,7 @@ module amla_bvh_tb;
     endfunction
 
     // regs: register map
-    logic [31:0] model [logic [11:0]];
+    bit [31:0] model [bit [11:0]];
 
     function automatic logic [31:0] read_mask(logic [11:0] address);
         if (address == STATUS_ADDRESS) begin
@@ -1812,6 +1904,10 @@ module amla_bvh_tb;
             write_rw(slot_address(tag, EXTENT), 32'h0);
         end
         write_rw(IRQ_ENABLE_ADDRESS, 32'h0);
+
+        // Bit 31 without byte strobe 3 does not arm
+        write_rw(slot_address(6, EXTENT), ARMED | 10, 4'b0111);
+        check_register(slot_address(6, EXTENT), "after a write of ARMED without strobe 3");
         traffic_go = 1;
         id = 32'h5000;
         for (int tag = 0; tag < 8; tag++) begin
@@ -1845,6 +1941,20 @@ module amla_bvh_tb;
         write_clear(IRQ_STATUS_ADDRESS, 32'h00000002, 4'b0001);
         check_register(IRQ_STATUS_ADDRESS, "after clearing the error bit");
         check_irq(0, "after clearing IRQ_STATUS");
+
+        note("regs: overlength on a dropped chunk");
+        record = add_small_record(0, 4, 256, NOT_ARMED | OVERLENGTH, 32'h0, 32'h0, id, NO_LAST);
+        id += 256;
+        send_and_wait(record);
+        record = add_small_record(0, 4, 1, NOT_ARMED, 32'h0, 32'h0, id);
+        id += 16;
+        send_and_wait(record);
+        model[ERROR_ADDRESS] = model[ERROR_ADDRESS] | (5 << 12);
+        model[IRQ_STATUS_ADDRESS] = 2;
+        check_register(ERROR_ADDRESS, "after 256 triangles without last on an unarmed tag");
+        write_clear(ERROR_ADDRESS, 32'hFFFFFFFF, 4'hF);
+        write_clear(IRQ_STATUS_ADDRESS, 32'h3, 4'hF);
+        check_register(ERROR_ADDRESS, "after clearing every error");
 
         note("regs: done flags, counts and claims");
         write_rw(IRQ_ENABLE_ADDRESS, 32'h1);
@@ -1886,6 +1996,15 @@ module amla_bvh_tb;
         model[IRQ_STATUS_ADDRESS] = model[IRQ_STATUS_ADDRESS] | 2;
         check_register(ERROR_ADDRESS, "after a chunk on a claimed tag");
         check_register(IRQ_STATUS_ADDRESS, "after a chunk on a claimed tag");
+
+        // A tag that is claimed and then disarmed raises only the not-armed error
+        write_rw(slot_address(2, EXTENT), 10);
+        write_clear(ERROR_ADDRESS, 32'hFFFFFFFF, 4'hF);
+        record = add_small_record(0, 2, 1, NOT_ARMED, 32'h0, 32'h0, id);
+        id += 16;
+        send_and_wait(record);
+        model[ERROR_ADDRESS] = model[ERROR_ADDRESS] | (1 << 6);
+        check_register(ERROR_ADDRESS, "after a chunk on a claimed, unarmed tag");
 
         // Re-arming the tag releases the claim
         write_rw(slot_address(2, EXTENT), ARMED | 10);
@@ -1953,16 +2072,22 @@ module amla_bvh_tb;
             "mixed": begin
                 bubbles_are_errors = 1;
                 prewrite_enabled = 1;
+                scramble_tags = 1;
             end
             "backpressure": begin
                 node_mode = NODE_RANDOM;
                 axi.random_ready = 1;
                 prewrite_enabled = 1;
+                scramble_tags = 1;
             end
             "strand": begin
                 node_mode = NODE_PERIODIC;
+                scramble_tags = 1;
             end
-            "reset_core", "reset_axi", "keys", "tags", "special", "nolast", "regs": begin
+            "keys", "tags", "special", "nolast": begin
+                scramble_tags = 1;
+            end
+            "reset_core", "reset_axi", "regs": begin
             end
             default: begin
                 fail($sformatf("unknown test %s", test_name));
