@@ -129,6 +129,18 @@ if {$mode eq "shift"} {
     budget_outputs $register 285 $scan_outputs -add_delay
 }
 
+if {$mode eq "layout"} {
+
+    # Give the free scan enable its shift period
+    # scan_en is held at 0 in functional use and changes only between shifts
+    # of the 10 ns scan clock, so its paths get 14 core or 7 register cycles
+    # (9,996 ps) for setup, and keep their hold check at the launch edge.
+    set_multicycle_path -setup -end 14 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold -end 13 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup -end 7 -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
+    set_multicycle_path -hold -end 6 -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
+}
+
 # Limit transitions
 set_max_transition 140 [current_design]
 set_max_transition -clock_path 80 [all_clocks]
