@@ -1,6 +1,6 @@
 // Amla-BVH top level
 module amla_bvh #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic         clk,
     input  logic         rst_n,
