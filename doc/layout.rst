@@ -75,8 +75,9 @@ is written to ``scan_chains.txt`` in the results folder.
 ``port_registers.tcl`` then moves the register behind each north port, with
 its port buffer and hold mux, into the band under its pin, and
 ``clock_gates.tcl`` moves each lane clock gate to the middle of its registers.
-After the placement repair, ``ready_cone.tcl`` swaps the cells between
-``node_ready`` and its registers to SLVT.
+After the placement repair, ``ready_tree.tcl`` rebuilds the two load-enable
+nets behind ``node_ready``, about 550 pins each, as trees of large SLVT
+buffers placed by the location of their pins.
 
 Floorplan check
 ---------------

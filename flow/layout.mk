@@ -42,7 +42,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_WORK)/floorplan.sha256
 place: $(LAYOUT_RESULTS)/3_place.odb
 
 $(LAYOUT_WORK)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,scan_release.tcl scan_stitch.tcl sorter_padding.tcl port_registers.tcl global_place_done.tcl clock_gates.tcl ready_cone.tcl report_place.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,scan_release.tcl scan_stitch.tcl sorter_padding.tcl port_registers.tcl global_place_done.tcl clock_gates.tcl ready_tree.tcl report_place.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.sha256
 	$(LAYOUT_FLOW) do-place
