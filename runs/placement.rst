@@ -4,6 +4,9 @@ First placements
 These runs took the full netlist through the floorplan, the scan swap,
 placement, scan stitching and the placement repair (``make place``), and
 timed it at the slow corner with ideal clocks. The rows are in ``runs.rst``.
+``place-1`` to ``place-5`` have two lanes. The design then went to one lane,
+because two gave 1.75 times the planned cells, and ``place-6`` is the first
+placement of that netlist.
 
 Floorplan
 ---------
@@ -23,11 +26,11 @@ The outline follows the netlist until RTL freeze. For the netlist of
 
 The netlist is 1.75 times the plan's 80,000 cells, so the die is about
 65 um wider than the plan's range. The north pins then stand 0.29 um apart,
-six M5 tracks, and need no M7. The floorplan check passes all 20 of its
+six M5 tracks, and need no M7. The floorplan check passed all 20 of its
 checks on ``place-4``.
 
-``doc/amla_bvh_placed.png`` shows ``place-4`` with each unit in one colour
-in both lanes: quantizer green, sorter yellow, record store teal, builder
+``doc/amla_bvh_placed.png`` shows the latest placement, ``place-6``, with
+each unit in one colour (in both lanes where there are two): quantizer green, sorter yellow, record store teal, builder
 magenta, encoder red (its two memories are the builder's child memories),
 node arbiter dark green and register block purple. Grey cells belong to the
 lanes' own logic, the reset pipelines and the buffers of the repair.
@@ -117,6 +120,50 @@ usage is 27.5% overall and at most 35% on M4 and M6:
    M6               779055        268906           34.52%
    Total           6110773       1678720           27.47%
    Tightest area (156.2, 46.7) (158.5, 49.0) um: 90% of what detailed routing can fill
+
+Later runs
+----------
+
+``place-5`` had the layout constraints' new shift budget on ``scan_en``, which
+took all its paths from -181.9 ps to 9.1 ns of slack. In a newer netlist the
+load enables behind ``node_ready`` missed by 52.2 ps even with SLVT cells, in
+a tree that the repair had built eleven cells deep. The two nets that
+``node_ready`` reaches through one gate are now rebuilt after the repair as
+trees of ``BUFx12f`` placed by their pins, 16 pins a leaf. The worst of those
+paths then had 28.1 ps to spare, and the SLVT swap of the whole cone was
+dropped. Five endpoints still failed:
+
+========================================================  ================================================  =====  ==========
+Start                                                     End                                               Slack  Logic
+========================================================  ================================================  =====  ==========
+``u_regs.armed``                                          ``g_lane[1].u_lane.builds_used``                  -30.4  15, 433 ps
+``tri0_valid``                                            ``g_lane[0].u_lane.tri_ready``                    -20.6  7, 172 ps
+``g_lane[1].u_lane.u_builder.g_level[5].u_level.closed``  ``g_lane[1].u_lane.u_builder.u_jobs.entries[3]``  -9.0   23, 504 ps
+========================================================  ================================================  =====  ==========
+
+The first crosses from ``s_axi_aclk`` to the core clock over 184 um, from the
+register block to lane 1. The second has 7 buffers (164 ps) behind the
+``tri0_valid`` port, which fans out before its register.
+
+``place-6`` has one lane and 9 memories:
+
+.. code-block:: text
+
+   Outline: flops counted as SDFHx1_ASAP7_75t_L: 16552
+   Outline: cell area: 12037.7 um2
+   Outline: macro area: 3285.6 um2 in 9 macros
+   Outline: die: 256.500 x 102.330 um, 26247.6 um2
+   Outline: core: 252.180 x 98.010 um, 24716.2 um2
+   Outline: utilization: 62.00 %
+
+Lane 0 keeps its place along the west half. Its builder, the encoder and the
+register block fill the east half, where the south edge has no memories,
+and the band under the unused triangle slot 1 stays empty. Every path meets
+at the slow corner, the worst with 12.3 ps to spare (``u_quantizer.key[29]``).
+The trial global route ended with 388 tracks over, 345 of them on M6, all
+with free tracks beside them and none of the die above 100%. The tightest
+place is at the south edge in the builder memories' channel, at 101% of what
+detailed routing can fill. The floorplan check passes all 21 checks.
 
 Tried and dropped
 -----------------
