@@ -133,11 +133,16 @@ if {$mode eq "layout"} {
 
     # Give the free scan enable its shift period
     # scan_en is held at 0 in functional use and changes only between shifts
-    # of the 10 ns scan clock, so its paths get 14 core or 7 register cycles
-    # (9,996 ps) for setup, and keep their hold check at the launch edge.
+    # of the 10 ns scan clock. Its paths get 9,996 ps for setup and keep
+    # their hold check at the launch edge, so hold repair is unchanged.
+
+    # Setup into core registers spans 14 core cycles.
     set_multicycle_path -setup -end 14 -from [get_ports scan_en] -to [get_clocks clk]
+    # Hold into core registers stays at the launch edge.
     set_multicycle_path -hold -end 13 -from [get_ports scan_en] -to [get_clocks clk]
+    # Setup into register-block registers spans 7 register cycles.
     set_multicycle_path -setup -end 7 -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
+    # Hold into register-block registers stays at the launch edge.
     set_multicycle_path -hold -end 6 -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
 }
 
