@@ -12,12 +12,10 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/amla_bvh.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/amla_bvh.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeregfile_32x46"
