@@ -20,4 +20,8 @@ PLACE_ROUTE_VERSION := $(shell laypnr --version 2>/dev/null)
 SIMULATE = poppy sim
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
+# Gate-level simulation from X, with the cells' specify blocks off
+# Arguments as SIMULATE.
+SIMULATE_GATES = poppy sim -nospecify --threads 4
+
 TOOL_VERSIONS = $(SYNTH_VERSION); $(PROVE_VERSION); $(PLACE_ROUTE_VERSION); $(SIM_VERSION)
