@@ -85,6 +85,9 @@ early: $(NETLIST)
 # Layout
 include flow/layout.mk
 
+# Scan and reset checks
+include tests/checks.mk
+
 # Later stages
 # The layout, testbench, model and sign-off rules replace these recipes.
 route bench model signoff:
