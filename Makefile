@@ -90,7 +90,7 @@ include tests/checks.mk
 
 # Later stages
 # The layout, testbench, model and sign-off rules replace these recipes.
-route bench model signoff:
+bench model signoff:
 	@echo "make $@: no rules for this stage yet" >&2
 	@false
 

@@ -80,6 +80,12 @@ export PLACE_DENSITY                 = 0.68
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
+# Clock tree, routing and finishing
+# Their settings stand in files of their own, so that a change there redoes
+# only that stage and those after it.
+include $(LAYOUT_DIR)/clock_tree.mk
+include $(LAYOUT_DIR)/route.mk
+
 # Runs
 export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1

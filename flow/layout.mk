@@ -9,7 +9,7 @@ LAYOUT_THREADS := 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
 LAYOUT_IMAGE ?= doc/amla_bvh_placed.png
-LAYOUT_SETTINGS = $(LAYOUT_DIR)/config.mk $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/layer_rc.tcl
+LAYOUT_SETTINGS = $(LAYOUT_DIR)/config.mk $(LAYOUT_DIR)/layer_rc.tcl
 LAYOUT_VERSION = $(PLACE_ROUTE_VERSION)
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -22,7 +22,7 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
     $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES)))
 
-.PHONY: floorplan place picture check-floorplan
+.PHONY: floorplan place cts grt route picture route-picture clock-report check-floorplan
 
 # Floorplan, macros, taps, power grid and the scan swap
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -49,6 +49,45 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.sha256
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/report_place.tcl) RUN_LOG_NAME_STEM=3_report
 	@cat $(LAYOUT_REPORTS)/3_place_setup.txt
 
+# Clock trees, memory clocks and the repair after the tree
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+$(LAYOUT_WORK)/cts.sha256: $(LAYOUT_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/3_place.odb $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,clock_tree.mk clock_tree_start.tcl clock_tree_done.tcl report_timing.tcl),$(LAYOUT_VERSION))
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_WORK)/cts.sha256
+	$(LAYOUT_FLOW) do-cts
+	@cat $(LAYOUT_REPORTS)/4_cts_timing.txt
+
+# Global route with the repair on its parasitics
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+$(LAYOUT_WORK)/grt.sha256: $(LAYOUT_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,route.mk global_route_start.tcl global_route_done.tcl report_timing.tcl),$(LAYOUT_VERSION))
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_WORK)/grt.sha256
+	$(LAYOUT_FLOW) do-5_1_grt
+	@cat $(LAYOUT_REPORTS)/5_1_grt_timing.txt
+
+# Detailed route, fill, final report and the GDS
+# Sign-off reads the DEF and the GDS at the paths that its [files] table
+# names.
+route: $(LAYOUT_WORK)/final.gds
+
+$(LAYOUT_WORK)/route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,route.mk),$(LAYOUT_VERSION))
+
+$(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/route.sha256
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_FLOW) do-finish
+	$(LAYOUT_FLOW) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+# Clock skew and insertion delay of the routed design
+clock-report: $(LAYOUT_WORK)/final.gds
+	LAYOUT_RUN=$(LAYOUT_RUN) $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report
+
 # Picture of the placed design, drawn by OpenROAD from the placed DEF
 # The picture is cut down to 24 colours, which keeps it small enough to
 # commit.
@@ -60,6 +99,20 @@ $(LAYOUT_IMAGE): $(LAYOUT_RESULTS)/3_place.odb scripts/layout_image.tcl
 	    LAYOUT_CONGESTION_IMAGE=$(LAYOUT_REPORTS)/3_place_congestion.png \
 	    LAYOUT_IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
 	magick $(LAYOUT_REPORTS)/3_place_layout.png -colors 24 $@
+
+# Pictures of the routed design and of its congestion
+ROUTED_IMAGE ?= doc/amla_bvh_routed.png
+CONGESTION_IMAGE ?= doc/amla_bvh_congestion.png
+
+route-picture: $(ROUTED_IMAGE)
+
+$(ROUTED_IMAGE): $(LAYOUT_WORK)/final.gds scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	    LAYOUT_IMAGE=$(LAYOUT_REPORTS)/6_final_layout.png \
+	    LAYOUT_CONGESTION_IMAGE=$(LAYOUT_REPORTS)/6_final_congestion.png \
+	    LAYOUT_IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+	magick $(LAYOUT_REPORTS)/6_final_layout.png -colors 24 $@
+	magick $(LAYOUT_REPORTS)/6_final_congestion.png -colors 24 $(CONGESTION_IMAGE)
 
 # Placed design against the floorplan targets
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb

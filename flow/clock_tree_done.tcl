@@ -1,0 +1,195 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Buffers and inverters of a clock tree
+proc clock_repeater { inst } {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc clock_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Leaf nets below a clock net that reach registers in the root's polarity
+proc clock_leaves { root } {
+  set leaves {}
+  set nets [list [list $root 0]]
+  while { [llength $nets] > 0 } {
+    lassign [lindex $nets end] net inverted
+    set nets [lrange $nets 0 end-1]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [clock_repeater $inst] && [clock_output $inst] ne "NULL" } {
+        lappend nets [list [clock_output $inst] [expr { $inverted ^ [string match *INV* [$master getName]] }]]
+      } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 && !$inverted && $net ne $root } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Hang each memory on the leaf of its own tree nearest to its clock pins
+# A copy of that leaf's buffer, driven from the leaf buffer's own input,
+# drives the memory alone. The memory then sees the clock at the same level
+# as the leaf's registers, while its 25 fF a pin stay off their net.
+set memories {}
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin net_name
+  dict lappend memories $inst_name [list $pin $net_name]
+}
+dict for {inst_name pins} $memories {
+  set inst [$block findInst $inst_name]
+  set root [$block findNet [lindex $pins 0 1]]
+  set pin_box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+
+  # Find the nearest leaf
+  set best ""
+  foreach leaf [clock_leaves $root] {
+    set driver [[net_driver $leaf] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 541 "Memory clocks: no leaf of [$root getName] for $inst_name"
+  }
+  set parent ""
+  foreach iterm [$best getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set parent [$iterm getNet]
+    }
+  }
+
+  # Put the copy just outside the memory's pin edge
+  set box [$inst getBBox]
+  set master [$best getMaster]
+  if { $pin_x - [$box xMin] < [$box xMax] - $pin_x } {
+    set x [expr { [$box xMin] - [$master getWidth] - 2 * $dbu }]
+  } else {
+    set x [expr { [$box xMax] + 2 * $dbu }]
+  }
+  set name "[string map {/ _ . _ [ _ ] _ \\ {}} $inst_name]_clock"
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      $iterm connect $parent
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $net
+  }
+  puts [format "Memory clocks: %s on a copy of %s (%s), %.1f um from its pins" $inst_name \
+    [$best getName] [$master getName] [expr { $best_distance / double($dbu) }]]
+}
+
+# Mean latency of a clock at the registers, memories left out
+proc mean_latency { clock corner } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if { [string match fake* [get_property [$pin instance] ref_name]] } {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if { [regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
+      set sum [expr { $sum + ($early + $late) / 2.0 }]
+      incr count
+    }
+  }
+  return [expr { $sum / max($count, 1) }]
+}
+
+# Delay the register clock to meet the core clock
+# Crossings between the clocks get one core cycle, so the register block's
+# short tree is delayed at its root by buffers beside its pin until its mean
+# insertion at the slow corner is within half a buffer of the core clock's.
+estimate_parasitics -placement
+set core_mean [mean_latency clk slow]
+set root_port [$block findBTerm $::env(DELAYED_CLOCK_PORT)]
+set root_net [$root_port getNet]
+set port_box [$root_port getBBox]
+set core [$block getCoreArea]
+set delay_x [expr { ([$core xMin] + 2 * $dbu) / double($dbu) }]
+set delay_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set count 0
+set mean [mean_latency [$root_port getName] slow]
+set step 0.0
+while { $core_mean - $mean > $step / 2.0 && $count < 20 } {
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$root_net getName] \
+    -location [list $delay_x $delay_y] -buffer_name [$root_port getName]_delay \
+    -net_name [$root_port getName]_delay
+  foreach iterm [$root_net getITerms] {
+    [clock_output [$iterm getInst]] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+  set last $mean
+  set mean [mean_latency [$root_port getName] slow]
+  set step [expr { $mean - $last }]
+  incr count
+}
+puts [format "Clock balance: %d buffers on %s, mean %.1f ps against %.1f ps of clk at the slow corner" \
+  $count [$root_port getName] $mean $core_mean]
+global_connect
+
+# Time the ports from the mean clock arrival
+# The constraints place the port delays at the register nearest the mean
+# arrival once the tree stands, so they are read again before the repair.
+set ::clock_tree_built 1
+source $::env(LAYOUT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup and hold with the tree in place
+set ::env(SETUP_SLACK_MARGIN) $::env(LAYOUT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(LAYOUT_HOLD_MARGIN)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Report timing with the tree
+set report_stage 4_cts
+source $::env(LAYOUT_DIR)/report_timing.tcl
