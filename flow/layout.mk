@@ -75,12 +75,13 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_WORK)/grt.sha256
 route: $(LAYOUT_WORK)/final.gds
 
 $(LAYOUT_WORK)/route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,route.mk),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,route.mk report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/route.sha256
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
