@@ -1474,7 +1474,7 @@ module amla_bvh_tb;
         wait_traffic();
 
         // Dropped chunks are taken at full rate, so their error events must never back up
-        note("one-triangle chunks on unarmed tags 6 and 7, both lanes, every cycle");
+        note($sformatf("one-triangle chunks on unarmed tags every cycle, on %0d lanes", lanes_present));
         start_hold = 1;
         id = 32'h7000_0000;
         for (int chunk = 0; chunk < 64; chunk++) begin
@@ -1485,7 +1485,7 @@ module amla_bvh_tb;
         end
         repeat (4) @(posedge clk);
         for (int lane = 0; lane < lanes_present; lane++) begin
-            foreach (flood[lane][index]) begin
+            for (int index = 0; index < flood[lane].size(); index++) begin
                 lane_queue[lane].push_back(flood[lane][index]);
             end
         end
@@ -2153,10 +2153,12 @@ module amla_bvh_tb;
         write_rw(slot_address(5, ORIGIN_X), 0);
         write_rw(slot_address(5, ORIGIN_Y), 0);
         write_rw(slot_address(5, ORIGIN_Z), 0);
-        write_rw(slot_address(5, NODE_BASE), 32'h0004_1000);
+
+        // The root of this build wraps to address 0
+        write_rw(slot_address(5, NODE_BASE), 32'hFFFF_FFC0);
         write_rw(slot_address(5, PRIM_BASE), 32'h0008_1000);
         write_rw(slot_address(5, EXTENT), ARMED | 10, 4'hF, DATA_FIRST);
-        record = add_small_record(1, 5, 2, 0, 32'h0004_1000, 32'h0008_1000, id);
+        record = add_small_record(1, 5, 2, 0, 32'hFFFF_FFC0, 32'h0008_1000, id);
         id += 16;
         send_and_wait(record);
         expect_done(record);
