@@ -1676,10 +1676,8 @@ module amla_bvh_tb;
             @(posedge clk);
         end
 
-        // With one lane, the record after the one on tag 3 waits for the reset
         held_record = -1;
         if (lanes_present == 1) begin
-            held_record = lane_queue[0].size() > 1 ? lane_queue[0][1] : -1;
             lane_hold[0] = 0;
         end
 
