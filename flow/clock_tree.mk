@@ -8,6 +8,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 # Memory clock pins
 export MACRO_CLOCK_PINS = clk rclk wclk
 export PRE_CTS_TCL      = $(LAYOUT_DIR)/clock_tree_start.tcl
+export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                              BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                              BUFx24_ASAP7_75t_L
 
 # Register clock delay
 # The register block's tree is about 70 ps shorter than the core clock's,
@@ -27,3 +30,6 @@ export LAYOUT_CONSTRAINTS     = $(LAYOUT_SDC)
 # floorplan step reads the flow's own margin variables too.
 export LAYOUT_SETUP_MARGIN = 5
 export LAYOUT_HOLD_MARGIN  = 10
+
+# Hold repair may use the LVT delay cells
+export HOLD_DELAY_CELLS = HB*_ASAP7_75t_L

@@ -53,11 +53,38 @@ proc net_driver { net } {
   return "NULL"
 }
 
+# Mean latency of a clock at the registers, memories left out
+proc mean_latency { clock corner } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if { [string match fake* [get_property [$pin instance] ref_name]] } {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if { [regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
+      set sum [expr { $sum + ($early + $late) / 2.0 }]
+      incr count
+    }
+  }
+  return [expr { $sum / max($count, 1) }]
+}
+
+# Latency at one pin of the first clock that reaches it
+proc pin_latency { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if { [regexp {\((\S+) \^\) r (\S+):(\S+)} $text -> clock early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  return ""
+}
+
 # Hang each memory on the leaf of its own tree nearest to its clock pins
 # A copy of that leaf's buffer, driven from the leaf buffer's own input,
 # drives the memory alone. The memory then sees the clock at the same level
 # as the leaf's registers, while its 25 fF a pin stay off their net.
 set memories {}
+set memory_buffers {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin net_name
   dict lappend memories $inst_name [list $pin $net_name]
@@ -114,33 +141,36 @@ dict for {inst_name pins} $memories {
   foreach entry $pins {
     [$inst findITerm [lindex $entry 0]] connect $net
   }
+  lappend memory_buffers $buffer [get_pins "$inst_name/[lindex $pins 0 0]"]
   puts [format "Memory clocks: %s on a copy of %s (%s), %.1f um from its pins" $inst_name \
     [$best getName] [$master getName] [expr { $best_distance / double($dbu) }]]
 }
+estimate_parasitics -placement
+set core_mean [mean_latency clk slow]
 
-# Mean latency of a clock at the registers, memories left out
-proc mean_latency { clock corner } {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -clock_pins] {
-    if { [string match fake* [get_property [$pin instance] ref_name]] } {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if { [regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
-      set sum [expr { $sum + ($early + $late) / 2.0 }]
-      incr count
+# Size each memory's clock buffer to meet the register mean
+# Two clock pins of 25 fF make a copy of the leaf buffer late by up to
+# 27 ps, and a late memory clock needs that much more hold padding on every
+# input. The size that brings the memory nearest the mean at the slow
+# corner is kept.
+foreach {buffer pin} $memory_buffers {
+  set best ""
+  foreach name $::env(MEMORY_CLOCK_BUFFERS) {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+    set offset [expr { [pin_latency $pin slow] - $core_mean }]
+    if { $best eq "" || abs($offset) < abs($best_offset) } {
+      set best $name
+      set best_offset $offset
     }
   }
-  return [expr { $sum / max($count, 1) }]
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  puts [format "Memory clocks: %s %s, %+.1f ps from the register mean" [$buffer getName] $best $best_offset]
 }
 
 # Delay the register clock to meet the core clock
 # Crossings between the clocks get one core cycle, so the register block's
 # short tree is delayed at its root by buffers beside its pin until its mean
 # insertion at the slow corner is within half a buffer of the core clock's.
-estimate_parasitics -placement
-set core_mean [mean_latency clk slow]
 set root_port [$block findBTerm $::env(DELAYED_CLOCK_PORT)]
 set root_net [$root_port getNet]
 set port_box [$root_port getBBox]
@@ -179,6 +209,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup and hold with the tree in place
+source $::env(LAYOUT_DIR)/delay_cells.tcl
 set ::env(SETUP_SLACK_MARGIN) $::env(LAYOUT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(LAYOUT_HOLD_MARGIN)
 repair_timing_helper

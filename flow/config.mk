@@ -84,7 +84,8 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # Their settings stand in files of their own, so that a change there redoes
 # only that stage and those after it.
 include $(LAYOUT_DIR)/clock_tree.mk
-include $(LAYOUT_DIR)/route.mk
+include $(LAYOUT_DIR)/global_route.mk
+include $(LAYOUT_DIR)/detail_route.mk
 
 # Runs
 export NUM_CORES           = 8

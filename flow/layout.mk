@@ -53,7 +53,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.sha256
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
 $(LAYOUT_WORK)/cts.sha256: $(LAYOUT_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/3_place.odb $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,clock_tree.mk clock_tree_start.tcl clock_tree_done.tcl report_timing.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/3_place.odb $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,clock_tree.mk clock_tree_start.tcl clock_tree_done.tcl delay_cells.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_WORK)/cts.sha256
 	$(LAYOUT_FLOW) do-cts
@@ -63,7 +63,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_WORK)/cts.sha256
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 
 $(LAYOUT_WORK)/grt.sha256: $(LAYOUT_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,route.mk global_route_start.tcl global_route_done.tcl report_timing.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,global_route.mk global_route_start.tcl global_route_done.tcl delay_cells.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_WORK)/grt.sha256
 	$(LAYOUT_FLOW) do-5_1_grt
@@ -75,7 +75,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_WORK)/grt.sha256
 route: $(LAYOUT_WORK)/final.gds
 
 $(LAYOUT_WORK)/route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,route.mk report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk detail_route_start.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/route.sha256
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
