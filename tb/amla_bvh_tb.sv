@@ -413,17 +413,9 @@ module amla_bvh_tb;
         return 1;
     endfunction
 
-    function automatic bit can_start(int record, int ignore = -1);
+    function automatic bit can_start_alone(int record, int ignore);
         if ((rec_flags[record] & ARM) != 0 && !rec_armed[record]) begin
             return 0;
-        end
-
-        // A same-cycle pair on one lane runs as lane 0 record first, once its partner could start
-        if (rec_partner[record] >= 0) begin
-            if (!can_start(rec_partner[record])) begin
-                return 0;
-            end
-            ignore = rec_partner[record];
         end
         if (!earlier_started(record, ignore)) begin
             return 0;
@@ -432,6 +424,21 @@ module amla_bvh_tb;
             return 0;
         end
         return 1;
+    endfunction
+
+    // A same-cycle pair on one lane runs as lane 0 record first, once its partner could start
+    // The partner is checked without recursion, because the simulator used by sign-off
+    // cannot compile a recursive function.
+    function automatic bit can_start(int record, int ignore = -1);
+        int partner;
+        partner = rec_partner[record];
+        if (partner >= 0) begin
+            if (!can_start_alone(partner, -1)) begin
+                return 0;
+            end
+            return can_start_alone(record, partner);
+        end
+        return can_start_alone(record, ignore);
     endfunction
 
     function automatic bit is_follower(int record);
