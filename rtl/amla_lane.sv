@@ -241,10 +241,11 @@ module amla_lane #(
     // Ready for the next beat only if the beat then held leaves at the next edge, and only if a first triangle
     // then taken finds a record buffer at its decision. tri_valid and tri_last reach tri_ready through a few gates
     // because their registered copies would tell one cycle late that the next triangle starts a chunk.
+    // Count a first triangle's buffer only once it is decided to be built, or a run of dropped one-triangle chunks
+    // is refused every third beat.
     logic       arriving;
     logic       held_first;
     logic       following_first;
-    logic       maybe_allocate;
     logic [1:0] buffers_next;
     logic [2:0] builds_next;
     logic       room_next;
@@ -253,9 +254,8 @@ module amla_lane #(
     assign arriving        = tri_ready && tri_valid;
     assign held_first      = arriving ? arrival_index == 8'd0 : port_valid && !consume && port_first;
     assign following_first = arriving ? tri_last || arrival_index == 8'd255 : (port_valid ? port_end : recent_end);
-    assign maybe_allocate  = port_valid && run && port_first && room;
-    assign buffers_next    = buffers_used + {1'b0, maybe_allocate} - {1'b0, buffer_release};
-    assign builds_next     = builds_used + {2'b0, maybe_allocate} - {2'b0, port_done};
+    assign buffers_next    = buffers_used + {1'b0, allocate} - {1'b0, buffer_release};
+    assign builds_next     = builds_used + {2'b0, allocate} - {2'b0, port_done};
     assign room_next       = buffers_next != 2'd2 && builds_next != 3'(BUILDS);
     assign room_two_next   = buffers_next == 2'd0 && builds_next < 3'(BUILDS - 1);
 
