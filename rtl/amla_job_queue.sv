@@ -60,7 +60,16 @@ module amla_job_queue #(
     end
 
     assign read_valid = used != 4'd0;
-    assign read_data  = entries[read_pointer];
     assign free_count = 4'(DEPTH) - used;
+
+    // Read through a power-of-two list of rows; the pointer never passes DEPTH - 1, and the rows above it repeat
+    // the last entries, so that every index is in range and the read needs no more logic than a plain mux
+    logic [WIDTH-1:0] head_rows [2**POINTER];
+
+    for (genvar row = 0; row < 2**POINTER; row++) begin : g_head_rows
+        assign head_rows[row] = entries[(row < DEPTH) ? row : row - (2**POINTER - DEPTH)];
+    end
+
+    assign read_data = head_rows[read_pointer];
 
 endmodule

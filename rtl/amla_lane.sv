@@ -526,11 +526,23 @@ module amla_lane #(
         end
     end
 
-    assign head_valid      = queue_used != '0;
-    assign head_address    = queue_address[read_pointer];
-    assign head_data       = queue_data[read_pointer];
-    assign head_build_last = queue_build_last[read_pointer];
-    assign head_count      = queue_count[read_pointer];
+    assign head_valid = queue_used != '0;
+
+    // Select the head by entry; pointer values past the end never occur and read the last entry
+    always_comb begin
+        head_address    = queue_address[QUEUE_DEPTH-1];
+        head_data       = queue_data[QUEUE_DEPTH-1];
+        head_build_last = queue_build_last[QUEUE_DEPTH-1];
+        head_count      = queue_count[QUEUE_DEPTH-1];
+        for (int entry = 0; entry < QUEUE_DEPTH - 1; entry++) begin
+            if (read_pointer == POINTER'(entry)) begin
+                head_address    = queue_address[entry];
+                head_data       = queue_data[entry];
+                head_build_last = queue_build_last[entry];
+                head_count      = queue_count[entry];
+            end
+        end
+    end
 
     // Tags of the builds in flight, marked stale by a register-block reset
     logic [2:0]        build_tag [BUILDS];
