@@ -15,13 +15,25 @@ Target                     What it does
 =========================  =====================================================
 ``make floorplan``         outline, pins, scan swap, macros, taps, power grid
 ``make place``             placement, scan stitching, placement repair, report
+``make cts``               clock trees, memory clocks, repair after the tree
+``make grt``               global route with the repair on its parasitics
+``make droute``            detailed route and fill
+``make route``             final report, GDS, routed timing, and the DEF and GDS
+                           that sign-off reads (``build/flow/final.def`` and
+                           ``build/flow/final.gds``)
 ``make picture``           ``doc/amla_bvh_placed.png`` and a congestion map
+``make route-picture``     ``doc/amla_bvh_routed.png`` and
+                           ``doc/amla_bvh_congestion.png``
+``make clock-report``      skew and insertion delay of the routed trees
 ``make check-floorplan``   holds the placed design to the floorplan targets
 =========================  =====================================================
 
 Each stage hashes its inputs (the netlist or the previous stage's database,
 the constraints, the settings and its scripts) and runs again only when the
-hash changes. Every step of the flow leaves its database in
+hash changes. The settings of the clock tree, the global route and the
+detailed route stand in ``clock_tree.mk``, ``global_route.mk`` and
+``detail_route.mk``, which ``config.mk`` includes, so that a change there
+redoes only that stage and those after it. Every step of the flow leaves its database in
 ``build/flow/results/asap7/amla_bvh/base``, its log in ``build/flow/logs`` and
 its reports in ``build/flow/reports``. A run uses eight threads. You can run
 the stages on another netlist with ``SYNTH_DIR=folder`` and keep them apart
@@ -78,6 +90,49 @@ its port buffer and hold mux, into the band under its pin, and
 After the placement repair, ``ready_tree.tcl`` rebuilds the two load-enable
 nets behind ``node_ready``, about 550 pins each, as trees of large SLVT
 buffers placed by the location of their pins.
+
+Clock trees
+-----------
+
+``clock_tree_start.tcl`` prices clock wires on M5 and takes the memory
+clock pins off their nets, so that the tree builder puts no memory on a tree
+of its own. Both trees are built with a skew bound of 30 ps. Then
+``clock_tree_done.tcl`` runs these steps:
+
+* drives each memory from a copy of the nearest leaf buffer of its own
+  tree, fed from that leaf's input, and sizes the copy to bring the memory
+  nearest the mean register insertion at the slow corner;
+* adds ``BUFx4`` cells at the root of ``s_axi_aclk`` until its mean
+  insertion is within half a buffer of that of ``clk``;
+* sets ``::clock_tree_built`` and reads the constraints again, so that the
+  port delays count from the mean clock arrival;
+* repairs setup and hold (``delay_cells.tcl`` frees the LVT ``HB`` delay
+  cells for it), legalizes, and writes ``4_cts_timing.txt``.
+
+The repair keeps 5 ps of setup and 10 ps of hold in hand at this stage and
+at the global route. ``SKIP_CTS_REPAIR_TIMING`` is set, because the flow's
+own repair would run with the port delays from before the tree.
+
+Routing
+-------
+
+The global route keeps 25% of M2 to M4 and 15% of M5 to M7 in reserve,
+since pin access crowds only the lower layers, and repairs on its own
+parasitics (``5_1_grt_timing.txt``). Before detailed routing,
+``detail_route_start.tcl`` blocks V3 and V4 in a 60 nm strip inside each
+memory's pin edge. Where a vertical M5 track crosses a memory's pins, the
+router would otherwise drop its vias into the pins and break spacing to the
+memory's supply stripes. ``final_names.tcl`` renames the nets that share a
+name with an instance before the final views, because a netlist written
+from the layout must keep them apart. ``report_final.tcl`` times the
+extracted design at both corners (``6_final_timing.txt``) and counts the
+router's violations.
+
+``scripts/clock_report.tcl`` gives each clock's insertion delay and skew
+at both corners, those behind the lane clock gate apart, each memory clock
+pin against the register mean and the offset between the two trees. It
+names the run from ``LAYOUT_RUN`` and the database with its hash, and
+writes ``6_final_clocks.txt``.
 
 Floorplan check
 ---------------

@@ -22,7 +22,7 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
     $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES)))
 
-.PHONY: floorplan place cts grt route picture route-picture clock-report check-floorplan
+.PHONY: floorplan place cts grt droute route picture route-picture clock-report check-floorplan
 
 # Floorplan, macros, taps, power grid and the scan swap
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -69,16 +69,24 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_WORK)/grt.sha256
 	$(LAYOUT_FLOW) do-5_1_grt
 	@cat $(LAYOUT_REPORTS)/5_1_grt_timing.txt
 
-# Detailed route, fill, final report and the GDS
+# Detailed route and fill
+droute: $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_WORK)/route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk detail_route_start.tcl),$(LAYOUT_VERSION))
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_WORK)/route.sha256
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, the GDS and the routed timing
 # Sign-off reads the DEF and the GDS at the paths that its [files] table
 # names.
 route: $(LAYOUT_WORK)/final.gds
 
-$(LAYOUT_WORK)/route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk detail_route_start.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
+$(LAYOUT_WORK)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk final_names.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
-$(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/route.sha256
-	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/final.sha256
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
