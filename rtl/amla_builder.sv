@@ -135,7 +135,7 @@ module amla_builder #(
     logic [25:0] ring_node_base [4];
     logic [25:0] ring_prim_base [4];
     logic [3:0]  busy;
-    logic [8:0]  counters [4];
+    logic [7:0]  counters [4];
     logic [19:0] increments;
 
     always_ff @(posedge lane_clk) begin
@@ -163,14 +163,14 @@ module amla_builder #(
     always_ff @(posedge lane_clk) begin
         if (reset) begin
             for (int slot = 0; slot < 4; slot++) begin
-                counters[slot] <= 9'd0;
+                counters[slot] <= 8'd0;
             end
         end else if (advance) begin
             for (int slot = 0; slot < 4; slot++) begin
                 if (chunk_start && chunk_next == 2'(slot)) begin
-                    counters[slot] <= 9'd0;
+                    counters[slot] <= 8'd0;
                 end else begin
-                    counters[slot] <= counters[slot] + {4'd0, increments[5 * slot +: 5]};
+                    counters[slot] <= counters[slot] + {3'd0, increments[5 * slot +: 5]};
                 end
             end
         end
@@ -351,7 +351,7 @@ module amla_builder #(
     assign merged_extra      = leaf_multiple ? leaf_extra + 8'd1 : 8'd0;
     assign leaf_closes       = f4_valid & (f4_boundary != EQUAL);
     assign leaf_record       = leaf_closes & (merged_extra != 8'd0);
-    assign leaf_record_index = counters[f4_chunk][7:0];
+    assign leaf_record_index = counters[f4_chunk];
     assign leaf_row          = ready_row[7 * leaf_memory +: 7];
     assign row_take          = {step & leaf_closes & leaf_memory, step & leaf_closes & ~leaf_memory};
 
@@ -426,7 +426,7 @@ module amla_builder #(
     logic [9:0]  item_node;
     logic [7:0]  spill_index [10];
     logic [7:0]  item_index [10];
-    logic [35:0] counter_values;
+    logic [31:0] counter_values;
 
     assign set_closed[-1]   = leaf_item_closed;
     assign set_count[-1]    = 4'd1;
@@ -438,7 +438,7 @@ module amla_builder #(
     assign set_boundary[-1] = leaf_item_boundary;
 
     for (genvar slot = 0; slot < 4; slot++) begin : g_counter_values
-        assign counter_values[9 * slot +: 9] = counters[slot];
+        assign counter_values[8 * slot +: 8] = counters[slot];
     end
 
     for (genvar level = 0; level < 10; level++) begin : g_level
@@ -480,7 +480,7 @@ module amla_builder #(
     logic [7:0]  set_index [10];
     logic [7:0]  root_index;
 
-    assign root_index = counters[set_chunk[9]][7:0];
+    assign root_index = counters[set_chunk[9]];
 
     for (genvar set = 0; set < 10; set++) begin : g_set_job
         if (set < 9) begin : g_inner

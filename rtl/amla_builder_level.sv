@@ -15,7 +15,7 @@ module amla_builder_level #(
     input  logic [1:0]  item_chunk,
     input  logic [3:0]  item_boundary,
 
-    input  logic [35:0] counters,
+    input  logic [31:0] counters,
     input  logic [4:0]  rank,
 
     output logic        closed,
@@ -38,7 +38,7 @@ module amla_builder_level #(
     logic [2:0]  item_shift;
     logic [3:0]  next_count;
     logic        closes;
-    logic [8:0]  base;
+    logic [7:0]  base;
     logic [63:0] shifted_rows;
     logic [63:0] shifted_refs;
     logic [7:0]  shifted_leaves;
@@ -63,9 +63,9 @@ module amla_builder_level #(
     assign closes = item_boundary >= 4'(LEVEL + 1);
 
     // Number the writes of this step
-    assign base        = counters[9 * item_chunk +: 9];
-    assign spill_index = base[7:0] + {3'd0, rank};
-    assign item_index  = base[7:0] + {3'd0, rank} + {7'd0, spill};
+    assign base        = counters[8 * item_chunk +: 8];
+    assign spill_index = base + {3'd0, rank};
+    assign item_index  = base + {3'd0, rank} + {7'd0, spill};
 
     // Line the item's slots up behind the kept ones
     assign shifted_rows   = item_rows << {item_shift, 3'b000};
@@ -110,11 +110,21 @@ module amla_builder_level #(
         end
     end
 
+    // Pass the boundary up, except from level 9, which has no level above it
+    if (LEVEL < 9) begin : g_boundary
+        always_ff @(posedge clk) begin
+            if (advance && item_valid) begin
+                boundary <= item_boundary;
+            end
+        end
+    end else begin : g_top
+        assign boundary = 4'd0;
+    end
+
     always_ff @(posedge clk) begin
         if (advance && item_valid) begin
             box      <= merged_box;
             chunk    <= item_chunk;
-            boundary <= item_boundary;
             for (int slot = 0; slot < 8; slot++) begin
                 if (spill && slot == 0) begin
                     refs[7:0] <= spill_index;

@@ -50,7 +50,7 @@ module amla_builder_lookahead (
     logic [9:0]       closed;
     logic [3:0]       count    [10];
     logic [1:0]       chunk    [10];
-    logic [3:0]       boundary [10];
+    logic [3:0]       boundary [9];
     logic [9:0]       item_valid;
     logic [3:0]       item_count    [10];
     logic [1:0]       item_chunk    [10];
@@ -106,8 +106,16 @@ module amla_builder_lookahead (
 
         always_ff @(posedge clk) begin
             if (advance && item_valid[level]) begin
-                chunk[level]    <= item_chunk[level];
-                boundary[level] <= item_boundary[level];
+                chunk[level] <= item_chunk[level];
+            end
+        end
+
+        // Only the levels below 9 pass a boundary up
+        if (level < 9) begin : g_boundary
+            always_ff @(posedge clk) begin
+                if (advance && item_valid[level]) begin
+                    boundary[level] <= item_boundary[level];
+                end
             end
         end
     end
@@ -150,7 +158,7 @@ module amla_builder_lookahead (
             for (int level = 0; level < 10; level++) begin
                 first_slot[level]      <= 4'b0001 << item_chunk[level];
                 first_leaf_same[level] <= entry_chunk == item_chunk[level];
-                for (int lower = 0; lower < 10; lower++) begin
+                for (int lower = 0; lower < level; lower++) begin
                     first_same[level][lower] <= item_chunk[lower] == item_chunk[level];
                 end
             end

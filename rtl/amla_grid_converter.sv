@@ -1,5 +1,7 @@
 // FP32 to grid integer
-module amla_grid_converter (
+module amla_grid_converter #(
+    parameter bit NAN_FLAG = 1'b1
+) (
     input  logic               clk,
     input  logic [31:0]        value,
     input  logic [7:0]         exponent,
@@ -84,8 +86,18 @@ module amla_grid_converter (
     always_ff @(posedge clk) begin
         if (load) begin
             grid <= result;
-            nan  <= shift_nan;
         end
+    end
+
+    // Keep the NaN flag only where it is used; a NaN origin needs none because its grid value is 0
+    if (NAN_FLAG) begin : g_nan
+        always_ff @(posedge clk) begin
+            if (load) begin
+                nan <= shift_nan;
+            end
+        end
+    end else begin : g_no_nan
+        assign nan = 1'b0;
     end
 
 endmodule

@@ -24,28 +24,30 @@ module amla_node_arbiter #(
 
     // Round robin between the lane queues
     logic skid_valid;
-    logic previous;
     logic grant;
     logic take;
 
-    always_comb begin
-        if (LANES == 1) begin
-            grant = 1'b0;
-            take  = head_valid[0] && !skid_valid;
-        end else begin
-            grant = head_valid[LANES-1] && (!head_valid[0] || !previous);
-            take  = (head_valid[0] || head_valid[LANES-1]) && !skid_valid;
-        end
-        for (int lane = 0; lane < LANES; lane++) begin
-            head_take[lane] = take && grant == 1'(lane);
+    if (LANES == 1) begin : g_single
+        assign grant = 1'b0;
+        assign take  = head_valid[0] && !skid_valid;
+    end else begin : g_round_robin
+        logic previous;
+
+        assign grant = head_valid[LANES-1] && (!head_valid[0] || !previous);
+        assign take  = (head_valid[0] || head_valid[LANES-1]) && !skid_valid;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                previous <= 1'b0;
+            end else if (take) begin
+                previous <= grant;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            previous <= 1'b0;
-        end else if (take) begin
-            previous <= grant;
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            head_take[lane] = take && grant == 1'(lane);
         end
     end
 

@@ -32,11 +32,11 @@ module amla_quantizer (
 
     localparam int STAGES = 7;
 
-    // Beat control along the pipeline
+    // Beat control along the pipeline; first ends at the origin load and buffer at the box write
     logic [STAGES-1:0] valid;
-    logic              first [STAGES];
+    logic              first [3];
     logic              last [STAGES];
-    logic              buffer [STAGES];
+    logic              buffer [STAGES-1];
     logic [7:0]        index [STAGES];
 
     always_ff @(posedge clk) begin
@@ -53,10 +53,14 @@ module amla_quantizer (
         buffer[0] <= in_buffer;
         index[0]  <= in_index;
         for (int stage = 1; stage < STAGES; stage++) begin
-            first[stage]  <= first[stage-1];
-            last[stage]   <= last[stage-1];
+            last[stage]  <= last[stage-1];
+            index[stage] <= index[stage-1];
+        end
+        for (int stage = 1; stage < 3; stage++) begin
+            first[stage] <= first[stage-1];
+        end
+        for (int stage = 1; stage < STAGES - 1; stage++) begin
             buffer[stage] <= buffer[stage-1];
-            index[stage]  <= index[stage-1];
         end
     end
 
@@ -85,7 +89,6 @@ module amla_quantizer (
     logic signed [31:0] vertex_grid [9];
     logic               vertex_nan [9];
     logic signed [31:0] origin_grid [3];
-    logic               origin_nan_unused [3];
 
     for (genvar coordinate = 0; coordinate < 9; coordinate++) begin : g_vertex
         amla_grid_converter u_converter (
@@ -99,13 +102,15 @@ module amla_quantizer (
     end
 
     for (genvar axis = 0; axis < 3; axis++) begin : g_origin
-        amla_grid_converter u_converter (
+        amla_grid_converter #(
+            .NAN_FLAG (1'b0)
+        ) u_converter (
             .clk      (clk),
             .value    (chunk_origin[32*axis +: 32]),
             .exponent (chunk_exponent),
             .load     (valid[2] && first[2]),
             .grid     (origin_grid[axis]),
-            .nan      (origin_nan_unused[axis])
+            .nan      ()
         );
     end
 
