@@ -88,13 +88,10 @@ include flow/layout.mk
 # Scan and reset checks
 include tests/checks.mk
 
-# Later stages
-# The layout, testbench, model and sign-off rules replace these recipes.
-bench model signoff:
-	@echo "make $@: no rules for this stage yet" >&2
-	@false
+# Model, testbench and sign-off
+include signoff/signoff.mk
 
-ci: synth report-synth eqcheck early check-floorplan
+ci: model function synth report-synth eqcheck check-floorplan early-placed scan-sim xcheck layout-checks
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)

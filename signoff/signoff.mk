@@ -1,0 +1,38 @@
+# Sign-off and CI rules
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+
+.PHONY: model bench function early-placed layout-checks signoff-run signoff-own
+
+# Check the reference model against its hand-worked cases
+model:
+	python3 tests/model/test_model.py
+
+# Run lock, design, bench and mutants
+# Each group writes to its own folder, because a run empties its folder.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Hold the placed design's constraints and taps to the limits
+early-placed: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Judge the routed layout's structure and timing
+# These cover unconstrained endpoints, constraints that match nothing,
+# illegal macros, unconnected supplies, unrouted nets, router violations and
+# negative slack. Misses not in signoff/pending fail the run.
+layout-checks: route
+	signoff run $(SIGNOFF_CONFIG) --only lock,sdc,constrained,exceptions,macros,grid,placement,routing,slack --out $(SIGNOFF_OUT)/layout
+
+# Run the whole sign-off and the project's own checks
+signoff-run: route
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+signoff-own: scan-sim xcheck check-floorplan clock-report report-synth
+
+signoff: signoff-run signoff-own
