@@ -11,15 +11,38 @@ global route after placement. The area is the placed standard-cell area and
 the utilization of the core with the memories. From ``place-5`` on, the
 layout constraints give ``scan_en`` its shift period, so both figures agree.
 
-=========  =====================  ======  ==================  =========================  ====  ==========  ===  ======================
-Run        Netlist                Stage   WNS (ps)            TNS (ns)                   Hold  Overflow    DRC  Area
-=========  =====================  ======  ==================  =========================  ====  ==========  ===  ======================
-place-1    31,392 flops           placed  -183.2 / -89.8      -1,218.0 / -1.66           --    81 tracks   --   24,629 um2, 65.5%
-place-2    30,278 flops           placed  -170.7 / -43.7      -680.9 / -2.82             --    54 tracks   --   23,815 um2, 65.7%
-place-3    30,278 flops           placed  -170.1 / -37.0      -675.7 / -0.83             --    65 tracks   --   23,815 um2, 65.7%
-place-4    30,278 flops           placed  -181.9 / -34.5      -674.7 / -0.83             --    39 tracks   --   23,815 um2, 65.7%
-place-5    30,278 flops           placed  -30.4 / -30.4       -0.07 / -0.07              --    45 tracks   --   23,859 um2, 65.7%
-place-6    16,552 flops, 1 lane   placed  +12.3 / +12.3       0 / 0                      --    388 tracks  --   12,847 um2, 65.8%
-=========  =====================  ======  ==================  =========================  ====  ==========  ===  ======================
+=========  =====================  ======  ==================  =========================  =====  ==========  ===  ======================
+Run        Netlist                Stage   WNS (ps)            TNS (ns)                   Hold   Overflow    DRC  Area
+=========  =====================  ======  ==================  =========================  =====  ==========  ===  ======================
+place-1    31,392 flops           placed  -183.2 / -89.8      -1,218.0 / -1.66           --     81 tracks   --   24,629 um2, 65.5%
+place-2    30,278 flops           placed  -170.7 / -43.7      -680.9 / -2.82             --     54 tracks   --   23,815 um2, 65.7%
+place-3    30,278 flops           placed  -170.1 / -37.0      -675.7 / -0.83             --     65 tracks   --   23,815 um2, 65.7%
+place-4    30,278 flops           placed  -181.9 / -34.5      -674.7 / -0.83             --     39 tracks   --   23,815 um2, 65.7%
+place-5    30,278 flops           placed  -30.4 / -30.4       -0.07 / -0.07              --     45 tracks   --   23,859 um2, 65.7%
+place-6    16,552 flops, 1 lane   placed  +12.3 / +12.3       0 / 0                      --     388 tracks  --   12,847 um2, 65.8%
+cts-1      16,552 flops, 1 lane   tree    +16.1               0                          +10.0  --          --   13,353 um2, 67.9%
+cts-2      16,552 flops, 1 lane   tree    +17.6               0                          +10.0  --          --   13,324 um2, 67.8%
+grt-1      16,552 flops, 1 lane   grt     +14.5               0                          +10.3  365 tracks  --   13,427 um2, 68.2%
+grt-2      16,552 flops, 1 lane   grt     +13.1               0                          +10.2  112 tracks  --   13,423 um2, 68.2%
+route-1    16,552 flops, 1 lane   routed  +13.1 (grt)         0                          +10.2  112 tracks  712  13,423 um2, 68.2%
+cts-3      16,552 flops, 1 lane   tree    +16.4               0                          +10.0  --          --   13,190 um2, 67.2%
+grt-4      16,552 flops, 1 lane   grt     +22.4               0                          +10.1  744 tracks  --   13,353 um2, 67.9%
+route-2    16,552 flops, 1 lane   routed  +12.8 (grt)         0                          +10.1  100 tracks  716  13,347 um2, 67.9%
+route-3    16,552 flops, 1 lane   GDS     +12.6               0                          +9.6   100 tracks  0    13,347 um2, 67.9%
+route-4    16,552 flops, 1 lane   GDS     +16.0               0                          +9.0   81 tracks   0    13,374 um2, 68.0%
+=========  =====================  ======  ==================  =========================  =====  ==========  ===  ======================
 
-The record of these runs is ``placement.rst``.
+From ``cts-1`` on, the clocks are propagated and the constraints are read
+again once the trees stand. WNS and TNS are then those of setup at the slow
+corner, and hold is the worst hold slack at the fast corner, both on the
+parasitics of the stage (placement, global routes, or extraction for the
+GDS). Overflow is the excess over the global route's reserve, and every
+edge over it still had free tracks. ``route-1`` and ``route-2`` give the
+timing of their global route, since their extraction stopped at the
+router's shorts. ``grt-3`` had the same inputs as the global route of
+``route-2`` and is left out. ``route-4`` is the first layout of the
+netlist that synthesis gave after the RTL change of the record buffer
+count, with the names of its final views kept apart.
+
+The record of the placements is ``placement.rst``, that of the clock trees
+and routing ``route.rst``, and that of the first sign-off ``signoff-1.rst``.
