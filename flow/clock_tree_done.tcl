@@ -177,7 +177,6 @@ set port_box [$root_port getBBox]
 set core [$block getCoreArea]
 set delay_x [expr { ([$core xMin] + 2 * $dbu) / double($dbu) }]
 set delay_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]
-set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set count 0
 set mean [mean_latency [$root_port getName] slow]
 set step 0.0
