@@ -848,7 +848,9 @@ module amla_bvh_tb;
             end
             ready_history = {ready_history[62:0], node_ready};
             beat_history = {beat_history[62:0], node_valid === 1 && node_ready === 1};
-            if (node_valid === 1 && node_ready === 1) begin
+            // Judge no beat before the first reset has acted, because the
+            // outputs then still show the power-up state.
+            if (reset_done_once && node_valid === 1 && node_ready === 1) begin
                 check_line(node_addr, node_data);
             end
             stalled = node_valid === 1 && node_ready !== 1;
