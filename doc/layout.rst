@@ -71,7 +71,9 @@ and 1.2 um wide, joined to the rails by via stacks of at most two cuts a
 level. M8 straps cross only the memories. An M8 strap over the rows would
 cover rails of the other net along their whole length and cut them off from
 M9. Over each memory, M5 straps join its M4 supply pins to M8, and M8 joins
-M9. The cut pitches are 78 nm through V6 and 114 nm through V8.
+M9. The memory M8 straps are 0.64 um wide at a pitch of 5.4 um, so every
+memory gets both nets. A wider strap gives the M6 pad of each M5 to M8
+stack the same height, and M6 allows at most 640 nm (rule M6.W.2). The cut pitches are 78 nm through V6 and 114 nm through V8.
 
 Placement
 ---------

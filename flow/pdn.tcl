@@ -24,10 +24,13 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # M8 straps cross only the memories. Over the rows they would cover rails of
 # the other net and cut their stacks to M9. Cuts through V6 stand 78 nm and
 # through V8 114 nm apart to meet those layers' spacing.
+# The M8 straps are 0.64 um wide, because the M6 pad of each M5 to M8 stack
+# takes the strap's width and M6 allows at most 640 nm across (M6.W.2). They
+# keep the centre lines of the earlier 1.0 um straps.
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} \
   -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.48
-add_pdn_stripe -grid memories -layer M8 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid memories -layer M8 -width 0.64 -spacing 2.06 -pitch 5.4 -offset 1.18
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
