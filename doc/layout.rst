@@ -73,7 +73,8 @@ cover rails of the other net along their whole length and cut them off from
 M9. Over each memory, M5 straps join its M4 supply pins to M8, and M8 joins
 M9. The memory M8 straps are 0.64 um wide at a pitch of 5.4 um, so every
 memory gets both nets. A wider strap gives the M6 pad of each M5 to M8
-stack the same height, and M6 allows at most 640 nm (rule M6.W.2). The cut pitches are 78 nm through V6 and 114 nm through V8.
+stack the same height, and M6 allows at most 640 nm (rule M6.W.2). The cut
+pitches are 78 nm through V6 and 114 nm through V8.
 
 Placement
 ---------
@@ -91,7 +92,10 @@ its port buffer and hold mux, into the band under its pin, and
 ``clock_gates.tcl`` moves each lane clock gate to the middle of its registers.
 After the placement repair, ``ready_tree.tcl`` rebuilds the two load-enable
 nets behind ``node_ready``, about 550 pins each, as trees of large SLVT
-buffers placed by the location of their pins.
+buffers placed by the location of their pins. The script then leaves
+exactly one buffer on the ``node_ready`` port net and marks that net
+do-not-touch, so that the repairs after the tree cannot put a gate beside
+the port buffer.
 
 Clock trees
 -----------

@@ -158,4 +158,33 @@ foreach port $::env(READY_TREE_PORTS) {
       [$root getName] [expr { [llength $true_pins] + [llength $inverted_pins] }] $count [llength $repeaters]]
     incr index
   }
+
+  # Leave exactly one buffer on the port net
+  # Every switching port needs a buffer of its own, and the repairs after the
+  # tree were seen to hang a gate on this net beside it. The net is marked
+  # do-not-touch, so that no later repair adds, moves or removes its loads.
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set first [lindex $loads 0]
+  if { [llength $loads] != 1 || ![repeater [$first getInst]] || [inverting [$first getInst]] } {
+    set port_buffer [odb::dbInst_create $block $buffer ${port}_input]
+    set box [[$block findBTerm $port] getBBox]
+    $port_buffer setLocation [$box xMin] [$box yMin]
+    $port_buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${port}_buffered]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm Y] connect $buffered
+    set first [$port_buffer findITerm A]
+  }
+  $port_net setDoNotTouch 1
+  puts [format "Port: %s drives only %s (%s)" $port [[$first getInst] getName] \
+    [[[$first getInst] getMaster] getName]]
 }
