@@ -177,6 +177,46 @@ def lane_tag(lane, turn):
     return 4 * lane + turn % 4
 
 
+def cells_of_key(key):
+    cells = [0, 0, 0]
+    for bit in range(10):
+        for axis in range(3):
+            cells[axis] |= ((key >> (3 * bit + 2 - axis)) & 1) << bit
+    return cells
+
+
+def key_of_digits(digits):
+    return sum(value << (3 * digit) for digit, value in digits.items())
+
+
+def triangle_of_cells(vertices):
+    """Triangle whose vertices lie in the middle of the given cells (E = 10, origin 0)."""
+    return bits_of(*[cell + 0.5 for vertex in vertices for cell in vertex])
+
+
+def point_at_key(key):
+    cells = cells_of_key(key)
+    return triangle_of_cells([cells, cells, cells])
+
+
+def full_levels(repeat):
+    """Seven single keys open at every level, then one key repeated while they stay open.
+
+    The chunk end then closes a full node at each level in turn."""
+    keys = []
+    for level in range(9, 0, -1):
+        for value in range(7):
+            digits = {digit: 7 for digit in range(level + 1, 10)}
+            digits[level] = value
+            keys.append(key_of_digits(digits))
+    for value in range(8):
+        digits = {digit: 7 for digit in range(1, 10)}
+        digits[0] = value
+        keys.append(key_of_digits(digits))
+    keys += [keys[-1]] * repeat
+    return [point_at_key(key) for key in keys]
+
+
 # Runs
 
 def workload_case():
@@ -248,6 +288,40 @@ def keys_case():
     case.add(1, 5, with_ids([equal] * CHUNK_LIMIT, 1, len(case.records)), origin_zero, label="equal keys")
     case.add(1, 6, with_ids([equal], 1, len(case.records)), origin_zero, label="one triangle")
     add_patch(case, 1, 7, "strand along y", 1)
+
+    # leaves of equal keys whose triangles differ in size, grown and shrunk in arrival order
+    triangles = []
+    for group in range(24):
+        centre = [rng.randrange(8, 1016) for _ in range(3)]
+        for _ in range(2 + group % 4):
+            spans = [rng.randrange(7) for _ in range(3)]
+            vertices = [[centre[axis] + sign * spans[axis] for axis in range(3)] for sign in (-1, 0, 1)]
+            triangles.append(triangle_of_cells(vertices))
+    case.add(0, 0, with_ids(triangles, 0, len(case.records)), origin_zero, label="leaves of unequal boxes")
+
+    # level 1 with two to seven slots open meets an item that does not fit
+    keys = []
+    for group in range(6):
+        singles = group + 2
+        for value in range(singles):
+            keys.append(key_of_digits({2: group, 1: value}))
+        for value in range(9 - singles):
+            keys.append(key_of_digits({2: group, 1: singles, 0: value}))
+    case.add(1, 4, with_ids([point_at_key(key) for key in keys], 1, len(case.records)), origin_zero,
+             label="level 1 item nodes")
+
+    # level 4 full, then an item of one to seven slots
+    keys = []
+    for group in range(7):
+        for value in range(2):
+            keys += [key_of_digits({5: group, 4: value, 3: child}) for child in range(4)]
+        keys += [key_of_digits({5: group, 4: 2, 3: child}) for child in range(group + 1)]
+    case.add(0, 1, with_ids([point_at_key(key) for key in keys], 0, len(case.records)), origin_zero,
+             label="level 4 spills")
+
+    # every level full at the chunk end
+    case.add(1, 5, with_ids(full_levels(CHUNK_LIMIT - 71), 1, len(case.records)), origin_zero,
+             label="full levels")
     return case
 
 
@@ -364,8 +438,17 @@ def strand_case():
     return case
 
 
+def reset_core_case():
+    case = mixed_case("reset_core", 2)
+
+    # The testbench resets the core while copies of this last record are half built
+    origin_zero = descriptor_of((0.0, 0.0, 0.0), 10)
+    case.add(0, 2, with_ids(full_levels(CHUNK_LIMIT - 71), 0, len(case.records)), origin_zero, label="full levels")
+    return case
+
+
 def main():
-    cases = [workload_case(), mixed_case("mixed", 1), mixed_case("reset_core", 2), mixed_case("reset_axi", 3),
+    cases = [workload_case(), mixed_case("mixed", 1), reset_core_case(), mixed_case("reset_axi", 3),
              mixed_case("backpressure", 4), keys_case(), tags_case(), special_case(), nolast_case(), strand_case()]
     for case in cases:
         case.write()
