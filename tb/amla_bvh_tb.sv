@@ -1541,23 +1541,10 @@ module amla_bvh_tb;
         end
     endfunction
 
-    task automatic run_reset_core();
+    task automatic reset_core_alone();
         longint waited;
         longint reset_edge;
         int resend [$];
-        start_traffic();
-
-        // Wait for lane 0 in mid-chunk with a build half written
-        waited = 0;
-        while (!(lane_record[0] >= 0 && lane_beat[0] >= 16 && lane_beat[0] + 16 <= rec_size[lane_record[0]]
-                 && (build_partly_written() || waited > 4000))) begin
-            @(posedge clk);
-            waited++;
-            if (waited > 20000) begin
-                fail("reset_core never found lane 0 in mid-chunk");
-                return;
-            end
-        end
 
         // Assert rst_n alone
         #(control_delay);
@@ -1634,6 +1621,59 @@ module amla_bvh_tb;
         rst_n = 1;
         core_reset_active = 0;
         note($sformatf("rst_n high after %0d cycles", cycle + 1 - reset_edge));
+    endtask
+
+    // Reset the core once a copy of a record has written a given primitive line, and build the copy again
+    task automatic reset_in_build(int source, int copy, int prim_line, bit hold_port);
+        int record;
+        int key;
+        longint waited;
+        string remark;
+        record = copy_record(source, 0, rec_tag[source], 32'h4000_0000 + 32'h4000 * copy,
+                             32'h6000_0000 + 32'h400 * copy);
+        lane_queue[0].push_back(record);
+        key = record * LINE_LIMIT + rec_nodes[record] + prim_line;
+        waited = 0;
+        while (!(rec_started[record] && line_seen.exists(key) && line_seen[key]) && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= 20000) begin
+            fail($sformatf("%s never wrote primitive line %0d", record_name(record), prim_line));
+            return;
+        end
+
+        // Leave the encoder with queued jobs that it cannot finish
+        remark = "";
+        if (hold_port) begin
+            node_hold = 1;
+            repeat (100) @(posedge clk);
+            remark = ", node_ready held low";
+        end
+        note($sformatf("core reset after primitive line %0d of %s%s", prim_line, record_name(record), remark));
+        reset_core_alone();
+        node_hold = 0;
+        wait_traffic();
+    endtask
+
+    task automatic run_reset_core();
+        longint waited;
+        int source;
+        start_traffic();
+
+        // Wait for lane 0 in mid-chunk with a build half written
+        waited = 0;
+        while (!(lane_record[0] >= 0 && lane_beat[0] >= 16 && lane_beat[0] + 16 <= rec_size[lane_record[0]]
+                 && (build_partly_written() || waited > 4000))) begin
+            @(posedge clk);
+            waited++;
+            if (waited > 20000) begin
+                fail("reset_core never found lane 0 in mid-chunk");
+                return;
+            end
+        end
+
+        reset_core_alone();
 
         // Check that lane 0 presents in this very cycle
         #(drive_delay);
@@ -1641,6 +1681,15 @@ module amla_bvh_tb;
         if (tri_valid[0] !== 1) begin
             fail("lane 0 could not present a triangle in the first cycle after rst_n rose");
         end
+        wait_traffic();
+
+        // Reset three times while the last record holds a row for each of its 70 open slots, so that a row count
+        // that survives the reset runs out in the next build, then once with the job queue full
+        source = record_count - 1;
+        for (int copy = 0; copy < 3; copy++) begin
+            reset_in_build(source, copy, 8, 0);
+        end
+        reset_in_build(source, 3, 15, 1);
         finish_traffic();
     endtask
 
