@@ -10,13 +10,13 @@ PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 model:
 	python3 tests/model/test_model.py
 
-# Run lock, design, bench and mutants
+# Run lock, design, bench, coverage and mutants
 # Each group writes to its own folder, because a run empties its folder.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Hold the placed design's constraints and taps to the limits
 early-placed: place
