@@ -92,10 +92,12 @@ its port buffer and hold mux, into the band under its pin, and
 ``clock_gates.tcl`` moves each lane clock gate to the middle of its registers.
 After the placement repair, ``ready_tree.tcl`` rebuilds the two load-enable
 nets behind ``node_ready``, about 550 pins each, as trees of large SLVT
-buffers placed by the location of their pins. The script then leaves
-exactly one buffer on the ``node_ready`` port net and marks that net
-do-not-touch, so that the repairs after the tree cannot put a gate beside
-the port buffer.
+buffers placed by the location of their pins. The tree nets are named
+``node_ready_branch_*`` and the buffers ``node_ready_tree_*``, because a
+netlist written from the layout keeps nets and instances in one name space.
+The script then leaves exactly one buffer on the ``node_ready`` port net
+and marks that net do-not-touch, so that the repairs after the tree cannot
+put a gate beside the port buffer.
 
 Clock trees
 -----------
@@ -128,9 +130,7 @@ parasitics (``5_1_grt_timing.txt``). Before detailed routing,
 ``detail_route_start.tcl`` blocks V3 and V4 in a 60 nm strip inside each
 memory's pin edge. Where a vertical M5 track crosses a memory's pins, the
 router would otherwise drop its vias into the pins and break spacing to the
-memory's supply stripes. ``final_names.tcl`` renames the nets that share a
-name with an instance before the final views, because a netlist written
-from the layout must keep them apart. ``report_final.tcl`` times the
+memory's supply stripes. ``report_final.tcl`` times the
 extracted design at both corners (``6_final_timing.txt``) and counts the
 router's violations.
 

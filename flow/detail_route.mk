@@ -5,9 +5,6 @@ export PRE_DETAIL_ROUTE_TCL   = $(LAYOUT_DIR)/detail_route_start.tcl
 export MEMORY_PIN_VIA_LAYERS  = V3 V4
 export MEMORY_PIN_VIA_KEEPOUT = 0.06
 
-# Final views
-export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_names.tcl
-
 # The memories have no layout of their own, so their cells stay empty in
 # the GDS.
 export GDS_ALLOW_EMPTY = fake.*

@@ -84,7 +84,7 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_WORK)/route.sha256
 route: $(LAYOUT_WORK)/final.gds
 
 $(LAYOUT_WORK)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk final_names.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
 $(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/final.sha256
 	$(LAYOUT_FLOW) do-finish

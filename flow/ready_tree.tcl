@@ -62,8 +62,9 @@ proc split_groups { items size } {
 
 # Drive pins from a net through buffers placed at the middle of their groups
 # The levels go on up to a single buffer, so that the gate at the root sees
-# one load.
-proc build_tree { root pins prefix master fanout } {
+# one load. Nets take a prefix apart from the buffers', because a netlist
+# written from the layout keeps nets and instances in one name space.
+proc build_tree { root pins prefix net_prefix master fanout } {
   set block [ord::get_db_block]
   set items {}
   foreach iterm $pins {
@@ -85,7 +86,7 @@ proc build_tree { root pins prefix master fanout } {
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation [expr { $x - [$master getWidth] / 2 }] $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${net_prefix}_${level}_${index}]
       [$buffer findITerm Y] connect $net
       foreach item $group {
         [lindex $item 0] connect $net
@@ -143,16 +144,17 @@ foreach port $::env(READY_TREE_PORTS) {
         odb::dbNet_destroy $net
       }
     }
-    set count [build_tree $root $true_pins ${port}_tree_${index} $buffer $fanout]
+    set count [build_tree $root $true_pins ${port}_tree_${index} ${port}_branch_${index} $buffer $fanout]
     if { [llength $inverted_pins] > 0 } {
       set driver [odb::dbInst_create $block $inverter ${port}_tree_${index}_inverse]
       set box [[lindex [$root getITerms] 0] getBBox]
       $driver setLocation [$box xMin] [$box yMin]
       $driver setPlacementStatus PLACED
       [$driver findITerm A] connect $root
-      set inverse [odb::dbNet_create $block ${port}_tree_${index}_inverse]
+      set inverse [odb::dbNet_create $block ${port}_branch_${index}_inverted]
       [$driver findITerm Y] connect $inverse
-      incr count [build_tree $inverse $inverted_pins ${port}_tree_${index}_inverse $buffer $fanout]
+      incr count [build_tree $inverse $inverted_pins ${port}_tree_${index}_inverse \
+        ${port}_branch_${index}_inverse $buffer $fanout]
     }
     puts [format "Tree: %s net %s, %d pins through %d buffers instead of %d repeaters" $port \
       [$root getName] [expr { [llength $true_pins] + [llength $inverted_pins] }] $count [llength $repeaters]]
