@@ -10,20 +10,20 @@ side. ``amla_builder`` runs its steps on the lane clock and its queues on the
 core clock. ``amla_encoder`` runs on the core clock only, so it keeps
 emitting lines while the lane is stalled.
 
-=====================  ======================================================
-Module                 Function
-=====================  ======================================================
-``amla_builder``       Front stages, chunk contexts, leaf stage, levels,
-                       job capture, hold
-``amla_builder_level`` One level: eight slots, union box, add and close
-``amla_builder_lookahead``  Counts of the same levels three steps ahead
-``amla_builder_decision``   Add rule of the specification (shared)
-``amla_row_allocator`` Free rows of the two memories
-``amla_job_queue``     Node jobs in node order
-``amla_primitive_packer``   Sixteen IDs a line
-``amla_encoder``       Box reads, planes, line assembly, line choice
-``amla_child_planes``  Six planes of one child
-=====================  ======================================================
+===========================  ==================================================
+Module                       Function
+===========================  ==================================================
+``amla_builder``             Front stages, chunk contexts, leaf stage, levels,
+                             job capture, hold
+``amla_builder_level``       One level: eight slots, union box, add and close
+``amla_builder_lookahead``   Counts of the same levels three steps ahead
+``amla_builder_decision``    Add rule of the specification (shared)
+``amla_row_allocator``       Free rows of the two memories
+``amla_job_queue``           Node jobs in node order
+``amla_primitive_packer``    Sixteen IDs a line
+``amla_encoder``             Box reads, planes, line assembly, line choice
+``amla_child_planes``        Six planes of one child
+===========================  ==================================================
 
 Steps
 -----

@@ -8,46 +8,46 @@ All ports are registered right behind the pin, except the ready inputs
 ``node_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive their output
 stage's load enable directly.
 
-==================  ====  =====  ============  =================================
-Port                Dir   Width  Clock         Function
-==================  ====  =====  ============  =================================
-``clk``             in    1                    core clock, 1.40 GHz
-``rst_n``           in    1      ``clk``       core reset, active low, synchronous
-``tri0_valid``      in    1      ``clk``       lane 0 triangle valid
-``tri0_ready``      out   1      ``clk``       lane 0 ready
-``tri0_last``       in    1      ``clk``       last triangle of the chunk
-``tri0_tag``        in    3      ``clk``       build tag
-``tri0_id``         in    32     ``clk``       triangle ID
-``tri0_data``       in    288    ``clk``       v0.x in 31:0, v0.y, v0.z, v1.x ... v2.z in 287:256
-``tri1_*``          ..    ..     ``clk``       lane 1, as lane 0
-``node_valid``      out   1      ``clk``       line valid
-``node_ready``      in    1      ``clk``       line ready
-``node_addr``       out   32     ``clk``       byte address, 64-byte aligned
-``node_data``       out   512    ``clk``       node or primitive line
-``s_axi_aclk``      in    1                    register clock, 700 MHz
-``s_axi_aresetn``   in    1      ``s_axi_aclk`` register reset, active low, synchronous
-``s_axi_awaddr``    in    12     ``s_axi_aclk`` write address
+==================  ====  =====  ================  =================================
+Port                Dir   Width  Clock             Function
+==================  ====  =====  ================  =================================
+``clk``             in    1                        core clock, 1.40 GHz
+``rst_n``           in    1      ``clk``           core reset, active low, synchronous
+``tri0_valid``      in    1      ``clk``           lane 0 triangle valid
+``tri0_ready``      out   1      ``clk``           lane 0 ready
+``tri0_last``       in    1      ``clk``           last triangle of the chunk
+``tri0_tag``        in    3      ``clk``           build tag
+``tri0_id``         in    32     ``clk``           triangle ID
+``tri0_data``       in    288    ``clk``           v0.x in 31:0, v0.y, v0.z, v1.x ... v2.z in 287:256
+``tri1_*``          ..    ..     ``clk``           lane 1, as lane 0
+``node_valid``      out   1      ``clk``           line valid
+``node_ready``      in    1      ``clk``           line ready
+``node_addr``       out   32     ``clk``           byte address, 64-byte aligned
+``node_data``       out   512    ``clk``           node or primitive line
+``s_axi_aclk``      in    1                        register clock, 700 MHz
+``s_axi_aresetn``   in    1      ``s_axi_aclk``    register reset, active low, synchronous
+``s_axi_awaddr``    in    12     ``s_axi_aclk``    write address
 ``s_axi_awvalid``   in    1      ``s_axi_aclk``
 ``s_axi_awready``   out   1      ``s_axi_aclk``
 ``s_axi_wdata``     in    32     ``s_axi_aclk``
-``s_axi_wstrb``     in    4      ``s_axi_aclk`` byte strobes
+``s_axi_wstrb``     in    4      ``s_axi_aclk``    byte strobes
 ``s_axi_wvalid``    in    1      ``s_axi_aclk``
 ``s_axi_wready``    out   1      ``s_axi_aclk``
-``s_axi_bresp``     out   2      ``s_axi_aclk`` always OKAY
+``s_axi_bresp``     out   2      ``s_axi_aclk``    always OKAY
 ``s_axi_bvalid``    out   1      ``s_axi_aclk``
 ``s_axi_bready``    in    1      ``s_axi_aclk``
-``s_axi_araddr``    in    12     ``s_axi_aclk`` read address
+``s_axi_araddr``    in    12     ``s_axi_aclk``    read address
 ``s_axi_arvalid``   in    1      ``s_axi_aclk``
 ``s_axi_arready``   out   1      ``s_axi_aclk``
 ``s_axi_rdata``     out   32     ``s_axi_aclk``
-``s_axi_rresp``     out   2      ``s_axi_aclk`` always OKAY
+``s_axi_rresp``     out   2      ``s_axi_aclk``    always OKAY
 ``s_axi_rvalid``    out   1      ``s_axi_aclk``
 ``s_axi_rready``    in    1      ``s_axi_aclk``
-``irq``             out   1      ``s_axi_aclk`` interrupt, active high
-``scan_en``         in    1      both          scan shift enable
-``scan_in``         in    16     both          scan chain inputs
-``scan_out``        out   16     both          scan chain outputs
-==================  ====  =====  ============  =================================
+``irq``             out   1      ``s_axi_aclk``    interrupt, active high
+``scan_en``         in    1      both              scan shift enable
+``scan_in``         in    16     both              scan chain inputs
+``scan_out``        out   16     both              scan chain outputs
+==================  ====  =====  ================  =================================
 
 Registers
 ---------

@@ -2,25 +2,29 @@ Amla-BVH specification
 ======================
 
 Amla-BVH builds one bounding-volume hierarchy for each chunk of up to 256
-triangles. Two identical lanes take triangles at one a cycle each, quantize
-them onto the build's grid, sort them by Morton key, and turn the sorted
-stream into 64-byte compressed 8-wide nodes and a Morton-ordered primitive
-list. A shared arbiter writes both lanes' lines on one 512-bit port. An
+triangles. Each lane takes triangles at one a cycle, quantizes them onto the
+build's grid, sorts them by Morton key, and turns the sorted stream into
+64-byte compressed 8-wide nodes and a Morton-ordered primitive list. An
+arbiter writes the lanes' lines on one 512-bit port. The lane count is the
+parameter ``LANES`` (1 or 2). This block is built with one lane, because two
+lanes synthesize to 146,264 cells against the plan's 80,000 and one lane to
+74,472, so ``tri1_ready`` stays low and the second slot's inputs are
+ignored. An
 AXI4-Lite register block holds the build descriptors and reports status.
 
 This page is the reference for the RTL, the reference model in ``model/`` and
 the testbench. Where the RTL and this page disagree, the RTL is wrong.
-Port and register details are in :doc:`interface`.
+Port and register details are in the Amla-BVH interface page.
 
 Clocks and resets
 -----------------
 
-===============  ============  ========  =====================================
-Clock            Port          Period    Domain
-===============  ============  ========  =====================================
-Core             ``clk``       714 ps    lanes, node arbiter, claims
-AXI4-Lite        ``s_axi_aclk`` 1,428 ps register block, ``irq``
-===============  ============  ========  =====================================
+===============  ==============  ========  =====================================
+Clock            Port            Period    Domain
+===============  ==============  ========  =====================================
+Core             ``clk``         714 ps    lanes, node arbiter, claims
+AXI4-Lite        ``s_axi_aclk``  1,428 ps  register block, ``irq``
+===============  ==============  ========  =====================================
 
 ``s_axi_aclk`` is divided outside the block from the same source as ``clk``
 and rises on every other rising edge of ``clk``. Paths between the domains
@@ -358,4 +362,14 @@ Each record buffer is busy from the first write of a chunk to the builder's
 last read of it, so two buffers sustain one triangle a cycle only if a full
 chunk's first sorted entry is read from the record store at most 27 cycles
 after the chunk's last triangle is accepted. The sustained rate of back-to-back
-chunks of one length is measured by the testbench's mixed run.
+chunks of one length is measured by the testbench's mixed run. With one lane
+it is:
+
+======================  ====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Chunk length            1     2    15   16   17   32   100  200  255  256
+Triangles per kcycle    71    108  265  271  276  350  567  830  950  952
+======================  ====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Short chunks are slow because each sorter stage whose runs are at least as
+long as the chunk waits for the chunk's last entry before its output starts.
+Full chunks reach the rate of the record buffers.
