@@ -91,7 +91,7 @@ include tests/checks.mk
 # Model, testbench and sign-off
 include signoff/signoff.mk
 
-ci: model function synth report-synth eqcheck check-floorplan early-placed scan-sim xcheck layout-checks
+ci: model function synth report-synth eqcheck check-floorplan early-placed scan-sim xcheck layout-checks eqcheck-final
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
