@@ -167,6 +167,21 @@ to ``u_quantizer.grid_cell[4][1]`` (+16.0 ps), and its worst hold end is the
 scan input of ``u_quantizer.g_vertex[1].u_converter.grid[5]`` (+9.0 ps).
 SLVT is 5.8% of the cells.
 
+``route-5`` took the same netlist from the floorplan on with three faults of
+the first sign-off removed. The M6 pads of the M5 to M8 stacks over the
+memories were 990 nm tall, above the 640 nm of rule M6.W.2, because the
+memory M8 straps were 1.0 um wide. The straps are now 0.64 um wide on the
+same pitch and centre lines, the tallest M6 shape is 600 nm, and every
+memory still has both nets on M8. The repair after the tree had put a gate
+(``_079300_``) on the ``node_ready`` port net beside its buffer, and
+``ready_tree.tcl`` now marks that net do-not-touch once it drives only
+``rebuffer10066``, which it still does in the final DEF. The tree nets are
+named ``node_ready_branch_*`` at creation, so no net shares a name with an
+instance from placement on (139 in ``route-4``), and the rename before the
+final views is gone. Setup moved from +16.0 to +16.9 ps and hold from +9.0
+to +8.3 ps on the extracted wires, the router left no violation, and the
+global route ended 53 tracks over its reserve (81 before).
+
 Open points
 -----------
 

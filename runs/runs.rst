@@ -30,6 +30,7 @@ grt-4      16,552 flops, 1 lane   grt     +22.4               0                 
 route-2    16,552 flops, 1 lane   routed  +12.8 (grt)         0                          +10.1  100 tracks  716  13,347 um2, 67.9%
 route-3    16,552 flops, 1 lane   GDS     +12.6               0                          +9.6   100 tracks  0    13,347 um2, 67.9%
 route-4    16,552 flops, 1 lane   GDS     +16.0               0                          +9.0   81 tracks   0    13,374 um2, 68.0%
+route-5    16,552 flops, 1 lane   GDS     +16.9               0                          +8.3   53 tracks   0    13,333 um2, 67.8%
 =========  =====================  ======  ==================  =========================  =====  ==========  ===  ======================
 
 From ``cts-1`` on, the clocks are propagated and the constraints are read
@@ -43,6 +44,9 @@ router's shorts. ``grt-3`` had the same inputs as the global route of
 ``route-2`` and is left out. ``route-4`` is the first layout of the
 netlist that synthesis gave after the RTL change of the record buffer
 count, with the names of its final views kept apart.
+``route-5`` has the same netlist with narrower memory-grid M8 straps, a
+single buffer kept on the ``node_ready`` port net and the tree nets named
+apart from their buffers at placement.
 
 The record of the placements is ``placement.rst``, that of the clock trees
 and routing ``route.rst``, and that of the first sign-off ``signoff-1.rst``.
