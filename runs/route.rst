@@ -180,7 +180,10 @@ named ``node_ready_branch_*`` at creation, so no net shares a name with an
 instance from placement on (139 in ``route-4``), and the rename before the
 final views is gone. Setup moved from +16.0 to +16.9 ps and hold from +9.0
 to +8.3 ps on the extracted wires, the router left no violation, and the
-global route ended 53 tracks over its reserve (81 before).
+global route ended 53 tracks over its reserve (81 before). A partial
+sign-off (``build/signoff/layout-fix``) found no M6.W.2 marker on its 58
+windows and a buffer alone on ``node_ready``, with setup at +20.5 ps and
+hold at +8.4 ps.
 
 Open points
 -----------
