@@ -7,7 +7,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # Equivalence checking
 # Arguments as tools/eqcheck_job.py --help lists them.
-PROVE = python3 tools/eqcheck_job.py
+PROVE_SCRIPT = tools/eqcheck_job.py
+PROVE = python3 $(PROVE_SCRIPT)
 PROVE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Place and route
