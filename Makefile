@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth report-synth eqcheck early place route bench model signoff ci clean FORCE
+.PHONY: all synth report-synth equivalence early place route bench model signoff ci clean FORCE
 
 TOP := amla_bvh
 THREADS ?= 8
@@ -17,7 +17,7 @@ RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILES) 2>/dev/null)
 # build is a link to /var/cache/amla-bvh that each developer makes by hand.
 BUILD := build
 SYNTH_DIR ?= $(BUILD)/synth
-EQCHECK_DIR ?= $(BUILD)/eqcheck
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 # Slow-corner libraries
@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-all: synth report-synth eqcheck
+all: synth report-synth equivalence
 
 # Synthesis
 synth: $(NETLIST)
@@ -66,16 +66,16 @@ $(SYNTH_DIR)/figures.txt: $(SYNTH_DIR)/figures.sha256
 # A paired proof against the RTL as synthesis read it, and a proof with free
 # registers against the RTL written afresh, which does not rest on the
 # synthesis record of removed register bits.
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
-$(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SYNTH_DIR)/words.v $(FILES) $(RTL) tools/eqcheck_job.py tools/tools.mk $(LIBERTY),$(PROVE_VERSION))
+$(EQUIVALENCE_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SYNTH_DIR)/words.v $(FILES) $(RTL) $(PROVE_SCRIPT) tools/tools.mk $(LIBERTY),$(PROVE_VERSION))
 
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+$(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha256
 	rm -f $@
 	$(PROVE) --top $(TOP) --netlist $(NETLIST) --words $(SYNTH_DIR)/words.v --free --files $(FILES) \
-	    --stages $(SYNTH_DIR)/stages --liberty $(LIBERTY) --work $(EQCHECK_DIR)/job --threads $(THREADS) \
-	    2>&1 | tee $(EQCHECK_DIR)/eqcheck.log
+	    --stages $(SYNTH_DIR)/stages --liberty $(LIBERTY) --work $(EQUIVALENCE_DIR)/job --threads $(THREADS) \
+	    2>&1 | tee $(EQUIVALENCE_DIR)/equivalence.log
 	cp $< $@
 
 # Early sign-off of the constraints on the synthesized netlist
@@ -91,9 +91,9 @@ include tests/checks.mk
 # Model, testbench and sign-off
 include signoff/signoff.mk
 
-ci: model function synth report-synth eqcheck check-floorplan early-placed scan-sim xcheck layout-checks eqcheck-final
+ci: model function synth report-synth equivalence check-floorplan early-placed scan-sim xcheck layout-checks equivalence-final
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)
 
 FORCE:

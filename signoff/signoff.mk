@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: model bench function early-placed layout-checks eqcheck-final signoff-run signoff-own
+.PHONY: model bench function early-placed layout-checks equivalence-final signoff-run signoff-own
 
 # Check the reference model against its hand-worked cases
 model:
@@ -36,20 +36,20 @@ layout-checks: route
 # 0. The netlist is copied into the job's own folder, because the prover
 # refuses inputs through the build link.
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
-EQCHECK_FINAL_DIR = $(BUILD)/eqcheck-final
+EQUIVALENCE_FINAL_DIR = $(BUILD)/equivalence-final
 
-eqcheck-final: route
-	rm -rf $(EQCHECK_FINAL_DIR)
-	mkdir -p $(EQCHECK_FINAL_DIR)/input
-	cp $(FINAL_NETLIST) $(EQCHECK_FINAL_DIR)/input/final.v
-	$(PROVE) --top $(TOP) --netlist $(EQCHECK_FINAL_DIR)/input/final.v --words $(SYNTH_DIR)/words.v \
-	    --liberty $(LIBERTY) --work $(EQCHECK_FINAL_DIR)/job --threads $(THREADS) \
-	    2>&1 | tee $(EQCHECK_FINAL_DIR)/eqcheck.log
+equivalence-final: route
+	rm -rf $(EQUIVALENCE_FINAL_DIR)
+	mkdir -p $(EQUIVALENCE_FINAL_DIR)/input
+	cp $(FINAL_NETLIST) $(EQUIVALENCE_FINAL_DIR)/input/final.v
+	$(PROVE) --top $(TOP) --netlist $(EQUIVALENCE_FINAL_DIR)/input/final.v --words $(SYNTH_DIR)/words.v \
+	    --liberty $(LIBERTY) --work $(EQUIVALENCE_FINAL_DIR)/job --threads $(THREADS) \
+	    2>&1 | tee $(EQUIVALENCE_FINAL_DIR)/equivalence.log
 
 # Run the whole sign-off and the project's own checks
 signoff-run: route
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
-signoff-own: scan-sim xcheck check-floorplan clock-report report-synth eqcheck-final
+signoff-own: scan-sim xcheck check-floorplan clock-report report-synth equivalence-final
 
 signoff: signoff-run signoff-own

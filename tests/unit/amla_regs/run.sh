@@ -5,10 +5,11 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${AMLA_BUILD:-$root/build/lane/amla_regs}
 mkdir -p "$build"
+simulate=$("$root/tests/unit/simulator.sh")
 files="$root/rtl/amla_reset_pipeline.sv $root/rtl/amla_regs.sv $here/amla_regs_tb.sv"
 for seed in 1 2 3; do
     echo "regs: simulator, seed $seed"
-    poppy sim $files --top amla_regs_tb --seed $seed > "$build/sim_$seed.log"
+    $simulate $files --top amla_regs_tb --seed $seed > "$build/sim_$seed.log"
     tail -1 "$build/sim_$seed.log"
     grep -q "1 passed, 0 failed" "$build/sim_$seed.log"
 done

@@ -20,8 +20,14 @@ SETTINGS = {
 }
 
 
+def simulator_command():
+    """Return the simulator command that the tool include defines."""
+    script = os.path.join(ROOT, "tests", "unit", "simulator.sh")
+    return subprocess.run([script], capture_output=True, text=True, check=True).stdout.split()
+
+
 def simulate(suite, setting, seed):
-    command = ['poppy', 'sim', '-f', os.path.join(HERE, 'files.f'), '--top', 'builder_tb',
+    command = [*simulator_command(), '-f', os.path.join(HERE, 'files.f'), '--top', 'builder_tb',
                '--seed', str(seed), f'+vectors={BUILD}/vectors/{suite}.hex', f'+seed={seed}']
     command += SETTINGS[setting]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)

@@ -14,6 +14,12 @@ BUILD = os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "lane", "top"))
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
+def simulator_command():
+    """Return the simulator command that the tool include defines."""
+    script = os.path.join(ROOT, "tests", "unit", "simulator.sh")
+    return subprocess.run([script], capture_output=True, text=True, check=True).stdout.split()
+
+
 def triangles(generator, count, first_id, origin, scale):
     result = []
     for index in range(count):
@@ -98,7 +104,7 @@ def main():
     passed = True
 
     print("top: running the simulator, seed", seed)
-    command = ["poppy", "sim", *models, *sources, bench, "--top", "amla_bvh_smoke_tb", "--seed", str(seed),
+    command = [*simulator_command(), *models, *sources, bench, "--top", "amla_bvh_smoke_tb", "--seed", str(seed),
                f"+folder={BUILD}", *counts]
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
     print(result.stdout[-4000:], result.stderr[-2000:])
