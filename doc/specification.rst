@@ -8,7 +8,7 @@ build's grid, sorts them by Morton key, and turns the sorted stream into
 arbiter writes the lanes' lines on one 512-bit port. The lane count is the
 parameter ``LANES`` (1 or 2). This block is built with one lane, because two
 lanes synthesize to 146,264 cells against the plan's 80,000 and one lane to
-74,472, so ``tri1_ready`` stays low and the second slot's inputs are
+74,463, so ``tri1_ready`` stays low and the second slot's inputs are
 ignored. An
 AXI4-Lite register block holds the build descriptors and reports status.
 
