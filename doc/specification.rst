@@ -57,9 +57,12 @@ the overlength error of its tag is raised, whether the chunk is built or
 dropped. The next triangle starts a new chunk.
 
 A chunk whose tag is not armed, or is claimed by an earlier build that has not
-been released, is accepted at full rate and dropped. Nothing is written, and
-the tag's not-armed or claimed error is raised instead. A chunk on a tag that
-is both unarmed and claimed raises only the not-armed error.
+been released, is accepted and dropped. Nothing is written, and the tag's
+not-armed or claimed error is raised instead. A chunk on a tag that is both
+unarmed and claimed raises only the not-armed error. The lane decides in the
+cycle after it takes a chunk's first triangle, so it takes any first triangle
+only when a record buffer would be free for it (see `Throughput`_). The rest
+of a dropped chunk is taken one triangle a cycle.
 
 Claim rules
 ~~~~~~~~~~~
@@ -322,8 +325,7 @@ register block, which sets the tag's done flag, stores the count and sets the
 done interrupt status. Error events (not armed, claimed, overlength) set the
 tag's error flags and the error interrupt status. Events wait in the core
 until the register block has taken them. Error events of one tag merge into
-one pending set of flags, so chunks that are dropped at full rate never back
-up. When an event sets a flag in the same cycle as a write clears it, the
+one pending set of flags, so dropped chunks never back up. When an event sets a flag in the same cycle as a write clears it, the
 event wins, and ``COUNT`` takes that event's count.
 
 Resets
@@ -353,7 +355,10 @@ Throughput
 ----------
 
 Each lane accepts one triangle a cycle with no bubble inside a chunk. A lane
-starts a chunk only when one of its two record buffers is free. Inside a chunk
+starts a chunk only when one of its two record buffers is free, and that
+holds for a chunk that is then dropped, since the lane has not yet read its
+tag. A run of dropped one-triangle chunks is therefore taken one a cycle
+only while both buffers are free, and waits while neither is. Inside a chunk
 it lowers ``triN_ready`` only when its output queue is full, which happens
 only when the node port is held off or a chunk's tree exceeds the port's
 budget of 134 lines per full chunk and lane.
