@@ -33,6 +33,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 
 # Floorplan
+# The outline is frozen with the RTL. It is the one that 62% utilization of
+# the scan netlist gave: 12,031.7 um2 of cells with every flop counted as the
+# scan flop, and 3,285.6 um2 in nine memories. The outline script still
+# reports the utilization that the netlist now gives.
+export DIE_AREA            = 0 0 256.392 102.330
+export CORE_AREA           = 2.16 2.16 254.232 100.170
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT      = 2.5
 export OUTLINE_MARGIN      = 2.16
@@ -52,6 +58,15 @@ export NORTH_PIN_BAND_DEPTH = 10.8
 # taps. A strip of each channel in front of the pins is kept for the hold
 # buffers. Halos of 1.08 um (four rows) keep rows off the other edges.
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+# Every memory stands in the south row, so that no memory stands on another
+# one's channel. The sorter's memories follow the record buffers, and the
+# builder's two memories stand on each other against the east edge with
+# their pins facing the builder's logic. Where they stood in the middle of
+# the row, the nets between the memory channels and the builder crossed the
+# memories on M6 alone, and the global route ended over its reserve.
+export MACRO_SOUTH_ROW     = {box0 MY} channel {id0 R0} gap {box1 MY} channel {id1 R0} gap \
+                            {sorter7 MY} channel {stack {sorter6 R0} {sorter5 R0}} \
+                            far {stack {builder0 R0} {builder1 R0}}
 export MACRO_CHANNEL       = 14.0
 export MACRO_PIN_STRIP     = 2.0
 export MACRO_ROWS_HALO_X   = 1.08

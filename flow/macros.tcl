@@ -81,39 +81,59 @@ proc place_memory { lane inst outward up orientation } {
 }
 
 # South row of each lane, from the outer edge inwards
-# Each record buffer's two memories and the builder's two memories face each
-# other across a channel, and the pairs stand back to back.
-set south_row {{box0 MY} channel {id0 R0} gap {box1 MY} channel {id1 R0} gap {builder0 MY} channel {builder1 R0}}
+# Each record buffer's two memories face each other across a channel, and
+# the pairs stand back to back. A stack puts memories on top of each other,
+# with their pins on the same side.
+# After "far", the rest of the row stands against the lane's inner edge.
+proc row_width { memories entries } {
+  set total 0.0
+  foreach entry $entries {
+    switch [lindex $entry 0] {
+      channel { set total [expr { $total + $::env(MACRO_CHANNEL) }]; continue }
+      gap { set total [expr { $total + $::env(MACRO_ROWS_HALO_X) }]; continue }
+      stack { set parts [lrange $entry 1 end] }
+      default { set parts [list $entry] }
+    }
+    set widest 0.0
+    foreach part $parts {
+      set master [[[ord::get_db_block] findInst [dict get $memories [lindex $part 0]]] getMaster]
+      set widest [expr { max($widest, [$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])) }]
+    }
+    set total [expr { $total + $widest }]
+  }
+  return $total
+}
+
+set south_row $::env(MACRO_SOUTH_ROW)
+set core [$block getCoreArea]
+set lane_width [expr { ([$core xMax] - [$core xMin]) / double($dbu) / [dict size $lane_memories] }]
 dict for {lane memories} $lane_memories {
   set outward 0.0
-  set row_height 0.0
+  set index 0
   foreach entry $south_row {
-    lassign $entry item orientation
-    switch $item {
+    incr index
+    switch [lindex $entry 0] {
       channel { set outward [expr { $outward + $channel }]; continue }
       gap { set outward [expr { $outward + $gap }]; continue }
+      far {
+        set outward [expr { $lane_width - [row_width $memories [lrange $south_row $index end]] }]
+        continue
+      }
+      stack { set parts [lrange $entry 1 end] }
+      default { set parts [list $entry] }
     }
-    if { $item eq "box1" } {
-      set sorter_outward $outward
+    set up 0.0
+    set stack_width 0.0
+    foreach part $parts {
+      lassign $part item orientation
+      lassign [place_memory $lane [$block findInst [dict get $memories $item]] $outward $up $orientation] \
+        width height
+      set up [expr { $up + $height + $gap }]
+      set stack_width [expr { max($stack_width, $width) }]
     }
-    lassign [place_memory $lane [$block findInst [dict get $memories $item]] $outward 0.0 $orientation] \
-      width height
-    set outward [expr { $outward + $width }]
-    set row_height [expr { max($row_height, $height) }]
+    set outward [expr { $outward + $stack_width }]
   }
-
-  # Sorter memories above record buffer 1
-  # Stages 7 and 6 face each other across a channel, and stage 5 stands on
-  # stage 6 with its pins on the same side.
-  set tier [expr { $row_height + $gap }]
-  set stage7 [$block findInst [dict get $memories sorter7]]
-  set stage6 [$block findInst [dict get $memories sorter6]]
-  set stage5 [$block findInst [dict get $memories sorter5]]
-  lassign [place_memory $lane $stage7 $sorter_outward $tier MY] width7
-  set stage6_outward [expr { $sorter_outward + $width7 + $channel }]
-  lassign [place_memory $lane $stage6 $stage6_outward $tier R0] width6 height6
-  place_memory $lane $stage5 $stage6_outward [expr { $tier + $height6 + $gap }] R0
-  puts [format "Macros: lane %d row %.2f um wide, sorter tier at %.2f um" $lane $outward $tier]
+  puts [format "Macros: lane %d row %.2f um wide" $lane $outward]
 }
 
 # Report where each memory went
