@@ -48,7 +48,8 @@ The floorplan step runs these scripts in order:
 Script                   Step
 =======================  ==========================================================
 ``outline.tcl``          sizes the die at 2.5:1 for 62% of the scan netlist and the
-                         memories, and prints die and core
+                         memories unless the outline is frozen, and prints die,
+                         core and utilization
 ``pins.tcl``             places the north pins in the port stack's order, the west
                          and south pins, and the soft band under the north pins
 ``scan_swap.tcl``        replaces every ``DFFHQN`` with ``SDFHx1`` under its own
@@ -58,10 +59,17 @@ Script                   Step
 ``pdn.tcl``              builds the rails, the M9 straps and the memory grids
 =======================  ==========================================================
 
-The outline follows the netlist until RTL freeze. To freeze it, you set
-``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``, and ``outline.tcl`` then
-only reports the utilization. ``build/flow/reports/.../2_outline.txt`` keeps
-the figures of the last floorplan.
+The outline is frozen: ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``
+hold the outline that 62% of the scan netlist gave at RTL freeze, and
+``outline.tcl`` only reports the utilization that the netlist now gives.
+Without them it sizes the die from the netlist again.
+``build/flow/reports/.../2_outline.txt`` keeps the figures of the last
+floorplan.
+
+``MACRO_SOUTH_ROW`` lists the south row from the lane's outer edge: a memory
+by role and orientation, ``channel`` (14 um), ``gap`` (1.08 um), ``stack``
+for memories on top of each other, and ``far``, after which the rest of the
+row stands against the lane's inner edge.
 
 Power grid
 ----------
@@ -73,8 +81,13 @@ cover rails of the other net along their whole length and cut them off from
 M9. Over each memory, M5 straps join its M4 supply pins to M8, and M8 joins
 M9. The memory M8 straps are 0.64 um wide at a pitch of 5.4 um, so every
 memory gets both nets. A wider strap gives the M6 pad of each M5 to M8
-stack the same height, and M6 allows at most 640 nm (rule M6.W.2). The cut
-pitches are 78 nm through V6 and 114 nm through V8.
+stack the same height, and M6 allows at most 640 nm (rule M6.W.2). The
+memory M5 straps are 0.216 um wide at a pitch of 1.92 um, so that each stack
+holds two columns of cuts: with 0.12 um straps the smallest memory, sorter
+stage 5, dropped 2.49% of VSS, nearly all of the 2.5% limit. Denser M8
+straps would have served as well, but their stacks take M6, the one
+horizontal layer over the memories. The cut pitches are 78 nm through V6 and
+114 nm through V8.
 
 Placement
 ---------

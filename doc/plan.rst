@@ -144,6 +144,38 @@ column of stage 6 and stage 5 is 28.0 + 1.08 + 16.8 = 45.9 um high on the
 row's halo, so its top is about 89 um above the south edge, under the port
 band.
 
+One lane
+~~~~~~~~
+
+The block is built with one lane, so lane 0 has the whole core, and the
+outline is frozen at the one that 62% utilization of the one-lane scan
+netlist gave (die 256.392 x 102.330 um, core 252.072 x 98.010 um). Every
+memory then stands in the south row, and none stands above another's
+channel:
+
+======================  ========================  ======  ===================================
+Macro                   Use                       Lane 0  Place
+======================  ========================  ======  ===================================
+``fakeram_256x64``      record buffer 0 boxes     MY      south edge, outermost
+``fakeram7_256x32``     record buffer 0 IDs       R0      faces buffer 0 boxes
+``fakeram_256x64``      record buffer 1 boxes     MY      south edge, next
+``fakeram7_256x32``     record buffer 1 IDs       R0      faces buffer 1 boxes
+``fakeregfile_128x64``  sorter stage 7            MY      south edge, next
+``fakeregfile_64x64``   sorter stage 6            R0      faces stage 7
+``fakeregfile_32x46``   sorter stage 5            R0      on stage 6
+``fakeregfile_128x64``  builder, first memory     R0      east edge, on the south edge
+``fakeregfile_128x64``  builder, second memory    R0      east edge, on the first
+======================  ========================  ======  ===================================
+
+The row from the west edge is again 111.04 um wide, with the sorter's pair
+in place of the builder's. The builder's two memories stand on each other
+against the east edge, 68.3 um high, with their pins facing the builder's
+logic west of them. The plan of two lanes, with the builder's pair in the
+row's middle and the sorter's memories on record buffer 1, left the nets
+between the memory channels and the builder crossing the memories on M6
+alone, the only horizontal layer that the memories leave free, and its
+global route ended over the reserve (``runs/route.rst``).
+
 Channels
 ~~~~~~~~
 

@@ -27,9 +27,13 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # The M8 straps are 0.64 um wide, because the M6 pad of each M5 to M8 stack
 # takes the strap's width and M6 allows at most 640 nm across (M6.W.2). They
 # keep the centre lines of the earlier 1.0 um straps.
+# The M5 straps are 0.216 um wide, the next width that M5 allows above
+# 0.12 um, so that each stack holds two columns of cuts. The drop on the
+# smallest memory (sorter stage 5), which has the fewest stacks for its
+# power, was 17.4 mV of VSS with 0.12 um straps, 2.49% of the supply.
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} \
   -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.48
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.744 -pitch 1.92 -offset 0.48
 add_pdn_stripe -grid memories -layer M8 -width 0.64 -spacing 2.06 -pitch 5.4 -offset 1.18
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
