@@ -185,17 +185,91 @@ sign-off (``build/signoff/layout-fix``) found no M6.W.2 marker on its 58
 windows and a buffer alone on ``node_ready``, with setup at +20.5 ps and
 hold at +8.4 ps.
 
+One-lane floorplan
+------------------
+
+Up to ``route-5`` the memories followed the two-lane plan: the builder's
+two memories faced each other in the middle of the south row, with the
+builder's logic east of both, and the sorter's memories stood on record
+buffer 1. The memories block M1 to M4, so a horizontal wire over a memory
+has only M6, where the stacks of the memory grid take part of the tracks.
+The global route of ``route-5`` ended 75 tracks over its reserve in the
+flow's rerun of it, 63 of them around the sorter's memories and 12 over the
+second builder memory. Among the nets there, control nets of 10 to 14 pins
+ran from the builder at x = 124 um to the memory channels at x = 95 um.
+
+The outline is now frozen at the one that 62% of the scan netlist gave, and
+``MACRO_SOUTH_ROW`` puts every memory in the south row. Two trials went to
+the global route from there, on four threads:
+
+* ``grt-5``: the sorter's pair after the record buffers and the builder's
+  memories stacked at the row's end with their pins east. The excess fell
+  to 11 tracks, all on M6 over sorter stage 6 and the builder stack at
+  y = 11 um, where the channel logic still reached the builder across the
+  stack. Setup was +29.2 ps.
+* ``grt-6``: the builder's stack against the east edge, pins west to the
+  builder's logic. The trial route at placement was 1 track over, and the
+  global route after the tree none, with the tightest gcell at 96% of what
+  detailed routing can fill. Setup was +13.4 ps at the global route, the
+  quantizer's carry chains again the worst paths.
+
+``route-6`` is the second trial through the GDS on eight threads. It gave
+the same figures as ``grt-6`` at every stage up to the global route, which
+shows the runs repeat with the thread count pinned. Detailed routing left
+no violation, and the extracted timing was +14.1 ps of setup and +8.8 ps of
+hold. The drop that sign-off reported on it (``build/signoff/ir6``) was
+2.49% of VSS and 2.36% of VDD, within the limit of 2.5% by 0.01%. The worst
+point was sorter stage 5, the smallest memory, at 17.4 mV, and the next one
+stage 6 at 7.4 mV. The stage 5 memory has the fewest grid stacks for its
+power, and every stack has a single column of cuts on the 0.12 um M5
+straps.
+
+An estimate of the drop from the memories' power alone, on the floorplan
+database with the grid's layer resistances, ranked three changes of the
+memory grid (the absolute figures lie above sign-off's, because the
+estimate gives every memory 7 to 10 mW):
+
+==========================================  ================================
+Memory grid                                 Sorter stage 5 (estimate)
+==========================================  ================================
+``route-6``: M5 0.12 um, M8 pitch 5.4 um    23.9 mV
+M5 0.216 um                                 12.2 mV
+M8 pitch 2.7 um                             11.0 mV
+Both                                        5.4 mV
+==========================================  ================================
+
+Denser M8 straps would double the stacks' pads on M6, the layer that the
+excess of the earlier routes lay on, so ``route-7`` takes the wider M5
+straps alone. It routes with no violation and no excess in its global
+route, with +16.8 ps of setup and +8.8 ps of hold on the extracted wires
+and 6.1% of the cells in SLVT.
+
+``make clock-report LAYOUT_RUN=route-7`` gives:
+
+================================  =======  ================  =========
+Sinks                             Corner   Insertion (ps)    Skew (ps)
+================================  =======  ================  =========
+``clk``, 15,079 registers         slow     210.1 to 225.1    14.9
+``clk``, behind the lane gate     slow     210.1 to 225.1    14.9
+``s_axi_aclk``, 1,473 registers   slow     225.5 to 232.3    6.8
+``clk``, 15,079 registers         fast     119.5 to 136.3    16.8
+``clk``, behind the lane gate     fast     120.1 to 136.3    16.2
+``s_axi_aclk``, 1,473 registers   fast     132.5 to 138.3    5.8
+================================  =======  ================  =========
+
+The mean insertion of ``s_axi_aclk`` is 12.7 ps later than that of ``clk``
+at the slow corner and 8.6 ps later at the fast corner. The memory clock
+pins lie between 3.6 ps before and 3.1 ps after the register mean at the
+slow corner, and between 7.5 ps before and 2.6 ps after at the fast one.
+
 Open points
 -----------
 
-The global route still ends 100 tracks over its reserve on 100 gcell
-edges, none of them short of real tracks, over the builder and sorter
-memories. Detailed routing closes there, but the crossing is tight because
-the builder memories face each other while the builder's logic lies east of
-both. The repair at the global route adds about 1,500 hold buffers to keep
-the 10 ps margin on the new parasitics, most of them on scan paths. The
-global route gave different results from identical inputs (88,796 cells in
-``grt-3``, 88,410 in ``route-2``).
+The repair at the global route adds about 1,500 hold buffers to keep the
+10 ps margin on the new parasitics, most of them on scan paths. The global
+route of the earlier runs gave different results from identical inputs
+(88,796 cells in ``grt-3``, 88,410 in ``route-2``); ``grt-6`` and
+``route-6`` agreed.
 
 The memories have typical views only, so every figure of a path into or
 out of them is an estimate. The flow does not time the clock pins' slew at

@@ -31,6 +31,9 @@ route-2    16,552 flops, 1 lane   routed  +12.8 (grt)         0                 
 route-3    16,552 flops, 1 lane   GDS     +12.6               0                          +9.6   100 tracks  0    13,347 um2, 67.9%
 route-4    16,552 flops, 1 lane   GDS     +16.0               0                          +9.0   81 tracks   0    13,374 um2, 68.0%
 route-5    16,552 flops, 1 lane   GDS     +16.9               0                          +8.3   53 tracks   0    13,333 um2, 67.8%
+grt-5      16,552 flops, 1 lane   grt     +29.2               0                          +10.2  11 tracks   --   13,288 um2, 67.1%
+route-6    16,552 flops, 1 lane   GDS     +14.1               0                          +8.8   0 tracks    0    13,215 um2, 66.8%
+route-7    16,552 flops, 1 lane   GDS     +16.8               0                          +8.8   0 tracks    0    13,217 um2, 66.8%
 =========  =====================  ======  ==================  =========================  =====  ==========  ===  ======================
 
 From ``cts-1`` on, the clocks are propagated and the constraints are read
@@ -46,7 +49,12 @@ netlist that synthesis gave after the RTL change of the record buffer
 count, with the names of its final views kept apart.
 ``route-5`` has the same netlist with narrower memory-grid M8 straps, a
 single buffer kept on the ``node_ready`` port net and the tree nets named
-apart from their buffers at placement.
+apart from their buffers at placement. ``grt-5``, ``route-6`` and ``route-7`` have the
+same netlist on the frozen outline with every memory in the south row:
+``grt-5`` with the builder's memories in the row's middle, ``route-6`` with
+them at the east edge, and ``route-7`` also with wider M5 straps in the
+memory grids. The overflow of ``route-6`` and ``route-7`` is that of their
+own global route.
 
 The record of the placements is ``placement.rst``, that of the clock trees
 and routing ``route.rst``, and that of the first sign-off ``signoff-1.rst``.
