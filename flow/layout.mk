@@ -22,7 +22,7 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
     $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES)))
 
-.PHONY: floorplan place cts grt droute route picture route-picture clock-report check-floorplan
+.PHONY: floorplan place cts grt droute route picture route-picture clock-report hold-report check-floorplan
 
 # Floorplan, macros, taps, power grid and the scan swap
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -96,6 +96,10 @@ $(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/final.sha256
 # Clock skew and insertion delay of the routed design
 clock-report: $(LAYOUT_WORK)/final.gds
 	LAYOUT_RUN=$(LAYOUT_RUN) $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report
+
+# Area of the hold repair's buffers in the routed design
+hold-report: $(LAYOUT_WORK)/final.gds
+	LAYOUT_RUN=$(LAYOUT_RUN) $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/hold_report.tcl) RUN_LOG_NAME_STEM=6_hold_report
 
 # Picture of the placed design, drawn by OpenROAD from the placed DEF
 # The picture is cut down to 24 colours, which keeps it small enough to

@@ -50,6 +50,6 @@ equivalence-final: route
 signoff-run: route
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
-signoff-own: scan-sim xcheck check-floorplan clock-report report-synth equivalence-final
+signoff-own: scan-sim xcheck check-floorplan clock-report hold-report report-synth equivalence-final
 
 signoff: signoff-run signoff-own
