@@ -57,4 +57,7 @@ memory grids. The overflow of ``route-6`` and ``route-7`` is that of their
 own global route.
 
 The record of the placements is ``placement.rst``, that of the clock trees
-and routing ``route.rst``, and that of the first sign-off ``signoff-1.rst``.
+and routing ``route.rst``, that of the first sign-off ``signoff-1.rst``, of
+the partial runs on ``route-5`` ``signoff-2.rst``, and of the whole
+sign-off of ``route-7`` ``signoff-3.rst``. ``signoff.csv`` is the run record
+that the sign-off command wrote from ``signoff-3``.

@@ -1,0 +1,17 @@
+name,figure,value
+amla_bvh,bench_cycles,6527
+amla_bvh,bench_traffic_end_ns,4165
+amla_bvh,bench_traffic_start_ns,343
+amla_bvh,bench_triangles_per_kcycle,956
+amla_bvh,cell_area_um2,13216.9
+amla_bvh,core_area_um2,24705.6
+amla_bvh,die_area_um2,26236.6
+amla_bvh,excepted_endpoints,0
+amla_bvh,exceptions,2
+amla_bvh,hold_slack_ns,0.008662
+amla_bvh,period_ns,0.714
+amla_bvh,power_mw,127.524
+amla_bvh,setup_slack_ns,0.024828
+amla_bvh,synth_cells,74463
+amla_bvh,timed_endpoints,68522
+amla_bvh,wire_length_um,508348
