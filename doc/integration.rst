@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Amla-BVH is delivered as one hardened block on ASAP7 with an outline of
-2.5:1, its long edge north. The triangle and node ports face the L2 port
+256.392 x 102.330 um (2.5:1), its long edge north. The outline is frozen and
+does not change with B0. The triangle and node ports face the L2 port
 stack on the north edge, and the AXI4-Lite, interrupt and scan ports are on
 the west edge. This page lists what you must provide around the block and
 what its views will give you. The function of each port is in the interface
