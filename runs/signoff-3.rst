@@ -83,6 +83,34 @@ written:
   project's own equivalence proof of the routed netlist
   (``make equivalence-final``) is complete, register by register, with
   ``scan_en`` held at 0.
-* ``mutants`` left two survivors: the chip enable of record buffer 1's box
-  memory stuck at 1, and the item valid of the level 0 spill decision stuck
-  at 1.
+* ``mutants`` left two survivors, and neither can reach a port. Both were
+  rebuilt by hand in copies of the RTL and passed all eleven testbench runs,
+  so no test was added. The reasons follow.
+
+Surviving mutants
+-----------------
+
+Record buffer 1's box memory enabled every cycle (``amla_sram_256x64``, ``enable`` stuck at 1)
+  A write still needs ``we_in``, and a read still finds the memory enabled
+  at the same address, so the contents and every read are unchanged. The
+  mutant only reloads the output at an edge with no access, where the
+  original holds it. The builder captures the box one ``lane_clk`` edge
+  after each read, and its pipeline moves on every such edge unless a
+  non-last entry waits for the sorter inside a chunk
+  (``advance = in_valid | ~(f1_valid & ~f1_last)``). The sorter emits a
+  chunk's entries one a cycle once its first one leaves, and a lane stall
+  stops ``lane_clk`` as a whole, so that edge never comes. Counters of such
+  edges in a copy of the testbench stayed at 0 in all eleven runs.
+
+Level 0 spill with its item valid stuck at 1 (``amla_builder_decision``)
+  At level 0 the item count is the constant 1, so the mutant spills whenever
+  eight slots are open. Level 0 stays open across a leaf only while digits
+  9 to 1 of the keys agree, and equal keys form one leaf, so its leaves have
+  rising, distinct digits 0, at most eight of them. The leaf that fills the
+  eighth slot has digit 0 equal to 7, which closes the node, so eight slots
+  are never open at level 0 and ``spill`` stays 0 in both designs. A probe
+  of that state counted 0 in all eleven runs.
+
+Both survivors rest on logic that the lane never uses: the builder's freeze
+inside a chunk, and the spill and item-node decisions of level 0. The RTL is
+frozen, so the logic stays and is listed as a weakness in the README.
