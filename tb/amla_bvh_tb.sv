@@ -1707,6 +1707,7 @@ module amla_bvh_tb;
         int old_build;
         int new_build;
         int new_lane;
+        int split_record;
         logic [31:0] value;
         longint waited;
 
@@ -1755,6 +1756,16 @@ module amla_bvh_tb;
         s_axi_aresetn = 0;
         note($sformatf("s_axi_aresetn low; lane 0 at triangle %0d of record %0d, lane 1 at triangle %0d of record %0d",
                        lane_beat[0], lane_record[0], lane_beat[1], lane_record[1]));
+
+        // Require lane 0 inside a chunk that is being built
+        split_record = lane_record[0];
+        if (split_record < 0 || lane_beat[0] == 0 || is_dropped(split_record)) begin
+            fail("s_axi_aresetn fell with lane 0 not in mid-chunk of a build");
+            split_record = -1;
+        end else begin
+            note($sformatf("reset in mid-chunk: lane 0 has taken %0d of the %0d triangles of record %0d", lane_beat[0],
+                           rec_size[split_record], split_record));
+        end
         for (int lane = 0; lane < 2; lane++) begin
             if (lane_record[lane] >= 0 && lane_beat[lane] == 0) begin
                 lane_queue[lane].push_front(lane_record[lane]);
@@ -1788,6 +1799,11 @@ module amla_bvh_tb;
         pending_edge.delete();
         pending_optional.delete();
         repeat (20) @(posedge s_axi_aclk);
+
+        // Check that the chunk stayed open through the reset
+        if (split_record >= 0 && lane_record[0] != split_record) begin
+            fail($sformatf("record %0d ended before s_axi_aresetn rose", split_record));
+        end
 
         // Write in the first aclk cycle after the release
         #(control_delay);

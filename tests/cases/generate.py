@@ -229,12 +229,19 @@ def workload_case():
     return case
 
 
-def mixed_case(name, seed):
+def mixed_case(name, seed, full_turn=None):
     case = CaseFile(name)
     rng = random.Random(f"{name} {seed}")
     lengths = [1, 2, 15, 16, 17, 32, 100, 200, 255, 256]
     workloads = ["tilted plane", "sphere", "heightfield", "random points", "axis-aligned plane"]
     orders = [rng.sample(lengths, len(lengths)) for _ in range(2)]
+
+    # move lane 1's full chunk to the given turn
+    if full_turn is not None:
+        order = orders[1]
+        position = order.index(CHUNK_LIMIT)
+        order[position], order[full_turn] = order[full_turn], order[position]
+
     for turn in range(len(lengths)):
         for lane in range(2):
             workload = rng.choice(workloads)
@@ -447,8 +454,17 @@ def reset_core_case():
     return case
 
 
+def reset_axi_case():
+    # The register-block reset comes about 50 cycles after the first lane 0 chunk on tag 3 (turn 3) is sent.
+    # With one lane, lane 1's chunk of that turn follows it on lane 0, so it is made full to be in flight then.
+    case = mixed_case("reset_axi", 3, full_turn=3)
+    assert case.records[6].lane == 0 and case.records[6].tag == 3
+    assert len(case.records[7].triangles) == CHUNK_LIMIT
+    return case
+
+
 def main():
-    cases = [workload_case(), mixed_case("mixed", 1), reset_core_case(), mixed_case("reset_axi", 3),
+    cases = [workload_case(), mixed_case("mixed", 1), reset_core_case(), reset_axi_case(),
              mixed_case("backpressure", 4), keys_case(), tags_case(), special_case(), nolast_case(), strand_case()]
     for case in cases:
         case.write()
