@@ -38,6 +38,19 @@ before the B0 revision, ``antenna`` has no rules in this kit, ``levels``
 has no hardened block below the top, and the configuration lists no
 project fault.
 
+After this run the ``reset_axi`` case changed, so that with one lane its
+register-block reset falls inside a chunk (51 of 256 triangles taken), and
+the testbench now fails the run if it does not. The checks that run the
+testbench ran again on it and passed with the same figures:
+
+.. code-block:: text
+
+   signoff run signoff/amla_bvh.toml --only lock,design,bench,coverage,mutants,gatesim --record --out build/signoff/function-3
+   PASS  bench        15 of 15 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 394 s
+   PASS  gatesim      22 of 22 items passed, 448 s
+
 Figures
 -------
 
