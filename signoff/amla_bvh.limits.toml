@@ -95,7 +95,15 @@ fakeregfile_32x46 = 2.5
 fakeregfile_64x64 = 2.5
 fakeregfile_128x64 = 2.5
 
-# Sustained throughput of the workload run, two lanes
+# Sustained throughput of the workload run
+# The block is built with one lane (LANES = 1), which takes one triangle a
+# cycle less at most 5% between chunks.
 [[goal]]
 figure = "bench_triangles_per_kcycle"
-min = 1900
+min = 950
+
+# Outline fixed at RTL freeze: 256.392 x 102.330 um, 2.5:1, 62% of the
+# scan netlist and its memories
+[[goal]]
+figure = "die_area_um2"
+max = 26237
