@@ -84,6 +84,8 @@ early: $(NETLIST)
 
 # Layout
 include flow/layout.mk
+include flow/eco.mk
+include flow/eco_report.mk
 
 # Scan and reset checks
 include tests/checks.mk
