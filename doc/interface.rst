@@ -49,6 +49,33 @@ Port                Dir   Width  Clock             Function
 ``scan_out``        out   16     both              scan chain outputs
 ==================  ====  =====  ================  =================================
 
+Pin order
+---------
+
+The pins stand on three edges in the order below, which on the north edge is
+the L2 port stack's order. The north and south edges are listed from west to
+east and the west edge from north to south. The bits of a bus are placed
+next to each other, lowest bit first. The hand-off lists every pin as built,
+with its layer and position.
+
+=====  =====  ===============================================================
+Edge   Layer  Ports in order
+=====  =====  ===============================================================
+North  M5     ``tri0_valid``, ``tri0_ready``, ``tri0_last``, ``tri0_tag``,
+              ``tri0_id``, ``tri0_data``, ``node_valid``, ``node_ready``,
+              ``node_addr``, ``node_data``, ``tri1_valid``, ``tri1_ready``,
+              ``tri1_last``, ``tri1_tag``, ``tri1_id``, ``tri1_data``
+West   M4     ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``,
+              ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``,
+              ``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``,
+              ``s_axi_bready``, ``s_axi_aclk``, ``s_axi_aresetn``,
+              ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``,
+              ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``,
+              ``s_axi_rready``, ``irq``, ``scan_en``, ``scan_in``,
+              ``scan_out``
+South  M5     ``rst_n``, ``clk``
+=====  =====  ===============================================================
+
 Registers
 ---------
 
