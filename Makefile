@@ -86,6 +86,7 @@ early: $(NETLIST)
 include flow/layout.mk
 include flow/eco.mk
 include flow/eco_report.mk
+include flow/handoff.mk
 
 # Scan and reset checks
 include tests/checks.mk

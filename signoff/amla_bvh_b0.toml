@@ -23,3 +23,9 @@ sdc = ["constraints/amla_bvh_b0.sdc"]
 start = "build/flow/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports", "logic"]
 reason = "B0 only resizes cells and adds buffers on the routed A0 database"
+
+# At most 4% more instances than A0: 88,804 instances without fill, decap
+# and tap cells, memories counted in
+[[goal]]
+figure = "cells_added"
+max = 3552
