@@ -89,7 +89,14 @@ module amla_bvh_tb;
     logic [15:0]  scan_in = 0;
     logic [15:0]  scan_out;
 
+    // Elaborate another lane count
+    // A netlist has no parameter, so the override is given only when a run
+    // asks for it with AMLA_LANES.
+`ifdef AMLA_LANES
+    amla_bvh #(.LANES(`AMLA_LANES)) dut (
+`else
     amla_bvh dut (
+`endif
         .clk           (clk),
         .rst_n         (rst_n),
         .tri0_valid    (tri_valid[0]),
