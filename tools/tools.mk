@@ -18,11 +18,13 @@ PLACE_ROUTE_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # Simulation
 # Arguments: -f FILE_LIST --top TOP --seed N
-SIMULATE = poppy sim
+# Both thread counts are pinned, because the elaboration otherwise starts a
+# thread for every core of the machine.
+SIMULATE = poppy sim --threads 4 --build-threads 4
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 # Gate-level simulation from X, with the cells' specify blocks off
 # Arguments as SIMULATE.
-SIMULATE_GATES = poppy sim -nospecify --threads 4
+SIMULATE_GATES = poppy sim -nospecify --threads 4 --build-threads 4
 
 TOOL_VERSIONS = $(SYNTH_VERSION); $(PROVE_VERSION); $(PLACE_ROUTE_VERSION); $(SIM_VERSION)
