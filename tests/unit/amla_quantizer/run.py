@@ -9,19 +9,16 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "unit"))
 import amla_model  # noqa: E402
-BUILD = os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "lane", "amla_quantizer"))
+import simulator  # noqa: E402
+
+BUILD = os.path.abspath(os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "lane", "amla_quantizer")))
 SOURCES = [
     "rtl/amla_grid_converter.sv",
     "rtl/amla_quantizer.sv",
     "tests/unit/amla_quantizer/amla_quantizer_tb.sv",
 ]
-
-
-def simulator_command():
-    """Return the simulator command that the tool include defines."""
-    script = os.path.join(ROOT, "tests", "unit", "simulator.sh")
-    return subprocess.run([script], capture_output=True, text=True, check=True).stdout.split()
 
 
 def bits_of(value):
@@ -188,7 +185,7 @@ def write_vectors(beats):
 
 def simulate(count, seed):
     files = [os.path.join(ROOT, path) for path in SOURCES]
-    command = [*simulator_command(), *files, "--top", "amla_quantizer_tb", "--seed", str(seed),
+    command = [*simulator.command(), *files, "--top", "amla_quantizer_tb", "--seed", str(seed),
                f"+vectors={BUILD}", f"+count={count}"]
     print("quantizer: running the simulator, seed", seed)
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)

@@ -8,7 +8,10 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
-BUILD = '/var/cache/amla-bvh/builder'
+sys.path.insert(0, os.path.join(ROOT, 'tests', 'unit'))
+import simulator  # noqa: E402
+
+BUILD = os.path.abspath(os.environ.get('AMLA_BUILD', '/var/cache/amla-bvh/builder'))
 
 # Stream gaps, lane stalls, output readiness and long refusals of the output
 SETTINGS = {
@@ -20,14 +23,8 @@ SETTINGS = {
 }
 
 
-def simulator_command():
-    """Return the simulator command that the tool include defines."""
-    script = os.path.join(ROOT, "tests", "unit", "simulator.sh")
-    return subprocess.run([script], capture_output=True, text=True, check=True).stdout.split()
-
-
 def simulate(suite, setting, seed):
-    command = [*simulator_command(), '-f', os.path.join(HERE, 'files.f'), '--top', 'builder_tb',
+    command = [*simulator.command(), '-f', os.path.join(HERE, 'files.f'), '--top', 'builder_tb',
                '--seed', str(seed), f'+vectors={BUILD}/vectors/{suite}.hex', f'+seed={seed}']
     command += SETTINGS[setting]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)

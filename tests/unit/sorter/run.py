@@ -7,20 +7,12 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-BUILD = os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "sorter"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "unit"))
+import simulator  # noqa: E402
+
+BUILD = os.path.abspath(os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "sorter")))
 FILES = "tests/unit/sorter/sorter.f"
 TOP = "amla_sorter_tb"
-
-
-def simulator_command():
-    """Return the simulator command that tools/tools.mk defines."""
-    if "AMLA_SIMULATE" in os.environ:
-        return os.environ["AMLA_SIMULATE"].split()
-    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "-f", "-", "show"],
-                            input="show:\n\t@echo $(SIMULATE)\n", cwd=ROOT, capture_output=True, text=True)
-    if result.returncode != 0 or not result.stdout.strip():
-        sys.exit("sorter: no SIMULATE command in tools/tools.mk")
-    return result.stdout.split()
 
 
 def passed(output):
@@ -30,7 +22,7 @@ def passed(output):
 
 
 def simulate(seed):
-    command = simulator_command() + ["-f", FILES, "--top", TOP, "--seed", str(seed)]
+    command = simulator.command() + ["-f", FILES, "--top", TOP, "--seed", str(seed)]
     print(f"sorter: simulating, seed {seed}", flush=True)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     print(result.stdout, end="")

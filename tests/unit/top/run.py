@@ -8,16 +8,12 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "unit"))
 import amla_model as model  # noqa: E402
+import simulator  # noqa: E402
 
-BUILD = os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "lane", "top"))
+BUILD = os.path.abspath(os.environ.get("AMLA_BUILD", os.path.join(ROOT, "build", "lane", "top")))
 HERE = os.path.dirname(os.path.abspath(__file__))
-
-
-def simulator_command():
-    """Return the simulator command that the tool include defines."""
-    script = os.path.join(ROOT, "tests", "unit", "simulator.sh")
-    return subprocess.run([script], capture_output=True, text=True, check=True).stdout.split()
 
 
 def triangles(generator, count, first_id, origin, scale):
@@ -104,7 +100,7 @@ def main():
     passed = True
 
     print("top: running the simulator, seed", seed)
-    command = [*simulator_command(), *models, *sources, bench, "--top", "amla_bvh_smoke_tb", "--seed", str(seed),
+    command = [*simulator.command(), *models, *sources, bench, "--top", "amla_bvh_smoke_tb", "--seed", str(seed),
                f"+folder={BUILD}", *counts]
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
     print(result.stdout[-4000:], result.stderr[-2000:])
