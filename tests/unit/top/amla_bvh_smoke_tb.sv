@@ -1,5 +1,7 @@
 // Top-level smoke testbench
-module amla_bvh_smoke_tb;
+module amla_bvh_smoke_tb #(
+    parameter int LANES = 2
+);
 
     localparam int MAXIMUM = 512;
 
@@ -55,7 +57,7 @@ module amla_bvh_smoke_tb;
     logic [15:0]  scan_in;
     logic [15:0]  scan_out;
 
-    amla_bvh dut (.*);
+    amla_bvh #(.LANES(LANES)) dut (.*);
 
     // Scenario from the runner
     string        folder;
@@ -101,6 +103,14 @@ module amla_bvh_smoke_tb;
 
     always @(negedge clk) begin
         node_ready = $urandom_range(0, 99) < 70;
+    end
+
+    // A build with one lane never raises tri1_ready
+    always @(posedge clk) begin
+        if (LANES == 1 && tri1_ready !== 1'b0) begin
+            $error("tri1_ready is %b with one lane", tri1_ready);
+            errors++;
+        end
     end
 
     // AXI accesses, driven just after the falling edge of the register clock
@@ -213,7 +223,7 @@ module amla_bvh_smoke_tb;
         rst_n = 1'b1;
         s_axi_aresetn = 1'b1;
         repeat (6) @(negedge clk);
-        if (tri0_ready !== 1'b1 || tri1_ready !== 1'b1 || node_valid !== 1'b0) begin
+        if (tri0_ready !== 1'b1 || tri1_ready !== (LANES > 1) || node_valid !== 1'b0) begin
             $error("ports not ready after reset");
             errors++;
         end

@@ -1,0 +1,45 @@
+# Testbench and unit test targets
+
+.PHONY: bench-rtl unit unit-arbiter unit-regs unit-quantizer unit-sorter unit-builder smoke two-lane
+
+TESTS_DIR ?= $(BUILD)/tests
+
+# Pass the simulator command on, so that the runners need not ask make again
+TEST_ENV = AMLA_SIMULATE="$(SIMULATE)"
+
+# Every top-level testbench run in Verilator
+# The model is compiled at -O0 by default, which builds in a fraction of the
+# time and still runs every case in seconds. Give BENCH_OPTIONS= for the
+# optimised build.
+BENCH_OPTIONS ?= --quick-build
+
+bench-rtl:
+	$(TEST_ENV) python3 tests/run_bench.py --build $(TESTS_DIR)/bench $(BENCH_OPTIONS)
+
+# Unit testbenches
+unit: unit-arbiter unit-regs unit-quantizer unit-sorter unit-builder smoke
+
+unit-arbiter:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/amla_node_arbiter python3 tests/unit/amla_node_arbiter/run.py
+
+unit-regs:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/amla_regs python3 tests/unit/amla_regs/run.py
+
+unit-quantizer:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/amla_quantizer python3 tests/unit/amla_quantizer/run.py
+
+unit-sorter:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/sorter python3 tests/unit/sorter/run.py
+
+unit-builder:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/builder python3 tests/unit/builder/run.py --verilator
+
+# Top-level smoke test at one and two lanes
+smoke:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/smoke python3 tests/unit/top/run.py
+
+# Two-lane workload rate
+# The simulator elaborates and runs the two-lane top in about two seconds,
+# where a Verilator build takes most of a minute even at -O0.
+two-lane:
+	$(TEST_ENV) python3 tests/run_bench.py --simulator --lanes 2 --build $(TESTS_DIR)/two-lane workload
