@@ -20,12 +20,17 @@ VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
 FIGURE = re.compile(r"^(FIGURE triangles_per_kcycle|RATE) ")
 
 
+def lane_define(lanes):
+    # A netlist top has no LANES parameter, so the testbench overrides it only on request
+    return [] if lanes == 1 else [f"+define+AMLA_LANES={lanes}"]
+
+
 def verilate(build, lanes, quick):
     print(f"bench: building amla_bvh_tb in {build}", flush=True)
     sources = ["-f", "rtl/files.f", *sorted(glob.glob("sim/macros/*.v")), "sim/cells/ICGx1_ASAP7_75t_L.v",
                "tb/amla_axi_master.sv", "tb/amla_bvh_tb.sv"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-ZERODLY", "-j", "4", "--top-module", "amla_bvh_tb", f"-GLANES={lanes}",
+               "-Wno-style", "-Wno-ZERODLY", "-j", "4", "--top-module", "amla_bvh_tb", *lane_define(lanes),
                "-Mdir", os.path.join(build, "obj"), "-o", "amla_bvh_tb", *sources]
 
     # Compile without C++ optimisation where the build matters more than the run
@@ -45,7 +50,7 @@ def verilate(build, lanes, quick):
 def simulate_command(lanes):
     # The simulator compiles on every run, so it needs no build step
     print("bench: running amla_bvh_tb in the simulator", flush=True)
-    return [*simulator.command(), "-f", "tb/files.f", "--top", "amla_bvh_tb", f"-GLANES={lanes}", "--seed", "1"]
+    return [*simulator.command(), *lane_define(lanes), "-f", "tb/files.f", "--top", "amla_bvh_tb", "--seed", "1"]
 
 
 def run(command, name, build):
