@@ -13,3 +13,12 @@ sdc = ["constraints/amla_bvh.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/amla_bvh.sdc"]
+
+# Hand-off views, rebuilt by make handoff-a0
+[[rebuilt]]
+committed = "handoff/a0/amla_bvh_a0.lef"
+built = "build/handoff/a0/amla_bvh_a0.lef"
+
+[[rebuilt]]
+committed = "handoff/a0/amla_bvh_a0_*.lib"
+built = "build/handoff/a0/amla_bvh_a0_*.lib"

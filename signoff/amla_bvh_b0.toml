@@ -29,3 +29,12 @@ reason = "B0 only resizes cells and adds buffers on the routed A0 database"
 [[goal]]
 figure = "cells_added"
 max = 3552
+
+# Hand-off views, rebuilt by make handoff-b0
+[[rebuilt]]
+committed = "handoff/b0/amla_bvh_b0.lef"
+built = "build/handoff/b0/amla_bvh_b0.lef"
+
+[[rebuilt]]
+committed = "handoff/b0/amla_bvh_b0_*.lib"
+built = "build/handoff/b0/amla_bvh_b0_*.lib"

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: model bench function early-placed layout-checks equivalence-final signoff-run signoff-own
+.PHONY: model bench function early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own
 
 # Check the reference model against its hand-worked cases
 model:
@@ -45,6 +45,19 @@ equivalence-final: route
 	$(PROVE) --top $(TOP) --netlist $(EQUIVALENCE_FINAL_DIR)/input/final.v --words $(SYNTH_DIR)/words.v \
 	    --liberty $(LIBERTY) --work $(EQUIVALENCE_FINAL_DIR)/job --threads $(THREADS) \
 	    2>&1 | tee $(EQUIVALENCE_FINAL_DIR)/equivalence.log
+
+# Prove the B0 netlist equal to the RTL
+# B0 changes no function, so its routed netlist is proved against the same
+# RTL and synthesis record as A0's.
+EQUIVALENCE_B0_DIR = $(BUILD)/equivalence-b0
+
+equivalence-b0: b0
+	rm -rf $(EQUIVALENCE_B0_DIR)
+	mkdir -p $(EQUIVALENCE_B0_DIR)/input
+	cp $(B0_NETLIST) $(EQUIVALENCE_B0_DIR)/input/final.v
+	$(PROVE) --top $(TOP) --netlist $(EQUIVALENCE_B0_DIR)/input/final.v --words $(SYNTH_DIR)/words.v \
+	    --liberty $(LIBERTY) --work $(EQUIVALENCE_B0_DIR)/job --threads $(THREADS) \
+	    2>&1 | tee $(EQUIVALENCE_B0_DIR)/equivalence.log
 
 # Run the whole sign-off and the project's own checks
 signoff-run: route
