@@ -21,6 +21,7 @@ a0: $(A0_GDS) $(A0_SPEF)
 
 a0-manifest: a0
 	python3 scripts/manifest.py --title "A0 database" --root $(LAYOUT_WORK) --output $(A0_MANIFEST) \
+	    --text "The routed A0 database that make a0 builds from the committed files with $(LAYOUT_THREADS) threads, under build/flow. Paths count from that folder." \
 	    $(A0_ODB) $(A0_DEF) $(A0_GDS) $(A0_NETLIST) $(A0_SPEF)
 
 # B0 repair on the routed A0 database
@@ -69,6 +70,9 @@ $(B0_GDS): $(B0_WORK)/inputs.sha256
 	cp $(B0_RESULTS)/6_final.def $(B0_DEF)
 	cp $(B0_RESULTS)/6_final.v $(B0_NETLIST)
 	cp $(B0_RESULTS)/6_final.gds $@
+
+# The stage writes the database, DEF and netlist with the GDS
+$(B0_ODB) $(B0_DEF) $(B0_NETLIST): $(B0_GDS) ;
 
 $(B0_SPEF): $(B0_GDS) scripts/extract_parasitics.tcl
 	LAYOUT_ODB=$(B0_ODB) LAYOUT_SPEF=$@ $(EXTRACT) scripts/extract_parasitics.tcl > $(B0_WORK)/spef.log 2>&1 \

@@ -50,7 +50,7 @@ HANDOFF_COMMITTED_$(1) := $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_VIEWS_$(1
 handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.rst
 
 # Stamp the inputs of the timing views and the abstract
-$$(HANDOFF_OUT_$(1))/views.sha256: FORCE
+$$(HANDOFF_OUT_$(1))/views.sha256: $$($(2)_SPEF) FORCE
 	$$(call stamp,$$($(2)_ODB) $$($(2)_SPEF) $$($(2)_SDC_FILES) $(HANDOFF_VIEW_SCRIPTS) $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff),$$(LAYOUT_VERSION) $(HANDOFF_MODE))
 
 # Leave the driving cells out of the constraints
