@@ -87,14 +87,17 @@ include flow/layout.mk
 include flow/eco.mk
 include flow/eco_report.mk
 include flow/handoff.mk
+include flow/unit_slack.mk
 
 # Scan and reset checks
 include tests/checks.mk
+include tests/tests.mk
 
 # Model, testbench and sign-off
 include signoff/signoff.mk
 
-ci: model function synth report-synth equivalence check-floorplan early-placed scan-sim xcheck layout-checks equivalence-final
+ci: model function smoke two-lane synth report-synth equivalence check-floorplan early-placed scan-sim xcheck layout-checks \
+    equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order pin-order-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: model bench function early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own
+.PHONY: model bench function early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
 
 # Check the reference model against its hand-worked cases
 model:
@@ -59,10 +59,25 @@ equivalence-b0: b0
 	    --liberty $(LIBERTY) --work $(EQUIVALENCE_B0_DIR)/job --threads $(THREADS) \
 	    2>&1 | tee $(EQUIVALENCE_B0_DIR)/equivalence.log
 
-# Run the whole sign-off and the project's own checks
-signoff-run: route
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# Flush the scan chains of the B0 netlist
+# B0 keeps every flip-flop and its scan connection, so the A0 chain list
+# serves, and the B0 routed netlist is simulated against it.
+scan-sim-b0: b0
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(abspath $(B0_NETLIST)) SCAN_DIR=$(BUILD)/scan-b0
 
-signoff-own: scan-sim xcheck check-floorplan clock-report hold-report report-synth equivalence-final
+# Run the whole sign-off and the project's own checks
+# make signoff rebuilds A0, B0 and both revisions' hand-off views, runs the
+# whole sign-off of each revision against its own limits, and then the
+# project's own checks. SIGNOFF_ARGS passes options such as --release or
+# --record to both runs, which go one at a time to bound the memory.
+SIGNOFF_B0_CONFIG := signoff/$(TOP)_b0.toml
+SIGNOFF_ARGS ?=
+
+signoff-run: a0 b0 handoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a0
+	signoff run $(SIGNOFF_B0_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b0
+
+signoff-own: scan-sim scan-sim-b0 xcheck check-floorplan clock-report hold-report report-synth \
+    equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest
 
 signoff: signoff-run signoff-own
