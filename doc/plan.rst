@@ -1,8 +1,11 @@
 Implementation plan
 ===================
 
-Amla-BVH is one flat block on ASAP7 with about 80,000 cells and 18 SRAMs,
-nine in each lane. Its core clock runs at 1.40 GHz at the slow corner (SS,
+Amla-BVH is one flat block on ASAP7 with about 80,000 cells. It was planned
+with two lanes and 18 SRAMs, nine in each lane; the lane count that comes
+nearer the cell estimate is one, so it is built with one lane and nine SRAMs
+(section One lane), and the figures for two lanes below are kept as planned.
+Its core clock runs at 1.40 GHz at the slow corner (SS,
 0.63 V, 100 C). This page adds the outline, pins, macro placement, clock
 trees, power grid and timing budgets to the specification, which gives the
 function, and to the interface page, which gives the ports and registers.
@@ -488,10 +491,10 @@ Throughput budgets
 Sustained rate
 ~~~~~~~~~~~~~~
 
-The workload run must reach 1,900 triangles per kcycle on two lanes, which is
-0.95 triangles a cycle per lane. A full chunk of 256 triangles may therefore
-take at most 269 cycles, or 13 idle cycles between chunks
-(2 x 256 / 269 = 1,903 per kcycle).
+The workload run must reach 950 triangles per kcycle on one lane (1,900 on
+two), which is 0.95 triangles a cycle per lane. A full chunk of 256
+triangles may therefore take at most 269 cycles, or 13 idle cycles between
+chunks (256 / 269 = 952 per kcycle a lane).
 
 A lane has two record buffers, so chunks k and k + 2 use the same buffer.
 Chunk k + 2 starts 2 x 269 = 538 cycles after chunk k, which is 283 cycles
