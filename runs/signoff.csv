@@ -15,3 +15,19 @@ amla_bvh,setup_slack_ns,0.024828
 amla_bvh,synth_cells,74463
 amla_bvh,timed_endpoints,68522
 amla_bvh,wire_length_um,508348
+amla_bvh_b0,bench_cycles,6527
+amla_bvh_b0,bench_traffic_end_ns,4165
+amla_bvh_b0,bench_traffic_start_ns,343
+amla_bvh_b0,bench_triangles_per_kcycle,956
+amla_bvh_b0,cell_area_um2,13237.8
+amla_bvh_b0,core_area_um2,24705.6
+amla_bvh_b0,die_area_um2,26236.6
+amla_bvh_b0,excepted_endpoints,0
+amla_bvh_b0,exceptions,2
+amla_bvh_b0,hold_slack_ns,0.003662
+amla_bvh_b0,period_ns,0.714
+amla_bvh_b0,power_mw,127.606
+amla_bvh_b0,setup_slack_ns,0.024828
+amla_bvh_b0,synth_cells,74463
+amla_bvh_b0,timed_endpoints,68522
+amla_bvh_b0,wire_length_um,508940
