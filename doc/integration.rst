@@ -2,13 +2,21 @@ Integration notes
 =================
 
 Amla-BVH is delivered as one hardened block on ASAP7 with an outline of
-256.392 x 102.330 um (2.5:1), its long edge north. The outline is frozen and
-does not change with B0. The triangle and node ports face the L2 port
-stack on the north edge, and the AXI4-Lite, interrupt and scan ports are on
-the west edge. This page lists what you must provide around the block and
-what its views will give you. The function of each port is in the interface
-page, and the behaviour under each reset in the specification (section
-Resets).
+256.392 x 102.330 um (2.5:1), its long edge north, in two revisions. A0 is
+the routed layout as it tapes out under the A0 rules. B0 is the same layout
+after a scripted repair for the B0 rules (10 ps of hold uncertainty, a
+100 ps transition limit on signal nets and 80 ps on clock nets): it adds 286
+buffers and keeps the outline, every pin, the clock trees, the memories and
+every flip-flop where A0 has them, so either revision fits the same place in
+the chip. The triangle and node ports face the L2 port stack on the north
+edge, and the AXI4-Lite, interrupt and scan ports are on the west edge. This
+page lists what you must provide around the block and what its views give
+you. The function of each port is in the interface page, and the behaviour
+under each reset in the specification (section Resets).
+
+The block is built with one lane. The second triangle slot's inputs
+(``tri1_*``) are not read, and ``tri1_ready`` is tied low, so a source on
+that slot is never taken. Tie its inputs to any value.
 
 What you must provide
 ---------------------
@@ -132,6 +140,60 @@ stop. ``node_ready`` fans out to about 545 enables inside its 374 ps, so keep
 its outside path within the 320 ps even where the rest of the stack has
 slack.
 
+Port timing as signed off
+-------------------------
+
+The table gives the worst slack of the paths at each port group in
+functional mode, against the budgets above, on the routed layouts with their
+extracted parasitics. An input group gives the worst path from one of its
+ports, an output group the worst path to one. The figures come from the
+slack tables ``runs/unit_slack_a0.rst`` and ``runs/unit_slack_b0.rst``
+(``make unit-slack-a0``, ``make unit-slack-b0``), which also give every unit
+and scan shift, and the count of endpoints within 20 ps of their limit. B0
+has 5 ps less hold slack than A0 on every path, the difference in hold
+uncertainty.
+
+==================  =============  ============  ============  ============
+Ports               Setup, SS      Hold, FF      Hold, FF      Hold, SS
+                    (A0 and B0)    A0            B0            B0
+==================  =============  ============  ============  ============
+Triangle inputs     +42.9 ps       +25.2 ps      +20.3 ps      +52.5 ps
+``tri0_ready``      +184.6 ps      +63.0 ps      +58.0 ps      +111.9 ps
+``node_ready``      +93.4 ps       +25.8 ps      +20.8 ps      +48.8 ps
+Node outputs        +128.1 ps      +24.5 ps      +19.5 ps      +53.6 ps
+AXI4-Lite inputs    +502.9 ps      +10.1 ps      +5.1 ps       +22.9 ps
+AXI4-Lite outputs   +343.9 ps      +40.5 ps      +35.5 ps      +75.2 ps
+``irq``             +879.5 ps      +44.2 ps      +39.2 ps      +83.3 ps
+Resets              +99.3 ps       +18.2 ps      +13.2 ps      +47.7 ps
+Scan inputs         +118.2 ps      +23.4 ps      +18.4 ps      +64.2 ps
+Scan outputs        +151.0 ps      +23.0 ps      +18.0 ps      +67.8 ps
+==================  =============  ============  ============  ============
+
+The slack tables come from the router's timer, which times an output
+against the early clock arrival at its register for setup and the late one
+for hold, where the sign-off timer takes the late arrival for setup and the
+early one for hold. The output rows therefore read a little lower than
+sign-off would. Sign-off's own port checks, the output setup and hold items of its slack
+check and the port skew items of its clock check, passed in both revisions'
+runs; in A0 the worst output hold is +42.0 ps, to ``scan_out[0]``, and the
+port registers of ``clk`` lie within 7.0 ps of their mean arrival.
+
+The AXI4-Lite inputs hold by 5.1 ps in B0 at the fast corner, with 58 input
+paths within 20 ps. Their minimum outside delay is 0, so an input that
+changes earlier than the mean clock arrival at the block's registers, for
+instance because your ``s_axi_aclk`` arrives late against the block's, eats
+into that margin first.
+
+Clock pins
+----------
+
+The two clock pins must rise within 25 ps of each other at every corner. The
+block's own trees are balanced so that the register arrivals of both clocks
+agree, and the 25 ps between the pins is the extra uncertainty on every path
+between the clocks in both revisions' constraints. A larger spread at the
+pins needs the block to be timed again with your figure; it is not covered
+by any slack in the tables above.
+
 Power
 -----
 
@@ -143,53 +205,110 @@ The block is held to a static drop of 2.5% of the supply on each rail,
 measured from its M9 straps to its cells. The drop in your grid down to those
 straps adds to it, so your chip budget must leave 2.5% for the block.
 
-=========================================  ======================
+=========================================  ==============================
 Figure                                     Value
-=========================================  ======================
+=========================================  ==============================
 Design power density                       5 W/mm2
-Block power at the design density          150 to 164 mW
-SRAMs                                      49 mW
-Logic and clock                            101 to 115 mW
-Supply current at 0.63 V                   238 to 260 mA
-=========================================  ======================
+Power on the workload run, TT, A0          127.5 mW (estimate)
+of it in the memories                      78.7 mW (estimate)
+Static drop, A0                            1.31% on VSS, 1.15% on VDD
+=========================================  ==============================
 
-The SRAMs are counted per instance as below. The block's measured power,
-from the activity of a sustained workload on the final netlist, will replace
-the design figure in the hand-off.
+The power is sign-off's figure at the typical corner, from the activity of
+the testbench's workload run on the routed netlist. The memories' share
+rests on their Liberty views and the specification's figure for each
+memory, as below, and is an estimate. B0 adds 286 small buffers and changes
+neither figure noticeably (see the README for its run).
 
 ======================  ============  =========  ================  ===========
-Macro                   Kind          Instances  Each              Total
+Memory                  Kind          Instances  Specification     Total
 ======================  ============  =========  ================  ===========
-``fakeram_256x64``      single-port   4          3.0 mW            12.0 mW
-``fakeram7_256x32``     single-port   4          3.0 mW            12.0 mW
-``fakeregfile_128x64``  two-port      6          2.5 mW            15.0 mW
-``fakeregfile_64x64``   two-port      2          2.5 mW            5.0 mW
-``fakeregfile_32x46``   two-port      2          2.5 mW            5.0 mW
-All                                   18                           49.0 mW
+``fakeram_256x64``      single-port   2          3.0 mW each       6.0 mW
+``fakeram7_256x32``     single-port   2          3.0 mW each       6.0 mW
+``fakeregfile_128x64``  two-port      3          2.5 mW each       7.5 mW
+``fakeregfile_64x64``   two-port      1          2.5 mW each       2.5 mW
+``fakeregfile_32x46``   two-port      1          2.5 mW each       2.5 mW
+All                                   9                            24.5 mW
 ======================  ============  =========  ================  ===========
+
+Memories
+--------
+
+The nine memories are the platform's placeholder memories. Their Liberty
+views are typical only, and the same view serves the slow and the fast
+corner, so every path into or out of a memory, and their power, is an
+estimate until real memories with corner views replace them. The slack
+tables mark such figures. Their GDS is empty, so the DRC and LVS of the
+block do not cover the memory interiors.
 
 Hand-off
 --------
 
-The hand-off will contain the following views, for both the A0 revision and
-the B0 revision, built from the repository by its Makefile.
+Each revision has a folder in the repository, ``handoff/a0`` and
+``handoff/b0``, with the files that are kept there. ``make handoff`` builds
+both revisions from the repository and writes each folder's
+``MANIFEST.rst``, with the size and SHA-256 of every file, kept and built.
+Sign-off compares the kept LEF and Liberty views with rebuilt ones.
 
-=============  ==============================================================
-View           Content
-=============  ==============================================================
-GDS            the routed layout, with the SRAMs as the platform's
-               placeholder memories
-LEF            the block's abstract: outline, signal pins, supply straps on
-               M9 and obstructions
-Liberty        timing views at the slow and fast corners, functional mode
-Netlist        the routed Verilog netlist, with scan chains
-SPEF           the extracted parasitics of the routed block
-SDC            the block's constraints for functional mode and scan shift
-=============  ==============================================================
+=========================  ==========================================  ==================================
+View                       Content                                     File
+=========================  ==========================================  ==================================
+LEF                        outline, signal pins, supply straps on M9   ``handoff/REV/amla_bvh_REV.lef``
+                           and obstructions
+Liberty, SS and FF         timing views in functional mode, each       ``handoff/REV/amla_bvh_REV_ss.lib``,
+                           corner written in a session of its own,     ``amla_bvh_REV_ff.lib``
+                           without a driving cell on any input
+SDC                        the constraints as signed off (B0: its      ``handoff/REV/amla_bvh*.sdc``
+                           own file, which reads the A0 file)
+Pin order                  every pin as built: port, edge, layer,      ``handoff/REV/pin_order.csv``
+                           position and order
+Scan chains                each chain's ports, clock, length,          ``handoff/REV/scan_chains.csv``
+                           polarity and end flops
+ECO note                   B0 only: cells added, resized and moved,    ``handoff/b0/eco_note.rst``
+                           against the B0 rules
+Netlist                    the routed Verilog netlist, with scan       ``build/handoff/REV/amla_bvh_REV.v.gz``
+                           chains
+DEF, ODB, GDS              the routed layout, with the memories as     ``build/handoff/REV/``
+                           the platform's placeholders
+SPEF                       the extracted parasitics (one set for       ``build/handoff/REV/amla_bvh_REV.spef``
+                           both corners)
+=========================  ==========================================  ==================================
 
-It will also contain the pin order as built, the scan chains with their
-lengths and polarity, and, for B0, a list of the cells added and moved.
+The netlist, DEF, ODB, GDS and SPEF are built, not kept, and the manifest
+gives their hashes. Two builds of each revision gave the same hashes for
+all of them but the GDS, whose stream carries the time at which it was
+written; with those dates cleared the GDS hashes agree as well, and the
+manifest lists that hash too.
 
-The SRAMs are the platform's fake memories, which have typical-only timing
-views and no real layout. Every figure that rests on them (SRAM paths, SRAM
-power) is an estimate until real memories replace them.
+The pin order of both revisions is checked against the port stack's order in
+the interface page, and B0's against A0's, pin by pin (``make pin-order``).
+
+What sign-off covered
+---------------------
+
+Each revision passed the whole sign-off in both modes at the slow, typical
+and fast corners, against its own limits (see the README for the runs). Some
+checks cover less than the whole block:
+
+* The drc deck checks sampled windows of the die, 58 of the die's 286 windows in each run, drawn by the run's seed, not the whole
+  die.
+* The memories are empty placeholders in the GDS, and their timing and
+  power views are typical only.
+* Sign-off's comparison of the RTL with the netlist rests a few compare
+  points on random simulation; the project's own equivalence proofs of both
+  routed netlists are complete, register by register.
+
+Open items and weaknesses
+-------------------------
+
+* The block has one lane and sustains one triangle a cycle. The two-lane top
+  is kept buildable and reaches 1,921 triangles per kcycle at RTL level, but
+  one of its top-level runs fails (see the verification page).
+* The LEF obstructs every routing layer over the core, M9 between the
+  supply straps included, so the chip cannot route over the block.
+* The B0 scan chain list is the A0 list: the repair changed no flop and no
+  scan connection, and the scan shift simulation of the B0 netlist passes
+  with it.
+* The kept SDC sources the sign-off command's helper procedures, so it reads
+  only where that command is installed.
+* The memories' paths and power are estimates (see `Memories`_).
