@@ -155,7 +155,7 @@ uncertainty.
 
 ==================  =============  ============  ============  ============
 Ports               Setup, SS      Hold, FF      Hold, FF      Hold, SS
-                    (A0 and B0)    A0            B0            B0
+                    A0 and B0      A0            B0            B0
 ==================  =============  ============  ============  ============
 Triangle inputs     +42.9 ps       +25.2 ps      +20.3 ps      +52.5 ps
 ``tri0_ready``      +184.6 ps      +63.0 ps      +58.0 ps      +111.9 ps
@@ -169,14 +169,16 @@ Scan inputs         +118.2 ps      +23.4 ps      +18.4 ps      +64.2 ps
 Scan outputs        +151.0 ps      +23.0 ps      +18.0 ps      +67.8 ps
 ==================  =============  ============  ============  ============
 
-The slack tables come from the router's timer, which times an output
-against the early clock arrival at its register for setup and the late one
-for hold, where the sign-off timer takes the late arrival for setup and the
-early one for hold. The output rows therefore read a little lower than
-sign-off would. Sign-off's own port checks, the output setup and hold items of its slack
-check and the port skew items of its clock check, passed in both revisions'
-runs; in A0 the worst output hold is +42.0 ps, to ``scan_out[0]``, and the
-port registers of ``clk`` lie within 7.0 ps of their mean arrival.
+The slack tables come from the router's timer, which times an output against
+the early clock arrival at its register for setup and the late one for hold,
+where the sign-off timer takes the late arrival for setup and the early one
+for hold. The output rows therefore read lower than sign-off: the worst
+output hold at the fast corner is +23.0 ps in the A0 table and +42.0 ps, to
+``scan_out[0]``, in A0's sign-off. Sign-off's own port checks, the output
+setup and hold items of its slack check and the port skew items of its clock
+check, passed in both revisions' runs, and the port registers of ``clk`` lie
+within 7.0 ps of their mean arrival. The setup column gives B0's figures,
+which are A0's or 0.1 ps below them.
 
 The AXI4-Lite inputs hold by 5.1 ps in B0 at the fast corner, with 58 input
 paths within 20 ps. Their minimum outside delay is 0, so an input that
@@ -290,8 +292,9 @@ Each revision passed the whole sign-off in both modes at the slow, typical
 and fast corners, against its own limits (see the README for the runs). Some
 checks cover less than the whole block:
 
-* The drc deck checks sampled windows of the die, 58 of the die's 286 windows in each run, drawn by the run's seed, not the whole
-  die.
+* The drc deck checks sampled windows of the die, 58 of its 286 in each
+  run. Each revision passed on four draws, which may share windows, so less
+  than the whole die is known to be checked (``runs/release-1.0.rst``).
 * The memories are empty placeholders in the GDS, and their timing and
   power views are typical only.
 * Sign-off's comparison of the RTL with the netlist rests a few compare

@@ -34,6 +34,7 @@ route-5    16,552 flops, 1 lane   GDS     +16.9               0                 
 grt-5      16,552 flops, 1 lane   grt     +29.2               0                          +10.2  11 tracks   --   13,288 um2, 67.1%
 route-6    16,552 flops, 1 lane   GDS     +14.1               0                          +8.8   0 tracks    0    13,215 um2, 66.8%
 route-7    16,552 flops, 1 lane   GDS     +16.8               0                          +8.8   0 tracks    0    13,217 um2, 66.8%
+b0-1       16,552 flops, 1 lane   ECO     +16.8               0                          +3.8   0 tracks    0    13,238 um2, 66.9%
 =========  =====================  ======  ==================  =========================  =====  ==========  ===  ======================
 
 From ``cts-1`` on, the clocks are propagated and the constraints are read
@@ -60,4 +61,12 @@ The record of the placements is ``placement.rst``, that of the clock trees
 and routing ``route.rst``, that of the first sign-off ``signoff-1.rst``, of
 the partial runs on ``route-5`` ``signoff-2.rst``, and of the whole
 sign-off of ``route-7`` ``signoff-3.rst``. ``signoff.csv`` is the run record
-that the sign-off command wrote from ``signoff-3``.
+that the sign-off command keeps, renewed by each run with ``--record``.
+
+``b0-1`` is the B0 repair on the routed database of ``route-7`` (``b0.rst``),
+timed with the B0 constraints: its hold figure has 10 ps of uncertainty
+where the rows above have 5 ps. The third build of ``route-7``, on another
+machine, gave the same database, DEF, netlist and parasitics
+(``a0_database.rst``). The whole sign-off runs of both revisions and the
+release runs are in ``signoff-4.rst`` (A0), ``signoff-b0-1.rst`` (B0) and
+``release-1.0.rst``.
