@@ -1,6 +1,6 @@
 # Testbench and unit test targets
 
-.PHONY: bench-rtl unit unit-arbiter unit-regs unit-quantizer unit-sorter unit-builder smoke two-lane
+.PHONY: bench-rtl unit unit-arbiter unit-regs unit-quantizer unit-sorter unit-builder smoke two-lane two-lane-all
 
 TESTS_DIR ?= $(BUILD)/tests
 
@@ -43,3 +43,10 @@ smoke:
 # where a Verilator build takes most of a minute even at -O0.
 two-lane:
 	$(TEST_ENV) python3 tests/run_bench.py --simulator --lanes 2 --build $(TESTS_DIR)/two-lane workload
+
+# Every top-level run on the two-lane top
+# This target fails: the mixed run misses its rate check at two lanes, a
+# listed miss whose cause the verification page gives. The other runs pass.
+# It stays out of CI, which runs the workload alone.
+two-lane-all:
+	$(TEST_ENV) python3 tests/run_bench.py --simulator --lanes 2 --build $(TESTS_DIR)/two-lane-all
