@@ -75,3 +75,29 @@ B0        13        PASS, 3 of 3    42,339 in 13 rules, not judged
 With the release run, each revision's deck has passed on four draws of 58
 windows. The draws may share windows, and none of these runs says which
 windows it drew, so less than the whole die is known to be checked.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` then ran in a new clone of commit ``84368ce``, with its own
+``build`` link and a home folder of its own. It synthesized, placed, routed and
+extracted A0, ran the B0 stage, built both revisions' hand-off views, ran
+the whole sign-off of each revision and then the project's own checks, and
+ended with exit code 0 after 54 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/amla_bvh.toml  --out build/signoff/a0
+   SIGNOFF PASS amla_bvh: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/amla_bvh_b0.toml  --out build/signoff/b0
+   SIGNOFF PASS amla_bvh_b0: 31 passed; not applicable: antenna, levels, faults
+   scan-sim: PASS
+   xcheck: PASS
+   ECO report: PASS
+   pin-order-selftest: both checks failed on the swapped pair, as they must
+
+Both runs compared their figures with the run record and passed it (18 of
+18 items each). The clone's A0 database, DEF, netlist and parasitics, its B0
+files and both revisions' LEF and Liberty views came out byte for byte equal
+to those of the working build; only the raw hashes of the GDS files, which
+carry the time of writing, differ in the manifests.
