@@ -207,7 +207,7 @@ files, serves the record store from its own arrays and checks every accepted
 line, the root flag and count, and that no memory row is written twice
 before it is read. ``make_vectors.py`` takes the expected lines from the
 reference model. ``run.py`` writes the vectors to
-``/var/cache/amla-bvh/builder/vectors``, runs every suite with clean, gapped,
+``build/lane/builder/vectors``, runs every suite with clean, gapped,
 stalled and refused output settings, and with ``--verilator`` also builds the
 bench in Verilator.
 

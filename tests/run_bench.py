@@ -77,8 +77,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run the top-level testbench")
     parser.add_argument("runs", nargs="*", default=RUNS, help="runs to make (default every run)")
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=1, help="LANES of the top (default 1)")
-    parser.add_argument("--build", default=os.environ.get("BENCH_BUILD", "/var/cache/amla-bvh/bench"),
-                        help="build folder (default $BENCH_BUILD or /var/cache/amla-bvh/bench)")
+    parser.add_argument("--build", default=os.environ.get("BENCH_BUILD", os.path.join(ROOT, "build", "bench")),
+                        help="build folder (default $BENCH_BUILD or build/bench)")
     parser.add_argument("--simulator", action="store_true", help="run in the simulator instead of Verilator")
     parser.add_argument("--quick-build", action="store_true", help="compile the Verilator model at -O0")
     arguments = parser.parse_args()

@@ -7,7 +7,8 @@ import os
 import random
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..'))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
 import amla_model  # noqa: E402
 import geometry  # noqa: E402
 
@@ -154,7 +155,7 @@ def write_suite(path, names, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--out', default='/var/cache/amla-bvh/builder/vectors')
+    parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'lane', 'builder', 'vectors'))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('suites', nargs='*', default=sorted(SUITES))
     arguments = parser.parse_args()

@@ -11,7 +11,7 @@ ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'tests', 'unit'))
 import simulator  # noqa: E402
 
-BUILD = os.path.abspath(os.environ.get('AMLA_BUILD', '/var/cache/amla-bvh/builder'))
+BUILD = os.path.abspath(os.environ.get('AMLA_BUILD', os.path.join(ROOT, 'build', 'lane', 'builder')))
 
 # Stream gaps, lane stalls, output readiness and long refusals of the output
 SETTINGS = {
