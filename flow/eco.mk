@@ -1,6 +1,6 @@
 # A0 database and the B0 repair
 
-.PHONY: a0 a0-manifest b0 b0-measure
+.PHONY: a0 a0-manifest manifest-selftest b0 b0-measure
 
 # Parasitics of a routed database
 A0_ODB = $(LAYOUT_RESULTS)/6_final.odb
@@ -10,7 +10,7 @@ A0_DEF = $(LAYOUT_WORK)/final.def
 A0_GDS = $(LAYOUT_WORK)/final.gds
 EXTRACT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
 
-$(A0_SPEF): $(A0_GDS) scripts/extract_parasitics.tcl
+$(A0_SPEF): $(LAYOUT_RESULTS)/6_final.gds scripts/extract_parasitics.tcl
 	LAYOUT_ODB=$(A0_ODB) LAYOUT_SPEF=$@ $(EXTRACT) scripts/extract_parasitics.tcl > $(LAYOUT_WORK)/final_spef.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_WORK)/final_spef.log; exit 1; }
 
@@ -23,6 +23,16 @@ a0-manifest: a0
 	python3 scripts/manifest.py --title "A0 database" --root $(LAYOUT_WORK) --output $(A0_MANIFEST) \
 	    --text "The routed A0 database that make a0 builds from the committed files with $(LAYOUT_THREADS) threads, under build/flow. Paths count from that folder." \
 	    $(A0_ODB) $(A0_DEF) $(A0_GDS) $(A0_NETLIST) $(A0_SPEF)
+
+# Check that the manifest refuses a dated stream
+# The flow's own stream, before its dates are cleared, must fail.
+manifest-selftest: $(A0_GDS) scripts/manifest.py
+	mkdir -p $(BUILD)/selftest
+	! python3 scripts/manifest.py --title selftest --output $(BUILD)/selftest/manifest.rst \
+	    $(LAYOUT_RESULTS)/6_final.gds | tee $(BUILD)/selftest/manifest.log
+	grep -q "carries a date" $(BUILD)/selftest/manifest.log
+	python3 scripts/manifest.py --title selftest --output $(BUILD)/selftest/manifest.rst $(A0_GDS)
+	@echo "manifest-selftest: the dated stream was refused and the cleared one taken, as they must be"
 
 # B0 repair on the routed A0 database
 # The stage copies the A0 database and parasitics into its own results
@@ -51,7 +61,7 @@ b0: $(B0_GDS) $(B0_SPEF)
 $(B0_WORK)/inputs.sha256: $(A0_GDS) $(A0_SPEF) FORCE
 	$(call stamp,$(A0_ODB) $(A0_SPEF) $(B0_SDC) $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,eco_b0.tcl eco_measure.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION) $(B0_SLEW_MARGIN) $(B0_HOLD_MARGIN))
 
-$(B0_GDS): $(B0_WORK)/inputs.sha256
+$(B0_ODB): $(B0_WORK)/inputs.sha256
 	rm -rf $(B0_WORK)/flow
 	mkdir -p $(B0_RESULTS)
 	cp $(A0_ODB) $(B0_RESULTS)/6_0_a0.odb
@@ -69,12 +79,15 @@ $(B0_GDS): $(B0_WORK)/inputs.sha256
 	cp $(B0_RESULTS)/6_final.odb $(B0_ODB)
 	cp $(B0_RESULTS)/6_final.def $(B0_DEF)
 	cp $(B0_RESULTS)/6_final.v $(B0_NETLIST)
-	cp $(B0_RESULTS)/6_final.gds $@
 
-# The stage writes the database, DEF and netlist with the GDS
-$(B0_ODB) $(B0_DEF) $(B0_NETLIST): $(B0_GDS) ;
+# The stage writes the DEF, the netlist and the stream with the database
+$(B0_DEF) $(B0_NETLIST) $(B0_RESULTS)/6_final.gds: $(B0_ODB) ;
 
-$(B0_SPEF): $(B0_GDS) scripts/extract_parasitics.tcl
+# Keep the stream without its dates, so that a rebuild gives the same bytes
+$(B0_GDS): $(B0_ODB) scripts/clear_gds_dates.py scripts/gds_stream.py
+	python3 scripts/clear_gds_dates.py --in $(B0_RESULTS)/6_final.gds --out $@
+
+$(B0_SPEF): $(B0_ODB) scripts/extract_parasitics.tcl
 	LAYOUT_ODB=$(B0_ODB) LAYOUT_SPEF=$@ $(EXTRACT) scripts/extract_parasitics.tcl > $(B0_WORK)/spef.log 2>&1 \
 	    || { tail -n 20 $(B0_WORK)/spef.log; exit 1; }
 

@@ -86,12 +86,19 @@ route: $(LAYOUT_WORK)/final.gds
 $(LAYOUT_WORK)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
 	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,detail_route.mk report_final.tcl report_timing.tcl),$(LAYOUT_VERSION))
 
-$(LAYOUT_WORK)/final.gds: $(LAYOUT_WORK)/final.sha256
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_WORK)/final.sha256
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
-	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+# The finishing step writes the database and netlist, and the DEF is copied,
+# with the stream
+$(LAYOUT_WORK)/final.def $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.v: $(LAYOUT_RESULTS)/6_final.gds ;
+
+# Keep the stream without its dates, so that a rebuild gives the same bytes
+$(LAYOUT_WORK)/final.gds: $(LAYOUT_RESULTS)/6_final.gds scripts/clear_gds_dates.py scripts/gds_stream.py
+	python3 scripts/clear_gds_dates.py --in $< --out $@
 
 # Clock skew and insertion delay of the routed design
 clock-report: $(LAYOUT_WORK)/final.gds
