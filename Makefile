@@ -97,7 +97,8 @@ include tests/tests.mk
 include signoff/signoff.mk
 
 ci: model function smoke two-lane synth report-synth equivalence check-floorplan early-placed scan-sim xcheck layout-checks \
-    equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order pin-order-selftest
+    equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
+    manifest-selftest handoff-sdc-check-a0 handoff-sdc-check-selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -199,9 +199,10 @@ by any slack in the tables above.
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide, with one VDD and one
-VSS strap every 10.8 um, running north to south over the whole core. M8
-carries the block's own horizontal straps. Signals stay on M1 to M7.
+The block's supply pins are its M9 straps, 1.2 um wide, running north to
+south over the core. Each net has a strap every 5.4 um, and the VDD and VSS
+straps alternate 2.7 um apart. M8 carries the block's own straps over the
+memories. Signals stay on M1 to M7.
 
 The block is held to a static drop of 2.5% of the supply on each rail,
 measured from its M9 straps to its cells. The drop in your grid down to those
@@ -233,6 +234,24 @@ Memory                  Kind          Instances  Specification     Total
 All                                   9                            24.5 mW
 ======================  ============  =========  ================  ===========
 
+Routing over the block
+----------------------
+
+You must not route any wire of your own over the block on M1 to M8. On M9 you
+may run your own supply straps only in the columns of the block's straps,
+each over a strap of the same net, at the same width, pitch and offset, and
+across the whole height of the block if you wish. Every other part of M9
+over the block is closed to you as well.
+
+The reason is what the block's sign-off covered. Its parasitics were
+extracted, and its timing and its transition limits signed off, with no wire
+above it but its own grid, so any wire of yours over the block would add
+coupling that no timing run has seen. Its drop was signed off with the
+supply entering at its M9 straps, and straps of yours on the same columns
+only extend them. The LEF states this policy exactly: M1 to M8 are
+obstructed over the whole block, and M9 everywhere but in the straps'
+columns, where the straps are the supply pins.
+
 Memories
 --------
 
@@ -250,7 +269,7 @@ Each revision has a folder in the repository, ``handoff/a0`` and
 ``handoff/b0``, with the files that are kept there. ``make handoff`` builds
 both revisions from the repository and writes each folder's
 ``MANIFEST.rst``, with the size and SHA-256 of every file, kept and built.
-Sign-off compares the kept LEF and Liberty views with rebuilt ones.
+Sign-off compares the kept LEF, Liberty and SDC files with rebuilt ones.
 
 =========================  ==========================================  ==================================
 View                       Content                                     File
@@ -260,8 +279,8 @@ LEF                        outline, signal pins, supply straps on M9   ``handoff
 Liberty, SS and FF         timing views in functional mode, each       ``handoff/REV/amla_bvh_REV_ss.lib``,
                            corner written in a session of its own,     ``amla_bvh_REV_ff.lib``
                            without a driving cell on any input
-SDC                        the constraints as signed off (B0: its      ``handoff/REV/amla_bvh*.sdc``
-                           own file, which reads the A0 file)
+SDC, for each mode and     the constraints as signed off, stand-alone  ``handoff/REV/amla_bvh_REV_MODE_CORNER.sdc``
+corner                     (see `Constraints`_)                        (``func`` or ``shift``, ``ss`` or ``ff``)
 Pin order                  every pin as built: port, edge, layer,      ``handoff/REV/pin_order.csv``
                            position and order
 Scan chains                each chain's ports, clock, length,          ``handoff/REV/scan_chains.csv``
@@ -277,13 +296,36 @@ SPEF                       the extracted parasitics (one set for       ``build/h
 =========================  ==========================================  ==================================
 
 The netlist, DEF, ODB, GDS and SPEF are built, not kept, and the manifest
-gives their hashes. Two builds of each revision gave the same hashes for
-all of them but the GDS, whose stream carries the time at which it was
-written; with those dates cleared the GDS hashes agree as well, and the
-manifest lists that hash too.
+gives their hashes. The GDS is written with the dates of its library and
+structures cleared, so a rebuild from the repository gives every file, kept
+or built, with the same bytes.
 
 The pin order of both revisions is checked against the port stack's order in
 the interface page, and B0's against A0's, pin by pin (``make pin-order``).
+
+Constraints
+-----------
+
+The hand-off SDC files hold the constraints as signed off, one file for
+each mode and corner, written by the timer's own SDC writer from the routed
+layout, with no ``source`` line, variable or path. Times are in ps and
+capacitances in fF. The project's constraints count each port budget from
+the mean clock arrival at the block's registers, through a procedure of the
+sign-off tools that picks the register clock pin nearest that mean. Sign-off
+times each mode and corner in a session of its own, and the pin that it
+picks differs between SS and FF, by up to 0.8 ps in arrival, more than one
+file for both corners could hold to the 0.5 ps below. In the hand-off files
+each corner's choice is written out: every ``set_input_delay`` and
+``set_output_delay`` names its clock and that corner's register clock pin
+as ``-reference_pin``. Read the ``ss`` file with the SS libraries and the
+``ff`` file with the FF libraries.
+
+``make handoff-sdc-check`` shows that the files time the same as the
+project's constraints. It times each revision's routed netlist and
+parasitics under both, one session for each mode and corner at SS and FF,
+and compares the worst setup and hold slack of the whole design and of each
+port group. It fails beyond 0.5 ps, and the reports are kept as
+``runs/handoff_sdc_a0.rst`` and ``runs/handoff_sdc_b0.rst``.
 
 What sign-off covered
 ---------------------
@@ -307,11 +349,7 @@ Open items and weaknesses
 * The block has one lane and sustains one triangle a cycle. The two-lane top
   is kept buildable and reaches 1,921 triangles per kcycle at RTL level, but
   one of its top-level runs fails (see the verification page).
-* The LEF obstructs every routing layer over the core, M9 between the
-  supply straps included, so the chip cannot route over the block.
 * The B0 scan chain list is the A0 list: the repair changed no flop and no
   scan connection, and the scan shift simulation of the B0 netlist passes
   with it.
-* The kept SDC sources the sign-off command's helper procedures, so it reads
-  only where that command is installed.
 * The memories' paths and power are estimates (see `Memories`_).

@@ -6,7 +6,8 @@ HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := a0 b0
 HANDOFF_MODE := func
 
-.PHONY: handoff pin-order pin-order-selftest $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix pin-order-,$(HANDOFF_REVISIONS))
+.PHONY: handoff pin-order pin-order-selftest $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix pin-order-,$(HANDOFF_REVISIONS)) \
+    handoff-sdc-check $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS)) handoff-sdc-check-selftest
 
 # A0 inputs
 # ASAP7 has one extraction rule set, so one SPEF serves both corners.
@@ -38,12 +39,31 @@ HANDOFF_LIBERTY_ff := $(subst _SS_,_FF_,$(LIBERTY))
 
 HANDOFF_VIEW_SCRIPTS := scripts/model_sdc.py scripts/write_timing_view.tcl scripts/write_abstract.tcl
 
+# Stand-alone constraints
+# OpenROAD writes them, reading the routed DEF, because it is the timer that
+# sign-off reads the constraints in (see tools/README.rst). In shift mode it
+# leaves the registers behind a clock gate whose test enable is held at 1
+# untimed, under both sets of constraints, so the check allows units without
+# a timed endpoint and compares the design and the port groups.
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_CORNERS := ss ff
+HANDOFF_SDC_SCENES := $(foreach mode,$(HANDOFF_SDC_MODES),$(addprefix $(mode)_,$(HANDOFF_SDC_CORNERS)))
+HANDOFF_SDC_TIMER ?= openroad
+HANDOFF_SDC_TIMER_VERSION := $(shell $(HANDOFF_SDC_TIMER) -version 2>/dev/null)
+HANDOFF_SDC_TOLERANCE := 0.5
+uppercase = $(subst s,S,$(subst f,F,$(1)))
+uppercase_corner = $(firstword $(subst _, ,$(1)))_$(call uppercase,$(lastword $(subst _, ,$(1))))
+HANDOFF_CHECK = python3 scripts/unit_slack.py --timer $(HANDOFF_SDC_TIMER) --settings $(UNIT_SLACK_SETTINGS) \
+    --lef $(LAYOUT_LEFS) --slow-liberty $(HANDOFF_LIBERTY_ss) --fast-liberty $(HANDOFF_LIBERTY_ff) \
+    --jobs 4 --threads 2 --untimed-units
+
 # Views of one revision
 # Arguments: revision, prefix of its make variables.
 define handoff_revision
 HANDOFF_OUT_$(1) := $(HANDOFF_BUILD)/$(1)
 HANDOFF_NAME_$(1) := $(TOP)_$(1)
-HANDOFF_VIEWS_$(1) := $$(HANDOFF_NAME_$(1)).lef $$(HANDOFF_NAME_$(1))_ss.lib $$(HANDOFF_NAME_$(1))_ff.lib $$(notdir $$($(2)_SDC_FILES))
+HANDOFF_SDCS_$(1) := $$(foreach scene,$(HANDOFF_SDC_SCENES),$$(HANDOFF_NAME_$(1))_$$(scene).sdc)
+HANDOFF_VIEWS_$(1) := $$(HANDOFF_NAME_$(1)).lef $$(HANDOFF_NAME_$(1))_ss.lib $$(HANDOFF_NAME_$(1))_ff.lib $$(HANDOFF_SDCS_$(1))
 HANDOFF_COPIES_$(1) := $$(addprefix $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1)),.def .odb .gds .spef .v.gz)
 HANDOFF_COMMITTED_$(1) := $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_VIEWS_$(1)) pin_order.csv scan_chains.csv)
 
@@ -52,6 +72,10 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.rst
 # Stamp the inputs of the timing views and the abstract
 $$(HANDOFF_OUT_$(1))/views.sha256: $$($(2)_SPEF) FORCE
 	$$(call stamp,$$($(2)_ODB) $$($(2)_SPEF) $$($(2)_SDC_FILES) $(HANDOFF_VIEW_SCRIPTS) $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff),$$(LAYOUT_VERSION) $(HANDOFF_MODE))
+
+# Stamp the inputs of the stand-alone constraints
+$$(HANDOFF_OUT_$(1))/sdc.sha256: $$($(2)_SPEF) FORCE
+	$$(call stamp,$$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) scripts/write_handoff_sdc.tcl $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff),$(HANDOFF_SDC_TIMER) $(HANDOFF_SDC_TIMER_VERSION))
 
 # Leave the driving cells out of the constraints
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc: $$(HANDOFF_OUT_$(1))/views.sha256
@@ -71,10 +95,38 @@ $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1)).lef: $$(HANDOFF_OUT_$(1))/views.sha25
 	VIEW_ODB=$$($(2)_ODB) VIEW_REVISION=$(2) VIEW_OUT=$$@ \
 	    $$(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_abstract.tcl 2>&1 | tee $$(@D)/logs/lef.log
 
-# Copy the constraints as signed off
-$$(addprefix $$(HANDOFF_OUT_$(1))/,$$(notdir $$($(2)_SDC_FILES))): $$($(2)_SDC_FILES)
-	mkdir -p $$(@D)
-	cp $$(filter %/$$(@F),$$^) $$@
+# Write the stand-alone constraints of each mode and corner
+# Sign-off's helper picks each corner's reference pin with that corner alone
+# loaded, so each file is written in a session of its own.
+$$(foreach scene,$(HANDOFF_SDC_SCENES),$$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_$$(scene).sdc): \
+$$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_%.sdc: $$(HANDOFF_OUT_$(1))/sdc.sha256
+	mkdir -p $$(@D)/logs
+	VIEW_DEF=$$($(2)_DEF) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_SPEF=$$($(2)_SPEF) VIEW_SDC=$$($(2)_SDC) \
+	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$(lastword $$(subst _, ,$$*)))" VIEW_CORNER=$$(call uppercase,$$(lastword $$(subst _, ,$$*))) \
+	    VIEW_REVISION=$(2) VIEW_OUT=$$@ SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
+	    $(HANDOFF_SDC_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_handoff_sdc.tcl > $$(@D)/logs/sdc_$$*.log 2>&1 \
+	    || { tail -n 20 $$(@D)/logs/sdc_$$*.log; exit 1; }
+	grep "^Constraints:" $$(@D)/logs/sdc_$$*.log
+
+# Time the stand-alone constraints against the signed-off ones
+HANDOFF_CHECK_$(1) := $(HANDOFF_BUILD)/check/$(1)
+
+handoff-sdc-check-$(1): $$(HANDOFF_CHECK_$(1))/report.rst
+
+$$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv: $$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) scripts/unit_slack.py scripts/unit_slack.tcl
+	$$(HANDOFF_CHECK) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$($(2)_SDC) --out $$(@D)
+
+$$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) scripts/unit_slack.py scripts/unit_slack.tcl
+	$$(HANDOFF_CHECK) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(firstword $$^) \
+	    --sdc-for $$(foreach scene,$(HANDOFF_SDC_SCENES),$$(call uppercase_corner,$$(scene))=$(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_$$(scene).sdc) \
+	    --out $$(@D)
+
+$$(HANDOFF_CHECK_$(1))/report.rst: $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv $$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv scripts/handoff_sdc_check.py
+	python3 scripts/handoff_sdc_check.py --revision $(2) --signed $$(HANDOFF_CHECK_$(1))/signed \
+	    --handoff $$(HANDOFF_CHECK_$(1))/handoff --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --sdc $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) --report $$@.new
+	mv $$@.new $$@
+	cp $$@ runs/handoff_sdc_$(1).rst
 
 # Copy the layout, its parasitics and the netlist
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1)).def: $$($(2)_DEF)
@@ -129,6 +181,29 @@ $(eval $(call handoff_revision,b0,B0))
 
 # Every revision, with the pins of B0 held to those of A0
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-order
+
+handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS))
+
+# Check that the constraints check fails on a changed port budget
+# A copy of the A0 functional file at SS with the node_ready input budget
+# moved by 10 ps is timed in functional mode and must fail the comparison.
+HANDOFF_SDC_SELFTEST := $(HANDOFF_BUILD)/selftest/sdc
+HANDOFF_SDC_CHANGED := $(HANDOFF_SDC_SELFTEST)/amla_bvh_a0_func_ss.sdc
+
+handoff-sdc-check-selftest: $(HANDOFF_CHECK_a0)/signed/unit_slack.csv $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ss.sdc \
+    $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ff.sdc scripts/handoff_sdc_check.py
+	mkdir -p $(HANDOFF_SDC_SELFTEST)
+	sed -E '/-max .*\[get_ports \{node_ready\}\]/s/^set_input_delay 320\.0000 /set_input_delay 330.0000 /' \
+	    $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ss.sdc > $(HANDOFF_SDC_CHANGED)
+	test "$$(diff $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ss.sdc $(HANDOFF_SDC_CHANGED) | grep -c '^>')" = 1
+	$(HANDOFF_CHECK) --revision A0 --layout $(A0_DEF) --spef $(A0_SPEF) --sdc $(HANDOFF_SDC_CHANGED) --modes func \
+	    --sdc-for func_SS=$(HANDOFF_SDC_CHANGED) func_FF=$(HANDOFF_DIR)/a0/amla_bvh_a0_func_ff.sdc \
+	    --out $(HANDOFF_SDC_SELFTEST)/handoff
+	! python3 scripts/handoff_sdc_check.py --revision A0 --signed $(HANDOFF_CHECK_a0)/signed \
+	    --handoff $(HANDOFF_SDC_SELFTEST)/handoff --modes func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --sdc $(HANDOFF_SDC_CHANGED) --report $(HANDOFF_SDC_SELFTEST)/report.rst
+	grep -q "func SS node inputs setup" $(HANDOFF_SDC_SELFTEST)/report.rst
+	@echo "handoff-sdc-check-selftest: the check failed on the changed budget, as it must"
 
 pin-order: pin-order-a0 pin-order-b0
 	python3 scripts/pin_order.py --def $(A0_DEF) --same-as $(B0_DEF)

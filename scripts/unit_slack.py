@@ -60,10 +60,11 @@ CLOCK_PORTS = ["clk", "s_axi_aclk"]
 PORT_GROUP_OF = {name: (group, direction) for group, direction, names in PORT_GROUPS for name in names}
 
 # Agreement between a path's slack and its pin's slack, in ps
-# Paths are written with three decimals.
-AGREEMENT = 0.01
+# Paths are written with three decimals, and OpenROAD's pin slack of an
+# input differed from its worst path by up to 0.011 ps.
+AGREEMENT = 0.05
 
-RECORD_FIELDS = {"session": 5, "path": 6, "endpoint": 4, "port": 5, "start": 6, "macro": 2, "worst": 3, "end": 6}
+RECORD_FIELDS = {"session": 5, "helper": 2, "path": 6, "endpoint": 4, "port": 5, "start": 6, "macro": 2, "worst": 3, "end": 6}
 
 
 class Failure(Exception):
@@ -75,7 +76,8 @@ def say(text):
 
 
 def slack_value(text, where):
-    if text == "INF":
+    # The router's timer writes INF for an untimed pin, OpenROAD Inf
+    if text in ("INF", "Inf"):
         return math.inf
     try:
         value = float(text)
@@ -118,7 +120,8 @@ def run_session(arguments, mode, corner, folder):
         "UNIT_SLACK_LAYOUT": os.path.abspath(arguments.layout),
         "UNIT_SLACK_LEFS": " ".join(os.path.abspath(path) for path in arguments.lef),
         "UNIT_SLACK_SPEF": os.path.abspath(arguments.spef),
-        "UNIT_SLACK_SDC": os.path.abspath(arguments.sdc),
+        "UNIT_SLACK_SDC": os.path.abspath(arguments.sdc_for.get(f"{mode}_{corner}",
+                                                                arguments.sdc_for.get(mode, arguments.sdc))),
         "UNIT_SLACK_LIBERTY": " ".join(os.path.abspath(path) for path in liberty),
         "UNIT_SLACK_SETTINGS": os.path.abspath(arguments.settings) if arguments.settings else "",
         "UNIT_SLACK_OUT": os.path.abspath(table),
@@ -156,6 +159,8 @@ def read_session(table, mode, corner):
         records[fields[0]].append((where, fields[1:]))
     if len(records["session"]) != 1 or lines[0].split("\t")[0] != "session":
         raise Failure(f"{table}: the session line is missing")
+    if len(records["helper"]) != 1 or records["helper"][0][1][0] not in ("loaded", "absent"):
+        raise Failure(f"{table}: the helper line is missing or unreadable")
     if len(records["end"]) != 1 or lines[-1].split("\t")[0] != "end":
         raise Failure(f"{table}: the end line is missing, so the session stopped early")
     _, (session_mode, session_corner, layout, spef) = records["session"][0]
@@ -171,7 +176,7 @@ def read_session(table, mode, corner):
 
 
 # Sort one session into units and port groups
-def summarize(records, near, table):
+def summarize(records, near, table, untimed_units=False):
     macros = {fields[0] for _, fields in records["macro"]}
     ports = {}
     for where, (name, direction, setup, hold) in records["port"]:
@@ -276,7 +281,7 @@ def summarize(records, near, table):
     # Reduce each group to its worst path and near count
     summary = {}
     for name, group in groups.items():
-        if group["kind"] == "unit" and not (group["max"] and group["min"]):
+        if group["kind"] == "unit" and not (group["max"] and group["min"]) and not untimed_units:
             raise Failure(f"{table}: the {name} has no timed endpoint")
         row = {"kind": group["kind"], "count": len(group["timed"]), "untimed": group["untimed"]}
         for side in ("max", "min"):
@@ -403,7 +408,9 @@ def write_csv(path, arguments, results):
         writer.writerow(["revision", "mode", "corner", "kind", "group", "endpoints", "untimed",
                          "setup_ps", "setup_near", "setup_estimate", "setup_end", "setup_start",
                          "hold_ps", "hold_near", "hold_estimate", "hold_end", "hold_start"])
-        for (mode, corner), (summary, _) in results.items():
+        for (mode, corner), (summary, design) in results.items():
+            writer.writerow([arguments.revision, mode, corner, "design", "whole design", "", "",
+                             f"{design['max']:.3f}", "", "", "", "", f"{design['min']:.3f}", "", "", "", ""])
             for name, row in summary.items():
                 values = [arguments.revision, mode, corner, row["kind"], name, row["count"], row["untimed"]]
                 for side in ("max", "min"):
@@ -425,6 +432,8 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc-for", nargs="*", default=[], metavar="MODE[_CORNER]=SDC",
+                        help="constraints of one mode, or of one mode at one corner, in place of --sdc")
     parser.add_argument("--settings", default="", help="timer settings sourced after the layout")
     parser.add_argument("--slow-liberty", nargs="+", required=True)
     parser.add_argument("--fast-liberty", nargs="+", required=True)
@@ -434,6 +443,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--near", type=float, default=20.0, help="slack limit of the near counts, in ps")
+    parser.add_argument("--untimed-units", action="store_true",
+                        help="allow a unit with no timed endpoint, as OpenROAD leaves the registers behind a clock "
+                             "gate whose test enable is held at 1 in shift mode")
+    parser.add_argument("--reuse-sessions", action="store_true",
+                        help="keep the complete session tables of an earlier run in --out")
     arguments = parser.parse_args()
 
     try:
@@ -448,6 +462,14 @@ def main():
         for mode in arguments.modes:
             if mode not in ("func", "shift"):
                 raise Failure(f"unknown mode {mode}")
+        sdc_for = {}
+        for item in arguments.sdc_for:
+            key, _, path = item.partition("=")
+            mode, _, corner = key.partition("_")
+            if mode not in arguments.modes or corner not in ("", *CORNERS) or not path or not os.path.exists(path):
+                raise Failure(f"--sdc-for {item}: name a mode of --modes, optionally a corner, and an existing SDC")
+            sdc_for[key] = path
+        arguments.sdc_for = sdc_for
         folder = os.path.join(arguments.out, "sessions")
         os.makedirs(folder, exist_ok=True)
 
@@ -455,9 +477,21 @@ def main():
         sessions = [(mode, corner) for mode in arguments.modes for corner in CORNERS]
         begun = time.monotonic()
         tables = {}
+        pending = []
+        for mode, corner in sessions:
+            table = os.path.join(folder, f"{mode}_{corner}.tsv")
+            if arguments.reuse_sessions and os.path.exists(table):
+                try:
+                    read_session(table, mode, corner)
+                    tables[(mode, corner)] = table
+                    say(f"{mode} at {corner} reused from {table}")
+                    continue
+                except Failure:
+                    pass
+            pending.append((mode, corner))
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = {pool.submit(run_session, arguments, mode, corner, folder): (mode, corner)
-                       for mode, corner in sessions}
+                       for mode, corner in pending}
             errors = []
             for future in concurrent.futures.as_completed(futures):
                 try:
@@ -472,7 +506,8 @@ def main():
         results = {}
         for mode, corner in sessions:
             records, _, _ = read_session(tables[(mode, corner)], mode, corner)
-            results[(mode, corner)] = summarize(records, arguments.near, tables[(mode, corner)])
+            results[(mode, corner)] = summarize(records, arguments.near, tables[(mode, corner)],
+                                                arguments.untimed_units)
             summary, design = results[(mode, corner)]
             say(f"{mode} at {corner}: worst setup {design['max']:+.1f} ps, hold {design['min']:+.1f} ps")
 

@@ -47,6 +47,9 @@ read_spef $spef
 set stream [open $::env(UNIT_SLACK_OUT) w]
 puts $stream [join [list session $mode $corner $layout $spef] \t]
 
+# Say whether the constraints loaded the sign-off helper
+puts $stream [join [list helper [expr { [llength [info commands at_mean_arrival]] ? "loaded" : "absent" }]] \t]
+
 # Write the worst path to each endpoint
 # One path per endpoint and path group, so an endpoint that two clocks
 # capture is listed once for each.
@@ -85,18 +88,6 @@ foreach pin [sta::endpoints] {
 }
 puts "unit_slack: $endpoints endpoints"
 
-# Write the slack of every signal port
-set ports 0
-foreach port [get_ports *] {
-  set direction [get_property $port direction]
-  if { $direction ni {input output} } {
-    continue
-  }
-  puts $stream [join [list port [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min]] \t]
-  incr ports
-}
-puts "unit_slack: $ports ports"
-
 # Write the worst path from every input port
 set starts 0
 foreach port [all_inputs] {
@@ -104,11 +95,31 @@ foreach port [all_inputs] {
     foreach end [sta::find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
       set slack [format %.3f [sta::time_sta_ui [$end slack]]]
       puts $stream [join [list start $side [$end check_role] $slack [get_full_name [$end pin]] [get_full_name $port]] \t]
+      set started([get_full_name $port],$side) 1
       incr starts
     }
   }
 }
 puts "unit_slack: $starts worst paths from inputs"
+
+# Write the slack of every signal port
+# An input that starts no path, because it is unread or held by case
+# analysis, is written as untimed. OpenROAD gives such a port a finite slack.
+set ports 0
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if { $direction ni {input output} } {
+    continue
+  }
+  set name [get_full_name $port]
+  set slacks [list [get_property $port slack_max] [get_property $port slack_min]]
+  if { $direction eq "input" } {
+    set slacks [lmap side {max min} slack $slacks { expr { [info exists started($name,$side)] ? $slack : "INF" } }]
+  }
+  puts $stream [join [list port $name $direction {*}$slacks] \t]
+  incr ports
+}
+puts "unit_slack: $ports ports"
 
 # List the memories
 set macros 0

@@ -22,3 +22,7 @@ built = "build/handoff/a0/amla_bvh_a0.lef"
 [[rebuilt]]
 committed = "handoff/a0/amla_bvh_a0_*.lib"
 built = "build/handoff/a0/amla_bvh_a0_*.lib"
+
+[[rebuilt]]
+committed = "handoff/a0/amla_bvh_a0_*.sdc"
+built = "build/handoff/a0/amla_bvh_a0_*.sdc"

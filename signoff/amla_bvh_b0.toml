@@ -38,3 +38,7 @@ built = "build/handoff/b0/amla_bvh_b0.lef"
 [[rebuilt]]
 committed = "handoff/b0/amla_bvh_b0_*.lib"
 built = "build/handoff/b0/amla_bvh_b0_*.lib"
+
+[[rebuilt]]
+committed = "handoff/b0/amla_bvh_b0_*.sdc"
+built = "build/handoff/b0/amla_bvh_b0_*.sdc"

@@ -78,6 +78,7 @@ signoff-run: a0 b0 handoff
 	signoff run $(SIGNOFF_B0_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b0
 
 signoff-own: scan-sim scan-sim-b0 xcheck check-floorplan clock-report hold-report report-synth \
-    equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest
+    equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
+    manifest-selftest handoff-sdc-check handoff-sdc-check-selftest
 
 signoff: signoff-run signoff-own
