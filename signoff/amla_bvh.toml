@@ -24,5 +24,9 @@ committed = "handoff/a0/amla_bvh_a0_*.lib"
 built = "build/handoff/a0/amla_bvh_a0_*.lib"
 
 [[rebuilt]]
-committed = "handoff/a0/amla_bvh_a0_*.sdc"
-built = "build/handoff/a0/amla_bvh_a0_*.sdc"
+committed = "handoff/a0/amla_bvh_a0_func_*.sdc"
+built = "build/handoff/a0/amla_bvh_a0_func_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/a0/amla_bvh_a0_shift_*.sdc"
+built = "build/handoff/a0/amla_bvh_a0_shift_*.sdc"

@@ -40,5 +40,9 @@ committed = "handoff/b0/amla_bvh_b0_*.lib"
 built = "build/handoff/b0/amla_bvh_b0_*.lib"
 
 [[rebuilt]]
-committed = "handoff/b0/amla_bvh_b0_*.sdc"
-built = "build/handoff/b0/amla_bvh_b0_*.sdc"
+committed = "handoff/b0/amla_bvh_b0_func_*.sdc"
+built = "build/handoff/b0/amla_bvh_b0_func_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/b0/amla_bvh_b0_shift_*.sdc"
+built = "build/handoff/b0/amla_bvh_b0_shift_*.sdc"
