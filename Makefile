@@ -98,7 +98,7 @@ include signoff/signoff.mk
 
 ci: model function smoke two-lane synth report-synth equivalence check-floorplan early-placed scan-sim xcheck layout-checks \
     equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
-    manifest-selftest handoff-sdc-check-a0 handoff-sdc-check-selftest
+    manifest-selftest handoff-sdc-ci
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -7,7 +7,7 @@ HANDOFF_REVISIONS := a0 b0
 HANDOFF_MODE := func
 
 .PHONY: handoff pin-order pin-order-selftest $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix pin-order-,$(HANDOFF_REVISIONS)) \
-    handoff-sdc-check $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS)) handoff-sdc-check-selftest
+    handoff-sdc-check $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS)) handoff-sdc-check-selftest handoff-sdc-ci
 
 # A0 inputs
 # ASAP7 has one extraction rule set, so one SPEF serves both corners.
@@ -183,6 +183,12 @@ $(eval $(call handoff_revision,b0,B0))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-order
 
 handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS))
+
+# Run the A0 check and its self-test side by side
+# They share the sessions under the signed-off constraints, and each part runs
+# four timer sessions, so CI runs them in one make with three jobs.
+handoff-sdc-ci: $(A0_DEF) $(A0_SPEF)
+	$(MAKE) --no-print-directory -j3 handoff-sdc-check-a0 handoff-sdc-check-selftest
 
 # Check that the constraints check fails on a changed port budget
 # A copy of the A0 functional file at SS with the node_ready input budget
