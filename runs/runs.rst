@@ -69,4 +69,7 @@ where the rows above have 5 ps. The third build of ``route-7``, on another
 machine, gave the same database, DEF, netlist and parasitics
 (``a0_database.rst``). The whole sign-off runs of both revisions and the
 release runs are in ``signoff-4.rst`` (A0), ``signoff-b0-1.rst`` (B0) and
-``release-1.0.rst``.
+``release-1.0.rst``. The release runs of Release 1.0.1, on the same layouts
+with the new hand-off views, and the rebuild from a clean checkout are in
+``release-1.0.1.rst``, and the timing of the stand-alone SDC files against
+the project's constraints in ``handoff_sdc_a0.rst`` and ``handoff_sdc_b0.rst``.
