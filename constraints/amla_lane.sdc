@@ -1,0 +1,150 @@
+# Amla-BVH lane constraints
+
+# Choose the mode
+# Sign-off names func or shift. Synthesis and layout read the functional
+# clock with scan_en left free, so that the shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode layout
+}
+if {$mode ni {func shift layout}} {
+    error "amla_lane.sdc: unknown mode $mode"
+}
+
+# Core clock
+# The lane is closed under the B0 rules from the start.
+set core_period [expr {$mode eq "shift" ? 10000 : 714}]
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Hold the scan enable
+if {$mode eq "func"} {
+    # Functional mode never shifts, so scan_en is held low.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode never captures, so scan_en is held high.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories
+# Their Liberty views are typical only, so they carry twice the derate.
+set memories [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64 */fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# Find the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+proc budget_inputs {clock delay ports args} {
+    set_input_delay {*}$clock -max $delay {*}$args $ports
+    set_input_delay {*}$clock -min 0 {*}$args $ports
+}
+
+proc budget_outputs {clock delay ports args} {
+    set_output_delay {*}$clock -max $delay {*}$args $ports
+    set_output_delay {*}$clock -min 0 {*}$args $ports
+}
+
+# Group the ports
+set triangle_inputs [get_ports {tri_valid tri_last tri_tag[*] tri_id[*] tri_data[*]}]
+set triangle_outputs [get_ports tri_ready]
+set lookup_outputs [get_ports {descriptor_tag[*]}]
+set lookup_inputs [get_ports {descriptor_armed descriptor_exponent[*] descriptor_origin[*] descriptor_node_base[*] descriptor_prim_base[*] claim_busy}]
+set claim_outputs [get_ports claim_start]
+set head_valid_outputs [get_ports head_valid]
+set head_outputs [get_ports {head_address[*] head_data[*] head_build_last head_count[*]}]
+set head_inputs [get_ports head_take]
+set event_inputs [get_ports {port_done port_done_count[*]}]
+set event_outputs [get_ports {done_valid done_tag[*] done_count[*] error_valid error_tag[*] error_kind[*] stale_busy}]
+set reset_inputs [get_ports {reset axi_clear}]
+set quiet_inputs [get_ports quiet]
+set pending_inputs [get_ports axi_pending]
+
+# Scan ports
+# The chains end at the lane's own scan ports once the RTL has them, so
+# their absence is not an error here.
+set scan_inputs [concat [get_ports scan_en] [get_ports -quiet {scan_in[*]}]]
+set scan_outputs [get_ports -quiet {scan_out[*]}]
+
+if {$mode eq "shift"} {
+
+    # Budget every port in shift
+    budget_inputs $core 3000 [concat $triangle_inputs $lookup_inputs $head_inputs $event_inputs \
+        $reset_inputs $quiet_inputs $pending_inputs $scan_inputs]
+    budget_outputs $core 3000 [concat $triangle_outputs $lookup_outputs $claim_outputs \
+        $head_valid_outputs $head_outputs $event_outputs]
+    if {[llength $scan_outputs]} {
+        budget_outputs $core 3000 $scan_outputs
+    }
+
+} else {
+
+    # Budget the triangle ports
+    # Inputs come from the top's port registers in the north band, and
+    # tri_ready goes to the block's pin with the block's own 285 ps outside.
+    budget_inputs $core 200 $triangle_inputs
+    budget_outputs $core 400 $triangle_outputs
+
+    # Budget the descriptor lookup
+    # descriptor_tag leaves the lane, selects a descriptor and a claim in the
+    # top, and the answer comes back in the same cycle. The lane keeps 154 ps
+    # out and 334 ps in, and the top 206 ps between.
+    budget_outputs $core 540 $lookup_outputs
+    budget_inputs $core 360 $lookup_inputs
+    budget_outputs $core 120 $claim_outputs
+
+    # Budget the output queue pop
+    # head_valid reaches the arbiter's grant, and head_take comes back to the
+    # queue pointers in the same cycle. The lane keeps 150 ps out and 394 ps
+    # in, and the top 150 ps between.
+    budget_outputs $core 544 $head_valid_outputs
+    budget_inputs $core 300 $head_inputs
+    budget_outputs $core 250 $head_outputs
+
+    # Budget the build events
+    budget_inputs $core 150 $event_inputs
+    budget_outputs $core 200 $event_outputs
+
+    # Budget the resets
+    budget_inputs $core 200 $reset_inputs
+    budget_inputs $core 390 $quiet_inputs
+    budget_inputs $core 220 $pending_inputs
+
+    # Budget the scan ports
+    budget_inputs $core 285 $scan_inputs
+    if {[llength $scan_outputs]} {
+        budget_outputs $core 285 $scan_outputs
+    }
+}
+
+if {$mode eq "layout"} {
+
+    # Give the free scan enable its shift period
+    # scan_en is held at 0 in functional use and changes only between shifts
+    # of the 10 ns scan clock. Its paths get 9,996 ps for setup and keep
+    # their hold check at the launch edge, so hold repair is unchanged.
+
+    # Setup into lane registers spans 14 core cycles.
+    set_multicycle_path -setup -end 14 -from [get_ports scan_en] -to [get_clocks clk]
+    # Hold into lane registers stays at the launch edge.
+    set_multicycle_path -hold -end 13 -from [get_ports scan_en] -to [get_clocks clk]
+}
+
+# Limit transitions
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
