@@ -88,6 +88,7 @@ include flow/eco.mk
 include flow/eco_report.mk
 include flow/handoff.mk
 include flow/unit_slack.mk
+include flow/lane/lane.mk
 
 # Scan and reset checks
 include tests/checks.mk

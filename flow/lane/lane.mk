@@ -1,0 +1,139 @@
+# Lane level of the dual-lane derivative
+
+# The lane is hardened once and placed twice in the two-lane top. Its RTL
+# file list is a variable, so that a patched copy of the RTL can stand in
+# for rtl/files.f.
+LANE_TOP := amla_lane
+LANE_FILES ?= rtl/files.f
+LANE_SDC := constraints/amla_lane.sdc
+LANE_RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' $(LANE_FILES) 2>/dev/null)
+LANE_THREADS := 8
+
+# Outputs
+LANE_BUILD := $(BUILD)/lane
+LANE_SYNTH_DIR := $(LANE_BUILD)/synth
+LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
+
+.PHONY: lane-synth lane-report-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-picture \
+        lane-clock-report lane-hold-report
+
+# Synthesis
+lane-synth: $(LANE_NETLIST)
+
+$(LANE_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(LANE_FILES) $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY),$(SYNTH_VERSION))
+
+$(LANE_NETLIST): $(LANE_SYNTH_DIR)/inputs.sha256
+	rm -rf $(LANE_SYNTH_DIR)/stages $(LANE_SYNTH_DIR)/reports
+	$(SYNTHESIZE) $(LANE_TOP) $(LANE_FILES) $(LANE_SDC) $(LANE_SYNTH_DIR) $(LANE_THREADS) $(LIBERTY) \
+	    2>&1 | tee $(LANE_SYNTH_DIR)/synth.log
+
+# Synthesis figures
+lane-report-synth: $(LANE_SYNTH_DIR)/figures.txt
+	@cat $<
+	@tail -n +2 $(LANE_SYNTH_DIR)/reports/results.txt
+
+$(LANE_SYNTH_DIR)/figures.sha256: $(LANE_NETLIST) FORCE
+	$(call stamp,$(LANE_NETLIST) scripts/report_synth.py,)
+
+$(LANE_SYNTH_DIR)/figures.txt: $(LANE_SYNTH_DIR)/figures.sha256
+	python3 scripts/report_synth.py $(LANE_NETLIST) --liberty $(LIBERTY) --json $(LANE_SYNTH_DIR)/figures.json > $@
+
+# Layout
+# The lane runs the OpenROAD flow with its own settings in flow/lane/ and
+# the A0 scripts of flow/ that serve it unchanged.
+LANE_LAYOUT_DIR := flow/lane
+LANE_LAYOUT_WORK := $(LANE_BUILD)/flow
+LANE_RESULTS = $(LANE_LAYOUT_WORK)/results/asap7/$(LANE_TOP)/base
+LANE_REPORTS = $(LANE_LAYOUT_WORK)/reports/asap7/$(LANE_TOP)/base
+LANE_SETTINGS = $(LANE_LAYOUT_DIR)/config.mk flow/layer_rc.tcl
+
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(LANE_LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(LANE_LAYOUT_WORK)) \
+    LANE_NETLIST=$(abspath $(LANE_NETLIST)) LANE_SDC=$(abspath $(LANE_SDC)) \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(LANE_THREADS)
+
+# Floorplan, pins, macros, taps, power grid and the scan swap
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+$(LANE_LAYOUT_WORK)/floorplan.sha256: $(LANE_NETLIST) FORCE
+	$(call stamp,$(LANE_NETLIST) $(LANE_SDC) $(LANE_SETTINGS) \
+	    $(addprefix $(LANE_LAYOUT_DIR)/,pins.tcl scan_ports.tcl macros.tcl) \
+	    $(addprefix flow/,outline.tcl scan_swap.tcl pdn.tcl),$(PLACE_ROUTE_VERSION))
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_LAYOUT_WORK)/floorplan.sha256
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth do-floorplan
+	ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(LANE_RESULTS)/2_floorplan.def) \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
+
+# Placement with scan stitching, then timing, limits and congestion
+lane-place: $(LANE_RESULTS)/3_place.odb
+
+$(LANE_LAYOUT_WORK)/place.sha256: $(LANE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb $(LANE_SETTINGS) $(LANE_LAYOUT_DIR)/global_place_done.tcl \
+	    $(LANE_LAYOUT_DIR)/report_place.tcl \
+	    $(addprefix flow/,scan_release.tcl scan_stitch.tcl sorter_padding.tcl clock_gates.tcl), \
+	    $(PLACE_ROUTE_VERSION))
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_LAYOUT_WORK)/place.sha256
+	$(LANE_FLOW) do-place
+	$(LANE_FLOW) run RUN_SCRIPT=$(abspath $(LANE_LAYOUT_DIR)/report_place.tcl) RUN_LOG_NAME_STEM=3_report
+	@cat $(LANE_REPORTS)/3_place_setup.txt
+
+# Clock tree, memory clocks and the repair after the tree
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_LAYOUT_WORK)/cts.sha256: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_SETTINGS) \
+	    $(addprefix $(LANE_LAYOUT_DIR)/,clock_tree.mk clock_tree_done.tcl) \
+	    $(addprefix flow/,clock_tree_start.tcl delay_cells.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_LAYOUT_WORK)/cts.sha256
+	$(LANE_FLOW) do-cts
+	@cat $(LANE_REPORTS)/4_cts_timing.txt
+
+# Global route with the repair on its parasitics
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+
+$(LANE_LAYOUT_WORK)/grt.sha256: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_SETTINGS) \
+	    $(addprefix flow/,global_route.mk global_route_start.tcl global_route_done.tcl delay_cells.tcl report_timing.tcl), \
+	    $(PLACE_ROUTE_VERSION))
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_LAYOUT_WORK)/grt.sha256
+	$(LANE_FLOW) do-5_1_grt
+	@cat $(LANE_REPORTS)/5_1_grt_timing.txt
+
+# Detailed route, fill and the routed report
+lane-route: $(LANE_LAYOUT_WORK)/final.def
+
+$(LANE_LAYOUT_WORK)/route.sha256: $(LANE_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/5_1_grt.odb $(LANE_SETTINGS) \
+	    $(addprefix flow/,detail_route.mk detail_route_start.tcl report_final.tcl report_timing.tcl), \
+	    $(PLACE_ROUTE_VERSION))
+
+$(LANE_LAYOUT_WORK)/final.def: $(LANE_LAYOUT_WORK)/route.sha256
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
+	cp $(LANE_RESULTS)/6_final.def $@
+
+# Pictures of the placed lane and its congestion, drawn by OpenROAD
+lane-picture: $(LANE_RESULTS)/3_place.odb scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LANE_RESULTS)/3_place.def \
+	    LAYOUT_IMAGE=$(LANE_REPORTS)/3_place_layout.png \
+	    LAYOUT_CONGESTION_IMAGE=$(LANE_REPORTS)/3_place_congestion.png \
+	    LAYOUT_IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+
+# Clock skew, insertion delay and hold buffer share of one lane stage
+LANE_REPORT_STAGE ?= 5_1_grt
+
+lane-clock-report: $(LANE_RESULTS)/$(LANE_REPORT_STAGE).odb
+	CLOCK_REPORT_STAGE=$(LANE_REPORT_STAGE) $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=$(LANE_REPORT_STAGE)_clock_report
+
+lane-hold-report: $(LANE_RESULTS)/$(LANE_REPORT_STAGE).odb
+	HOLD_REPORT_STAGE=$(LANE_REPORT_STAGE) $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/hold_report.tcl) \
+	    RUN_LOG_NAME_STEM=$(LANE_REPORT_STAGE)_hold_report
