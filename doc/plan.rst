@@ -530,3 +530,222 @@ for every workload, up to 58 nodes and 74 lines per chunk.
 A lane whose tree exceeds the budget does not lose lines. Its output queue
 fills, the lane stalls as a whole behind the quantizer, and ``triN_ready``
 falls inside the chunk.
+
+Dual-lane lane level
+--------------------
+
+The dual-lane derivative hardens ``amla_lane`` once and places it twice in
+the two-lane top, lane 0 in R0 in the west and lane 1 in MY in the east. The
+lane is closed under the B0 rules from the start: 20 ps of setup and 10 ps
+of hold uncertainty, 100 ps of signal transition and 80 ps of clock
+transition. Its flow is in ``flow/lane/`` and builds under ``build/lane/``
+(``make lane-synth`` to ``make lane-route``). ``LANE_FILES`` names its RTL
+file list, ``rtl/files.f`` unless a patched copy is given.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's core is sized like A0's, so that the scan netlist and the nine
+memories fill 62% of it, with every flip-flop counted as ``SDFHx1``.
+
+============================  ====================================
+Item                          Value
+============================  ====================================
+Synthesized cells             64,339 and 9 memories
+Flip-flops                    13,725, each counted as ``SDFHx1``
+Cell area, scan netlist       10,314.4 um2
+Memories                      3,285.6 um2
+Core area at 62%              21,935.5 um2
+============================  ====================================
+
+The shape comes from the top. The two lanes stand side by side with a
+middle region of about 20 um between them, under a north band of 15 um and
+over a south channel of 5 um, and the top is 2.5:1. With a lane core of
+width w and height h, ``2 w + 29 = 2.5 (h + 27)`` and ``w h = 21,935.5``
+give a core of about 175 by 125 um.
+
+The width is then fixed by the grids that the two copies share with the
+top. You can check each rule on ``2_floorplan.def``.
+
+* The M9 straps follow the A0 grid: 1.2 um wide, a VDD and a VSS strap
+  every 5.4 um, the first centre 1.35 um inside the core. They are
+  symmetric about the lane's vertical centre line exactly when the core
+  width is an odd multiple of 2.7 um, because the centre line then falls on
+  a strap centre and mirroring maps every strap onto one of its own net.
+  The core is 65 x 2.7 = 175.5 um wide.
+* Mirroring moves a pin at x in a lane of width W placed at X to
+  X + W - x. The lane's M5 tracks lie at 0.012 + 0.048 j, like the top's, so
+  the R0 copy needs X0 = 0 (mod 0.048) and the MY copy X1 + W = 0.024
+  (mod 0.048).
+* Both copies' straps must stand on the top's straps, so X1 - X0 is a
+  multiple of 5.4 um. Since 5.4 = 0.024 (mod 0.048), both conditions can
+  hold only if W = 0 (mod 0.024).
+* 175.5 um is 0.012 (mod 0.024), so the margin m on each side must be
+  0.006 (mod 0.012), an odd number of 0.054 um sites. A margin of 21 sites
+  (1.134 um) gives W = 177.768 um, which is 0.024 (mod 0.048) and a whole
+  number of sites.
+
+With that width, X1 + W = 0.024 (mod 0.048) holds exactly when X1 = 0
+(mod 0.048), so lane 1 stands a multiple of 10.8 um (the least common
+multiple of 5.4 and 0.048 um) east of lane 0, which also keeps it on the
+site grid.
+
+The same rules bind the top. The lane's first strap centre is 2.484 um
+from its edge, which is 0.012 (mod 0.024), so the top's strap centres must
+be 0.012 (mod 0.024) as well. The A0 grid puts them 1.35 um inside the
+core, so the top's core must start 4k + 1 sites from its die edge. The
+A0 margin of 40 sites (2.16 um) does not meet that, and 41 sites
+(2.214 um) does; lane 0 then stands at X0 = 6.48 um (mod 10.8 um).
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+Die                           177.768 x 127.170 um, 22,606.8 um2
+Core                          175.500 x 125.010 um, 21,939.3 um2
+Margins                       1.134 um (21 sites) west and east,
+                              1.080 um (4 rows) south and north
+Utilization at the outline    61.99% of the core
+M9 straps                     VSS 33, VDD 32, symmetric, VSS on the
+                              centre line at 88.884 um
+============================  ==========================================
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The data flow of A0 holds inside the lane. The quantizer sits under the
+triangle pins in the north-west, the sorter beside and below it, and every
+memory stands in one row along the south edge, counted from the outer
+(west) edge:
+
+==========================================  ======  ========================
+Memory                                      Lane 0  Place
+==========================================  ======  ========================
+Record buffer 0 boxes (``fakeram_256x64``)  MY      outer edge
+Record buffer 0 IDs (``fakeram7_256x32``)   R0      faces the boxes
+Record buffer 1 boxes                       MY      next
+Record buffer 1 IDs                         R0      faces the boxes
+Sorter stage 7 (``fakeregfile_128x64``)     MY      next
+Sorter stages 6 and 5                       R0      stacked, face stage 7
+Builder, first memory                       MY      next
+Builder, second memory                      R0      faces the first
+==========================================  ======  ========================
+
+The row is 142.84 um of the core's 175.5 um: four pairs with a 14 um
+channel each and three gaps of 1.08 um. The builder's pair ends the row, so
+that the 32.7 um beyond it and the whole inner edge stay free for the
+builder's levels, the encoder and the output queue behind the inner pins.
+The strips of 2 um in front of every pin edge are soft blockages for the
+hold buffers, as in A0, and the sorter's registers of stages 0 to 4 keep
+two free sites on either side.
+
+Lane pins
+~~~~~~~~~
+
+=============  ========================================================  =====  ============
+Edge           Group, in order                                           Pins   Layer
+=============  ========================================================  =====  ============
+North, outer   ``tri_valid``, ``tri_ready``, ``tri_last``, ``tri_tag``,  326    M5
+104 um         ``tri_id``, ``tri_data``, from the outer edge
+Inner (east)   ``clk`` at mid-height                                     1      M4
+Inner (east)   ``head_*``, then ``reset``, ``quiet``, ``axi_clear``,     768    M4 and M6
+               ``axi_pending``, ``scan_en``, then ``descriptor_*`` and
+               ``claim_*``, then the events (``port_done*``,
+               ``done_*``, ``error_*``, ``stale_busy``), then
+               ``scan_in`` and ``scan_out``, from the north down
+=============  ========================================================  =====  ============
+
+The triangle pins take the outer 104 um of the north edge, about the width
+of the triangle slot above them in the top (326 of the top's 1,198 north
+pins over about 384 um). They stand on M5 tracks alone, 0.319 um apart, so
+that both copies are on the top's tracks. Every other pin is on the inner
+edge on the horizontal layers, whose positions mirroring keeps, 0.163 um
+apart. The head pins face the node arbiter under the top's node pins, and
+the lookup and event pins face the register block, claims and event
+collector south of it. ``clk`` stands halfway up the inner edge, so that
+the top's trunk reaches both copies alike.
+
+Lane scan
+~~~~~~~~~
+
+The lane's flip-flops are swapped for ``SDFHx1`` after the floorplan and
+stitched by location after the first global placement into seven chains of
+1,960 or 1,961 flip-flops on ``clk``. Seven chains in each lane and two in
+the top (one for each clock) make the block's 16. The chains end at the
+lane's ``scan_in[6:0]`` and ``scan_out[6:0]``. The current RTL of the lane
+has no scan ports yet, so the floorplan adds them when the netlist has none.
+A netlist that declares them keeps its own count, and the stitching follows
+it.
+
+Lane port budgets, first estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane port connects to a register of the top through a few gates, and
+each budget counts from the mean clock arrival at the lane's registers, as
+the block's own budgets do. A budget is the delay outside the lane: an
+input delay is the top's part of the path up to the lane pin, and an
+output delay the top's part after it. The lane then has the period less
+20 ps of setup uncertainty less the budget. The top's parts are estimated
+with 50 ps from clock to output of a top register, 25 ps a gate and
+0.5 ps/um of buffered wire at the slow corner, from the top floorplan of the
+architecture (a north band of 15 um, a middle region of 20 um, lanes of
+about 178 by 127 um).
+
+======================================  =========  ======  =======================================
+Ports                                   Direction  Budget  Top's part
+======================================  =========  ======  =======================================
+``tri_*``                               in         200 ps  port register in the band and up to
+                                                           180 um of wire where slot 1 is reversed
+``tri_ready``                           out        400 ps  the block's 285 ps outside, with 115 ps
+                                                           of band wire and output buffer
+``descriptor_tag``                      out        540 ps  lookup round trip, below
+``descriptor_*``, ``claim_busy``        in         360 ps  lookup round trip, below
+``claim_start``                         out        120 ps  tag decode and claim register, 40 um
+``head_valid``                          out        544 ps  pop round trip, below
+``head_take``                           in         300 ps  pop round trip, below
+``head_address``, ``head_data``,        out        250 ps  about 100 um to the node output stage,
+``head_build_last``, ``head_count``                        grant mux, skid mux and setup
+``port_done``, ``port_done_count``      in         150 ps  arbiter register and one gate
+``done_*``, ``error_*``, ``stale_busy``  out        200 ps  event collector's tag decode and
+                                                           count mux, and setup
+``reset``, ``axi_clear``                in         200 ps  reset pipeline register and its tree
+                                                           to both lanes
+``quiet``                               in         390 ps  285 ps at ``rst_n`` and 105 ps of
+                                                           buffer, gate and wire
+``axi_pending``                         in         220 ps  two gates after the register clock's
+                                                           pipeline, and 25 ps more for the
+                                                           inter-clock uncertainty
+``scan_en``, ``scan_in``, ``scan_out``  both       285 ps  as the block's ports
+Every port in ``shift``                 both       3.0 ns  as the block's ports
+======================================  =========  ======  =======================================
+
+Two paths leave the lane and come back in the same cycle, so their budgets
+are split three ways, and each side gets less than a plain port.
+
+=====================  ===========  ==========  ===========  ============================
+Round trip             Lane, out    Top         Lane, in     Budgets
+=====================  ===========  ==========  ===========  ============================
+Descriptor lookup      154 ps       206 ps      334 ps       out 694 - 154 = 540 ps,
+                                                             in 154 + 206 = 360 ps
+Output queue pop       150 ps       150 ps      394 ps       out 694 - 150 = 544 ps,
+                                                             in 150 + 150 = 300 ps
+=====================  ===========  ==========  ===========  ============================
+
+The lookup's lane parts are the tag register to the inner edge (up to
+about 100 um, 154 ps with clock to output) and, coming back, the armed bit
+through the drop decision, the buffer count and the ready logic into
+``tri_ready`` (about ten gates and 100 um of wire, 334 ps). The top's part
+is 20 um of wire each way, the tag's fanout to 130 mux columns (40 ps) and
+the 8-to-1 mux of the register block (70 ps), with derate. The pop's lane
+parts are the queue count and its OR gate to the pin (150 ps) and
+``head_take`` into the queue pointers (394 ps, which leaves room), and the
+top's part is the arbiter's grant and take logic and 40 um of wire.
+
+The current lane RTL has three paths that these budgets time only in part.
+``claim_start`` is formed from the input ``descriptor_armed``, and
+``done_valid`` and ``done_count`` from ``port_done`` and
+``port_done_count``, so each crosses the lane from input to output in the
+same cycle: 694 - 360 - 120 = 214 ps and 694 - 150 - 200 = 344 ps. Lane 0's
+``claim_start`` also reaches lane 1's ``claim_busy`` through the claims in
+the same cycle, which no split of one cycle can hold. The boundary
+registers of the derivative's RTL remove these paths, and the budgets are
+set again from the top's floorplan once its wire lengths are known.
