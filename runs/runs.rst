@@ -70,3 +70,21 @@ machine, gave the same database, DEF, netlist and parasitics
 (``a0_database.rst``). The whole sign-off runs of both revisions and the
 release runs are in ``signoff-4.rst`` (A0), ``signoff-b0-1.rst`` (B0) and
 ``release-1.0.rst``.
+
+Lane level
+----------
+
+The dual-lane derivative's lane level is built under ``build/lane`` and
+timed with its own constraints under the B0 rules (10 ps of hold
+uncertainty). Its runs are recorded apart, because they start from the
+lane's own netlist.
+
+=========  =====================  ======  ========  ====  =====  ========  ===  ======================
+Run        Netlist                Stage   WNS (ps)  TNS   Hold   Overflow  DRC  Area
+=========  =====================  ======  ========  ====  =====  ========  ===  ======================
+lane-1     13,725 flops, lane     placed  -11.0     -0.1  --     4 tracks  --   11,355 um2, 66.7%
+lane-1     13,725 flops, lane     grt     +7.4      0     +10.0  1 track   --   12,040 um2, 69.9%
+lane-1     13,725 flops, lane     routed  +11.0     0     +7.5   --        0    12,040 um2, 69.9%
+=========  =====================  ======  ========  ====  =====  ========  ===  ======================
+
+TNS is in ns, as above. The record is ``lane-1.rst``.

@@ -1,0 +1,118 @@
+Lane level, first trial
+=======================
+
+``lane-1`` is the first run of the lane level of the dual-lane derivative:
+``make lane-synth`` to ``make lane-route`` on the lane RTL of commit
+``cd8a03c`` (``rtl/files.f``, before the boundary registers, the lane scan
+ports and the packer fix), with the lane constraints and flow of commit
+``ec35b91`` and the outline of the plan's section Dual-lane lane level. It
+ran under the B0 rules from the start, with 8 threads a stage.
+
+Synthesis and floorplan
+-----------------------
+
+``amla_lane`` synthesized as its own top in 20 s, with A0's settings:
+
+.. code-block:: text
+
+   Cells (without memories)        64,339
+   Flip-flops                      13,725
+   SLVT cells                      7,738 (12.0%)
+   Cell area                       9,316.6 um2
+   Scan cell area                  10,314.4 um2
+
+The floorplan step then printed the outline at the 62% of the plan:
+
+.. code-block:: text
+
+   Outline: die: 177.768 x 127.170 um, 22606.8 um2
+   Outline: core: 175.500 x 125.010 um, 21939.3 um2
+   Outline: utilization: 61.99 %
+   Pins: 326 triangle pins on the north edge over 104.0 um, 0.319 um apart, on M5
+   Pins: 768 on the inner edge, 0.163 um apart, on M4 and M6
+   Macros: south row 142.84 um of the core's 175.50 um
+
+All 326 north pins lie on M5 tracks, and the 65 M9 straps (33 VSS, 32 VDD)
+are symmetric about the centre line. With the lanes at 6.48 um and
+6.48 + 10.8 k um in a top whose core starts 41 sites from its die edge,
+every north pin of both copies is on a top M5 track and every strap on a
+top strap of its own net. The netlist has no scan ports yet, so the
+floorplan added seven pairs, and placement stitched seven chains of 1,960
+and 1,961 flip-flops.
+
+Figures
+-------
+
+Placement is timed with ideal clocks. From the tree on, setup is at the
+slow corner and hold at the fast one, with 10 ps of hold uncertainty, and
+the route row is timed on the extracted wires. Overflow is the excess over
+the global route's reserve, and every edge over it still had free tracks.
+Utilization counts the cells and the memories over the core.
+
+=========  ==========  ===========  ========  ========  =========  ========  =====  =====  ===========
+Stage      WNS (ps)    TNS (ps)     Hold      Overflow  Cells      Area      Util.  SLVT   Hold bufs
+=========  ==========  ===========  ========  ========  =========  ========  =====  =====  ===========
+placed     -11.0       -120.0       --        4 tracks  77,546     11,355    66.7%  11.7%  --
+tree       +7.0        0            +9.7      --        84,261     11,890    69.2%  12.2%  --
+grt        +7.4        0            +10.0     1 track   85,957     12,040    69.9%  14.1%  2.90%
+routed     +11.0       0            +7.5      --        85,957     12,040    69.9%  14.1%  2.90%
+=========  ==========  ===========  ========  ========  =========  ========  =====  =====  ===========
+
+Areas are in um2. The hold buffers are 5,162 cells of 348.8 um2 (3,593
+from the repair after the tree, 1,569 from the one at global route), under
+the 7% of the B0 rules. The detailed route ended with no violation after
+eight rounds; it set aside 176 cut spacings on V4 among cells and supplies
+(DRT-9916), the class of which A0 had 88 and which its sign-off passed.
+
+The lane's own tree (476 buffers, eight levels) came out as follows on the
+extracted wires:
+
+.. code-block:: text
+
+   clk at slow
+     registers        13725 sinks  insertion  247.1 to  262.9, mean  253.3  skew  15.7 ps
+   clk at fast
+     registers        13725 sinks  insertion  147.6 to  160.4, mean  153.7  skew  12.8 ps
+
+Every memory clock pin is within 8 ps of the register mean.
+
+What was judged
+---------------
+
+At placement, the worst setup paths were the quantizer's key adders
+(``u_quantizer.cell_sum`` to ``u_quantizer.key[29]``, -11.0 ps, 31 cells)
+and the builder's job queue (-10.3 ps), both register to register, and
+``tri_ready`` to its pin (-3.4 ps). ``tri_ready`` was placed at
+(144.1, 50.8) um, between the inner lookup pins that its next state reads
+and the north-west corner where its pin and the 330 port register enables
+that it drives stand. The repair after the tree met all three, and from
+the tree on the worst ends are the budgeted outputs ``descriptor_tag``
+(+7.4 ps at global route) and ``head_valid`` (+12.3 ps), so the round-trip
+budgets bind first. The worst hold ends at the fast corner are scan-in pins
+of the sorter and the encoder, at the 10 ps margin.
+
+The trial route at placement had 4 tracks over the reserve on M6, the
+global route one, at (83.2, 0.0) to (85.5, 2.3) um over sorter stage 7's
+memory on the south edge. The congestion map showed the memories and no
+hot spot in the logic, the builder's region reaching about 70%. The
+placement picture showed A0's data flow: the quantizer under the triangle
+pins, the sorter on the outer side and around its memories, the builder
+in the middle, the encoder and the output queue along the inner edge.
+
+Open
+----
+
+* The run is on the RTL before the boundary registers. ``claim_start``,
+  ``done_valid`` and ``done_count`` still cross the lane from input to
+  output in the same cycle, and lane 0's claim reaches lane 1's
+  ``claim_busy`` through the top in the same cycle.
+* The scan ports are added by the floorplan and read into the constraints
+  only when they are read again after the tree, so placement timed them
+  as unconstrained.
+* The lane has no sign-off configuration yet, so neither the early nor the
+  whole sign-off run was made, and no scan flush or equivalence proof of the
+  lane netlist was run. The static drop inside the lane (1.5%) is not
+  measured.
+* The port budgets are first estimates. They are set again from the top's
+  floorplan, and the top's core must start 4k + 1 sites from its die edge
+  for both copies' straps and pins to meet its grids.
