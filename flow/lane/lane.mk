@@ -73,7 +73,8 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_LAYOUT_WORK)/floorplan.sha256
 lane-place: $(LANE_RESULTS)/3_place.odb
 
 $(LANE_LAYOUT_WORK)/place.sha256: $(LANE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb $(LANE_SETTINGS) $(LANE_LAYOUT_DIR)/global_place_done.tcl \
+	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_SETTINGS) \
+	    $(LANE_LAYOUT_DIR)/global_place_done.tcl \
 	    $(LANE_LAYOUT_DIR)/report_place.tcl \
 	    $(addprefix flow/,scan_release.tcl scan_stitch.tcl sorter_padding.tcl clock_gates.tcl), \
 	    $(PLACE_ROUTE_VERSION))

@@ -25,4 +25,7 @@ if { $existing > 0 } {
     }
   }
   puts "Scan ports: $chains chains added, since the netlist has no scan ports"
+
+  # Read the constraints again, so that the new ports get their budgets
+  source $::env(LAYOUT_CONSTRAINTS)
 }
