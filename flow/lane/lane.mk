@@ -15,7 +15,7 @@ LANE_SYNTH_DIR := $(LANE_BUILD)/synth
 LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
 
 .PHONY: lane-synth lane-report-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-picture \
-        lane-clock-report lane-hold-report
+        lane-clock-report lane-hold-report lane-check-floorplan
 
 # Synthesis
 lane-synth: $(LANE_NETLIST)
@@ -138,3 +138,8 @@ lane-clock-report: $(LANE_RESULTS)/$(LANE_REPORT_STAGE).odb
 lane-hold-report: $(LANE_RESULTS)/$(LANE_REPORT_STAGE).odb
 	HOLD_REPORT_STAGE=$(LANE_REPORT_STAGE) $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/hold_report.tcl) \
 	    RUN_LOG_NAME_STEM=$(LANE_REPORT_STAGE)_hold_report
+
+# Lane floorplan against the grids that both copies share with the top
+lane-check-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+	python3 scripts/check_lane_floorplan.py --def $(LANE_RESULTS)/2_floorplan.def \
+	    --config $(LANE_LAYOUT_DIR)/config.mk --lef $(LAYOUT_LEFS)
