@@ -690,33 +690,33 @@ with 50 ps from clock to output of a top register, 25 ps a gate and
 architecture (a north band of 15 um, a middle region of 20 um, lanes of
 about 178 by 127 um).
 
-======================================  =========  ======  =======================================
-Ports                                   Direction  Budget  Top's part
-======================================  =========  ======  =======================================
-``tri_*``                               in         200 ps  port register in the band and up to
-                                                           180 um of wire where slot 1 is reversed
-``tri_ready``                           out        400 ps  the block's 285 ps outside, with 115 ps
-                                                           of band wire and output buffer
-``descriptor_tag``                      out        540 ps  lookup round trip, below
-``descriptor_*``, ``claim_busy``        in         360 ps  lookup round trip, below
-``claim_start``                         out        120 ps  tag decode and claim register, 40 um
-``head_valid``                          out        544 ps  pop round trip, below
-``head_take``                           in         300 ps  pop round trip, below
-``head_address``, ``head_data``,        out        250 ps  about 100 um to the node output stage,
-``head_build_last``, ``head_count``                        grant mux, skid mux and setup
-``port_done``, ``port_done_count``      in         150 ps  arbiter register and one gate
-``done_*``, ``error_*``, ``stale_busy``  out        200 ps  event collector's tag decode and
-                                                           count mux, and setup
-``reset``, ``axi_clear``                in         200 ps  reset pipeline register and its tree
-                                                           to both lanes
-``quiet``                               in         390 ps  285 ps at ``rst_n`` and 105 ps of
-                                                           buffer, gate and wire
-``axi_pending``                         in         220 ps  two gates after the register clock's
-                                                           pipeline, and 25 ps more for the
-                                                           inter-clock uncertainty
-``scan_en``, ``scan_in``, ``scan_out``  both       285 ps  as the block's ports
-Every port in ``shift``                 both       3.0 ns  as the block's ports
-======================================  =========  ======  =======================================
+========================================  =========  ======  =======================================
+Ports                                     Direction  Budget  Top's part
+========================================  =========  ======  =======================================
+``tri_*``                                 in         200 ps  port register in the band and up to
+                                                             180 um of wire where slot 1 is reversed
+``tri_ready``                             out        400 ps  the block's 285 ps outside, with 115 ps
+                                                             of band wire and output buffer
+``descriptor_tag``                        out        540 ps  lookup round trip, below
+``descriptor_*``, ``claim_busy``          in         360 ps  lookup round trip, below
+``claim_start``                           out        120 ps  tag decode and claim register, 40 um
+``head_valid``                            out        544 ps  pop round trip, below
+``head_take``                             in         300 ps  pop round trip, below
+``head_address``, ``head_data``,          out        250 ps  about 100 um to the node output stage,
+``head_build_last``, ``head_count``                          grant mux, skid mux and setup
+``port_done``, ``port_done_count``        in         150 ps  arbiter register and one gate
+``done_*``, ``error_*``, ``stale_busy``   out        200 ps  event collector's tag decode and
+                                                             count mux, and setup
+``reset``, ``axi_clear``                  in         200 ps  reset pipeline register and its tree
+                                                             to both lanes
+``quiet``                                 in         390 ps  285 ps at ``rst_n`` and 105 ps of
+                                                             buffer, gate and wire
+``axi_pending``                           in         220 ps  two gates after the register clock's
+                                                             pipeline, and 25 ps more for the
+                                                             inter-clock uncertainty
+``scan_en``, ``scan_in``, ``scan_out``    both       285 ps  as the block's ports
+Every port in ``shift``                   both       3.0 ns  as the block's ports
+========================================  =========  ======  =======================================
 
 Two paths leave the lane and come back in the same cycle, so their budgets
 are split three ways, and each side gets less than a plain port.

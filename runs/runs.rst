@@ -85,6 +85,9 @@ Run        Netlist                Stage   WNS (ps)  TNS   Hold   Overflow  DRC  
 lane-1     13,725 flops, lane     placed  -11.0     -0.1  --     4 tracks  --   11,355 um2, 66.7%
 lane-1     13,725 flops, lane     grt     +7.4      0     +10.0  1 track   --   12,040 um2, 69.9%
 lane-1     13,725 flops, lane     routed  +11.0     0     +7.5   --        0    12,040 um2, 69.9%
+lane-2     13,725 flops, lane     placed  -11.6     -0.1  --     1 track   --   11,357 um2, 66.7%
+lane-2     13,725 flops, lane     grt     +2.6      0     +10.0  0 tracks  --   11,990 um2, 69.6%
+lane-2     13,725 flops, lane     routed  +8.3      0     +8.3   --        0    11,990 um2, 69.6%
 =========  =====================  ======  ========  ====  =====  ========  ===  ======================
 
-TNS is in ns, as above. The record is ``lane-1.rst``.
+TNS is in ns, as above. The record is ``lane.rst``.

@@ -1,5 +1,5 @@
-Lane level, first trial
-=======================
+Lane level trials
+=================
 
 ``lane-1`` is the first run of the lane level of the dual-lane derivative:
 ``make lane-synth`` to ``make lane-route`` on the lane RTL of commit
@@ -99,6 +99,58 @@ placement picture showed A0's data flow: the quantizer under the triangle
 pins, the sorter on the outer side and around its memories, the builder
 in the middle, the encoder and the output queue along the inner edge.
 
+Scan port budgets
+-----------------
+
+In ``lane-1`` the floorplan added the scan ports after it had read the
+constraints, so placement and its report saw them unconstrained until the
+constraints were read again after the tree:
+
+.. code-block:: text
+
+   Warning: There are 7 input ports missing set_input_delay.
+   Warning: There are 7 output ports missing set_output_delay.
+
+``lane-2`` reads the constraints again once the ports are added, and the
+placement stamp takes in the floorplan's constraints, since the floorplan
+database came out byte for byte the same and would not have redone the
+placement. check_setup was then clean at placement, and the global route
+ended with no edge over the reserve.
+
+=========  ========================  ========================
+Figure     ``lane-1``                ``lane-2``
+=========  ========================  ========================
+Placed     -11.0 ps, -120.0 ps TNS   -11.6 ps, -130.3 ps TNS
+Tree       +7.0 ps, hold +9.7 ps     +2.7 ps, hold +10.0 ps
+Global     +7.4 ps, hold +10.0 ps,   +2.6 ps, hold +10.0 ps,
+route      1 track over              no overflow
+Routed     +11.0 ps, hold +7.5 ps,   +8.3 ps, hold +8.3 ps,
+           0 violations              0 violations
+Area       12,040 um2, 69.9%         11,990 um2, 69.6%
+SLVT       14.1%                     12.7%
+Hold bufs  2.90%                     2.87% (5,004 cells)
+Skew       15.7 ps slow, 12.8 fast   15.0 ps slow, 15.3 fast
+=========  ========================  ========================
+
+The worst setup end of ``lane-2`` is ``descriptor_tag[2]`` at every stage
+from the tree on (+2.6 ps at global route): the tag register is loaded from
+``tri_tag`` in the north-west and drives the inner edge 170 um away within
+the 154 ps that the lookup budget leaves the lane.
+
+Checks
+------
+
+``make lane-check-floorplan`` passed 14 of 14 on ``lane-2``. On a copy of
+the floorplan with one triangle pin moved by 24 nm, one VDD strap widened
+on one side and margins of 20 sites, it failed 4 (core width, side
+margins, VDD straps, triangle pin tracks), and on one with a die 54 nm
+narrower it failed the width, the margins and both straps.
+
+An early sign-off run on the placed DEF of ``lane-1``, with a configuration
+that included the locked lane limits and was kept outside the repository,
+passed lock, placement (taps), exceptions, constrained and sdc in both
+modes.
+
 Open
 ----
 
@@ -106,12 +158,9 @@ Open
   ``done_valid`` and ``done_count`` still cross the lane from input to
   output in the same cycle, and lane 0's claim reaches lane 1's
   ``claim_busy`` through the top in the same cycle.
-* The scan ports are added by the floorplan and read into the constraints
-  only when they are read again after the tree, so placement timed them
-  as unconstrained.
-* The lane has no sign-off configuration yet, so neither the early nor the
-  whole sign-off run was made, and no scan flush or equivalence proof of the
-  lane netlist was run. The static drop inside the lane (1.5%) is not
+* The lane has no sign-off configuration in the repository yet, so no whole
+  sign-off run was made, and no scan flush or equivalence proof of the lane
+  netlist was run. The static drop inside the lane (1.5%) is not
   measured.
 * The port budgets are first estimates. They are set again from the top's
   floorplan, and the top's core must start 4k + 1 sites from its die edge
