@@ -61,8 +61,11 @@ routed     +11.0       0            +7.5      --        85,957     12,040    69.
 Areas are in um2. The hold buffers are 5,162 cells of 348.8 um2 (3,593
 from the repair after the tree, 1,569 from the one at global route), under
 the 7% of the B0 rules. The detailed route ended with no violation after
-eight rounds; it set aside 176 cut spacings on V4 among cells and supplies
-(DRT-9916), the class of which A0 had 88 and which its sign-off passed.
+eight rounds. It set aside 176 cut spacings on V4 between VSS vias of the
+memory grid and the memory's own obstruction (DRT-9916), 88 at the pin
+edge of each ``fakeregfile_128x64`` in MY (sorter stage 7 and the builder's
+first memory). A0 has the same 88 at its one such memory, sorter stage 7,
+and its sign-off passed.
 
 The lane's own tree (476 buffers, eight levels) came out as follows on the
 extracted wires:
