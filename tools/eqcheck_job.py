@@ -25,7 +25,7 @@ def read_sources(file_list):
     return sources
 
 
-def copy_netlist(top, netlist, target):
+def copy_netlist(top, netlist, target, scan_outputs):
     # Turn the scan outputs into wires, since the RTL ties them off and the
     # layout drives them from the chains
     with open(netlist) as handle:
@@ -34,9 +34,9 @@ def copy_netlist(top, netlist, target):
     if header is None:
         sys.exit(f"eqcheck_job: no module {top} in {netlist}")
     ports = [port.strip() for port in header.group(1).split(",")]
-    kept = [port for port in ports if port not in SCAN_OUTPUTS]
+    kept = [port for port in ports if port not in scan_outputs]
     text = text[:header.start(1)] + ", ".join(kept) + text[header.end(1):]
-    for port in SCAN_OUTPUTS:
+    for port in scan_outputs:
         declaration = r"(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)"
         if re.search(r"^\s*wire" + declaration, text, re.M):
             text, count = re.subn(r"^\s*output" + declaration + r"\n", "", text, count=1, flags=re.M)
@@ -48,13 +48,13 @@ def copy_netlist(top, netlist, target):
         handle.write(text)
 
 
-def write_reference(top, sources, liberty, inputs):
+def write_reference(top, sources, liberty, inputs, scan_outputs):
     # Write the RTL as word-level cells, without the scan outputs
     command = ["gatesyn", "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
                "--findings", os.path.join(inputs, "findings.txt")]
     for library in liberty:
         command += ["--lib", library]
-    for port in SCAN_OUTPUTS:
+    for port in scan_outputs:
         command += ["--remove-port", port]
     subprocess.run(command + sources, check=True)
     kinds = set()
@@ -74,7 +74,7 @@ def common_keys(args):
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(library) for library in args.liberty)}",
-        f"clock: {quoted(CLOCKS)}",
+        f"clock: {quoted(args.clocks)}",
         "control_rule: off",
         f"constants: {{{SCAN_ENABLE}: 0}}",
         f"threads: {args.threads}",
@@ -96,8 +96,8 @@ def paired_job(args, work):
     # The golden is the RTL as synthesis read it, in word-level cells, with
     # the flip-flop cells of the netlist under their names.
     folder = make_folder(os.path.join(work, "paired"))
-    copy_netlist(args.top, args.words, os.path.join(folder, "in", "words.v"))
-    copy_netlist(args.top, args.netlist, os.path.join(folder, "in", "net.v"))
+    copy_netlist(args.top, args.words, os.path.join(folder, "in", "words.v"), args.scan_outputs)
+    copy_netlist(args.top, args.netlist, os.path.join(folder, "in", "net.v"), args.scan_outputs)
     lines = [
         "input_paths:",
         "  - ['in/words.v']",
@@ -115,8 +115,8 @@ def free_job(args, work):
     folder = make_folder(os.path.join(work, "free"))
     inputs = os.path.join(folder, "in")
     print("eqcheck_job: writing the reference", flush=True)
-    loose = write_reference(args.top, read_sources(args.files), args.liberty, inputs)
-    copy_netlist(args.top, args.netlist, os.path.join(inputs, "net.v"))
+    loose = write_reference(args.top, read_sources(args.files), args.liberty, inputs, args.scan_outputs)
+    copy_netlist(args.top, args.netlist, os.path.join(inputs, "net.v"), args.scan_outputs)
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -156,6 +156,9 @@ def main():
     parser.add_argument("--stages", help="stages of the synthesis run, as hints for the free job")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=900, help="wall-clock budget of each job in seconds")
+    parser.add_argument("--clocks", nargs="+", default=CLOCKS, help="clock ports of the top")
+    parser.add_argument("--scan-outputs", nargs="*", default=SCAN_OUTPUTS,
+                        help="scan output ports, which the RTL ties off and the layout drives")
     args = parser.parse_args()
     if args.free and not args.files:
         parser.error("--free needs --files")
