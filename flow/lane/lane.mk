@@ -15,7 +15,7 @@ LANE_SYNTH_DIR := $(LANE_BUILD)/synth
 LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
 
 .PHONY: lane-synth lane-report-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-picture \
-        lane-clock-report lane-hold-report lane-check-floorplan
+        lane-clock-report lane-hold-report lane-check-floorplan lane-equivalence
 
 # Synthesis
 lane-synth: $(LANE_NETLIST)
@@ -143,3 +143,21 @@ lane-hold-report: $(LANE_RESULTS)/$(LANE_REPORT_STAGE).odb
 lane-check-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 	python3 scripts/check_lane_floorplan.py --def $(LANE_RESULTS)/2_floorplan.def \
 	    --config $(LANE_LAYOUT_DIR)/config.mk --lef $(LAYOUT_LEFS)
+
+# Equivalence of the lane netlist
+# The lane has one clock, and its scan outputs are proved only once the RTL
+# declares them.
+LANE_EQUIVALENCE_DIR := $(LANE_BUILD)/equivalence
+LANE_SCAN_OUTPUTS = $(if $(shell grep -l 'scan_out' $(LANE_NETLIST) 2>/dev/null),scan_out)
+
+lane-equivalence: $(LANE_EQUIVALENCE_DIR)/passed
+
+$(LANE_EQUIVALENCE_DIR)/inputs.sha256: $(LANE_NETLIST) FORCE
+	$(call stamp,$(LANE_NETLIST) $(LANE_SYNTH_DIR)/words.v $(LANE_FILES) $(LANE_RTL) $(PROVE_SCRIPT) tools/tools.mk $(LIBERTY),$(PROVE_VERSION))
+
+$(LANE_EQUIVALENCE_DIR)/passed: $(LANE_EQUIVALENCE_DIR)/inputs.sha256
+	rm -f $@
+	$(PROVE) --top $(LANE_TOP) --netlist $(LANE_NETLIST) --words $(LANE_SYNTH_DIR)/words.v --free --files $(LANE_FILES) \
+	    --stages $(LANE_SYNTH_DIR)/stages --liberty $(LIBERTY) --work $(LANE_EQUIVALENCE_DIR)/job --threads $(LANE_THREADS) \
+	    --clocks clk --scan-outputs $(LANE_SCAN_OUTPUTS) 2>&1 | tee $(LANE_EQUIVALENCE_DIR)/equivalence.log
+	cp $< $@
