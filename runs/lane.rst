@@ -21,7 +21,9 @@ Synthesis and floorplan
    Cell area                       9,316.6 um2
    Scan cell area                  10,314.4 um2
 
-The floorplan step then printed the outline at the 62% of the plan:
+``make lane-equivalence`` proved the netlist equal to the RTL, register by
+register in 3 s and with free registers in 11 s. The floorplan step then
+printed the outline at the 62% of the plan:
 
 .. code-block:: text
 
@@ -162,8 +164,8 @@ Open
   output in the same cycle, and lane 0's claim reaches lane 1's
   ``claim_busy`` through the top in the same cycle.
 * The lane has no sign-off configuration in the repository yet, so no whole
-  sign-off run was made, and no scan flush or equivalence proof of the lane
-  netlist was run. The static drop inside the lane (1.5%) is not
+  sign-off run was made. The routed netlist has no equivalence proof and
+  the seven chains no scan flush. The static drop inside the lane (1.5%) is not
   measured.
 * The port budgets are first estimates. They are set again from the top's
   floorplan, and the top's core must start 4k + 1 sites from its die edge
