@@ -30,7 +30,7 @@ def plain(name):
     return name.strip().lstrip("\\").replace("\\", "")
 
 
-def read_chain_list(path):
+def read_chain_list(path, chain_count):
     chains = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -52,8 +52,8 @@ def read_chain_list(path):
 
     # Check the list against itself
     problems = []
-    if [chain["index"] for chain in chains] != list(range(CHAINS)):
-        problems.append(f"chains {[chain['index'] for chain in chains]}, expected 0 to {CHAINS - 1}")
+    if [chain["index"] for chain in chains] != list(range(chain_count)):
+        problems.append(f"chains {[chain['index'] for chain in chains]}, expected 0 to {chain_count - 1}")
     for chain in chains:
         if chain["length"] != len(chain["flops"]):
             problems.append(f"chain {chain['index']} gives length {chain['length']} "
@@ -147,23 +147,23 @@ def check_structure(chains, instances, drivers, aliases):
     return problems
 
 
-def write_file_list(work, netlist, models):
+def write_file_list(work, netlist, models, bench):
     macros = os.path.join(ROOT, "sim", "macros")
     files = [models, os.path.join(ROOT, "sim", "cells", f"{CLOCK_GATE}.v")]
     files += [os.path.join(macros, name) for name in sorted(os.listdir(macros)) if name.endswith(".v")]
-    files += [os.path.abspath(netlist), os.path.join(ROOT, "tests", "scan", "amla_scan_tb.sv")]
+    files += [os.path.abspath(netlist), os.path.abspath(bench)]
     path = os.path.join(work, "files.f")
     with open(path, "w") as handle:
         handle.write("\n".join(files) + "\n")
     return path
 
 
-def simulate(command, file_list, chains, log_path):
+def simulate(command, file_list, bench_top, chains, log_path):
     plusargs = []
     for chain in chains:
         plusargs += [f"+chain_length_{chain['index']}={chain['length']}",
                      f"+chain_inverting_{chain['index']}={int(chain['inverting'])}"]
-    arguments = shlex.split(command) + ["-f", file_list, "--top", "amla_scan_tb", "--seed", "1"] + plusargs
+    arguments = shlex.split(command) + ["-f", file_list, "--top", bench_top, "--seed", "1"] + plusargs
     verdict = None
     with open(log_path, "w") as log:
         try:
@@ -193,6 +193,10 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE_GATES", ""),
                         help="gate-level simulator command")
     parser.add_argument("--cells", default=cell_models.default_cell_folder(), help="platform cell models")
+    parser.add_argument("--chain-count", type=int, default=CHAINS, help="chains that the design has")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "scan", "amla_scan_tb.sv"),
+                        help="shift testbench")
+    parser.add_argument("--bench-top", default="amla_scan_tb", help="top module of the shift testbench")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -207,7 +211,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     # Read the chain list and hold it to the netlist
-    chains, problems = read_chain_list(arguments.chains)
+    chains, problems = read_chain_list(arguments.chains, arguments.chain_count)
     say(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops in {arguments.chains}")
     say(f"reading {arguments.netlist}")
     instances, drivers, aliases = read_netlist(arguments.netlist)
@@ -219,7 +223,7 @@ def main():
     if len(problems) > 20:
         say(f"chain list: {len(problems) - 20} more problems")
     say(f"chain list against the netlist: {'FAIL' if problems else 'PASS'}, problems: {len(problems)}")
-    if len(chains) != CHAINS or any(chain["length"] < 1 for chain in chains):
+    if len(chains) != arguments.chain_count or any(chain["length"] < 1 for chain in chains):
         say("FAIL: the chain list gives no length for every chain")
         return 1
 
@@ -227,10 +231,10 @@ def main():
     models = os.path.join(arguments.work, "cells.v")
     count = cell_models.write_models(arguments.netlist, models, arguments.cells, {CLOCK_GATE})
     say(f"{count} cell models in {models}")
-    file_list = write_file_list(arguments.work, arguments.netlist, models)
+    file_list = write_file_list(arguments.work, arguments.netlist, models, arguments.bench)
     log_path = os.path.join(arguments.work, "scan_sim.log")
     say(f"simulating, log in {log_path}")
-    code, verdict = simulate(arguments.simulator, file_list, chains, log_path)
+    code, verdict = simulate(arguments.simulator, file_list, arguments.bench_top, chains, log_path)
     say(f"simulator exit code {code}, verdict {verdict or 'none'}, {time.time() - start:.0f} s")
 
     passed = not problems and code == 0 and verdict == "PASS"

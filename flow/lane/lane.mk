@@ -15,7 +15,7 @@ LANE_SYNTH_DIR := $(LANE_BUILD)/synth
 LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
 
 .PHONY: lane-synth lane-report-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-picture \
-        lane-clock-report lane-hold-report lane-check-floorplan lane-equivalence
+        lane-clock-report lane-hold-report lane-check-floorplan lane-equivalence lane-scan-sim
 
 # Synthesis
 lane-synth: $(LANE_NETLIST)
@@ -161,3 +161,18 @@ $(LANE_EQUIVALENCE_DIR)/passed: $(LANE_EQUIVALENCE_DIR)/inputs.sha256
 	    --stages $(LANE_SYNTH_DIR)/stages --liberty $(LIBERTY) --work $(LANE_EQUIVALENCE_DIR)/job --threads $(LANE_THREADS) \
 	    --clocks clk --scan-outputs $(LANE_SCAN_OUTPUTS) 2>&1 | tee $(LANE_EQUIVALENCE_DIR)/equivalence.log
 	cp $< $@
+
+# Scan shift simulation of the placed lane
+# The shift testbench holds the same chain count.
+LANE_SCAN_DIR := $(LANE_BUILD)/scan
+LANE_SCAN_CHAIN_COUNT := 7
+
+$(LANE_SCAN_DIR)/3_place.v: $(LANE_RESULTS)/3_place.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LANE_RESULTS)/3_place.def LAYOUT_NETLIST=$@ \
+	    openroad -exit -no_init -threads 4 scripts/write_netlist.tcl
+
+lane-scan-sim: $(LANE_SCAN_DIR)/3_place.v
+	python3 scripts/scan_sim.py --netlist $< --chains $(LANE_RESULTS)/scan_chains.txt \
+	    --work $(LANE_SCAN_DIR)/run --simulator "$(SIMULATE_GATES)" --chain-count $(LANE_SCAN_CHAIN_COUNT) \
+	    --bench tests/scan/amla_lane_scan_tb.sv --bench-top amla_lane_scan_tb
