@@ -151,7 +151,11 @@ on one side and margins of 20 sites, it failed 4 (core width, side
 margins, VDD straps, triangle pin tracks), and on one with a die 54 nm
 narrower it failed the width, the margins and both straps.
 
-An early sign-off run on the placed DEF of ``lane-1``, with a configuration
+``make lane-scan-sim`` shifted 2,089 cycles through the seven chains of the
+placed netlist of ``lane-2`` with no miss (7 passed, 0 failed), and failed
+chain 2 when a copy of the chain list gave it the wrong polarity.
+
+An early sign-off run on the placed DEF of each run, with a configuration
 that included the locked lane limits and was kept outside the repository,
 passed lock, placement (taps), exceptions, constrained and sdc in both
 modes.
@@ -164,8 +168,7 @@ Open
   output in the same cycle, and lane 0's claim reaches lane 1's
   ``claim_busy`` through the top in the same cycle.
 * The lane has no sign-off configuration in the repository yet, so no whole
-  sign-off run was made. The routed netlist has no equivalence proof and
-  the seven chains no scan flush. The static drop inside the lane (1.5%) is not
+  sign-off run was made, and the routed netlist has no equivalence proof. The static drop inside the lane (1.5%) is not
   measured.
 * The port budgets are first estimates. They are set again from the top's
   floorplan, and the top's core must start 4k + 1 sites from its die edge
