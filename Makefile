@@ -92,6 +92,7 @@ include flow/unit_slack.mk
 # Scan and reset checks
 include tests/checks.mk
 include tests/tests.mk
+include rtl/dual/dual.mk
 
 # Model, testbench and sign-off
 include signoff/signoff.mk

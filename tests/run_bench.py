@@ -16,6 +16,7 @@ import simulator  # noqa: E402
 RUNS = ["workload", "mixed", "reset_core", "reset_axi", "backpressure", "keys", "tags", "special", "nolast",
         "strand", "regs"]
 PERIOD = "+period_ns=0.714"
+DEFAULT_FILES = "rtl/files.f"
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
 FIGURE = re.compile(r"^(FIGURE triangles_per_kcycle|RATE) ")
 
@@ -25,10 +26,14 @@ def lane_define(lanes):
     return [] if lanes == 1 else [f"+define+AMLA_LANES={lanes}"]
 
 
-def verilate(build, lanes, quick):
+def bench_sources(files):
+    return ["-f", files, *sorted(glob.glob("sim/macros/*.v")), "sim/cells/ICGx1_ASAP7_75t_L.v",
+            "tb/amla_axi_master.sv", "tb/amla_bvh_tb.sv"]
+
+
+def verilate(build, lanes, quick, files):
     print(f"bench: building amla_bvh_tb in {build}", flush=True)
-    sources = ["-f", "rtl/files.f", *sorted(glob.glob("sim/macros/*.v")), "sim/cells/ICGx1_ASAP7_75t_L.v",
-               "tb/amla_axi_master.sv", "tb/amla_bvh_tb.sv"]
+    sources = bench_sources(files)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-ZERODLY", "-j", "4", "--top-module", "amla_bvh_tb", *lane_define(lanes),
                "-Mdir", os.path.join(build, "obj"), "-o", "amla_bvh_tb", *sources]
@@ -47,10 +52,11 @@ def verilate(build, lanes, quick):
     return [os.path.join(build, "obj", "amla_bvh_tb")]
 
 
-def simulate_command(lanes):
+def simulate_command(lanes, files):
     # The simulator compiles on every run, so it needs no build step
     print("bench: running amla_bvh_tb in the simulator", flush=True)
-    return [*simulator.command(), *lane_define(lanes), "-f", "tb/files.f", "--top", "amla_bvh_tb", "--seed", "1"]
+    sources = ["-f", "tb/files.f"] if files == DEFAULT_FILES else bench_sources(files)
+    return [*simulator.command(), *lane_define(lanes), *sources, "--top", "amla_bvh_tb", "--seed", "1"]
 
 
 def run(command, name, build):
@@ -81,8 +87,14 @@ def main():
                         help="build folder (default $BENCH_BUILD or /var/cache/amla-bvh/bench)")
     parser.add_argument("--simulator", action="store_true", help="run in the simulator instead of Verilator")
     parser.add_argument("--quick-build", action="store_true", help="compile the Verilator model at -O0")
+    parser.add_argument("--files", default=DEFAULT_FILES,
+                        help="RTL file list, relative to the repository root (default rtl/files.f)")
     arguments = parser.parse_args()
 
+    if not os.path.isfile(os.path.join(ROOT, arguments.files)):
+        parser.error(f"no file list {arguments.files}")
+    if arguments.files != DEFAULT_FILES:
+        print(f"bench: RTL from {arguments.files}", flush=True)
     unknown = [name for name in arguments.runs if name not in RUNS]
     if unknown:
         parser.error(f"unknown runs: {' '.join(unknown)}")
@@ -91,9 +103,9 @@ def main():
 
     # Build once for every run
     if arguments.simulator:
-        command = simulate_command(arguments.lanes)
+        command = simulate_command(arguments.lanes, arguments.files)
     else:
-        command = verilate(build, arguments.lanes, arguments.quick_build)
+        command = verilate(build, arguments.lanes, arguments.quick_build, arguments.files)
         if command is None:
             return 1
 
