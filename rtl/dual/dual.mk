@@ -1,6 +1,6 @@
 # Dual-lane derivative RTL
 
-.PHONY: dual-rtl dual-bench dual-bench-verilator
+.PHONY: dual-rtl dual-bench dual-bench-verilator dual-packer
 
 DUAL_DIR := $(BUILD)/dual
 DUAL_RTL := $(DUAL_DIR)/rtl
@@ -34,3 +34,15 @@ dual-bench: $(DUAL_FILES)
 dual-bench-verilator: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/run_bench.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-bench-verilator \
 	    $(BENCH_OPTIONS)
+
+# Stress of the derivative's primitive packer
+# Lines are refused at random while IDs arrive, and the IDs stop two cycles
+# after the hold rises. Every line taken is compared with the IDs packed.
+DUAL_PACKER_TAKES := 100 70 40 10
+
+dual-packer: $(DUAL_FILES)
+	for take in $(DUAL_PACKER_TAKES); do \
+	    $(SIMULATE) $(DUAL_RTL)/amla_primitive_packer.sv tests/unit/packer/amla_packer_tb.sv \
+	        --top amla_packer_tb --seed 1 +take=$$take | tee $(DUAL_DIR)/packer-$$take.log; \
+	    grep -q '^PACKER PASS' $(DUAL_DIR)/packer-$$take.log; \
+	done
