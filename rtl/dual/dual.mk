@@ -1,6 +1,6 @@
 # Dual-lane derivative RTL
 
-.PHONY: dual-rtl dual-bench dual-bench-verilator dual-packer
+.PHONY: dual-rtl dual-bench dual-bench-verilator dual-packer dual-boundary
 
 DUAL_DIR := $(BUILD)/dual
 DUAL_RTL := $(DUAL_DIR)/rtl
@@ -46,3 +46,11 @@ dual-packer: $(DUAL_FILES)
 	        --top amla_packer_tb --seed 1 +take=$$take | tee $(DUAL_DIR)/packer-$$take.log; \
 	    grep -q '^PACKER PASS' $(DUAL_DIR)/packer-$$take.log; \
 	done
+
+# Lane boundary of the derivative
+# Fails on a lane output that is combinational from a lane input, and on a
+# lane input that depends on a lane output in the same cycle other than the
+# descriptor lookup and the queue pop. On the released RTL at two lanes it
+# finds six such ports.
+dual-boundary: $(DUAL_FILES)
+	python3 scripts/lane_boundary.py --files $(DUAL_FILES) --work $(DUAL_DIR)/boundary
