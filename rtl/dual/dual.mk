@@ -51,6 +51,6 @@ dual-packer: $(DUAL_FILES)
 # Fails on a lane output that is combinational from a lane input, and on a
 # lane input that depends on a lane output in the same cycle other than the
 # descriptor lookup and the queue pop. On the released RTL at two lanes it
-# finds six such ports.
+# finds five such ports.
 dual-boundary: $(DUAL_FILES)
 	python3 scripts/lane_boundary.py --files $(DUAL_FILES) --work $(DUAL_DIR)/boundary
