@@ -93,6 +93,7 @@ include flow/lane/lane.mk
 # Scan and reset checks
 include tests/checks.mk
 include tests/tests.mk
+include rtl/dual/dual.mk
 
 # Model, testbench and sign-off
 include signoff/signoff.mk
