@@ -28,3 +28,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIMULATE_GATES = poppy sim -nospecify --threads 4 --build-threads 4
 
 TOOL_VERSIONS = $(SYNTH_VERSION); $(PROVE_VERSION); $(PLACE_ROUTE_VERSION); $(SIM_VERSION)
+
+# Synthesis for the lane boundary check, with modules kept as black boxes
+# Arguments: TOP FILE_LIST OUT_DIR THREADS PARAMETERS BOXES LIBERTY...
+SYNTHESIZE_BOXED = gatesyn tools/boundary_synth.tcl
