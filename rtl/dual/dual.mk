@@ -1,6 +1,6 @@
 # Dual-lane derivative RTL
 
-.PHONY: dual-rtl dual-bench dual-bench-verilator dual-packer dual-boundary
+.PHONY: dual-rtl dual-bench dual-bench-verilator dual-packer dual-boundary dual-boundary-selftest
 
 DUAL_DIR := $(BUILD)/dual
 DUAL_RTL := $(DUAL_DIR)/rtl
@@ -48,9 +48,24 @@ dual-packer: $(DUAL_FILES)
 	done
 
 # Lane boundary of the derivative
-# Fails on a lane output that is combinational from a lane input, and on a
-# lane input that depends on a lane output in the same cycle other than the
-# descriptor lookup and the queue pop. On the released RTL at two lanes it
-# finds five such ports.
+# Synthesizes the lane alone and the top with the lanes as black boxes, then
+# fails on a lane output that the timer finds combinational from a lane
+# input, on a lane input that a lane output reaches in the same cycle other
+# than through the descriptor lookup and the queue pop, and on a lane input
+# that node_ready reaches.
+BOUNDARY = python3 scripts/lane_boundary.py --synthesize "$(SYNTHESIZE_BOXED)" --timer "$(OPENROAD_EXE)" \
+    --liberty $(LIBERTY)
+
 dual-boundary: $(DUAL_FILES)
-	python3 scripts/lane_boundary.py --files $(DUAL_FILES) --work $(DUAL_DIR)/boundary
+	$(BOUNDARY) --files $(DUAL_FILES) --work $(DUAL_DIR)/boundary
+
+# The released RTL at two lanes must fail on exactly five ports
+dual-boundary-selftest:
+	mkdir -p $(DUAL_DIR)
+	if $(BOUNDARY) --files $(FILES) --lanes 2 --work $(DUAL_DIR)/boundary-released \
+	    > $(DUAL_DIR)/boundary-released.log; then \
+	    cat $(DUAL_DIR)/boundary-released.log; echo "dual-boundary-selftest: the released RTL passed"; exit 1; \
+	fi
+	cat $(DUAL_DIR)/boundary-released.log
+	grep -q '^lane-boundary: 5 ports off the boundary rule' $(DUAL_DIR)/boundary-released.log
+	@echo "dual-boundary-selftest: the released RTL fails on five ports, as it must"
