@@ -1,6 +1,7 @@
 # Testbench and unit test targets
 
-.PHONY: bench-rtl unit unit-arbiter unit-regs unit-quantizer unit-sorter unit-builder smoke two-lane two-lane-all
+.PHONY: bench-rtl unit unit-arbiter unit-regs unit-quantizer unit-sorter unit-builder smoke two-lane two-lane-all \
+        unit-line-refusal unit-line-refusal-released
 
 TESTS_DIR ?= $(BUILD)/tests
 
@@ -50,3 +51,18 @@ two-lane:
 # It stays out of CI, which runs the workload alone.
 two-lane-all:
 	$(TEST_ENV) python3 tests/run_bench.py --simulator --lanes 2 --build $(TESTS_DIR)/two-lane-all
+
+# Line refusal at two lanes
+# Both lanes send chunks back to back while the arbiter alternates them. A
+# bubble after 64 cycles of node_ready high fails, as does a lost or repeated
+# line or primitive ID. Three more seeds drop node_ready for single cycles. The
+# derivative's RTL passes. The released RTL at two lanes fails, a listed
+# miss, and stays out of CI.
+unit-line-refusal:
+	$(MAKE) --no-print-directory dual-rtl
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal python3 tests/unit/line_refusal/run.py --files $(DUAL_FILES)
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_drop python3 tests/unit/line_refusal/run.py --files $(DUAL_FILES) \
+	    --drop 10 -- 11 12 13
+
+unit-line-refusal-released:
+	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_released python3 tests/unit/line_refusal/run.py --lanes 2
