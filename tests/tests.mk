@@ -55,14 +55,18 @@ two-lane-all:
 # Line refusal at two lanes
 # Both lanes send chunks back to back while the arbiter alternates them. A
 # bubble after 64 cycles of node_ready high fails, as does a lost or repeated
-# line or primitive ID. Three more seeds drop node_ready for single cycles. The
-# derivative's RTL passes. The released RTL at two lanes fails, a listed
-# miss, and stays out of CI.
+# line or primitive ID. Further seeds drop node_ready for single cycles, leave
+# gaps between beats, or hold node_ready low long enough to use every free
+# builder row. The derivative's RTL passes. The released RTL at two lanes
+# fails, a listed miss, and stays out of CI.
+LINE_REFUSAL = $(TEST_ENV) python3 tests/unit/line_refusal/run.py
+
 unit-line-refusal:
 	$(MAKE) --no-print-directory dual-rtl
-	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal python3 tests/unit/line_refusal/run.py --files $(DUAL_FILES)
-	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_drop python3 tests/unit/line_refusal/run.py --files $(DUAL_FILES) \
-	    --drop 10 -- 11 12 13
+	AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal $(LINE_REFUSAL) --files $(DUAL_FILES)
+	AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_drop $(LINE_REFUSAL) --files $(DUAL_FILES) --drop 10 -- 11 12 13
+	AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_gap $(LINE_REFUSAL) --files $(DUAL_FILES) --gap 10 -- 21 22
+	AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_hold $(LINE_REFUSAL) --files $(DUAL_FILES) --hold 1500 -- 31 32
 
 unit-line-refusal-released:
-	$(TEST_ENV) AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_released python3 tests/unit/line_refusal/run.py --lanes 2
+	AMLA_BUILD=$(TESTS_DIR)/unit/line_refusal_released $(LINE_REFUSAL) --lanes 2

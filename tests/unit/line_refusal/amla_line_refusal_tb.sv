@@ -76,6 +76,9 @@ module amla_line_refusal_tb;
     int           read_total;
     int           id_total;
     int           drop_percent;
+    int           gap_percent;
+    int           hold_length;
+    int           hold_every;
     logic [159:0] rounds [MAXIMUM_ROUNDS];
     logic [63:0]  writes [MAXIMUM_ROUNDS * 64];
     logic [63:0]  reads [MAXIMUM_ROUNDS * 16];
@@ -103,7 +106,8 @@ module amla_line_refusal_tb;
 
     // Node port
     // node_ready is driven at the falling edge and a line shown then is taken at the next rising edge. Drops
-    // are single cycles, and the run counts how long node_ready has stayed high before each edge.
+    // are single cycles, holds are long and periodic, and the run counts how long node_ready has stayed high
+    // before each edge.
     int ready_run;
     int received;
     int alternations;
@@ -111,7 +115,9 @@ module amla_line_refusal_tb;
     int round_lines;
 
     always @(negedge clk) begin
-        if (drop_percent > 0 && node_ready && $urandom_range(0, 99) < drop_percent) begin
+        if (hold_length > 0 && edge_count % hold_every < hold_length) begin
+            node_ready = 1'b0;
+        end else if (drop_percent > 0 && node_ready && $urandom_range(0, 99) < drop_percent) begin
             node_ready = 1'b0;
         end else begin
             node_ready = 1'b1;
@@ -176,17 +182,22 @@ module amla_line_refusal_tb;
     always @(negedge clk) begin
         for (int lane = 0; lane < 2; lane++) begin
             logic ready;
+            logic taken;
             logic [323:0] beat;
             ready = lane == 0 ? tri0_ready : tri1_ready;
 
             // Advance past the beat taken at the last rising edge
-            if (shown[lane] && ready_seen[lane]) begin
+            taken = shown[lane] && ready_seen[lane];
+            if (taken) begin
                 beat = beat_of(lane, next_beat[lane]);
                 in_chunk[lane] = !beat[323];
                 next_beat[lane]++;
             end
 
-            shown[lane] = next_beat[lane] < end_beat[lane];
+            // Leave a gap before a new beat now and then, but keep a refused beat shown
+            if (taken || !shown[lane]) begin
+                shown[lane] = next_beat[lane] < end_beat[lane] && !(gap_percent > 0 && $urandom_range(0, 99) < gap_percent);
+            end
             beat = shown[lane] ? beat_of(lane, next_beat[lane]) : '0;
             if (lane == 0) begin
                 tri0_valid = shown[lane];
@@ -270,11 +281,17 @@ module amla_line_refusal_tb;
         received = 0;
         alternations = 0;
         drop_percent = 0;
+        gap_percent = 0;
+        hold_length = 0;
+        hold_every = 4000;
         ready_run = 0;
         node_ready = 1'b1;
         void'($value$plusargs("folder=%s", folder));
         void'($value$plusargs("rounds=%d", round_count));
         void'($value$plusargs("drop=%d", drop_percent));
+        void'($value$plusargs("gap=%d", gap_percent));
+        void'($value$plusargs("hold=%d", hold_length));
+        void'($value$plusargs("hold_every=%d", hold_every));
         void'($value$plusargs("lines=%d", line_total));
         void'($value$plusargs("ids=%d", id_total));
         $readmemh({folder, "/rounds.hex"}, rounds);

@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(2,), help="override LANES of the top (the released RTL)")
     parser.add_argument("--rounds", type=int, default=6, help="rounds of four chunks on each lane")
     parser.add_argument("--drop", type=int, default=0, help="percent of cycles with node_ready low for one cycle")
+    parser.add_argument("--gap", type=int, default=0, help="percent of cycles with no beat shown between beats")
+    parser.add_argument("--hold", type=int, default=0, help="cycles of node_ready low at the start of every 4,000")
     arguments = parser.parse_args()
 
     sources = ["-f", os.path.join(ROOT, arguments.files)]
@@ -121,7 +123,8 @@ def main():
         counts = write_files(scenario(seed, arguments.rounds), folder)
         print(f"refusal: seed {seed}: scenario in {folder}: {' '.join(counts)}", flush=True)
         command = [*simulator.command(), *defines, *sources, "--top", "amla_line_refusal_tb", "--seed", str(seed),
-                   f"+folder={folder}", f"+drop={arguments.drop}", *counts]
+                   f"+folder={folder}", f"+drop={arguments.drop}",
+                   f"+gap={arguments.gap}", f"+hold={arguments.hold}", *counts]
         with open(os.path.join(folder, "run.log"), "w") as log:
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         with open(os.path.join(folder, "run.log"), errors="replace") as log:
