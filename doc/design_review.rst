@@ -8,7 +8,9 @@ Rows 1 to 9 come from the first review, which covered ordinary operation,
 limits and mode changes, and budgets. Rows 10 to 15 were found by a second
 reading of the fixed plan. Row 16 came from the reference model's node counts
 before the builder was written, and rows 17 to 27 from a review of the plan
-after the key, leaf-record, stale and register rules had changed. A later change to the architecture is reviewed
+after the key, leaf-record, stale and register rules had changed. Rows 28 to
+32 come from the review of the dual-lane derivative, which is built in two
+levels, the lane and the top. A later change to the architecture is reviewed
 the same way, and its findings are added here.
 
 High severity means lost or wrong data, or a missed sign-off target. Medium
@@ -294,3 +296,76 @@ self-test in ``tests/model/``.
      - The specification now says that every child is numbered before its
        parent and the root last. The order of operations is unchanged.
      - Model self-test. Builder unit bench, every line against the model.
+   * - 28
+     - The lane's M2 rails and its M8 straps both run horizontally in ASAP7,
+       and M5 covers only the memories, so no strap over the cells crosses a
+       rail. None of the lane's roughly 445 rails gets a via, and the lane
+       fails the grid check. Fed only where a top M9 strap crosses its M8
+       pins, the lane would also lose about 0.8% of drop along M8 between
+       the crossings.
+     - high
+     - Each lane carries the whole A0 grid: rails on M1 and M2, straps on M8
+       and M9, and via stacks from M2 to M9 where an M9 strap crosses a
+       rail. The lane's M9 straps are its supply pins, on the top's M9 pitch
+       and offset and symmetric about the lane's centre line.
+     - The lane floorplan check (``make lane-check-floorplan``) holds the
+       straps symmetric and passes on the second lane run. The grid and ir
+       checks of the lane's whole sign-off run, the top's ir check and the
+       project's summed drop at each lane have not run yet, because neither
+       level's sign-off configuration has its layout part.
+   * - 29
+     - A lane at 26.5% SLVT passes its own run, and with a top of 7,500
+       cells at 10% the block comes to 25.6%. Hold buffers, the 80 ps clock
+       transition and the 30 ps skew add up the same way, and the top cannot
+       change cells inside a frozen lane.
+     - medium
+     - The lane is held on its own to at most 25% SLVT, hold buffers under
+       7% of its cell area, 80 ps clock transition and 20 ps of its own
+       skew before it is frozen. A share over both levels is then never
+       above the larger level's share.
+     - The project's clock and hold-buffer reports on the lane layout (second
+       lane run: 12.7% SLVT, 2.87% hold buffers, 15.0 ps skew at the slow
+       corner). The same reports flat over both levels have not run yet,
+       because the top has no layout.
+   * - 30
+     - The top's M5 tracks are at offset 0.012 um and pitch 0.048 um. When
+       the lane's width and position are multiples of the pitch, a lane pin
+       on a track lands 0.024 um off every top track after MY. No single
+       placement suits both M5 and M7 pins.
+     - medium
+     - The lane's north-edge pins use M5 alone. Lane 1 is placed so that its
+       position plus its width is 0.024 um modulo 0.048 um, on the site
+       grid. Pins on horizontal layers keep their positions under MY.
+     - The lane floorplan check, which holds the triangle pins to M5 tracks
+       and the width to the 0.024 um grid, passes on the second lane run and
+       fails on a pin moved by 24 nm. The top's router check at the lane
+       pins and the check of both copies' pins against the top's tracks
+       have not run yet.
+   * - 31
+     - The interface page gives triangle slot 1 the bit order of slot 0,
+       lowest bit west, but the mirrored lane 1 sees its own pins in reverse
+       order, so all 326 wires cross in the north band. A full reversal
+       needs 326 horizontal tracks at mid-span, about 9 um of M4 and M6 at
+       full use and 15 um at 60%, which the first band did not hold.
+     - medium
+     - The north band is derived with the reversal, about 15 um deep over
+       the whole die, and the band over slot 0 and the node pins holds the
+       top's other logic.
+     - The top's global route with no overflow in the band, and its router
+       check. Neither has run yet, because the top has no layout.
+   * - 32
+     - Under a flat 62% of a core of 48,700 um2, the 15 um band, the south
+       channel, the middle region and the halos leave each lane about
+       19,000 um2 for 14,600 um2 of cells and memory, so the lanes start at
+       77% against the 62% at which A0 routed. The reviewer's cell area per
+       cell was too high, but the fault stands at A0's 0.1616 um2 per cell.
+     - medium
+     - Each level starts at 62% of its own placeable area. The outline is the
+       smallest 2.5:1 outline that holds both lanes, the top's logic, the
+       band and the channels, and the flat figure is reported as the cost of
+       the hierarchy. The outline is fixed from the derivative's own
+       synthesis at its RTL freeze.
+     - The lane's outline at 62.0% of its core and the floorplan check
+       (second lane run). The top's and the flat utilization reports, and
+       the die area goal that joins the top's limits at freeze, have not run
+       yet.
