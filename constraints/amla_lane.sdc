@@ -62,51 +62,49 @@ proc budget_outputs {clock delay ports args} {
 
 # Group the ports
 set triangle_inputs [get_ports {tri_valid tri_last tri_tag[*] tri_id[*] tri_data[*]}]
-set triangle_outputs [get_ports tri_ready]
+set triangle_outputs [get_ports {tri_ready tri_room[*]}]
+set claim_inputs [get_ports claim_busy]
+set armed_inputs [get_ports descriptor_armed]
 set lookup_outputs [get_ports {descriptor_tag[*]}]
-set lookup_inputs [get_ports {descriptor_armed descriptor_exponent[*] descriptor_origin[*] descriptor_node_base[*] descriptor_prim_base[*] claim_busy}]
-set claim_outputs [get_ports claim_start]
+set lookup_inputs [get_ports {descriptor_exponent[*] descriptor_origin[*] descriptor_node_base[*] descriptor_prim_base[*]}]
 set head_valid_outputs [get_ports head_valid]
 set head_outputs [get_ports {head_address[*] head_data[*] head_build_last head_count[*]}]
 set head_inputs [get_ports head_take]
 set event_inputs [get_ports {port_done port_done_count[*]}]
 set event_outputs [get_ports {done_valid done_tag[*] done_count[*] error_valid error_tag[*] error_kind[*] stale_busy}]
 set reset_inputs [get_ports {reset axi_clear}]
-set quiet_inputs [get_ports quiet]
-set pending_inputs [get_ports axi_pending]
-
-# Scan ports
-# The chains end at the lane's own scan ports once the RTL has them, so
-# their absence is not an error here.
-set scan_inputs [concat [get_ports scan_en] [get_ports -quiet {scan_in[*]}]]
-set scan_outputs [get_ports -quiet {scan_out[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "shift"} {
 
     # Budget every port in shift
-    budget_inputs $core 3000 [concat $triangle_inputs $lookup_inputs $head_inputs $event_inputs \
-        $reset_inputs $quiet_inputs $pending_inputs $scan_inputs]
-    budget_outputs $core 3000 [concat $triangle_outputs $lookup_outputs $claim_outputs \
-        $head_valid_outputs $head_outputs $event_outputs]
-    if {[llength $scan_outputs]} {
-        budget_outputs $core 3000 $scan_outputs
-    }
+    budget_inputs $core 3000 [concat $triangle_inputs $claim_inputs $armed_inputs $lookup_inputs $head_inputs \
+        $event_inputs $reset_inputs $scan_inputs]
+    budget_outputs $core 3000 [concat $triangle_outputs $lookup_outputs $head_valid_outputs $head_outputs \
+        $event_outputs $scan_outputs]
 
 } else {
 
-    # Budget the triangle ports
-    # Inputs come from the top's port registers in the north band, and
-    # tri_ready goes to the block's pin with the block's own 285 ps outside.
-    budget_inputs $core 200 $triangle_inputs
-    budget_outputs $core 400 $triangle_outputs
+    # Budget the triangle port
+    # The beats come from the top's port registers in the north band, about
+    # 15 um above the lane pins, and tri_ready and tri_room go to the top's
+    # ready register there.
+    budget_inputs $core 100 $triangle_inputs
+    budget_outputs $core 100 $triangle_outputs
+
+    # Budget the claim that comes with a first triangle
+    # The top claims the tag at its port registers, and lane 1's claim waits
+    # for lane 0's on the same tag, so the top keeps most of the cycle.
+    budget_inputs $core 500 $claim_inputs
+    budget_inputs $core 300 $armed_inputs
 
     # Budget the descriptor lookup
-    # descriptor_tag leaves the lane, selects a descriptor and a claim in the
-    # top, and the answer comes back in the same cycle. The lane keeps 154 ps
-    # out and 334 ps in, and the top 206 ps between.
+    # descriptor_tag leaves the lane, selects a descriptor in the top, and
+    # the answer comes back in the same cycle. The lane keeps 154 ps out and
+    # 334 ps in, and the top 206 ps between.
     budget_outputs $core 540 $lookup_outputs
     budget_inputs $core 360 $lookup_inputs
-    budget_outputs $core 120 $claim_outputs
 
     # Budget the output queue pop
     # head_valid reaches the arbiter's grant, and head_take comes back to the
@@ -122,14 +120,10 @@ if {$mode eq "shift"} {
 
     # Budget the resets
     budget_inputs $core 200 $reset_inputs
-    budget_inputs $core 390 $quiet_inputs
-    budget_inputs $core 220 $pending_inputs
 
     # Budget the scan ports
     budget_inputs $core 285 $scan_inputs
-    if {[llength $scan_outputs]} {
-        budget_outputs $core 285 $scan_outputs
-    }
+    budget_outputs $core 285 $scan_outputs
 }
 
 if {$mode eq "layout"} {

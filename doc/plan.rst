@@ -539,8 +539,9 @@ the two-lane top, lane 0 in R0 in the west and lane 1 in MY in the east. The
 lane is closed under the B0 rules from the start: 20 ps of setup and 10 ps
 of hold uncertainty, 100 ps of signal transition and 80 ps of clock
 transition. Its flow is in ``flow/lane/`` and builds under ``build/lane/``
-(``make lane-synth`` to ``make lane-route``). ``LANE_FILES`` names its RTL
-file list, ``rtl/files.f`` unless a patched copy is given.
+(``make lane-synth`` to ``make lane-route``). Its RTL is the derivative's
+copy, which ``make dual-rtl`` writes to ``build/dual/rtl/`` and which the
+lane's synthesis makes first (``LANE_FILES`` names its file list).
 
 Lane outline
 ~~~~~~~~~~~~
@@ -641,82 +642,111 @@ two free sites on either side.
 Lane pins
 ~~~~~~~~~
 
+The pins follow the lane port table of the derivative's RTL (its own
+README in ``rtl/dual``): 504 inputs and 589 outputs besides ``clk``.
+
 =============  ========================================================  =====  ============
 Edge           Group, in order                                           Pins   Layer
 =============  ========================================================  =====  ============
-North, outer   ``tri_valid``, ``tri_ready``, ``tri_last``, ``tri_tag``,  326    M5
-104 um         ``tri_id``, ``tri_data``, from the outer edge
+North, outer   ``tri_valid``, ``tri_ready``, ``tri_room``, ``tri_last``, 328    M5
+104 um         ``tri_tag``, ``tri_id``, ``tri_data``, from the outer
+               edge
 Inner (east)   ``clk`` at mid-height                                     1      M4
-Inner (east)   ``head_*``, then ``reset``, ``quiet``, ``axi_clear``,     768    M4 and M6
-               ``axi_pending``, ``scan_en``, then ``descriptor_*`` and
-               ``claim_*``, then the events (``port_done*``,
-               ``done_*``, ``error_*``, ``stale_busy``), then
-               ``scan_in`` and ``scan_out``, from the north down
+Inner (east)   ``descriptor_armed`` and ``claim_busy``, then ``head_*``, 765    M4 and M6
+               then ``reset``, ``axi_clear``, ``scan_en``, then
+               ``descriptor_tag`` and the looked-up ``descriptor_*``,
+               then the events (``port_done*``, ``done_*``,
+               ``error_*``, ``stale_busy``), then ``scan_in`` and
+               ``scan_out``, from the north down
 =============  ========================================================  =====  ============
 
 The triangle pins take the outer 104 um of the north edge, about the width
 of the triangle slot above them in the top (326 of the top's 1,198 north
-pins over about 384 um). They stand on M5 tracks alone, 0.319 um apart, so
-that both copies are on the top's tracks. Every other pin is on the inner
-edge on the horizontal layers, whose positions mirroring keeps, 0.163 um
-apart. The head pins face the node arbiter under the top's node pins, and
-the lookup and event pins face the register block, claims and event
-collector south of it. ``clk`` stands halfway up the inner edge, so that
-the top's trunk reaches both copies alike.
+pins over about 384 um). They stand on M5 tracks alone, 0.317 um apart, so
+that both copies are on the top's tracks. ``tri_ready`` and ``tri_room``
+stand among them, because both go to the top's ready register in the north
+band. Every other pin is on the inner edge on the horizontal layers, whose
+positions mirroring keeps. The armed bit and the claim come with a first
+triangle from the top's port registers, so they stand at the north end of
+the inner edge, next to the band. The head pins face the node arbiter under
+the top's node pins, and the lookup and event pins face the register block
+and event collector south of it. ``clk`` stands halfway up the inner edge,
+so that the top's trunk reaches both copies alike.
 
 Lane scan
 ~~~~~~~~~
 
 The lane's flip-flops are swapped for ``SDFHx1`` after the floorplan and
 stitched by location after the first global placement into seven chains of
-1,960 or 1,961 flip-flops on ``clk``. Seven chains in each lane and two in
+2,064 or 2,065 flip-flops on ``clk``. Seven chains in each lane and two in
 the top (one for each clock) make the block's 16. The chains end at the
-lane's ``scan_in[6:0]`` and ``scan_out[6:0]``. The current RTL of the lane
-has no scan ports yet, so the floorplan adds them when the netlist has none.
-A netlist that declares them keeps its own count, and the stitching follows
-it.
+lane's own ports ``scan_in[6:0]`` and ``scan_out[6:0]``, which the RTL
+declares with ``scan_out`` tied low, and ``scan_en`` drives the lane clock
+gate's test enable and every scan enable. The floorplan stops if the
+netlist does not have seven of each, and the stitching replaces each tie of
+``scan_out`` with the end of its chain.
 
-Lane port budgets, first estimate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lane port budgets
+~~~~~~~~~~~~~~~~~
 
 Every lane port connects to a register of the top through a few gates, and
 each budget counts from the mean clock arrival at the lane's registers, as
 the block's own budgets do. A budget is the delay outside the lane: an
 input delay is the top's part of the path up to the lane pin, and an
-output delay the top's part after it. The lane then has the period less
-20 ps of setup uncertainty less the budget. The top's parts are estimated
-with 50 ps from clock to output of a top register, 25 ps a gate and
-0.5 ps/um of buffered wire at the slow corner, from the top floorplan of the
-architecture (a north band of 15 um, a middle region of 20 um, lanes of
-about 178 by 127 um).
+output delay the top's part after it, setup included. The lane then has
+the period less 20 ps of setup uncertainty less the budget. The top's parts
+are estimated with 50 ps from clock to output of a top register, 25 ps a
+gate, 25 ps of setup at a top register and 0.5 ps/um of buffered wire at the
+slow corner, and 10 ps for the balance between the top's registers and the
+lane's, which is what the 30 ps over both levels leaves beside the lane's
+own 20 ps. Wire lengths are those of the top floorplan of the architecture
+(a north band of 15 um, a middle region of 20 um, lanes of about 178 by
+132 um).
 
-========================================  =========  ======  =======================================
-Ports                                     Direction  Budget  Top's part
-========================================  =========  ======  =======================================
-``tri_*``                                 in         200 ps  port register in the band and up to
-                                                             180 um of wire where slot 1 is reversed
-``tri_ready``                             out        400 ps  the block's 285 ps outside, with 115 ps
-                                                             of band wire and output buffer
-``descriptor_tag``                        out        540 ps  lookup round trip, below
-``descriptor_*``, ``claim_busy``          in         360 ps  lookup round trip, below
-``claim_start``                           out        120 ps  tag decode and claim register, 40 um
-``head_valid``                            out        544 ps  pop round trip, below
-``head_take``                             in         300 ps  pop round trip, below
-``head_address``, ``head_data``,          out        250 ps  about 100 um to the node output stage,
-``head_build_last``, ``head_count``                          grant mux, skid mux and setup
-``port_done``, ``port_done_count``        in         150 ps  arbiter register and one gate
-``done_*``, ``error_*``, ``stale_busy``   out        200 ps  event collector's tag decode and
-                                                             count mux, and setup
-``reset``, ``axi_clear``                  in         200 ps  reset pipeline register and its tree
-                                                             to both lanes
-``quiet``                                 in         390 ps  285 ps at ``rst_n`` and 105 ps of
-                                                             buffer, gate and wire
-``axi_pending``                           in         220 ps  two gates after the register clock's
-                                                             pipeline, and 25 ps more for the
-                                                             inter-clock uncertainty
-``scan_en``, ``scan_in``, ``scan_out``    both       285 ps  as the block's ports
-Every port in ``shift``                   both       3.0 ns  as the block's ports
-========================================  =========  ======  =======================================
+=========================================  =========  ======  ==========================================
+Ports                                      Direction  Budget  Top's part
+=========================================  =========  ======  ==========================================
+``tri_valid``, ``tri_last``, ``tri_tag``,  in         100 ps  port register, one buffer and 15 um of
+``tri_id``, ``tri_data``                                      band wire (83 ps), and the balance
+``tri_ready``, ``tri_room``                out        100 ps  15 um of band wire, two gates of the
+                                                              ready logic and setup (83 ps), and the
+                                                              balance
+``claim_busy``                             in         500 ps  the claim, below
+``descriptor_armed``                       in         300 ps  the tag register, 190 um to the claims,
+                                                              the armed-bit select (four gates) and
+                                                              20 um to the pin (255 ps), and the
+                                                              balance
+``descriptor_tag``                         out        540 ps  lookup round trip, below
+``descriptor_exponent``,                   in         360 ps  lookup round trip, below
+``descriptor_origin``,
+``descriptor_node_base``,
+``descriptor_prim_base``
+``head_valid``                             out        544 ps  pop round trip, below
+``head_take``                              in         300 ps  pop round trip, below
+``head_address``, ``head_data``,           out        250 ps  about 100 um to the node output stage,
+``head_build_last``, ``head_count``                           grant mux, skid mux and setup
+``port_done``, ``port_done_count``         in         150 ps  arbiter register and one gate
+``done_*``, ``error_*``, ``stale_busy``    out        200 ps  event collector's tag decode and count
+                                                              mux, and setup
+``reset``, ``axi_clear``                   in         200 ps  reset pipeline register and its tree to
+                                                              both lanes
+``scan_en``, ``scan_in``, ``scan_out``     both       285 ps  as the block's ports
+Every port in ``shift``                    both       3.0 ns  as the block's ports
+=========================================  =========  ======  ==========================================
+
+The top places each triangle port register straight above its lane pin.
+Lane 1's reversed bus then lies between the block's pins and those
+registers, within the 409 ps that the block's own 285 ps leave, and not on
+the lane's side of the register.
+
+The claim is the deepest path of the top. Lane 1's claim waits for lane 0's
+on the same tag, and the boundary check's synthesis shows 13 cells from the
+port registers of both slots to lane 1's pin. Its budget leaves the lane
+194 ps: up to about 130 um from the north end of the inner edge to the
+port register (65 ps), two cells and setup (75 ps), and 54 ps of margin. The
+top then has 500 ps: its claim register (50 ps), up to 190 um from each
+slot's port register to the claims (95 ps), 20 um to the pin and the
+balance (20 ps), and 335 ps for the 13 cells of logic at 25 ps each.
 
 Two paths leave the lane and come back in the same cycle, so their budgets
 are split three ways, and each side gets less than a plain port.
@@ -730,22 +760,18 @@ Output queue pop       150 ps       150 ps      394 ps       out 694 - 150 = 544
                                                              in 150 + 150 = 300 ps
 =====================  ===========  ==========  ===========  ============================
 
-The lookup's lane parts are the tag register to the inner edge (up to
-about 100 um, 154 ps with clock to output) and, coming back, the armed bit
-through the drop decision, the buffer count and the ready logic into
-``tri_ready`` (about ten gates and 100 um of wire, 334 ps). The top's part
-is 20 um of wire each way, the tag's fanout to 130 mux columns (40 ps) and
-the 8-to-1 mux of the register block (70 ps), with derate. The pop's lane
-parts are the queue count and its OR gate to the pin (150 ps) and
-``head_take`` into the queue pointers (394 ps, which leaves room), and the
-top's part is the arbiter's grant and take logic and 40 um of wire.
+The lookup's lane parts are the port register's tag to the inner edge (up
+to about 170 um, 154 ps with clock to output) and, coming back, the
+descriptor into the lane's copy, the quantizer's chunk registers and the
+builder contexts. The top's part is 20 um of wire each way, the tag's
+fanout to 130 mux columns (40 ps) and the 8-to-1 mux of the register block
+(70 ps), with derate. The pop's lane parts are the queue count and its OR
+gate to the pin (150 ps) and ``head_take`` into the queue pointers (394 ps,
+which leaves room), and the top's part is the arbiter's grant and take
+logic and 40 um of wire.
 
-The current lane RTL has three paths that these budgets time only in part.
-``claim_start`` is formed from the input ``descriptor_armed``, and
-``done_valid`` and ``done_count`` from ``port_done`` and
-``port_done_count``, so each crosses the lane from input to output in the
-same cycle: 694 - 360 - 120 = 214 ps and 694 - 150 - 200 = 344 ps. Lane 0's
-``claim_start`` also reaches lane 1's ``claim_busy`` through the claims in
-the same cycle, which no split of one cycle can hold. The boundary
-registers of the derivative's RTL remove these paths, and the budgets are
-set again from the top's floorplan once its wire lengths are known.
+The derivative's boundary registers leave no path from a lane input to a
+lane output, and the armed bit and the claim reach only the lane's port
+queue and room count, so no other budget is split. The sign-off
+configuration holds each group to its budget, and the top's flat timing
+holds each pair of budgets to the path's whole slack.

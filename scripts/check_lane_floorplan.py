@@ -7,7 +7,7 @@ import sys
 
 from check_floorplan import Checks, Layout, bus_bits, read_config, read_lefs, utilization
 
-TRIANGLE_FIELDS = ("valid", "ready", "last", "tag", "id", "data")
+TRIANGLE_FIELDS = ("valid", "ready", "room", "last", "tag", "id", "data")
 STRAP_HALF_PITCH = 2.7
 SITE = 0.054
 M5_OFFSET = 0.012

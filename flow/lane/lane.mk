@@ -1,10 +1,10 @@
 # Lane level of the dual-lane derivative
 
 # The lane is hardened once and placed twice in the two-lane top. Its RTL
-# file list is a variable, so that a patched copy of the RTL can stand in
-# for rtl/files.f.
+# is the derivative's copy, the released RTL with the patches of rtl/dual,
+# so synthesis waits for make dual-rtl to write that copy and its file list.
 LANE_TOP := amla_lane
-LANE_FILES ?= rtl/files.f
+LANE_FILES ?= $(BUILD)/dual/rtl/files.f
 LANE_SDC := constraints/amla_lane.sdc
 LANE_RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' $(LANE_FILES) 2>/dev/null)
 LANE_THREADS := 8
@@ -20,7 +20,7 @@ LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
 # Synthesis
 lane-synth: $(LANE_NETLIST)
 
-$(LANE_SYNTH_DIR)/inputs.sha256: FORCE
+$(LANE_SYNTH_DIR)/inputs.sha256: $(LANE_FILES) FORCE
 	$(call stamp,$(LANE_FILES) $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY),$(SYNTH_VERSION))
 
 $(LANE_NETLIST): $(LANE_SYNTH_DIR)/inputs.sha256
@@ -58,7 +58,7 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 $(LANE_LAYOUT_WORK)/floorplan.sha256: $(LANE_NETLIST) FORCE
 	$(call stamp,$(LANE_NETLIST) $(LANE_SDC) $(LANE_SETTINGS) \
-	    $(addprefix $(LANE_LAYOUT_DIR)/,pins.tcl scan_ports.tcl macros.tcl) \
+	    $(addprefix $(LANE_LAYOUT_DIR)/,pins.tcl macros.tcl) \
 	    $(addprefix flow/,outline.tcl scan_swap.tcl pdn.tcl),$(PLACE_ROUTE_VERSION))
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_LAYOUT_WORK)/floorplan.sha256
@@ -108,18 +108,35 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_LAYOUT_WORK)/grt.sha256
 	$(LANE_FLOW) do-5_1_grt
 	@cat $(LANE_REPORTS)/5_1_grt_timing.txt
 
-# Detailed route, fill and the routed report
-lane-route: $(LANE_LAYOUT_WORK)/final.def
+# Detailed route, fill, the routed report, the GDS and the parasitics
+# Sign-off reads the DEF and the GDS at the paths that its [files] table
+# names. ASAP7 has one extraction rule set, so one SPEF serves both corners.
+LANE_ODB = $(LANE_RESULTS)/6_final.odb
+LANE_DEF = $(LANE_LAYOUT_WORK)/final.def
+LANE_GDS = $(LANE_LAYOUT_WORK)/final.gds
+LANE_SPEF = $(LANE_LAYOUT_WORK)/final.spef
+LANE_FINAL_NETLIST = $(LANE_RESULTS)/6_final.v
+
+lane-route: $(LANE_GDS) $(LANE_SPEF)
 
 $(LANE_LAYOUT_WORK)/route.sha256: $(LANE_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(LANE_RESULTS)/5_1_grt.odb $(LANE_SETTINGS) \
 	    $(addprefix flow/,detail_route.mk detail_route_start.tcl report_final.tcl report_timing.tcl), \
 	    $(PLACE_ROUTE_VERSION))
 
-$(LANE_LAYOUT_WORK)/final.def: $(LANE_LAYOUT_WORK)/route.sha256
+$(LANE_GDS): $(LANE_LAYOUT_WORK)/route.sha256
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(LANE_FLOW) do-gds
 	$(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
-	cp $(LANE_RESULTS)/6_final.def $@
+	cp $(LANE_RESULTS)/6_final.def $(LANE_DEF)
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+$(LANE_DEF): $(LANE_GDS)
+
+$(LANE_SPEF): $(LANE_GDS) scripts/extract_parasitics.tcl
+	LAYOUT_ODB=$(LANE_ODB) LAYOUT_SPEF=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(LANE_THREADS) scripts/extract_parasitics.tcl \
+	    > $(LANE_LAYOUT_WORK)/final_spef.log 2>&1 || { tail -n 20 $(LANE_LAYOUT_WORK)/final_spef.log; exit 1; }
 
 # Pictures of the placed lane and its congestion, drawn by OpenROAD
 lane-picture: $(LANE_RESULTS)/3_place.odb scripts/layout_image.tcl
@@ -145,10 +162,10 @@ lane-check-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 	    --config $(LANE_LAYOUT_DIR)/config.mk --lef $(LAYOUT_LEFS)
 
 # Equivalence of the lane netlist
-# The lane has one clock, and its scan outputs are proved only once the RTL
-# declares them.
+# The lane has one clock. Its RTL ties scan_out low and the layout drives it
+# from the chains, so the proofs leave scan_out out.
 LANE_EQUIVALENCE_DIR := $(LANE_BUILD)/equivalence
-LANE_SCAN_OUTPUTS = $(if $(shell grep -l 'scan_out' $(LANE_NETLIST) 2>/dev/null),scan_out)
+LANE_SCAN_OUTPUTS := scan_out
 
 lane-equivalence: $(LANE_EQUIVALENCE_DIR)/passed
 
@@ -176,3 +193,4 @@ lane-scan-sim: $(LANE_SCAN_DIR)/3_place.v
 	python3 scripts/scan_sim.py --netlist $< --chains $(LANE_RESULTS)/scan_chains.txt \
 	    --work $(LANE_SCAN_DIR)/run --simulator "$(SIMULATE_GATES)" --chain-count $(LANE_SCAN_CHAIN_COUNT) \
 	    --bench tests/scan/amla_lane_scan_tb.sv --bench-top amla_lane_scan_tb
+

@@ -1,7 +1,5 @@
 # Lane pin placement
 
-source $::env(LANE_LAYOUT_DIR)/scan_ports.tcl
-
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -97,7 +95,7 @@ proc place_edge { edge ports start end layers } {
 # North edge, triangle slot order from the outer edge
 # The mirrored copy in the east of the top reverses the order, which the
 # top's north band undoes. M5 alone keeps both copies on the top's tracks.
-set triangle_ports [ports_of {tri_valid tri_ready tri_last tri_tag tri_id tri_data}]
+set triangle_ports [ports_of {tri_valid tri_ready tri_room tri_last tri_tag tri_id tri_data}]
 set triangle_end [expr { $core_x0 + $::env(LANE_TRIANGLE_PIN_SPAN) }]
 set pitch [place_edge north $triangle_ports $core_x0 $triangle_end {M5}]
 puts [format "Pins: %d triangle pins on the north edge over %.1f um, %.3f um apart, on M5" \
@@ -111,14 +109,16 @@ place_pin -pin_name clk -layer M4 -location [list $die_x1 [snap_to_track M4 $mid
 puts [format "Pins: clk on the inner edge at %.2f um" $middle]
 
 # Inner edge from the north down
-# The output queue head faces the node arbiter, which stands under the
-# node pins of the top. The lookup, claim and event pins face the register
-# block, claims and event collector south of it.
+# The armed bit and the claim come with a first triangle from the top's
+# port registers in the north band, so they stand at the north end. The
+# output queue head faces the node arbiter, which stands under the node pins
+# of the top. The lookup and event pins face the register block and the
+# event collector south of it.
 set inner_groups {
+  claim {descriptor_armed claim_busy}
   head {head_valid head_take head_build_last head_count head_address head_data}
-  control {reset quiet axi_clear axi_pending scan_en}
-  lookup {descriptor_tag descriptor_armed claim_busy claim_start descriptor_exponent
-          descriptor_origin descriptor_node_base descriptor_prim_base}
+  control {reset axi_clear scan_en}
+  lookup {descriptor_tag descriptor_exponent descriptor_origin descriptor_node_base descriptor_prim_base}
   event {port_done port_done_count done_valid done_tag done_count error_valid error_tag
          error_kind stale_busy}
   scan {scan_in scan_out}
@@ -129,6 +129,15 @@ dict for {group names} $inner_groups {
 }
 set pitch [place_edge east [lreverse $inner_ports] $core_y0 $core_y1 {M4 M6}]
 puts [format "Pins: %d on the inner edge, %.3f um apart, on M4 and M6" [llength $inner_ports] $pitch]
+
+# Check the scan ports against the chain count
+# The chains end at the lane's own scan_in and scan_out, which the RTL
+# declares, so a netlist with another count would not match the plan.
+set chains [llength [ports_named scan_in]]
+if { $chains != $::env(LANE_SCAN_CHAINS) || [llength [ports_named scan_out]] != $chains } {
+  utl::error FLW 603 "Pins: the netlist has $chains scan inputs, the lane plans $::env(LANE_SCAN_CHAINS) chains"
+}
+puts "Pins: $chains scan chains in the netlist"
 
 # Every port must have a side
 set unplaced {}

@@ -21,7 +21,12 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 # Setup by where paths start
 # The layout constraints leave scan_en free, while the functional mode holds
 # it at 0, so its paths are reported apart from the functional ones.
-set functional_inputs [get_ports {tri_* descriptor_* claim_busy head_take port_done* reset quiet axi_*}]
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { ![string match scan_* [get_name $port]] } {
+    lappend functional_inputs $port
+  }
+}
 foreach {title starts} [list "registers" [all_registers -clock_pins] "functional inputs" $functional_inputs \
                           "scan enable" [get_ports scan_en]] {
   puts $title
