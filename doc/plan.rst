@@ -552,28 +552,31 @@ memories fill 62% of it, with every flip-flop counted as ``SDFHx1``.
 ============================  ====================================
 Item                          Value
 ============================  ====================================
-Synthesized cells             64,339 and 9 memories
-Flip-flops                    13,725, each counted as ``SDFHx1``
-Cell area, scan netlist       10,314.4 um2
+Synthesized cells             68,320 and 9 memories
+Flip-flops                    14,450, each counted as ``SDFHx1``
+Cell area, scan netlist       10,798.9 um2
 Memories                      3,285.6 um2
-Core area at 62%              21,935.5 um2
+Core area at 62%              22,716.9 um2
 ============================  ====================================
 
 The shape comes from the top. The two lanes stand side by side with a
 middle region of about 20 um between them, under a north band of 15 um and
 over a south channel of 5 um, and the top is 2.5:1. With a lane core of
-width w and height h, ``2 w + 29 = 2.5 (h + 27)`` and ``w h = 21,935.5``
-give a core of about 175 by 125 um.
+width w and height h, ``2 w + 29 = 2.5 (h + 27)`` and ``w h = 22,716.9``
+give a core of about 178 by 127 um.
 
 The width is then fixed by the grids that the two copies share with the
-top. You can check each rule on ``2_floorplan.def``.
+top, and the height by the area. You can check each rule on
+``2_floorplan.def``.
 
 * The M9 straps follow the A0 grid: 1.2 um wide, a VDD and a VSS strap
   every 5.4 um, the first centre 1.35 um inside the core. They are
   symmetric about the lane's vertical centre line exactly when the core
   width is an odd multiple of 2.7 um, because the centre line then falls on
   a strap centre and mirroring maps every strap onto one of its own net.
-  The core is 65 x 2.7 = 175.5 um wide.
+  The core is 65 x 2.7 = 175.5 um wide, the odd multiple nearest to
+  178 um. The next one, 180.9 um, is further from it and would move both
+  copies in the top.
 * Mirroring moves a pin at x in a lane of width W placed at X to
   X + W - x. The lane's M5 tracks lie at 0.012 + 0.048 j, like the top's, so
   the R0 copy needs X0 = 0 (mod 0.048) and the MY copy X1 + W = 0.024
@@ -591,6 +594,9 @@ With that width, X1 + W = 0.024 (mod 0.048) holds exactly when X1 = 0
 multiple of 5.4 and 0.048 um) east of lane 0, which also keeps it on the
 site grid.
 
+The core height is the whole number of 0.27 um rows that brings the core
+nearest 62% without passing it: 480 rows, 129.6 um.
+
 The same rules bind the top. The lane's first strap centre is 2.484 um
 from its edge, which is 0.012 (mod 0.024), so the top's strap centres must
 be 0.012 (mod 0.024) as well. The A0 grid puts them 1.35 um inside the
@@ -601,11 +607,11 @@ A0 margin of 40 sites (2.16 um) does not meet that, and 41 sites
 ============================  ==========================================
 Item                          Value
 ============================  ==========================================
-Die                           177.768 x 127.170 um, 22,606.8 um2
-Core                          175.500 x 125.010 um, 21,939.3 um2
+Die                           177.768 x 131.760 um, 23,422.7 um2
+Core                          175.500 x 129.600 um, 22,744.8 um2
 Margins                       1.134 um (21 sites) west and east,
                               1.080 um (4 rows) south and north
-Utilization at the outline    61.99% of the core
+Utilization at the outline    61.92% of the core
 M9 straps                     VSS 33, VDD 32, symmetric, VSS on the
                               centre line at 88.884 um
 ============================  ==========================================
