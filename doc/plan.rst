@@ -776,6 +776,14 @@ gate to the pin (150 ps) and ``head_take`` into the queue pointers (394 ps,
 which leaves room), and the top's part is the arbiter's grant and take
 logic and 40 um of wire.
 
+The 5% derates of sign-off make a register's late clock arrival about
+24 ps later than the early arrival at the register that the budgets count
+from, less the common part of the tree, and that comes out of the lane's
+150 and 154 ps. The five registers that launch ``descriptor_tag`` and
+``head_valid`` are therefore the strongest scan flip-flop, ``SDFHx4``,
+which the layout sets after the chains are stitched, because the repair
+sizes no register.
+
 The derivative's boundary registers leave no path from a lane input to a
 lane output, and the armed bit and the claim reach only the lane's port
 queue and room count, so no other budget is split. The sign-off

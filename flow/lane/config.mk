@@ -87,6 +87,8 @@ export POST_GLOBAL_PLACE_TCL         = $(LANE_LAYOUT_DIR)/global_place_done.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(LAYOUT_DIR)/sorter_padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(LAYOUT_DIR)/sorter_padding.tcl
 export PLACE_DENSITY                 = 0.68
+export LANE_ROUND_TRIP_OUTPUTS       = descriptor_tag* head_valid
+export LANE_LAUNCH_FLOP_MASTER       = SDFHx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
