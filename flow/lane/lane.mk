@@ -15,7 +15,8 @@ LANE_SYNTH_DIR := $(LANE_BUILD)/synth
 LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
 
 .PHONY: lane-synth lane-report-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-picture \
-        lane-clock-report lane-hold-report lane-check-floorplan lane-equivalence lane-scan-sim
+        lane-clock-report lane-hold-report lane-check-floorplan lane-equivalence lane-scan-sim lane-views \
+        lane-signoff
 
 # Synthesis
 lane-synth: $(LANE_NETLIST)
@@ -194,3 +195,45 @@ lane-scan-sim: $(LANE_SCAN_DIR)/3_place.v
 	    --work $(LANE_SCAN_DIR)/run --simulator "$(SIMULATE_GATES)" --chain-count $(LANE_SCAN_CHAIN_COUNT) \
 	    --bench tests/scan/amla_lane_scan_tb.sv --bench-top amla_lane_scan_tb
 
+# Hand-off views of the routed lane for the top
+# The abstract blocks M1 to M8 over the die and M9 between the supply
+# straps, which are the lane's supply pins. Each corner's timing view is
+# written in a session of its own, from the constraints without their
+# driving cells, so that the top counts its clock driver once.
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_VIEW_MODE := func
+LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/$(LANE_TOP),.lef _ss.lib _ff.lib)
+LANE_HANDOFF := handoff/lane
+
+lane-views: $(addprefix $(LANE_HANDOFF)/,$(notdir $(LANE_VIEW_FILES)))
+
+$(LANE_VIEWS)/views.sha256: $(LANE_SPEF) FORCE
+	$(call stamp,$(LANE_ODB) $(LANE_SPEF) $(LANE_SDC) $(HANDOFF_VIEW_SCRIPTS) scripts/open_strap_columns.py \
+	    $(HANDOFF_LIBERTY_ss) $(HANDOFF_LIBERTY_ff),$(PLACE_ROUTE_VERSION) $(LANE_VIEW_MODE))
+
+$(LANE_VIEWS)/$(LANE_TOP)_model.sdc: $(LANE_VIEWS)/views.sha256
+	python3 scripts/model_sdc.py --sdc $(LANE_SDC) --out $@
+
+$(LANE_VIEWS)/$(LANE_TOP)_%.lib: $(LANE_VIEWS)/views.sha256 $(LANE_VIEWS)/$(LANE_TOP)_model.sdc
+	mkdir -p $(@D)/logs
+	VIEW_ODB=$(LANE_ODB) VIEW_SPEF=$(LANE_SPEF) VIEW_SDC=$(LANE_VIEWS)/$(LANE_TOP)_model.sdc \
+	    VIEW_LIBERTY="$(HANDOFF_LIBERTY_$*)" VIEW_LIBRARY=$(LANE_TOP)_$* VIEW_REVISION=lane \
+	    VIEW_OUT=$@ SIGNOFF_MODE=$(LANE_VIEW_MODE) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_timing_view.tcl 2>&1 | tee $(@D)/logs/$*.log
+
+$(LANE_VIEWS)/$(LANE_TOP).lef: $(LANE_VIEWS)/views.sha256
+	mkdir -p $(@D)/logs
+	VIEW_ODB=$(LANE_ODB) VIEW_REVISION=lane VIEW_OUT=$(@D)/$(LANE_TOP)_blocked.lef \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_abstract.tcl 2>&1 | tee $(@D)/logs/lef.log
+	python3 scripts/open_strap_columns.py --lef $(@D)/$(LANE_TOP)_blocked.lef --out $@ --layer M9
+
+$(addprefix $(LANE_HANDOFF)/,$(notdir $(LANE_VIEW_FILES))): $(LANE_HANDOFF)/%: $(LANE_VIEWS)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Whole sign-off of the lane
+# It reads the routed DEF and GDS and the views, so the views come first.
+LANE_SIGNOFF_ARGS ?=
+
+lane-signoff: lane-route lane-views
+	signoff run signoff/$(LANE_TOP).toml $(LANE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane
