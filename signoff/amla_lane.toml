@@ -4,8 +4,161 @@ design = "designs/amla_lane.json"
 patience = 3
 
 # Layout
-# The lane's [files], its [[mode]] constraints and the port budgets of
-# every lane port ([[timing.port]]) are added with the lane's layout.
+[files]
+synth = "build/lane/synth/amla_lane.v"
+def = "build/lane/flow/final.def"
+gds = "build/lane/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amla_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amla_lane.sdc"]
+
+# Port budgets in functional mode
+# The lane's limits leave them to this file. Each counts from the mean clock
+# arrival at the lane's registers and is the top's part of the path, as the
+# plan derives it (section Lane port budgets). The least of them stands for
+# every port, and each group is held to its own.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Triangle beats from the top's port registers
+[[timing.port]]
+name = ["tri_valid", "tri_last", "tri_tag*", "tri_id*", "tri_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Ready and room to the top's ready register
+[[timing.port]]
+name = ["tri_ready", "tri_room*"]
+modes = ["func"]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Claim of a first triangle
+[[timing.port]]
+name = ["claim_busy"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Armed bit of a first triangle
+[[timing.port]]
+name = ["descriptor_armed"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Descriptor lookup, out
+[[timing.port]]
+name = ["descriptor_tag*"]
+modes = ["func"]
+output_ns = [0.0, 0.540]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Descriptor lookup, back in
+[[timing.port]]
+name = ["descriptor_exponent*", "descriptor_origin*", "descriptor_node_base*", "descriptor_prim_base*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Output queue pop, out
+[[timing.port]]
+name = ["head_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.544]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Output queue pop, back in
+[[timing.port]]
+name = ["head_take"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Output queue head
+[[timing.port]]
+name = ["head_address*", "head_data*", "head_build_last", "head_count*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Build events from the arbiter
+[[timing.port]]
+name = ["port_done", "port_done_count*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Build events to the event collector
+[[timing.port]]
+name = ["done_*", "error_*", "stale_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Resets
+[[timing.port]]
+name = ["reset", "axi_clear"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan ports, as the block's own
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained by location after the first placement, from the lane's own scan ports, whose outputs the RTL ties low"
+
+# Hand-off views, rebuilt by make lane-views
+[[rebuilt]]
+committed = "handoff/lane/amla_lane.lef"
+built = "build/lane/views/amla_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/lane/amla_lane_*.lib"
+built = "build/lane/views/amla_lane_*.lib"
 
 # Memories
 [[macro]]
