@@ -13,7 +13,8 @@ import cell_models
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 16
-SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
+# Every drive strength of the scan flop has the same pins and the same QN polarity
+SCAN_FLOP = re.compile(r"SDFHx[1-4]_ASAP7_75t_S?L")
 CLOCK_GATE = "ICGx1_ASAP7_75t_L"
 SHOWN_ERRORS = 20
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN"}
@@ -59,7 +60,7 @@ def read_chain_list(path, chain_count):
             problems.append(f"chain {chain['index']} gives length {chain['length']} "
                             f"but lists {len(chain['flops'])} flops")
         if chain["inverting"] != (chain["length"] % 2 == 1):
-            problems.append(f"chain {chain['index']} of {chain['length']} SDFHx1 stages "
+            problems.append(f"chain {chain['index']} of {chain['length']} scan flop stages "
                             f"is listed as {'inverting' if chain['inverting'] else 'not inverting'}")
     return chains, problems
 
@@ -95,7 +96,7 @@ def trace_back(net, instances, drivers, aliases):
             return ("undriven net", net), inversions
         name, pin = drivers[net]
         cell, pins = instances[name]
-        if cell == SCAN_FLOP and pin == "QN":
+        if SCAN_FLOP.fullmatch(cell) and pin == "QN":
             return ("flop", name), inversions
         if cell.startswith(("BUF", "HB")):
             net = pins.get("A", "")
@@ -109,7 +110,7 @@ def trace_back(net, instances, drivers, aliases):
 
 def check_structure(chains, instances, drivers, aliases):
     problems = []
-    flops = {name for name, (cell, _) in instances.items() if cell == SCAN_FLOP}
+    flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.fullmatch(cell)}
     listed = {}
     for chain in chains:
         for name in chain["flops"]:
@@ -117,7 +118,7 @@ def check_structure(chains, instances, drivers, aliases):
                 problems.append(f"{name} is listed in chains {listed[name]} and {chain['index']}")
             listed[name] = chain["index"]
     for name in sorted(set(listed) - flops):
-        problems.append(f"{name} of chain {listed[name]} is not a {SCAN_FLOP} in the netlist")
+        problems.append(f"{name} of chain {listed[name]} is not a scan flop in the netlist")
     for name in sorted(flops - set(listed)):
         problems.append(f"{name} is in no chain")
 
@@ -215,7 +216,7 @@ def main():
     say(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops in {arguments.chains}")
     say(f"reading {arguments.netlist}")
     instances, drivers, aliases = read_netlist(arguments.netlist)
-    flops = sum(1 for cell, _ in instances.values() if cell == SCAN_FLOP)
+    flops = sum(1 for cell, _ in instances.values() if SCAN_FLOP.fullmatch(cell))
     say(f"{len(instances)} instances, {flops} scan flops")
     problems += check_structure(chains, instances, drivers, aliases)
     for problem in problems[:20]:
