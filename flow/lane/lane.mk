@@ -16,7 +16,8 @@ LANE_NETLIST := $(LANE_SYNTH_DIR)/$(LANE_TOP).v
 
 .PHONY: lane-synth lane-report-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-picture \
         lane-clock-report lane-hold-report lane-check-floorplan lane-equivalence lane-scan-sim lane-views \
-        lane-signoff
+        lane-checks lane-checks-selftest lane-scan-sim-final lane-scan-sim-selftest lane-equivalence-final \
+        lane-equivalence-selftest lane-own lane-own-selftest lane-signoff
 
 # Synthesis
 lane-synth: $(LANE_NETLIST)
@@ -194,6 +195,93 @@ lane-scan-sim: $(LANE_SCAN_DIR)/3_place.v
 	python3 scripts/scan_sim.py --netlist $< --chains $(LANE_RESULTS)/scan_chains.txt \
 	    --work $(LANE_SCAN_DIR)/run --simulator "$(SIMULATE_GATES)" --chain-count $(LANE_SCAN_CHAIN_COUNT) \
 	    --bench tests/scan/amla_lane_scan_tb.sv --bench-top amla_lane_scan_tb
+
+# Scan shift simulation of the routed lane, and its self-test
+# A copy of the chain list with chain 2's polarity turned must fail.
+lane-scan-sim-final: $(LANE_GDS)
+	python3 scripts/scan_sim.py --netlist $(LANE_FINAL_NETLIST) --chains $(LANE_RESULTS)/scan_chains.txt \
+	    --work $(LANE_SCAN_DIR)/final --simulator "$(SIMULATE_GATES)" --chain-count $(LANE_SCAN_CHAIN_COUNT) \
+	    --bench tests/scan/amla_lane_scan_tb.sv --bench-top amla_lane_scan_tb
+
+lane-scan-sim-selftest: $(LANE_GDS)
+	mkdir -p $(LANE_SCAN_DIR)/selftest
+	sed -E -e '/^chain 2 /{s/ not inverting$$/ turned/; s/ inverting$$/ not inverting/; s/ turned$$/ inverting/}' \
+	    $(LANE_RESULTS)/scan_chains.txt > $(LANE_SCAN_DIR)/selftest/scan_chains.txt
+	if python3 scripts/scan_sim.py --netlist $(LANE_FINAL_NETLIST) --chains $(LANE_SCAN_DIR)/selftest/scan_chains.txt \
+	    --work $(LANE_SCAN_DIR)/selftest/run --simulator "$(SIMULATE_GATES)" --chain-count $(LANE_SCAN_CHAIN_COUNT) \
+	    --bench tests/scan/amla_lane_scan_tb.sv --bench-top amla_lane_scan_tb > $(LANE_SCAN_DIR)/selftest/scan.log 2>&1; then \
+	    tail -n 12 $(LANE_SCAN_DIR)/selftest/scan.log; echo "lane-scan-sim-selftest: the turned chain passed"; exit 1; \
+	fi
+	tail -n 12 $(LANE_SCAN_DIR)/selftest/scan.log
+	grep -q 'chain 2 does not shift as listed' $(LANE_SCAN_DIR)/selftest/scan.log
+	@echo "lane-scan-sim-selftest: the turned chain 2 fails, as it must"
+
+# Equivalence of the routed lane netlist, and its self-test
+# The proof pairs every flip-flop with its RTL register, with scan_en held at
+# 0. The netlist is copied into the job's own folder, because the prover
+# refuses inputs through the build link. In the self-test one inverter of a
+# copy becomes a buffer, which the proof must find unequal (exit 1), not
+# merely leave open.
+LANE_EQUIVALENCE_FINAL_DIR := $(LANE_BUILD)/equivalence-final
+LANE_PROVE_FINAL = $(PROVE) --top $(LANE_TOP) --words $(LANE_SYNTH_DIR)/words.v --liberty $(LIBERTY) \
+    --threads $(LANE_THREADS) --clocks clk --scan-outputs $(LANE_SCAN_OUTPUTS)
+
+lane-equivalence-final: $(LANE_GDS)
+	rm -rf $(LANE_EQUIVALENCE_FINAL_DIR)
+	mkdir -p $(LANE_EQUIVALENCE_FINAL_DIR)/input
+	cp $(LANE_FINAL_NETLIST) $(LANE_EQUIVALENCE_FINAL_DIR)/input/final.v
+	$(LANE_PROVE_FINAL) --netlist $(LANE_EQUIVALENCE_FINAL_DIR)/input/final.v --work $(LANE_EQUIVALENCE_FINAL_DIR)/job \
+	    2>&1 | tee $(LANE_EQUIVALENCE_FINAL_DIR)/equivalence.log
+
+lane-equivalence-selftest: $(LANE_GDS)
+	rm -rf $(LANE_EQUIVALENCE_FINAL_DIR)-selftest
+	mkdir -p $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/input
+	awk '!done && $$1 ~ /^INVx1_ASAP7_75t_S?L$$/ && $$2 !~ /clk|clock|cts/ { print "lane-equivalence-selftest: " $$2 " made a buffer" > "/dev/stderr"; \
+	    sub(/INVx1_ASAP7_75t_S?L/, "BUFx2_ASAP7_75t_L"); done = 1 } { print }' \
+	    $(LANE_FINAL_NETLIST) > $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/input/final.v
+	if $(LANE_PROVE_FINAL) --netlist $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/input/final.v \
+	    --work $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/job > $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log 2>&1; then \
+	    tail -n 5 $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log; echo "lane-equivalence-selftest: the faulty netlist was proved"; exit 1; \
+	fi
+	tail -n 5 $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log
+	grep -q 'paired job failed (exit 1)' $(LANE_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log
+	@echo "lane-equivalence-selftest: the faulty netlist is refused, as it must be"
+
+# Shares, clock tree and utilization of the routed lane, and their self-test
+# The self-test plants one fault at a time in the loaded database and
+# requires the check of that rule to fail.
+LANE_CHECK_FAULT_NAMES := slvt hold utilization slew skew
+LANE_CHECK_NAMES_slvt := SLVT share
+LANE_CHECK_NAMES_hold := hold buffers
+LANE_CHECK_NAMES_utilization := utilization
+LANE_CHECK_NAMES_slew := clock transition
+LANE_CHECK_NAMES_skew := skew at slow
+LANE_CHECKS = LANE_SPEF=$(abspath $(LANE_SPEF)) LANE_CHECK_FAULTS=$(abspath scripts/lane_check_faults.tcl) \
+    $(LANE_FLOW) run RUN_SCRIPT=$(abspath scripts/lane_checks.tcl)
+
+lane-checks: $(LANE_SPEF)
+	LANE_CHECK_REPORT=$(abspath $(LANE_REPORTS)/6_lane_checks.txt) $(LANE_CHECKS) RUN_LOG_NAME_STEM=6_lane_checks
+
+lane-checks-selftest: $(LANE_SPEF)
+	for fault in $(LANE_CHECK_FAULT_NAMES); do \
+	    report=$(abspath $(LANE_REPORTS))/6_lane_checks_$$fault.txt; \
+	    if LANE_CHECK_FAULT=$$fault LANE_CHECK_REPORT=$$report $(LANE_CHECKS) RUN_LOG_NAME_STEM=6_lane_checks_$$fault \
+	        > /dev/null 2>&1; then \
+	        echo "lane-checks-selftest: the $$fault fault passed"; exit 1; \
+	    fi; \
+	done
+	grep -q '^FAIL $(LANE_CHECK_NAMES_slvt):' $(LANE_REPORTS)/6_lane_checks_slvt.txt
+	grep -q '^FAIL $(LANE_CHECK_NAMES_hold):' $(LANE_REPORTS)/6_lane_checks_hold.txt
+	grep -q '^FAIL $(LANE_CHECK_NAMES_utilization):' $(LANE_REPORTS)/6_lane_checks_utilization.txt
+	grep -q '^FAIL $(LANE_CHECK_NAMES_slew):' $(LANE_REPORTS)/6_lane_checks_slew.txt
+	grep -q '^FAIL $(LANE_CHECK_NAMES_skew):' $(LANE_REPORTS)/6_lane_checks_skew.txt
+	grep -h '^FAIL' $(foreach fault,$(LANE_CHECK_FAULT_NAMES),$(LANE_REPORTS)/6_lane_checks_$(fault).txt)
+	@echo "lane-checks-selftest: each planted fault fails its check, as it must"
+
+# Every check of the lane before it is frozen
+lane-own: lane-check-floorplan lane-checks lane-scan-sim-final lane-equivalence-final
+
+lane-own-selftest: lane-checks-selftest lane-scan-sim-selftest lane-equivalence-selftest
 
 # Hand-off views of the routed lane for the top
 # The abstract blocks M1 to M8 over the die and M9 between the supply
