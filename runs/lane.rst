@@ -173,3 +173,139 @@ Open
 * The port budgets are first estimates. They are set again from the top's
   floorplan, and the top's core must start 4k + 1 sites from its die edge
   for both copies' straps and pins to meet its grids.
+
+The derivative's lane (``lane-3``)
+----------------------------------
+
+``lane-3`` is the first run of the lane on the derivative's RTL, the copy
+that ``make dual-rtl`` writes from the released RTL and the patches of
+``rtl/dual`` (RTL of commit ``73a39eb``), with its new ports: the triangle
+port registers in the top, a two-beat skid queue and ``tri_room`` in the
+lane, no ``quiet``, ``claim_start`` or ``axi_pending``, and scan ports of
+its own. The constraints, pins and budgets are those of the plan's sections
+Lane pins and Lane port budgets, and the flow is that of commit
+``cbc7a4b``. Every stage ran with 8 threads.
+
+Synthesis gave 68,320 cells with 14,450 flip-flops, 10,798.9 um2 when every
+flip-flop counts as ``SDFHx1``, so the outline was sized again (plan,
+section Lane outline): the core keeps its 175.5 um width and grows from 463
+to 480 rows. ``make lane-equivalence`` proved the netlist equal to the RTL,
+register by register in 4 s and with free registers in 12 s.
+
+.. code-block:: text
+
+   Outline: die: 177.768 x 131.760 um, 23422.7 um2
+   Outline: core: 175.500 x 129.600 um, 22744.8 um2
+   Outline: utilization: 61.92 %
+   Pins: 328 triangle pins on the north edge over 104.0 um, 0.317 um apart, on M5
+   Pins: 765 on the inner edge, 0.169 um apart, on M4 and M6
+   Pins: 7 scan chains in the netlist
+
+``make lane-check-floorplan`` passed 14 of 14, and placement stitched seven
+chains of 2,064 and 2,065 flip-flops from the lane's own scan ports.
+
+What was judged
+---------------
+
+At placement the worst end was ``descriptor_tag[0]`` at -68.6 ps, and the
+claim's ``skid_busy[0]`` at -30.2 ps. The claim pin stands at the north end
+of the inner edge and its registers 161 um away in the north-west, among
+the port queue that they control, and the repair after the tree bought that
+wire back (+7.2 ps). The lookup output did not come back: after the tree it
+stood at -11.1 ps and ``head_valid`` at -3.1 ps, and -4.6 ps and +2.0 ps at
+global route.
+
+.. code-block:: text
+
+   port_tag[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)    249.4 ^
+   port_tag[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)      70.2   319.7 v
+   ...
+   descriptor_tag[0] (out)                                   390.1 ^
+   reference register clock, early, with CRPR               919.0
+   output external delay                           -540.0    379.0
+   slack (VIOLATED)                                           -11.1
+
+Both are the lane's side of a round trip, 154 and 150 ps. The launching
+register's clock arrives late by 5% and the reference register's early by
+5%, which takes about 24 ps of those shares less the common part of the
+tree, and the scan flop's clock to output takes 70 ps more. The repair does
+not size registers, so the layout now makes the five registers that launch
+``descriptor_tag`` and ``head_valid`` (``port_tag`` and ``queue_used``,
+found by tracing back from the ports) ``SDFHx4`` once the chains are
+stitched. A trial on the global-routed database gave -13.0, -25.4 and
++1.0 ps for ``SDFHx2``, ``SDFHx3`` and ``SDFHx4`` at ``descriptor_tag[0]``.
+Placement was then run again, and the tables below are of that run.
+
+The trial route at placement and the global route each left one gcell edge
+one track over the reserve, with free tracks, over the builder memories at
+(136, 8) um. The congestion map showed the memories and no hot spot in the
+logic, and the placement picture the data flow of ``lane-2``: the quantizer
+under the triangle pins, the sorter on the outer side and around its
+memories, the builder in the middle and the encoder along the inner edge.
+
+Figures
+-------
+
+=========  ==========  ===========  ========  ========  =========  ========  =====  =====  ===========
+Stage      WNS (ps)    TNS (ps)     Hold      Overflow  Cells      Area      Util.  SLVT   Hold bufs
+=========  ==========  ===========  ========  ========  =========  ========  =====  =====  ===========
+placed     -48.6       -1,757.1     --        1 track   81,302     11,832    66.5%  10.7%  --
+tree       +4.8        0            +10.0     --        88,351     12,294    68.5%  9.3%   --
+grt        +12.5       0            +10.0     1 track   89,869     12,476    69.3%  12.7%  --
+routed     +19.6       0            +8.4      --        89,869     12,476    69.3%  12.7%  3.03%
+=========  ==========  ===========  ========  ========  =========  ========  =====  =====  ===========
+
+The hold buffers are 5,529 cells of 378.1 um2. The detailed route ended
+with no violation and set aside the same 176 cut spacings at the two
+``fakeregfile_128x64`` in MY as ``lane-1``. The lane's own tree (396
+buffers) came out as follows on the extracted wires (``make lane-checks``):
+
+.. code-block:: text
+
+   PASS clock transition: worst 64.8 ps at clkbuf_3_0_0_clk/A over 15276 clock pins (at most 80 ps)
+   PASS skew at slow: 14450 registers, insertion 226.9 to 237.6 ps, mean 231.7 ps, skew 10.7 ps (at most 20 ps)
+   PASS skew at fast: 14450 registers, insertion 144.2 to 154.5 ps, mean 148.6 ps, skew 10.3 ps (at most 20 ps)
+
+Every memory clock pin is within 15 ps of the register mean. The worst
+routed setup ends are the claim's ``skid_busy[0]`` (+19.6 ps), ``head_valid``
+(+20.4 ps) and ``descriptor_tag[0]`` (+21.8 ps), and the worst hold ends are
+scan inputs of the sorter and the output queue at +8.4 ps.
+
+=========  ========================  ========================
+Figure     ``lane-2``                ``lane-3``
+=========  ========================  ========================
+RTL        released                  derivative
+Flip-flops 13,725                    14,450
+Die        177.768 x 127.170 um      177.768 x 131.760 um
+Placed     -11.6 ps, -130.3 ps TNS   -48.6 ps, -1,757.1 ps TNS
+Tree       +2.7 ps, hold +10.0 ps    +4.8 ps, hold +10.0 ps
+Global     +2.6 ps, hold +10.0 ps,   +12.5 ps, hold +10.0 ps,
+route      no overflow               1 track over
+Routed     +8.3 ps, hold +8.3 ps,    +19.6 ps, hold +8.4 ps,
+           0 violations              0 violations
+Area       11,990 um2, 69.6%         12,476 um2, 69.3%
+SLVT       12.7%                     12.7%
+Hold bufs  2.87% (5,004 cells)       3.03% (5,529 cells)
+Skew       15.0 ps slow, 15.3 fast   10.7 ps slow, 10.3 fast
+=========  ========================  ========================
+
+Views and checks
+----------------
+
+``make lane-views`` wrote the abstract and the SS and FF timing views in
+about 12 s. The abstract from ``scripts/write_abstract.tcl`` blocks every
+layer in use over the whole die, M9 included, as A0's does, so the lane's
+view then opens the 65 M9 strap columns again: M1 to M8 are blocked over the
+die and M9 between the straps, which are the VDD and VSS pins. The SS view
+read +18.9 ps of setup and the FF view +6.7 ps of hold, without the driving
+cells.
+
+``make lane-own`` passed: the floorplan check (14 of 14), the shares and
+the tree above, the scan flush of the routed netlist (7 passed, 0 failed,
+2,193 shifts) and the register-paired proof of the routed netlist (7 s).
+``make lane-own-selftest`` saw each check fail on a bad input: a planted
+SLVT swap (42.7%), added hold buffers (10.21%), added cells (71.3%), a weak
+leaf clock buffer (504.8 ps) and five registers moved up the tree (43.1 ps
+of skew) in the loaded database, chain 2 listed with the wrong polarity,
+and one inverter of the routed netlist made a buffer, which the proof found
+unequal.

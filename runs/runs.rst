@@ -77,7 +77,8 @@ Lane level
 The dual-lane derivative's lane level is built under ``build/lane`` and
 timed with its own constraints under the B0 rules (10 ps of hold
 uncertainty). Its runs are recorded apart, because they start from the
-lane's own netlist.
+lane's own netlist. ``lane-1`` and ``lane-2`` take the released lane RTL,
+``lane-3`` the derivative's.
 
 =========  =====================  ======  ========  ====  =====  ========  ===  ======================
 Run        Netlist                Stage   WNS (ps)  TNS   Hold   Overflow  DRC  Area
@@ -88,6 +89,9 @@ lane-1     13,725 flops, lane     routed  +11.0     0     +7.5   --        0    
 lane-2     13,725 flops, lane     placed  -11.6     -0.1  --     1 track   --   11,357 um2, 66.7%
 lane-2     13,725 flops, lane     grt     +2.6      0     +10.0  0 tracks  --   11,990 um2, 69.6%
 lane-2     13,725 flops, lane     routed  +8.3      0     +8.3   --        0    11,990 um2, 69.6%
+lane-3     14,450 flops, lane     placed  -48.6     -1.8  --     1 track   --   11,832 um2, 66.5%
+lane-3     14,450 flops, lane     grt     +12.5     0     +10.0  1 track   --   12,476 um2, 69.3%
+lane-3     14,450 flops, lane     routed  +19.6     0     +8.4   --        0    12,476 um2, 69.3%
 =========  =====================  ======  ========  ====  =====  ========  ===  ======================
 
 TNS is in ns, as above. The record is ``lane.rst``.
