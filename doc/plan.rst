@@ -541,7 +541,11 @@ of hold uncertainty, 100 ps of signal transition and 80 ps of clock
 transition. Its flow is in ``flow/lane/`` and builds under ``build/lane/``
 (``make lane-synth`` to ``make lane-route``). Its RTL is the derivative's
 copy, which ``make dual-rtl`` writes to ``build/dual/rtl/`` and which the
-lane's synthesis makes first (``LANE_FILES`` names its file list).
+lane's synthesis makes first (``LANE_FILES`` names its file list). ``make
+lane-views`` writes the routed lane's abstract and its SS and FF timing
+views for the top (``handoff/lane/``), ``make lane-own`` runs the lane's
+own checks before it is frozen, and ``make lane-own-selftest`` shows each
+of them failing on a bad input.
 
 Lane outline
 ~~~~~~~~~~~~
