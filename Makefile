@@ -88,10 +88,12 @@ include flow/eco.mk
 include flow/eco_report.mk
 include flow/handoff.mk
 include flow/unit_slack.mk
+include flow/lane/lane.mk
 
 # Scan and reset checks
 include tests/checks.mk
 include tests/tests.mk
+include rtl/dual/dual.mk
 
 # Model, testbench and sign-off
 include signoff/signoff.mk

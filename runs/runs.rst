@@ -73,3 +73,28 @@ release runs are in ``signoff-4.rst`` (A0), ``signoff-b0-1.rst`` (B0) and
 with the new hand-off views, and the rebuild from a clean checkout are in
 ``release-1.0.1.rst``, and the timing of the stand-alone SDC files against
 the project's constraints in ``handoff_sdc_a0.rst`` and ``handoff_sdc_b0.rst``.
+
+Lane level
+----------
+
+The dual-lane derivative's lane level is built under ``build/lane`` and
+timed with its own constraints under the B0 rules (10 ps of hold
+uncertainty). Its runs are recorded apart, because they start from the
+lane's own netlist. ``lane-1`` and ``lane-2`` take the released lane RTL,
+``lane-3`` the derivative's.
+
+=========  =====================  ======  ========  ====  =====  ========  ===  ======================
+Run        Netlist                Stage   WNS (ps)  TNS   Hold   Overflow  DRC  Area
+=========  =====================  ======  ========  ====  =====  ========  ===  ======================
+lane-1     13,725 flops, lane     placed  -11.0     -0.1  --     4 tracks  --   11,355 um2, 66.7%
+lane-1     13,725 flops, lane     grt     +7.4      0     +10.0  1 track   --   12,040 um2, 69.9%
+lane-1     13,725 flops, lane     routed  +11.0     0     +7.5   --        0    12,040 um2, 69.9%
+lane-2     13,725 flops, lane     placed  -11.6     -0.1  --     1 track   --   11,357 um2, 66.7%
+lane-2     13,725 flops, lane     grt     +2.6      0     +10.0  0 tracks  --   11,990 um2, 69.6%
+lane-2     13,725 flops, lane     routed  +8.3      0     +8.3   --        0    11,990 um2, 69.6%
+lane-3     14,450 flops, lane     placed  -48.6     -1.8  --     1 track   --   11,832 um2, 66.5%
+lane-3     14,450 flops, lane     grt     +12.5     0     +10.0  1 track   --   12,476 um2, 69.3%
+lane-3     14,450 flops, lane     routed  +19.6     0     +8.4   --        0    12,476 um2, 69.3%
+=========  =====================  ======  ========  ====  =====  ========  ===  ======================
+
+TNS is in ns, as above. The record is ``lane.rst``.
