@@ -90,7 +90,17 @@ box memory enable. Survivor 27 makes every beat of a chunk wait for room,
 not only the first, and the ``mixed`` run, the last that it ran, reports no
 bubble with it in place. Why no run sees it is not yet known. Each survivor
 needs a test of its own, and the testbench is locked, so the miss stands in
-``signoff/pending`` with its figure and cause.
+``signoff/pending`` with its figure and cause. A run of that check alone
+with the row in place (``--only mutants``, 5 minutes) drew the same 30
+mutants and gave:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 319 s
+   SIGNOFF PARTIAL amla_lane (not signed off): 0 passed; open: mutants; not run: lock, design, ...
+
+The whole run would therefore end in SIGNOFF OPEN, and the lane is not
+signed off until the five survivors are answered.
 
 Notes
 -----
