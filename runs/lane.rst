@@ -309,3 +309,17 @@ leaf clock buffer (504.8 ps) and five registers moved up the tree (43.1 ps
 of skew) in the loaded database, chain 2 listed with the wrong polarity,
 and one inverter of the routed netlist made a buffer, which the proof found
 unequal.
+
+Open after ``lane-3``
+---------------------
+
+* The whole sign-off of ``lane-3`` (``signoff-lane-1.rst``) passed every
+  layout, timing, logic and deck check and missed the mutants bar by one
+  (25 of 30 caught). The miss is listed in ``signoff/pending``, so the lane
+  is not signed off yet.
+* The budgets are the plan's estimates of the top's parts. The top's flat
+  timing, which holds each pair of budgets to the whole path, has not run.
+  The claim's 500 ps leaves the top 335 ps for the 13 cells that the
+  boundary check's synthesis shows.
+* The lane's abstract opens the M9 strap columns in a second step, because
+  ``scripts/write_abstract.tcl`` blocks M9 over the whole die.
