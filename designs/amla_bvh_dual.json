@@ -79,7 +79,8 @@
       "+test=special",
       "+test=nolast",
       "+test=strand",
-      "+test=regs"
+      "+test=regs",
+      "+test=keys +cases=tests/cases/swapped.hex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -463,9 +463,33 @@ def reset_axi_case():
     return case
 
 
+def swapped_case():
+    # The directed chunks of the keys and special runs, each on the other lane and its mirrored tag, so that
+    # every lane copy meets every one of them
+    case = CaseFile("swapped")
+    for source in (keys_case(), special_case()):
+        for record in source.records:
+            lane = 1 - record.lane
+            triangles = with_ids([data for _, data in record.triangles], lane, len(case.records))
+            case.add(lane, record.tag ^ 4, triangles, record.descriptor, label=f"{record.label}, other lane")
+
+    # level 3 full, then an item of one to seven slots above it on every axis, on both lanes
+    origin_zero = descriptor_of((0.0, 0.0, 0.0), 10)
+    keys = []
+    for group in range(7):
+        for value in range(2):
+            keys += [key_of_digits({4: group, 3: value, 2: child}) for child in range(4)]
+        keys += [key_of_digits({4: group, 3: 7, 2: child}) for child in range(group + 1)]
+    for lane in range(2):
+        case.add(lane, lane_tag(lane, 2), with_ids([point_at_key(key) for key in keys], lane, len(case.records)),
+                 origin_zero, label="level 3 spills")
+    return case
+
+
 def main():
     cases = [workload_case(), mixed_case("mixed", 1), reset_core_case(), reset_axi_case(),
-             mixed_case("backpressure", 4), keys_case(), tags_case(), special_case(), nolast_case(), strand_case()]
+             mixed_case("backpressure", 4), keys_case(), tags_case(), special_case(), nolast_case(), strand_case(),
+             swapped_case()]
     for case in cases:
         case.write()
 
