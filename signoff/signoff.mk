@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: model bench function early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
+.PHONY: model bench function dual-function early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
 
 # Check the reference model against its hand-worked cases
 model:
@@ -17,6 +17,14 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Run the function groups of the dual-lane derivative at both levels
+# The lane goes first, as its whole run must pass before the top's.
+dual-function: dual-rtl
+	signoff run signoff/amla_lane.toml -j 4 --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/amla_lane-function
+	signoff run signoff/amla_bvh_dual.toml -j 4 --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/amla_bvh_dual-function
 
 # Hold the placed design's constraints and taps to the limits
 early-placed: place
