@@ -293,10 +293,13 @@ Views and checks
 ----------------
 
 ``make lane-views`` wrote the abstract and the SS and FF timing views in
-about 12 s. The abstract from ``scripts/write_abstract.tcl`` blocks every
-layer in use over the whole die, M9 included, as A0's does, so the lane's
-view then opens the 65 M9 strap columns again: M1 to M8 are blocked over the
-die and M9 between the straps, which are the VDD and VSS pins. The SS view
+about 12 s. The abstract, written in two steps at first (a view blocked
+over the whole die, then the 65 M9 strap columns opened again), is now
+written in one by ``scripts/write_abstract.tcl``, which states the
+hand-off's routing policy: M1 to M8 are blocked over the die and M9 between
+the straps, which are the VDD and VSS pins. The two ways give the same pins
+and the same 66 M9 blockages, and the lane's sign-off ``lane-1`` read the
+first. The SS view
 read +18.9 ps of setup and the FF view +6.7 ps of hold, without the driving
 cells.
 
@@ -321,5 +324,3 @@ Open after ``lane-3``
   timing, which holds each pair of budgets to the whole path, has not run.
   The claim's 500 ps leaves the top 335 ps for the 13 cells that the
   boundary check's synthesis shows.
-* The lane's abstract opens the M9 strap columns in a second step, because
-  ``scripts/write_abstract.tcl`` blocks M9 over the whole die.

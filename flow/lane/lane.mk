@@ -296,7 +296,7 @@ LANE_HANDOFF := handoff/lane
 lane-views: $(addprefix $(LANE_HANDOFF)/,$(notdir $(LANE_VIEW_FILES)))
 
 $(LANE_VIEWS)/views.sha256: $(LANE_SPEF) FORCE
-	$(call stamp,$(LANE_ODB) $(LANE_SPEF) $(LANE_SDC) $(HANDOFF_VIEW_SCRIPTS) scripts/open_strap_columns.py \
+	$(call stamp,$(LANE_ODB) $(LANE_SPEF) $(LANE_SDC) $(HANDOFF_VIEW_SCRIPTS) \
 	    $(HANDOFF_LIBERTY_ss) $(HANDOFF_LIBERTY_ff),$(PLACE_ROUTE_VERSION) $(LANE_VIEW_MODE))
 
 $(LANE_VIEWS)/$(LANE_TOP)_model.sdc: $(LANE_VIEWS)/views.sha256
@@ -311,9 +311,8 @@ $(LANE_VIEWS)/$(LANE_TOP)_%.lib: $(LANE_VIEWS)/views.sha256 $(LANE_VIEWS)/$(LANE
 
 $(LANE_VIEWS)/$(LANE_TOP).lef: $(LANE_VIEWS)/views.sha256
 	mkdir -p $(@D)/logs
-	VIEW_ODB=$(LANE_ODB) VIEW_REVISION=lane VIEW_OUT=$(@D)/$(LANE_TOP)_blocked.lef \
+	VIEW_ODB=$(LANE_ODB) VIEW_REVISION=lane VIEW_OUT=$@ \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_abstract.tcl 2>&1 | tee $(@D)/logs/lef.log
-	python3 scripts/open_strap_columns.py --lef $(@D)/$(LANE_TOP)_blocked.lef --out $@ --layer M9
 
 $(addprefix $(LANE_HANDOFF)/,$(notdir $(LANE_VIEW_FILES))): $(LANE_HANDOFF)/%: $(LANE_VIEWS)/%
 	mkdir -p $(@D)
