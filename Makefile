@@ -94,6 +94,7 @@ include flow/lane/lane.mk
 include tests/checks.mk
 include tests/tests.mk
 include rtl/dual/dual.mk
+include flow/top/top.mk
 
 # Model, testbench and sign-off
 include signoff/signoff.mk

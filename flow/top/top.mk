@@ -1,0 +1,193 @@
+# Top level of the dual-lane derivative
+
+# The top is amla_bvh at two lanes with both lanes as hardened blocks. It is
+# synthesized from the derivative's RTL less the lane's own modules, so the
+# lane instances resolve to the lane's timing view.
+TOP_BUILD := $(BUILD)/top
+TOP_SDC := constraints/amla_bvh_dual.sdc
+TOP_THREADS ?= 6
+TOP_MODULES := amla_reset_pipeline amla_regs amla_tag_claims amla_event_collector amla_node_arbiter amla_bvh
+TOP_SYNTH_DIR := $(TOP_BUILD)/synth
+TOP_FILES := $(TOP_SYNTH_DIR)/files.f
+TOP_NETLIST := $(TOP_SYNTH_DIR)/$(TOP).v
+
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-picture top-grt-picture \
+        top-clock-report top-congestion
+
+# Lane views
+# TOP_LANE_DIR holds the lane's abstract, its SS and FF views and its GDS.
+# Give it the lane's hand-off folder once the lane is released. Until then
+# the early views are written here from the lane's trial database.
+TOP_LANE_DIR ?= $(TOP_BUILD)/lane
+LANE_LEF ?= $(TOP_LANE_DIR)/amla_lane.lef
+LANE_LIB_SS ?= $(TOP_LANE_DIR)/amla_lane_ss.lib
+LANE_LIB_FF ?= $(TOP_LANE_DIR)/amla_lane_ff.lib
+LANE_GDS ?= $(TOP_LANE_DIR)/amla_lane.gds
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
+
+# Early lane views from the trial database
+# The trial lane has the released lane's ports. scripts/early_lane_views.py
+# gives its views the derivative's, so that the top's netlist links, and
+# every figure that rests on them is an estimate.
+LANE_TRIAL ?= /var/cache/amla-dual-lane/lane/flow
+LANE_TRIAL_RESULTS = $(LANE_TRIAL)/results/asap7/amla_lane/base
+LANE_TRIAL_SDC ?= constraints/amla_lane.sdc
+EARLY_LANE := $(TOP_BUILD)/lane
+EARLY_LANE_LIBERTY_ss := $(LIBERTY)
+EARLY_LANE_LIBERTY_ff := $(subst _SS_,_FF_,$(LIBERTY))
+
+top-lane-views: $(EARLY_LANE)/amla_lane.lef $(EARLY_LANE)/amla_lane_ss.lib $(EARLY_LANE)/amla_lane_ff.lib \
+    $(EARLY_LANE)/amla_lane.gds
+
+$(EARLY_LANE)/trial.sha256: FORCE
+	$(call stamp,$(LANE_TRIAL_RESULTS)/6_final.odb $(LANE_TRIAL_RESULTS)/6_final.spef $(LANE_TRIAL_SDC) \
+	    scripts/model_sdc.py scripts/write_timing_view.tcl scripts/write_abstract.tcl scripts/early_lane_views.py,$(LAYOUT_VERSION))
+
+$(EARLY_LANE)/amla_lane_model.sdc: $(EARLY_LANE)/trial.sha256
+	python3 scripts/model_sdc.py --sdc $(LANE_TRIAL_SDC) --out $@
+
+$(EARLY_LANE)/trial.lef: $(EARLY_LANE)/trial.sha256
+	mkdir -p $(@D)/logs
+	VIEW_ODB=$(LANE_TRIAL_RESULTS)/6_final.odb VIEW_REVISION=lane-trial VIEW_OUT=$@ \
+	    $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/write_abstract.tcl 2>&1 | tee $(@D)/logs/lef.log
+
+# Write each corner's view in a session of its own
+$(EARLY_LANE)/trial_%.lib: $(EARLY_LANE)/trial.sha256 $(EARLY_LANE)/amla_lane_model.sdc
+	mkdir -p $(@D)/logs
+	VIEW_ODB=$(LANE_TRIAL_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_TRIAL_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(EARLY_LANE)/amla_lane_model.sdc VIEW_LIBERTY="$(EARLY_LANE_LIBERTY_$*)" \
+	    VIEW_LIBRARY=amla_lane_trial_$* VIEW_REVISION=lane-trial VIEW_OUT=$@ SIGNOFF_MODE=func \
+	    $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/write_timing_view.tcl 2>&1 | tee $(@D)/logs/$*.log
+
+$(EARLY_LANE)/amla_lane.lef: $(EARLY_LANE)/trial.lef scripts/early_lane_views.py
+	python3 scripts/early_lane_views.py --lef $< --lef-out $@
+
+$(EARLY_LANE)/amla_lane_%.lib: $(EARLY_LANE)/trial_%.lib scripts/early_lane_views.py
+	python3 scripts/early_lane_views.py --liberty $< --liberty-out $@ --library amla_lane_$*
+
+# Stream the trial lane's routed DEF, which its flow left without a GDS
+EARLY_LANE_GDS_WORK := $(EARLY_LANE)/gds
+EARLY_LANE_GDS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(EARLY_LANE_GDS_WORK)) \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=2
+
+$(EARLY_LANE)/amla_lane.gds: $(EARLY_LANE)/trial.sha256
+	mkdir -p $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base
+	cp $(LANE_TRIAL_RESULTS)/6_final.def $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.def
+	$(EARLY_LANE_GDS_FLOW) do-gds
+	cp $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.gds $@
+
+# Synthesis with both lanes as black boxes
+top-synth: $(TOP_NETLIST)
+
+$(TOP_FILES): $(DUAL_FILES) flow/top/top.mk
+	mkdir -p $(@D)
+	grep -E '/($(shell echo $(TOP_MODULES) | tr ' ' '|'))\.sv$$$$' $< > $@.new
+	mv $@.new $@
+
+$(TOP_SYNTH_DIR)/inputs.sha256: $(TOP_FILES) $(LANE_LIB_SS) FORCE
+	$(call stamp,$(TOP_FILES) $$(cat $(TOP_FILES)) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY) $(LANE_LIB_SS),$(SYNTH_VERSION))
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
+	rm -rf $(TOP_SYNTH_DIR)/stages $(TOP_SYNTH_DIR)/reports
+	$(SYNTHESIZE) $(TOP) $(TOP_FILES) $(TOP_SDC) $(TOP_SYNTH_DIR) $(TOP_THREADS) $(LIBERTY) $(LANE_LIB_SS) \
+	    2>&1 | tee $(TOP_SYNTH_DIR)/synth.log
+
+# Layout
+TOP_LAYOUT_DIR := flow/top
+TOP_LAYOUT_WORK := $(TOP_BUILD)/flow
+TOP_RESULTS = $(TOP_LAYOUT_WORK)/results/asap7/$(TOP)_dual/base
+TOP_REPORTS = $(TOP_LAYOUT_WORK)/reports/asap7/$(TOP)_dual/base
+TOP_SETTINGS = $(TOP_LAYOUT_DIR)/config.mk flow/layer_rc.tcl $(LANE_VIEWS)
+TOP_LEFS = $(filter-out $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES))),$(LAYOUT_LEFS)) $(LANE_LEF)
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(TOP_LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(TOP_LAYOUT_WORK)) \
+    TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+    LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB_SS=$(abspath $(LANE_LIB_SS)) LANE_LIB_FF=$(abspath $(LANE_LIB_FF)) \
+    LANE_GDS=$(abspath $(LANE_GDS)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS)
+
+# Floorplan, pins, lanes, taps, power grid and the scan swap
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_LAYOUT_WORK)/floorplan.sha256: $(TOP_NETLIST) $(LANE_VIEWS) FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) \
+	    $(addprefix $(TOP_LAYOUT_DIR)/,geometry.tcl outline.tcl pins.tcl macros.tcl short_rows.tcl pdn.tcl lane_straps.tcl) flow/scan_swap.tcl, \
+	    $(PLACE_ROUTE_VERSION))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_LAYOUT_WORK)/floorplan.sha256
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(TOP_RESULTS)/2_floorplan.def) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
+
+# Placement with scan stitching, then timing, limits and congestion
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_LAYOUT_WORK)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
+	    $(addprefix $(TOP_LAYOUT_DIR)/,global_place_done.tcl scan_stitch.tcl) \
+	    $(addprefix flow/,scan_release.tcl port_registers.tcl ready_tree.tcl report_place.tcl),$(PLACE_ROUTE_VERSION))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_LAYOUT_WORK)/place.sha256
+	$(TOP_FLOW) do-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report
+	@cat $(TOP_REPORTS)/3_place_setup.txt
+
+# Clock trees and the repair after the tree
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_LAYOUT_WORK)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_LAYOUT_DIR)/clock_tree.mk \
+	    $(addprefix flow/,clock_tree_start.tcl clock_tree_done.tcl delay_cells.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_LAYOUT_WORK)/cts.sha256
+	$(TOP_FLOW) do-cts
+	@cat $(TOP_REPORTS)/4_cts_timing.txt
+
+# Global route with the repair on its parasitics
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_LAYOUT_WORK)/grt.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) \
+	    $(addprefix flow/,global_route.mk global_route_start.tcl global_route_done.tcl delay_cells.tcl report_timing.tcl), \
+	    $(PLACE_ROUTE_VERSION))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_LAYOUT_WORK)/grt.sha256
+	$(TOP_FLOW) do-5_1_grt
+	@cat $(TOP_REPORTS)/5_1_grt_timing.txt
+
+# Detailed route, the final report and the GDS merged with the lanes'
+top-route: $(TOP_LAYOUT_WORK)/final.gds
+
+$(TOP_LAYOUT_WORK)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb $(LANE_GDS) FORCE
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(LANE_GDS) $(TOP_LAYOUT_DIR)/detail_route.mk \
+	    $(addprefix flow/,report_final.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
+
+$(TOP_LAYOUT_WORK)/final.gds: $(TOP_LAYOUT_WORK)/route.sha256
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(TOP_FLOW) do-gds
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
+	cp $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Pictures of the placed top and its congestion, drawn by OpenROAD
+top-picture: $(TOP_RESULTS)/3_place.odb scripts/layout_image.tcl
+	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
+	    LAYOUT_IMAGE=$(TOP_REPORTS)/3_place_layout.png \
+	    LAYOUT_CONGESTION_IMAGE=$(TOP_REPORTS)/3_place_congestion.png \
+	    LAYOUT_IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 scripts/layout_image.tcl
+
+# Clock balance over both levels at one stage
+TOP_REPORT_STAGE ?= 4_cts
+
+top-clock-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb flow/top/clock_report.tcl
+	TOP_REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_clock_balance
+
+# Global route overflow by region of the floorplan
+top-congestion: $(TOP_RESULTS)/5_1_grt.odb scripts/top_congestion.py
+	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/congestion.rpt \
+	    --outline $(TOP_REPORTS)/2_outline.txt --def $(TOP_RESULTS)/2_floorplan.def
