@@ -749,3 +749,106 @@ same cycle: 694 - 360 - 120 = 214 ps and 694 - 150 - 200 = 344 ps. Lane 0's
 the same cycle, which no split of one cycle can hold. The boundary
 registers of the derivative's RTL remove these paths, and the budgets are
 set again from the top's floorplan once its wire lengths are known.
+
+Dual-lane top level
+-------------------
+
+The top of the dual-lane derivative is ``amla_bvh`` at two lanes, with both
+lanes as hardened blocks. Its own logic is the triangle port registers, the
+node arbiter and output stage, the register block, the tag claims, the event
+collector and the reset pipelines. Its flow is in ``flow/top/`` and builds
+under ``build/top/`` (``make top-synth`` to ``make top-route``). The lane
+enters through its abstract, its SS and FF timing views and its GDS, which
+``TOP_LANE_DIR`` names. Until the lane is released, ``make top-lane-views``
+writes early views from the lane's trial database and gives them the
+derivative's lane ports, so every figure that rests on them is an estimate.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The floorplan step derives the outline from the lane's view, so you get a
+new outline when a larger lane drops in. Every place below is the first one
+that meets its rules, and the step reports it in ``2_outline.txt``.
+
+* The core starts 41 sites (2.214 um) from the west edge, so that the top's
+  M9 straps, 1.35 um into the core on a pitch of 5.4 um for each net, stand
+  on the lane's straps (section Lane outline). It starts 8 rows (2.16 um)
+  from the south edge.
+* Lane 0 stands in R0 at the first place east of the core edge where each of
+  its straps lies on a top strap of its own net and its north pins lie on
+  the top's M5 tracks: x = 6.48 um.
+* Lane 1 stands in MY east of a middle region whose rows are at least 14 um
+  long, because shorter rows beside a block get no tap cells. With halos of
+  1.08 um on both lanes that is 16.16 um or more, and the first place that
+  meets the mirrored strap and track rules leaves 16.632 um
+  (x = 200.88 um, 18 steps of 10.8 um east of lane 0).
+* The east margin mirrors the west one, so that the middle region, the
+  ``clk`` pin and the node port share the die's centre line. This costs
+  3.2 um of width against an east margin of a halo and the core margin.
+* Both lanes stand at the first row at least 5 um of channel and a halo
+  above the core whose edge is on the M4 and M6 tracks (0.048 and 0.064 um),
+  so that the lanes' side pins lie on the top's tracks: y = 8.64 um.
+* The die is 2.5:1. Its width fixes its height, the core ends on the last
+  whole row 2.16 um under the north edge, and the north band takes the rest
+  above the lanes. The band must be at least 15 um deep for the reversal of
+  slot 1's 326 triangle wires (section Floorplan of the architecture
+  document), and the top's own cells must fill no more than 62% of the area
+  that the lanes leave. Either rule would widen the middle region by one
+  more step. With the trial lane neither binds: the lanes fix the outline.
+
+============================  ============================================
+Item                          Value, trial lane of 177.768 x 127.170 um
+============================  ============================================
+Die                           385.128 x 154.051 um, 59,329.4 um2, 2.500:1
+Core                          380.700 x 149.580 um, 56,945.1 um2
+Lanes                         R0 at (6.480, 8.640), MY at (200.880, 8.640)
+Middle region                 16.632 um, 14.47 um of rows
+South channel                 6.480 um, 5.40 um of rows under the halos
+North band                    15.930 um (59 rows)
+Top's own cells               2,381.8 um2, 3,516 flops as ``SDFHx1``
+Top's own area                9,580.8 um2 (core less the lanes, their
+                              halos and the strips beside them)
+Utilization, top's own        24.9%
+Utilization, flat             52.0%, with each lane's 13,600 um2 of cells
+                              and memories at its outline
+============================  ============================================
+
+The flat figure is the cost of the hierarchy. At 52% over the whole core it
+stands close to the 50% that the architecture estimated, while each level
+starts at its own 62% or less.
+
+The strips between the core's side edges and the lanes (3.19 um of rows) are
+too short for tap cells, so their rows are removed and they hold no cells.
+
+Top pins
+~~~~~~~~
+
+The north edge carries A0's 1,198 pins in the L2 port stack's order over
+the die's width, one every 0.321 um (6.7 M5 tracks), on M5 alone. Slot 0
+then spans 0 to 104.8 um, above lane 0's triangle pins at 7.6 to 111.6 um,
+and slot 1 spans 280.3 to 385.1 um, above lane 1's at 273.5 to 377.5 um in
+reversed order. The port registers stand in the top 5.4 um of the band,
+straight under their pins, and the rest of the band is left to the node
+output stage's skid entries and to the crossing wires of slot 1.
+
+The AXI4-Lite, interrupt and scan pins (142) stand on the west edge from
+the south core edge up to 22.6 um, on every third M4 and M6 track. Their
+wires run east to the middle region in the south channel, which the
+placer keeps free for wires and repeaters. ``clk`` and ``rst_n`` stand at
+the middle of the south edge, under the middle region.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top has rails on M1 and M2 and M9 straps of 1.2 um on the lanes' pitch
+and offset, with via stacks from M2 to M9. The grid stops its straps at the
+lanes, so ``lane_straps.tcl`` lays a top strap of the same width on each of
+the lanes' 65 M9 supply pins over the core's height, and each lane is fed
+along its whole height. The early abstract leaves M9 open between the
+lane's straps for that reason, since the lane has nothing else on M9.
+
+The top has no M8 straps. M8 runs parallel to the rails and reaches them
+only through the M9 stacks, so over the top's rows an M8 strap of the other
+net would cut every stack under it, as A0 found over its memories. The top's
+straps every 2.7 um carry the top's own cells and the lanes' current, and
+the top's share of the drop (1.0%) is measured at sign-off.

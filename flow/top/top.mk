@@ -59,6 +59,9 @@ $(EARLY_LANE)/trial_%.lib: $(EARLY_LANE)/trial.sha256 $(EARLY_LANE)/amla_lane_mo
 	    VIEW_LIBRARY=amla_lane_trial_$* VIEW_REVISION=lane-trial VIEW_OUT=$@ SIGNOFF_MODE=func \
 	    $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/write_timing_view.tcl 2>&1 | tee $(@D)/logs/$*.log
 
+# Keep the trial's own views beside the adapted ones
+.SECONDARY: $(EARLY_LANE)/trial_ss.lib $(EARLY_LANE)/trial_ff.lib
+
 $(EARLY_LANE)/amla_lane.lef: $(EARLY_LANE)/trial.lef scripts/early_lane_views.py
 	python3 scripts/early_lane_views.py --lef $< --lef-out $@
 
@@ -72,7 +75,7 @@ EARLY_LANE_GDS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=2
 
 $(EARLY_LANE)/amla_lane.gds: $(EARLY_LANE)/trial.sha256
-	mkdir -p $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base
+	mkdir -p $(addprefix $(EARLY_LANE_GDS_WORK)/,results logs)/asap7/amla_lane/base
 	cp $(LANE_TRIAL_RESULTS)/6_final.def $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.def
 	$(EARLY_LANE_GDS_FLOW) do-gds
 	cp $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.gds $@
