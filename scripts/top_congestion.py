@@ -39,7 +39,6 @@ def main():
     parser = argparse.ArgumentParser(description="Sort the global route's congested edges by floorplan region.")
     parser.add_argument("--report", required=True, help="congestion report of the global route")
     parser.add_argument("--outline", required=True, help="outline report of the floorplan")
-    parser.add_argument("--def", dest="def_file", help="floorplan DEF, for the record only")
     args = parser.parse_args()
 
     plan = outline(args.outline)

@@ -191,6 +191,9 @@ top-clock-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb flow/top/clock_report.t
 	    RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_clock_balance
 
 # Global route overflow by region of the floorplan
-top-congestion: $(TOP_RESULTS)/5_1_grt.odb scripts/top_congestion.py
-	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/congestion.rpt \
-	    --outline $(TOP_REPORTS)/2_outline.txt --def $(TOP_RESULTS)/2_floorplan.def
+# TOP_CONGESTION names the report: 3_place_congestion.rpt for the trial
+# route at placement, congestion.rpt for the global route stage.
+TOP_CONGESTION ?= congestion.rpt
+
+top-congestion: scripts/top_congestion.py
+	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/$(TOP_CONGESTION) --outline $(TOP_REPORTS)/2_outline.txt
