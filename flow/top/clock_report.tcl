@@ -31,22 +31,26 @@ if { $routed } {
   say "parasitics estimated from the placement"
 }
 
-# Latency and slew of a rising clock edge at a pin, midway between early and late
+# Early and late latency of a rising clock edge at a pin
 proc latency { pin clock corner } {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   foreach line [split $text "\n"] {
     if { [regexp "^\\s*\\($clock \\^\\) r (\\S+):(\\S+)" $line -> early late] } {
-      return [expr { ($early + $late) / 2.0 }]
+      return [list $early $late]
     }
   }
   return ""
 }
 
+proc midpoint { times } {
+  return [expr { ([lindex $times 0] + [lindex $times 1]) / 2.0 }]
+}
+
 # Internal latency of the lane's tree from its timing view
-# The view gives the earliest and latest paths from the clock pin to the
-# lane's registers against the slew at the pin, rising edge. The value at
-# the table's middle index stands for the pin's slew, which the top's
-# tree keeps well inside the table.
+# The view gives the earliest path from the clock pin to a lane register,
+# with the early derate, and the latest, with the late one, against the
+# slew at the pin. The value at the table's middle index stands for the
+# pin's slew, which the top's tree keeps well inside the table.
 proc view_latency { liberty kind } {
   set handle [open $liberty]
   set text [read $handle]
@@ -71,52 +75,68 @@ proc window { times } {
 }
 
 # Top registers and lane pins at each corner
+# Two figures are given for both levels: the spread of the midpoints of
+# early and late latency, as the lane's own report gives its skew, and the
+# window from the earliest early to the latest late latency, which is the
+# basis of the lane's view. The lane's midpoints are those of its view.
 set libraries [dict create slow $::env(LANE_LIB_SS) fast $::env(LANE_LIB_FF)]
 set lanes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    lappend lanes [$inst getName]
+    lappend lanes $inst
   }
 }
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    set registers {}
+    set middles {}
+    set earlies {}
+    set lates {}
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
       if { [get_property [$pin instance] is_macro] } {
         continue
       }
-      set time [latency $pin $clock $corner]
-      if { $time ne "" } {
-        lappend registers $time
+      set times [latency $pin $clock $corner]
+      if { $times ne "" } {
+        lappend middles [midpoint $times]
+        lappend earlies [lindex $times 0]
+        lappend lates [lindex $times 1]
       }
     }
     say "$clock at $corner"
-    if { [llength $registers] == 0 } {
+    if { [llength $middles] == 0 } {
       say "  no top registers"
       continue
     }
-    lassign [window $registers] low high mean
-    say [format "  top registers %6d sinks  insertion %6.1f to %6.1f, mean %6.1f  skew %5.1f ps" \
-      [llength $registers] $low $high $mean [expr { $high - $low }]]
+    lassign [window $middles] low high mean
+    say [format "  top registers %6d sinks  midpoints %6.1f to %6.1f, mean %6.1f  skew %5.1f ps" \
+      [llength $middles] $low $high $mean [expr { $high - $low }]]
     set all_low $low
     set all_high $high
-    foreach name $lanes {
-      set time [latency [get_pins "$name/clk"] $clock $corner]
-      if { $time eq "" } {
+    set window_low [tcl::mathfunc::min {*}$earlies]
+    set window_high [tcl::mathfunc::max {*}$lates]
+    foreach inst $lanes {
+      set name [$inst getName]
+      set times [latency [get_pins "$name/clk"] $clock $corner]
+      if { $times eq "" } {
         continue
       }
       set early [view_latency [dict get $libraries $corner] min_clock_tree_path]
       set late [view_latency [dict get $libraries $corner] max_clock_tree_path]
-      set lane_low [expr { $time + $early }]
-      set lane_high [expr { $time + $late }]
-      say [format "  lane %-18s pin %6.1f, inside %6.1f to %6.1f, registers %6.1f to %6.1f, %+6.1f from the top mean" \
-        [string map {\\ {}} $name] $time $early $late $lane_low $lane_high \
-        [expr { ($lane_low + $lane_high) / 2.0 - $mean }]]
-      set all_low [expr { min($all_low, $lane_low) }]
-      set all_high [expr { max($all_high, $lane_high) }]
+      set pin [midpoint $times]
+      set lane_low [expr { $pin + $early }]
+      set lane_high [expr { $pin + $late }]
+      set lane_mean [expr { ($lane_low + $lane_high) / 2.0 }]
+      say [format "  lane %-18s pin %6.1f, inside %6.1f to %6.1f, mean %6.1f, %+6.1f from the top mean" \
+        [string map {\\ {}} $name] $pin $early $late $lane_mean [expr { $lane_mean - $mean }]]
+      set all_low [expr { min($all_low, $lane_mean) }]
+      set all_high [expr { max($all_high, $lane_mean) }]
+      set window_low [expr { min($window_low, [lindex $times 0] + $early) }]
+      set window_high [expr { max($window_high, [lindex $times 1] + $late) }]
     }
-    say [format "  every sink of both levels %6.1f to %6.1f, skew %5.1f ps" $all_low $all_high \
+    say [format "  both levels, top registers and lane means %6.1f to %6.1f, skew %5.1f ps" $all_low $all_high \
       [expr { $all_high - $all_low }]]
+    say [format "  both levels, earliest early to latest late %6.1f to %6.1f, %5.1f ps" $window_low $window_high \
+      [expr { $window_high - $window_low }]]
     set top_mean($clock,$corner) $mean
   }
 }

@@ -42,14 +42,21 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 # holds both lanes on the strap and track grids, a middle region whose rows
 # take tap cells, the south channel and the north band, with the top's own
 # cells at no more than 62% of the area that the lanes leave. The plan
-# derives it. The core starts 41 sites in, so that the top's M9 straps
+# derives it.
+# The middle region's rows are at least 35 um long, not only the 14 um that
+# tap cells need: both lanes' head buses (1,110 wires) leave the lanes'
+# inner edges there and run north to the node output stage, which takes 35
+# um at 60% of the 64 vertical tracks a micron on M3, M5 and M7 less the
+# supply stacks. At 14 um the trial route at placement ran them over the
+# lanes. The core starts 41 sites in, so that the top's M9 straps
 # stand on those of both lanes.
 export TOP_CORE_MARGIN_X      = 2.214
 export TOP_CORE_MARGIN_Y      = 2.16
 export TOP_ASPECT             = 2.5
 export TOP_UTILIZATION        = 62
 export TOP_LANE_HALO          = 1.08
-export TOP_MIDDLE_ROWS_MIN    = 14.0
+export TOP_MIDDLE_ROWS_MIN    = 35.0
+export TOP_TAP_ROW_MIN        = 14.0
 export TOP_CHANNEL_MIN        = 5.0
 export TOP_BAND_DEPTH_MIN     = 15.0
 export TOP_SITE_WIDTH         = 0.054

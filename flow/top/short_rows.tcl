@@ -1,12 +1,12 @@
 # Rows too short for tap cells
 
-# Remove every row shorter than the middle region's rows
+# Remove every row too short for a tap cell
 # Rows beside a lane that are too short for a tap cell cannot hold cells,
 # and the grid finds no strap for some of them. The tap and end cells in
 # them go too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set shortest [expr { round($::env(TOP_MIDDLE_ROWS_MIN) * $dbu) }]
+set shortest [expr { round($::env(TOP_TAP_ROW_MIN) * $dbu) }]
 set rows 0
 set cells 0
 foreach row [$block getRows] {
@@ -28,4 +28,4 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   incr rows
 }
-puts "Rows: $rows rows under $::env(TOP_MIDDLE_ROWS_MIN) um removed with $cells tap cells"
+puts "Rows: $rows rows under $::env(TOP_TAP_ROW_MIN) um removed with $cells tap cells"

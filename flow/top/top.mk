@@ -11,8 +11,8 @@ TOP_SYNTH_DIR := $(TOP_BUILD)/synth
 TOP_FILES := $(TOP_SYNTH_DIR)/files.f
 TOP_NETLIST := $(TOP_SYNTH_DIR)/$(TOP).v
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-picture top-grt-picture \
-        top-clock-report top-congestion
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-picture top-route-picture \
+        top-clock-report top-hold-report top-congestion
 
 # Lane views
 # TOP_LANE_DIR holds the lane's abstract, its SS and FF views and its GDS.
@@ -183,12 +183,24 @@ top-picture: $(TOP_RESULTS)/3_place.odb scripts/layout_image.tcl
 	    LAYOUT_CONGESTION_IMAGE=$(TOP_REPORTS)/3_place_congestion.png \
 	    LAYOUT_IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 scripts/layout_image.tcl
 
+# Pictures of the routed top and its congestion
+top-route-picture: $(TOP_LAYOUT_WORK)/final.gds scripts/layout_image.tcl
+	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_RESULTS)/6_final.def \
+	    LAYOUT_IMAGE=$(TOP_REPORTS)/6_final_layout.png \
+	    LAYOUT_CONGESTION_IMAGE=$(TOP_REPORTS)/6_final_congestion.png \
+	    LAYOUT_IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 scripts/layout_image.tcl
+
 # Clock balance over both levels at one stage
 TOP_REPORT_STAGE ?= 4_cts
 
 top-clock-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb flow/top/clock_report.tcl
 	TOP_REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/clock_report.tcl) \
 	    RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_clock_balance
+
+# Hold buffer share of the top's own cells at one stage
+top-hold-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb
+	HOLD_REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/hold_report.tcl) \
+	    RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_hold_report
 
 # Global route overflow by region of the floorplan
 # TOP_CONGESTION names the report: 3_place_congestion.rpt for the trial
