@@ -39,7 +39,20 @@ def main():
     parser = argparse.ArgumentParser(description="Sort the global route's congested edges by floorplan region.")
     parser.add_argument("--report", required=True, help="congestion report of the global route")
     parser.add_argument("--outline", required=True, help="outline report of the floorplan")
+    parser.add_argument("--log", required=True, help="log of the route that wrote the report")
     args = parser.parse_args()
+
+    # Take the route's own last word on the excess over the reserve
+    # The router writes no report when no edge is over, so an older report
+    # may still stand beside the log.
+    with open(args.log) as handle:
+        text = handle.read()
+    final = text.rfind("GRT-9038")
+    excess_line = re.findall(r"GRT-9010\] (.*)", text[final:]) if final >= 0 else []
+    if not excess_line:
+        say("no gcell edge over the adjusted capacity at the end of the route")
+        return 0
+    say(f"route: {excess_line[-1]}")
 
     plan = outline(args.outline)
     counts = {}

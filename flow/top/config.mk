@@ -50,6 +50,9 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 # supply stacks. At 14 um the trial route at placement ran them over the
 # lanes. The core starts 41 sites in, so that the top's M9 straps
 # stand on those of both lanes.
+# The band is at least 15 um deep below the port register rows, for the
+# crossing of slot 1's 326 triangle wires. With 15 um in all, the global
+# route ended 15 tracks over at the middle of the crossing.
 export TOP_CORE_MARGIN_X      = 2.214
 export TOP_CORE_MARGIN_Y      = 2.16
 export TOP_ASPECT             = 2.5
@@ -68,8 +71,9 @@ export TOP_STRAP_PITCH        = 5.4
 export TOP_NORTH_TRACK_PITCH  = 0.048
 export TOP_NORTH_TRACK_OFFSET = 0.012
 export TOP_SIDE_TRACK_PITCHES = 0.048 0.064
-# Cells and memories of one lane at its own outline (lane-2)
-export TOP_LANE_CONTENT_AREA  = 13600.0
+# Cells and memories of one lane at its own outline, from the lane of the
+# derivative RTL (14,450 flops as SDFHx1 and nine memories)
+export TOP_LANE_CONTENT_AREA  = 14084.5
 export SCAN_FLOP_MASTER       = SDFHx1_ASAP7_75t_L
 export PLAIN_FLOP_PATTERN     = DFFHQN*
 

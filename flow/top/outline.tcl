@@ -49,11 +49,14 @@ while { 1 } {
   set core_x1 [expr { $die_x1 - $margin_x }]
 
   # Take the height from the aspect and give the band what is left
+  # The crossing wires of slot 1 need the band's depth below the rows of
+  # the port registers, which take the top of the band.
   set die_y1 [expr { round($die_x1 / $::env(TOP_ASPECT)) }]
   set core_y1 [expr { $core_y0 + ($die_y1 - $margin_y - $core_y0) / $row * $row }]
   set band [expr { $core_y1 - $y - $height }]
   set free [top_free_area $die_x1 $core_x0 $core_y0 $core_x1 $core_y1 $west_x $east_x $y $width $height]
-  if { $band >= [setting_nm TOP_BAND_DEPTH_MIN] && $cell_area <= $utilization * $free } {
+  if { $band >= [setting_nm TOP_BAND_DEPTH_MIN] + [setting_nm TOP_PORT_REGISTER_DEPTH]
+       && $cell_area <= $utilization * $free } {
     break
   }
   set middle_min [expr { $middle + [setting_nm TOP_SITE_WIDTH] }]

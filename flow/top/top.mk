@@ -26,9 +26,10 @@ LANE_GDS ?= $(TOP_LANE_DIR)/amla_lane.gds
 LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
 
 # Early lane views from the trial database
-# The trial lane has the released lane's ports. scripts/early_lane_views.py
-# gives its views the derivative's, so that the top's netlist links, and
-# every figure that rests on them is an estimate.
+# A trial lane built from the released lane RTL has the released lane's
+# ports, and scripts/early_lane_views.py gives its views the derivative's,
+# so that the top's netlist links. A trial lane from the derivative's RTL
+# keeps its ports. Every figure that rests on these views is an estimate.
 LANE_TRIAL ?= /var/cache/amla-dual-lane/lane/flow
 LANE_TRIAL_RESULTS = $(LANE_TRIAL)/results/asap7/amla_lane/base
 LANE_TRIAL_SDC ?= constraints/amla_lane.sdc
@@ -40,7 +41,8 @@ top-lane-views: $(EARLY_LANE)/amla_lane.lef $(EARLY_LANE)/amla_lane_ss.lib $(EAR
     $(EARLY_LANE)/amla_lane.gds
 
 $(EARLY_LANE)/trial.sha256: FORCE
-	$(call stamp,$(LANE_TRIAL_RESULTS)/6_final.odb $(LANE_TRIAL_RESULTS)/6_final.spef $(LANE_TRIAL_SDC) \
+	$(call stamp,$(LANE_TRIAL_RESULTS)/6_final.odb $(LANE_TRIAL_RESULTS)/6_final.spef \
+	    $(wildcard $(LANE_TRIAL_RESULTS)/6_final.gds) $(LANE_TRIAL_SDC) \
 	    scripts/model_sdc.py scripts/write_timing_view.tcl scripts/write_abstract.tcl scripts/early_lane_views.py,$(LAYOUT_VERSION))
 
 $(EARLY_LANE)/amla_lane_model.sdc: $(EARLY_LANE)/trial.sha256
@@ -68,17 +70,21 @@ $(EARLY_LANE)/amla_lane.lef: $(EARLY_LANE)/trial.lef scripts/early_lane_views.py
 $(EARLY_LANE)/amla_lane_%.lib: $(EARLY_LANE)/trial_%.lib scripts/early_lane_views.py
 	python3 scripts/early_lane_views.py --liberty $< --liberty-out $@ --library amla_lane_$*
 
-# Stream the trial lane's routed DEF, which its flow left without a GDS
+# Copy the trial lane's GDS, or stream its routed DEF where its flow left none
 EARLY_LANE_GDS_WORK := $(EARLY_LANE)/gds
 EARLY_LANE_GDS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(EARLY_LANE_GDS_WORK)) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=2
 
 $(EARLY_LANE)/amla_lane.gds: $(EARLY_LANE)/trial.sha256
-	mkdir -p $(addprefix $(EARLY_LANE_GDS_WORK)/,results logs)/asap7/amla_lane/base
-	cp $(LANE_TRIAL_RESULTS)/6_final.def $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.def
-	$(EARLY_LANE_GDS_FLOW) do-gds
-	cp $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.gds $@
+	if [ -f $(LANE_TRIAL_RESULTS)/6_final.gds ]; then \
+	    cp $(LANE_TRIAL_RESULTS)/6_final.gds $@; \
+	else \
+	    mkdir -p $(addprefix $(EARLY_LANE_GDS_WORK)/,results logs)/asap7/amla_lane/base; \
+	    cp $(LANE_TRIAL_RESULTS)/6_final.def $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.def; \
+	    $(EARLY_LANE_GDS_FLOW) do-gds; \
+	    cp $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.gds $@; \
+	fi
 
 # Synthesis with both lanes as black boxes
 top-synth: $(TOP_NETLIST)
@@ -203,9 +209,13 @@ top-hold-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb
 	    RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_hold_report
 
 # Global route overflow by region of the floorplan
-# TOP_CONGESTION names the report: 3_place_congestion.rpt for the trial
-# route at placement, congestion.rpt for the global route stage.
+# TOP_CONGESTION names the report and its log: 3_place_congestion.rpt and
+# 3_report.log for the trial route at placement, congestion.rpt and
+# 5_1_grt.log for the global route stage.
 TOP_CONGESTION ?= congestion.rpt
+TOP_CONGESTION_LOG ?= 5_1_grt.log
+TOP_LOGS = $(TOP_LAYOUT_WORK)/logs/asap7/$(TOP)_dual/base
 
 top-congestion: scripts/top_congestion.py
-	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/$(TOP_CONGESTION) --outline $(TOP_REPORTS)/2_outline.txt
+	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/$(TOP_CONGESTION) --outline $(TOP_REPORTS)/2_outline.txt \
+	    --log $(TOP_LOGS)/$(TOP_CONGESTION_LOG)
