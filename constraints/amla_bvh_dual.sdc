@@ -83,21 +83,29 @@ set node_outputs [get_ports {node_valid node_addr[*] node_data[*]}]
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 set core_inputs [get_ports {rst_n}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+
+# Scan ports by the clock of their chain
+# Chains 0 to 13 run through the lanes and chain 14 through the top's
+# registers on clk, and chain 15 through the register block on
+# s_axi_aclk. The scan enable reaches both domains.
+set scan_enable [get_ports scan_en]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set register_scan_inputs [get_ports {scan_in[15]}]
+set register_scan_outputs [get_ports {scan_out[15]}]
 
 if {$mode eq "shift"} {
 
     # Budget every port in shift
-    # Chains run in both clock domains, so the scan ports count from both.
     budget_inputs $core 3000 [concat $triangle_inputs $node_inputs $core_inputs]
     budget_outputs $core 3000 [concat $triangle_outputs $node_outputs]
     budget_inputs $register 3000 $axi_inputs
     budget_outputs $register 3000 [concat $axi_outputs [get_ports irq]]
-    budget_inputs $core 3000 $scan_inputs
-    budget_inputs $register 3000 $scan_inputs -add_delay
-    budget_outputs $core 3000 $scan_outputs
-    budget_outputs $register 3000 $scan_outputs -add_delay
+    budget_inputs $core 3000 [concat $scan_enable $core_scan_inputs]
+    budget_inputs $register 3000 $scan_enable -add_delay
+    budget_inputs $register 3000 $register_scan_inputs
+    budget_outputs $core 3000 $core_scan_outputs
+    budget_outputs $register 3000 $register_scan_outputs
 
 } else {
 
@@ -120,11 +128,11 @@ if {$mode eq "shift"} {
     budget_inputs $core 285 $core_inputs
 
     # Budget the scan ports
-    # Chains run in both clock domains, so the scan ports count from both.
-    budget_inputs $core 285 $scan_inputs
-    budget_inputs $register 285 $scan_inputs -add_delay
-    budget_outputs $core 285 $scan_outputs
-    budget_outputs $register 285 $scan_outputs -add_delay
+    budget_inputs $core 285 [concat $scan_enable $core_scan_inputs]
+    budget_inputs $register 285 $scan_enable -add_delay
+    budget_inputs $register 285 $register_scan_inputs
+    budget_outputs $core 285 $core_scan_outputs
+    budget_outputs $register 285 $register_scan_outputs
 }
 
 if {$mode eq "layout"} {
