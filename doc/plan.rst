@@ -760,8 +760,9 @@ collector and the reset pipelines. Its flow is in ``flow/top/`` and builds
 under ``build/top/`` (``make top-synth`` to ``make top-route``). The lane
 enters through its abstract, its SS and FF timing views and its GDS, which
 ``TOP_LANE_DIR`` names. Until the lane is released, ``make top-lane-views``
-writes early views from the lane's trial database and gives them the
-derivative's lane ports, so every figure that rests on them is an estimate.
+writes early views from the lane's trial database, and gives a lane of the
+released RTL the derivative's lane ports, so every figure that rests on
+them is an estimate.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -777,45 +778,51 @@ that meets its rules, and the step reports it in ``2_outline.txt``.
 * Lane 0 stands in R0 at the first place east of the core edge where each of
   its straps lies on a top strap of its own net and its north pins lie on
   the top's M5 tracks: x = 6.48 um.
-* Lane 1 stands in MY east of a middle region whose rows are at least 14 um
-  long, because shorter rows beside a block get no tap cells. With halos of
-  1.08 um on both lanes that is 16.16 um or more, and the first place that
-  meets the mirrored strap and track rules leaves 16.632 um
-  (x = 200.88 um, 18 steps of 10.8 um east of lane 0).
+* Lane 1 stands in MY east of the middle region, at the first place that
+  meets the mirrored strap and track rules, which come back every 10.8 um.
+  The region's rows must be at least 35 um long. Both lanes' head buses
+  (2 x 555 wires) leave the lanes' inner edges there and run north to the
+  node output stage, and 1,110 wires at 60% of the 64 vertical tracks a
+  micron on M3, M5 and M7, less the supply stacks, need 35 um. Rows of the
+  14 um that tap cells need ran those wires over the lanes (``runs/top.rst``).
 * The east margin mirrors the west one, so that the middle region, the
   ``clk`` pin and the node port share the die's centre line. This costs
   3.2 um of width against an east margin of a halo and the core margin.
-* Both lanes stand at the first row at least 5 um of channel and a halo
-  above the core whose edge is on the M4 and M6 tracks (0.048 and 0.064 um),
-  so that the lanes' side pins lie on the top's tracks: y = 8.64 um.
+* Both lanes stand at the first row at least 5 um of channel and a halo of
+  1.08 um above the core whose edge is on the M4 and M6 tracks (0.048 and
+  0.064 um), so that the lanes' side pins lie on the top's tracks:
+  y = 8.64 um.
 * The die is 2.5:1. Its width fixes its height, the core ends on the last
   whole row 2.16 um under the north edge, and the north band takes the rest
-  above the lanes. The band must be at least 15 um deep for the reversal of
-  slot 1's 326 triangle wires (section Floorplan of the architecture
-  document), and the top's own cells must fill no more than 62% of the area
-  that the lanes leave. Either rule would widen the middle region by one
-  more step. With the trial lane neither binds: the lanes fix the outline.
+  above the lanes. The band must be 15 um deep below the rows of the port
+  registers (5.4 um) for the reversal of slot 1's 326 triangle wires
+  (section Floorplan of the architecture document), and the top's own cells
+  must fill no more than 62% of the area that the lanes leave. Either rule
+  widens the middle region by another 10.8 um. With the lane of the
+  derivative RTL the band binds once: a middle region of 38.232 um gives a
+  band of 19.98 um.
 
 ============================  ============================================
-Item                          Value, trial lane of 177.768 x 127.170 um
+Item                          Value, lane of 177.768 x 131.760 um
 ============================  ============================================
-Die                           385.128 x 154.051 um, 59,329.4 um2, 2.500:1
-Core                          380.700 x 149.580 um, 56,945.1 um2
-Lanes                         R0 at (6.480, 8.640), MY at (200.880, 8.640)
-Middle region                 16.632 um, 14.47 um of rows
+Die                           417.528 x 167.011 um, 69,731.8 um2, 2.500:1
+Core                          413.100 x 162.540 um, 67,145.3 um2
+Lanes                         R0 at (6.480, 8.640), MY at (233.280, 8.640)
+Middle region                 49.032 um, 46.87 um of rows
 South channel                 6.480 um, 5.40 um of rows under the halos
-North band                    15.930 um (59 rows)
-Top's own cells               2,381.8 um2, 3,516 flops as ``SDFHx1``
-Top's own area                9,580.8 um2 (core less the lanes, their
+North band                    24.300 um (90 rows)
+Top's own cells               2,374.3 um2, 3,516 flops as ``SDFHx1``
+Top's own area                18,100.0 um2 (core less the lanes, their
                               halos and the strips beside them)
-Utilization, top's own        24.9%
-Utilization, flat             52.0%, with each lane's 13,600 um2 of cells
+Utilization, top's own        13.1%
+Utilization, flat             45.5%, with each lane's 14,084.5 um2 of cells
                               and memories at its outline
 ============================  ============================================
 
-The flat figure is the cost of the hierarchy. At 52% over the whole core it
-stands close to the 50% that the architecture estimated, while each level
-starts at its own 62% or less.
+The lanes fix the outline, and the top's own cells start far below their
+62%. The flat figure is the cost of the hierarchy: at 45.5% over the whole
+core it stays under the 50% that the architecture estimated, while each
+level starts at its own 62% or less.
 
 The strips between the core's side edges and the lanes (3.19 um of rows) are
 too short for tap cells, so their rows are removed and they hold no cells.
@@ -824,9 +831,9 @@ Top pins
 ~~~~~~~~
 
 The north edge carries A0's 1,198 pins in the L2 port stack's order over
-the die's width, one every 0.321 um (6.7 M5 tracks), on M5 alone. Slot 0
-then spans 0 to 104.8 um, above lane 0's triangle pins at 7.6 to 111.6 um,
-and slot 1 spans 280.3 to 385.1 um, above lane 1's at 273.5 to 377.5 um in
+the die's width, one every 0.349 um (7.3 M5 tracks), on M5 alone. Slot 0
+then spans 0 to 113.6 um, above lane 0's triangle pins at 7.6 to 111.6 um,
+and slot 1 spans 303.9 to 417.5 um, above lane 1's at 305.9 to 409.9 um in
 reversed order. The port registers stand in the top 5.4 um of the band,
 straight under their pins, and the rest of the band is left to the node
 output stage's skid entries and to the crossing wires of slot 1.

@@ -1,0 +1,225 @@
+Top level trials
+================
+
+These are the first runs of the dual-lane top, ``make top-synth`` to ``make
+top-route`` with 6 threads a stage. Each run takes the lane from early views
+that ``make top-lane-views`` writes from the lane's trial database, so every
+figure here is an estimate until the lane is released. ``top-1`` and
+``top-2`` took the lane of the released lane RTL (177.768 x 127.170 um),
+whose views got the derivative's ports from ``scripts/early_lane_views.py``.
+From ``top-3`` on, the trial database held the lane of the derivative RTL
+(177.768 x 131.760 um, 14,450 flops), whose ports were kept as they were.
+That lane's timing views were written with the lane constraints of this
+branch, which still name ``quiet``, ``axi_pending`` and ``claim_start``
+(three warnings). The whole flow, synthesis to the merged GDS, takes about
+2 minutes.
+
+Synthesis and floorplan
+-----------------------
+
+The top synthesized with the lanes as their SS view in 3 s:
+
+.. code-block:: text
+
+   cells 14405
+   registers 3516
+   worst slack -22.5818
+   [FLOW-046] the latest path runs from beat_tag[0][0]$_DFFE_PP_/QN to g_lane[1].u_lane/claim_busy
+
+That path is the claim of lane 1 behind lane 0's on the same tag, the
+deepest path of the top (13 cells). It met from the tree on in every run
+(+8.6 ps at global route in ``top-3``).
+
+The floorplan check in ``flow/top/macros.tcl`` holds both copies to the
+top's straps and M5 tracks. On a die frozen one site narrower
+(385.074 um) it failed as it must:
+
+.. code-block:: text
+
+   [ERROR FLW-0721] Macros: the east lane at 200.826 um is off the strap or track grid
+
+After the straps over the lanes (``lane_straps.tcl``) the grid check reports
+every VDD and VSS shape connected. Without them both lanes were cut off
+from the grid (PSM-9098), because the grid stops its straps at the lanes.
+
+Figures
+-------
+
+Placement is timed with ideal clocks and before any timing repair. From the
+tree on, setup is at the slow corner and hold at the fast one with 10 ps of
+uncertainty, and the routed row is timed on the extracted wires. Overflow
+is the excess over the global route's reserve (the trial route at
+placement, then the global route stage). Area and utilization count the
+top's own cells against its own area, the core less the lanes, their halos
+and the strips beside them.
+
+=========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
+Run        Outline                  Stage        WNS (ps)    Hold    Overflow          Cells       Area       Util.
+=========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
+top-1      385.128 x 154.051 um,    placed       -667.1      --      162,438 tracks    --          --         --
+           middle 16.632 um
+top-2      406.728 x 162.691 um,    placed       -320.8      --      2 tracks          --          --         --
+           middle 38.232 um         tree         -96.5       +10.0   --                24,071      3,228      19.8%
+                                    grt          -45.9       +10.0   1 track           26,151      3,411      20.9%
+                                    routed       -55.6       +0.2    0 violations      26,151      3,411      20.9%
+top-3      the same, lane of        grt          -45.8       +10.0   11 tracks         --          --         --
+           131.760 um, band 19.98   routed       -66.3       +7.2    0 violations      24,928      3,337      22.8%
+top-4      417.528 x 167.011 um,    placed       -185.0      --      1 track           --          --         --
+           middle 49.032 um,        grt          -63.4       +10.0   none              25,285      3,368      18.6%
+           band 24.30 um            routed       -59.0       +8.9    0 violations      25,285      3,368      18.6%
+top-5      the same, scan ports     placed       -118.7      --      none              --          --         --
+           on their chain's clock   tree         -73.6       +10.0   --                24,282      3,297      18.2%
+                                    grt          -28.3       +10.0   none              25,590      3,408      18.8%
+                                    routed       -43.5       +8.9    0 violations      25,590      3,408      18.8%
+=========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
+
+Areas are in um2. Every worst end from the tree on is a scan port (below).
+The worst functional end of ``top-5`` is ``g_lane[1].u_lane/
+descriptor_node_base[18]`` at +21.9 ps routed, and the register block's
+ends on ``s_axi_aclk`` have +92 ps. The detailed route of every run ended
+with no violation, and the GDS was merged with the lane's.
+
+Middle region
+-------------
+
+In ``top-1`` the middle region was the narrowest that the grids allow and
+whose rows take tap cells (16.632 um, 14.47 um of rows). The trial route at
+placement was far over its reserve, and the router ran the wires over the
+lanes next to their inner edges:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 815% near (181.3, 133.4) um.
+   top-congestion: middle region: 4439 edges, 44111 tracks over
+   top-congestion: north band, over slot 0: 4823 edges, 40993 tracks over
+
+Both lanes' head buses (2 x 555 wires) leave the lanes' inner edges there
+and run north to the node output stage, and the register block filled the
+region's rows, so the arbiter spread along the band (its worst path ran
+from ``u_arbiter.skid_valid`` at x = 21 um to ``node_data[451]`` at 261 um,
+-667 ps). The middle region's rows were then sized for those wires: 1,110
+wires at 60% of the 64 vertical tracks a micron on M3, M5 and M7, less the
+supply stacks, need 35 um. The next place on the grids gives 38.232 um.
+``top-2`` placed the register block in the south of the region and the
+arbiter along both inner edges and under the node pins, and its trial route
+was 2 tracks over.
+
+North band
+----------
+
+With the lane of 131.760 um the 2.5:1 die of ``top-3`` left a band of
+19.98 um, of which the port registers take the top 5.4 um. Its global route
+ended 15 tracks over on M2, M4 and M6 at x = 348 to 351 um, the middle of
+slot 1's crossing, where all 326 triangle wires pass:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+   top-congestion: north band, over slot 1: 14 edges, 15 tracks over
+
+The band is now at least 15 um deep below the port register rows. The
+outline grows by one step of the middle region (49.032 um), the band is
+24.30 um, and the global routes of ``top-4`` and ``top-5`` end with no edge
+over. ``top-3`` was routed without a stop at global route, because the
+whole flow ran in one call. It routed with no violation all the same.
+
+Scan ports
+----------
+
+Every end that misses from the tree on is a scan port in the functional
+budget of 285 ps. In ``top-4`` the scan outputs were also held to
+``s_axi_aclk``, as in A0, where chains run in both domains, so a lane's
+chain end took the crossing uncertainty too (-59.0 ps). ``top-5`` budgets
+each scan port against the clock of its chain, and the worst end is
+``scan_out[7]`` at -43.5 ps on ``clk``. The routed path of ``scan_out[10]``
+in ``top-4`` shows the cause (-17.3 ps on ``clk``):
+
+.. code-block:: text
+
+                                             delay   time
+   g_lane[1].u_lane/clk (amla_lane)                  71.3
+   g_lane[1].u_lane/scan_out[3] (amla_lane)  533.7  605.0
+   4 x BUFx12f_ASAP7_75t_SL                  102.6  707.5
+   scan_out[10] (out)                          5.1  712.7   against 695.4
+
+The lane's view gives 533.7 ps from its clock pin to ``scan_out``, about
+300 ps after its mean clock arrival, within the lane's own budget of 409 ps.
+The lane budgets its scan ports as the block's ports (285 ps), which leaves
+the top no time for the 230 um from lane 1's inner edge to the west pins,
+about 100 ps with the largest buffers. The scan inputs into lane 1 are short
+in the same way (-8.8 ps at global route in ``top-4``). Shift mode meets.
+
+Clock balance
+-------------
+
+``make top-clock-report`` compares the top's registers with each lane's
+clock pin plus the mean of its view's earliest and latest insertion
+(234.9 ps at SS, 152.3 ps at FF). The tree builder balances the lanes by
+their views at the slow corner:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 73.4 - 327.9 ps, skew 254.6 ps, largest slew at a register 56.4 ps, wire 4322 um
+
+=====================  ===============  ===============  ==============  ==============
+Figure, ``top-5``      Tree, SS         Tree, FF         Routed, SS      Routed, FF
+=====================  ===============  ===============  ==============  ==============
+Top registers, skew    10.0 ps          19.3 ps          21.1 ps         15.8 ps
+Lane pins              81.9 ps          51.0 ps          76.5 ps         47.6 ps
+Lane mean from the     -8.4 ps          +11.4 ps         +12.5 ps        +23.1 ps
+top's mean
+Top registers and      16.0 ps          19.3 ps          22.0 ps         30.6 ps
+lane means
+``s_axi_aclk`` less    +12.8 ps         +16.3 ps         +16.5 ps        +15.5 ps
+``clk``
+=====================  ===============  ===============  ==============  ==============
+
+The lane's own registers spread about 15 ps around its mean (lane-2's own
+report, 15.0 ps at SS and 15.3 ps at FF), so over every sink of both levels
+the routed top comes to about 30 ps at SS and 38 ps at FF, over the 30 ps.
+The lane's tree gains less from the fast to the slow corner than the top's,
+so a lane balanced at SS is late at FF, and the extracted wires move the
+lanes 12 to 21 ps later than the tree's estimate. Sizing the buffer that drives
+each lane's pin for the least offset at both corners was tried at the tree
+and kept the sizes that the tree had built (-8.5 and +11.4 ps), so it was
+left out. In ``top-4`` the routed lanes were +2.8 ps (SS) and +11.6 ps (FF)
+from the top's mean. The register block's tree stands 15.5 to 16.5 ps after
+the core clock's, against A0's 15 ps.
+
+Pictures and shares
+-------------------
+
+The placed picture (``make top-picture``, ``doc/amla_bvh_dual_placed.png``)
+shows the port registers in the top rows of the band, the node output stage
+under the node pins, the arbiter along both lanes' inner edges and the
+register block in the south of the middle region. The congestion map shows
+the band over slot 1 at 60 to 70% where the triangle wires cross, the middle
+region at 40 to 60%, and no hot spot.
+
+The routed top has 2,431 hold buffers of 201.4 um2, 5.91% of its own cell
+area, and 7.3% SLVT. The routed top's own cells fill 18.8% of its own area
+(3,407.8 of 18,100.0 um2). Flat, with each lane's routed 12,475.7 um2 of
+cells and 3,285.6 um2 of memories, the core is 52.0% full (45.5% at the
+outline, from the scan netlists).
+
+Open
+----
+
+* The lane's scan port budgets leave the top no time for its wires, so the
+  scan outputs miss by up to 43.5 ps in ``func``. The lane should budget
+  ``scan_in`` and ``scan_out`` at about 400 ps outside and end its chains at
+  their pins, or the chain ends should be moved nearer the west edge.
+* The flat clock spread at FF is over 30 ps once the lane's own skew is
+  counted. The flat figure rests on the lane's view and on lane-2's own
+  skew, and it needs the flat timing of both levels, which has not run.
+* The north ports' registers were found behind 896 of 1,198 north ports:
+  the timing-driven placement buffers some port nets before the registers
+  are moved, and the walk from the port then stops (912 in ``top-4``, 1,101
+  in ``top-1``).
+* The top has no M8 straps (section Top power grid of the plan), and its
+  drop, the summed drop at each lane, the early sign-off, scan stitching
+  checks (no flush of the 16 chains), equivalence of the top netlist and
+  the flat timing of both levels have not run.
+* The lane views are early ones. The lane of the derivative RTL was taken
+  from its trial database before its release, and its views were written
+  with this branch's lane constraints.
