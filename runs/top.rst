@@ -71,12 +71,15 @@ top-5      the same, scan ports     placed       -118.7      --      none       
            on their chain's clock   tree         -73.6       +10.0   --                24,282      3,297      18.2%
                                     grt          -28.3       +10.0   none              25,590      3,408      18.8%
                                     routed       -43.5       +8.9    0 violations      25,590      3,408      18.8%
+top-6      the same, lanes one      tree         -55.9       +9.7    --                24,244      3,295      18.2%
+           tree level higher        grt          -6.9        +10.0   none              25,841      3,413      18.9%
+                                    routed       -21.5       +8.7    0 violations      25,841      3,413      18.9%
 =========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
 
 Areas are in um2. Every worst end from the tree on is a scan port (below).
-The worst functional end of ``top-5`` is ``g_lane[1].u_lane/
-descriptor_node_base[18]`` at +21.9 ps routed, and the register block's
-ends on ``s_axi_aclk`` have +92 ps. The detailed route of every run ended
+The worst functional end of ``top-6`` is ``g_lane[0].u_lane/
+descriptor_origin[11]`` at +15.0 ps routed (``top-5``: +21.9 ps), and the
+register block's ends on ``s_axi_aclk`` have +75 ps. The detailed route of every run ended
 with no violation, and the GDS was merged with the lane's.
 
 Middle region
@@ -131,8 +134,9 @@ budget of 285 ps. In ``top-4`` the scan outputs were also held to
 ``s_axi_aclk``, as in A0, where chains run in both domains, so a lane's
 chain end took the crossing uncertainty too (-59.0 ps). ``top-5`` budgets
 each scan port against the clock of its chain, and the worst end is
-``scan_out[7]`` at -43.5 ps on ``clk``. The routed path of ``scan_out[10]``
-in ``top-4`` shows the cause (-17.3 ps on ``clk``):
+``scan_out[7]`` at -43.5 ps on ``clk``, -21.5 ps in ``top-6``. The routed
+path of ``scan_out[10]`` in ``top-4`` shows the cause (-17.3 ps on
+``clk``):
 
 .. code-block:: text
 
@@ -147,7 +151,8 @@ The lane's view gives 533.7 ps from its clock pin to ``scan_out``, about
 The lane budgets its scan ports as the block's ports (285 ps), which leaves
 the top no time for the 230 um from lane 1's inner edge to the west pins,
 about 100 ps with the largest buffers. The scan inputs into lane 1 are short
-in the same way (-8.8 ps at global route in ``top-4``). Shift mode meets.
+in the same way (-8.8 ps at global route in ``top-4``, -6.9 ps in
+``top-6``). The shift mode, at 10 ns, was not timed on its own.
 
 Clock balance
 -------------
@@ -161,30 +166,36 @@ their views at the slow corner:
 
    [INFO CTS-0901]  Latency 73.4 - 327.9 ps, skew 254.6 ps, largest slew at a register 56.4 ps, wire 4322 um
 
+On the routed wires of ``top-5`` the lanes came out late at both corners,
+and later at FF, because the lane's tree gains less from FF to SS than the
+top's, and the estimate of the top's tree ran long (its mean fell by 26 ps
+from the tree to the routed wires, the lanes' pins by 5 ps). Sizing the
+buffer that drives each lane's pin alone, for the least offset at both
+corners on the tree's estimate, kept the sizes that the tree had built
+(-8.5 and +11.4 ps) and was left out. ``top-6`` hangs each lane's pin on the
+net above that buffer instead, one buffer earlier.
+
 =====================  ===============  ===============  ==============  ==============
-Figure, ``top-5``      Tree, SS         Tree, FF         Routed, SS      Routed, FF
+Figure                 ``top-5``, SS    ``top-5``, FF    ``top-6``, SS   ``top-6``, FF
 =====================  ===============  ===============  ==============  ==============
-Top registers, skew    10.0 ps          19.3 ps          21.1 ps         15.8 ps
-Lane pins              81.9 ps          51.0 ps          76.5 ps         47.6 ps
-Lane mean from the     -8.4 ps          +11.4 ps         +12.5 ps        +23.1 ps
+Top registers, skew    21.1 ps          15.8 ps          18.1 ps         15.2 ps
+Lane pins              76.5 ps          47.6 ps          60.3 ps         37.8 ps
+Lane mean from the     +12.5 ps         +23.1 ps         -8.1 ps         +11.6 ps
 top's mean
-Top registers and      16.0 ps          19.3 ps          22.0 ps         30.6 ps
+Top registers and      22.0 ps          30.6 ps          18.1 ps         17.8 ps
 lane means
-``s_axi_aclk`` less    +12.8 ps         +16.3 ps         +16.5 ps        +15.5 ps
+Every sink, with the   about 30 ps      about 38 ps      25.6 ps         25.4 ps
+lane's own spread
+``s_axi_aclk`` less    +16.5 ps         +15.5 ps         +15.7 ps        +17.3 ps
 ``clk``
 =====================  ===============  ===============  ==============  ==============
 
-The lane's own registers spread about 15 ps around its mean (lane-2's own
-report, 15.0 ps at SS and 15.3 ps at FF), so over every sink of both levels
-the routed top comes to about 30 ps at SS and 38 ps at FF, over the 30 ps.
-The lane's tree gains less from the fast to the slow corner than the top's,
-so a lane balanced at SS is late at FF, and the extracted wires move the
-lanes 12 to 21 ps later than the tree's estimate. Sizing the buffer that drives
-each lane's pin for the least offset at both corners was tried at the tree
-and kept the sizes that the tree had built (-8.5 and +11.4 ps), so it was
-left out. In ``top-4`` the routed lanes were +2.8 ps (SS) and +11.6 ps (FF)
-from the top's mean. The register block's tree stands 15.5 to 16.5 ps after
-the core clock's, against A0's 15 ps.
+All figures are routed. The lane's own registers spread about 15 ps around
+its mean (lane-2's own report, 15.0 ps at SS and 15.3 ps at FF, since the
+view gives no such figure), which the row "Every sink" adds on both sides
+of the lane's mean. The register block's tree stands 15.7 to 17.3 ps after
+the core clock's on the routed wires, against A0's 15 ps, though it was
+balanced to +7.2 ps at the tree.
 
 Pictures and shares
 -------------------
@@ -196,22 +207,24 @@ register block in the south of the middle region. The congestion map shows
 the band over slot 1 at 60 to 70% where the triangle wires cross, the middle
 region at 40 to 60%, and no hot spot.
 
-The routed top has 2,431 hold buffers of 201.4 um2, 5.91% of its own cell
-area, and 7.3% SLVT. The routed top's own cells fill 18.8% of its own area
-(3,407.8 of 18,100.0 um2). Flat, with each lane's routed 12,475.7 um2 of
-cells and 3,285.6 um2 of memories, the core is 52.0% full (45.5% at the
-outline, from the scan netlists).
+The routed ``top-6`` has 2,762 hold buffers of 227.6 um2, 6.67% of its own
+cell area (5.91% in ``top-5``), and 7.5% SLVT. Its own cells fill 18.9% of
+its own area (3,413.2 of 18,100.0 um2). Flat, with each lane's routed
+12,475.7 um2 of cells and 3,285.6 um2 of memories, the core is 52.0% full
+(45.5% at the outline, from the scan netlists).
 
 Open
 ----
 
 * The lane's scan port budgets leave the top no time for its wires, so the
-  scan outputs miss by up to 43.5 ps in ``func``. The lane should budget
+  scan outputs miss by up to 21.5 ps in ``func``. The lane should budget
   ``scan_in`` and ``scan_out`` at about 400 ps outside and end its chains at
   their pins, or the chain ends should be moved nearer the west edge.
-* The flat clock spread at FF is over 30 ps once the lane's own skew is
-  counted. The flat figure rests on the lane's view and on lane-2's own
-  skew, and it needs the flat timing of both levels, which has not run.
+* The flat clock spread (25.6 ps at SS, 25.4 ps at FF) rests on the lane's
+  view and on lane-2's own skew. It needs the flat timing of both levels,
+  which has not run. The register block's tree is 15.7 to 17.3 ps after the
+  core clock's, over A0's 15 ps.
+* The top's hold buffers are 6.67% of its own cell area, near the 7%.
 * The north ports' registers were found behind 896 of 1,198 north ports:
   the timing-driven placement buffers some port nets before the registers
   are moved, and the walk from the port then stops (912 in ``top-4``, 1,101

@@ -20,7 +20,7 @@ export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
 # Repair after the tree, with port delays from the mean clock arrival
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(LAYOUT_DIR)/clock_tree_done.tcl
+export POST_CTS_TCL           = $(TOP_LAYOUT_DIR)/clock_tree_done.tcl
 export LAYOUT_CONSTRAINTS     = $(TOP_SDC)
 
 # Repair margins from the tree on

@@ -149,7 +149,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_LAYOUT_WORK)/place.sha256
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_LAYOUT_WORK)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_LAYOUT_DIR)/clock_tree.mk \
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_LAYOUT_DIR)/,clock_tree.mk clock_tree_done.tcl) \
 	    $(addprefix flow/,clock_tree_start.tcl clock_tree_done.tcl delay_cells.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_LAYOUT_WORK)/cts.sha256
