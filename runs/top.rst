@@ -74,12 +74,16 @@ top-5      the same, scan ports     placed       -118.7      --      none       
 top-6      the same, lanes one      tree         -55.9       +9.7    --                24,244      3,295      18.2%
            tree level higher        grt          -6.9        +10.0   none              25,841      3,413      18.9%
                                     routed       -21.5       +8.7    0 violations      25,841      3,413      18.9%
+top-7      the same, port           placed       -266.8      --      none              --          --         --
+           registers found 8        tree         -68.1       +10.0   --                24,776      3,343      18.5%
+           cells deep               grt          -16.3       +10.0   none              26,303      3,466      19.2%
+                                    routed       -25.3       +8.1    0 violations      26,303      3,466      19.2%
 =========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
 
 Areas are in um2. Every worst end from the tree on is a scan port (below).
-The worst functional end of ``top-6`` is ``g_lane[0].u_lane/
-descriptor_origin[11]`` at +15.0 ps routed (``top-5``: +21.9 ps), and the
-register block's ends on ``s_axi_aclk`` have +75 ps. The detailed route of every run ended
+The worst functional end of ``top-7`` is ``tri_ready[1]`` at +27.2 ps
+routed (``top-6``: +15.0 ps at ``descriptor_origin[11]`` of lane 0), and the
+register block's ends on ``s_axi_aclk`` have more than +75 ps. The detailed route of every run ended
 with no violation, and the GDS was merged with the lane's.
 
 Middle region
@@ -134,7 +138,8 @@ budget of 285 ps. In ``top-4`` the scan outputs were also held to
 ``s_axi_aclk``, as in A0, where chains run in both domains, so a lane's
 chain end took the crossing uncertainty too (-59.0 ps). ``top-5`` budgets
 each scan port against the clock of its chain, and the worst end is
-``scan_out[7]`` at -43.5 ps on ``clk``, -21.5 ps in ``top-6``. The routed
+``scan_out[7]`` at -43.5 ps on ``clk`` (-21.5 ps in ``top-6``, -25.3 ps at
+``scan_out[10]`` in ``top-7``). The routed
 path of ``scan_out[10]`` in ``top-4`` shows the cause (-17.3 ps on
 ``clk``):
 
@@ -153,6 +158,21 @@ the top no time for the 230 um from lane 1's inner edge to the west pins,
 about 100 ps with the largest buffers. The scan inputs into lane 1 are short
 in the same way (-8.8 ps at global route in ``top-4``, -6.9 ps in
 ``top-6``). The shift mode, at 10 ns, was not timed on its own.
+
+Port registers
+--------------
+
+The port registers are moved under their pins right after the global
+placement, by a walk from each pin to its register. The timing-driven
+placement had already buffered many of the top's long port nets, and A0's
+walk of three cells stopped short of them: ``top-5`` found registers
+behind 896 of the 1,198 north ports (all of ``node_addr``, 173 of
+``node_data``, 62 of ``tri1_data``). ``top-7`` walks up to 8 cells
+(``flow/top/port_registers.tcl``) and finds 1,192. The other six are
+``node_ready`` and the valid and last inputs of both slots, which fan out by
+design, and ``tri1_ready``. The placed slack fell to -266.8 ps before the
+repair, since the registers now stand under their pins, and the repair after
+the tree and at global route closed it as before.
 
 Clock balance
 -------------
@@ -190,6 +210,13 @@ lane's own spread
 ``clk``
 =====================  ===============  ===============  ==============  ==============
 
+The tree of ``top-7`` drives both lanes from one leaf buffer, so the step
+of ``top-6`` found no buffer of a lane's own and left the tree as built. Its
+routed lanes stand +4.5 ps (SS) and +9.9 ps (FF) from the top's mean, the
+top's registers spread 19.7 and 21.5 ps, every sink with the lane's own
+spread lies within 20.8 ps (SS) and 25.5 ps (FF), and ``s_axi_aclk`` stands
++7.9 and +13.6 ps after ``clk``.
+
 All figures are routed. The lane's own registers spread about 15 ps around
 its mean (lane-2's own report, 15.0 ps at SS and 15.3 ps at FF, since the
 view gives no such figure), which the row "Every sink" adds on both sides
@@ -207,11 +234,13 @@ register block in the south of the middle region. The congestion map shows
 the band over slot 1 at 60 to 70% where the triangle wires cross, the middle
 region at 40 to 60%, and no hot spot.
 
-The routed ``top-6`` has 2,762 hold buffers of 227.6 um2, 6.67% of its own
-cell area (5.91% in ``top-5``), and 7.5% SLVT. Its own cells fill 18.9% of
-its own area (3,413.2 of 18,100.0 um2). Flat, with each lane's routed
-12,475.7 um2 of cells and 3,285.6 um2 of memories, the core is 52.0% full
-(45.5% at the outline, from the scan netlists).
+The routed ``top-7`` has 2,837 hold buffers of 239.9 um2, 6.92% of its own
+cell area (5.91% in ``top-5``, 6.67% in ``top-6``), and 9.1% SLVT. Its own
+cells fill 19.2% of its own area (3,466.3 of 18,100.0 um2). Flat, with each
+lane's routed 12,475.7 um2 of cells and 3,285.6 um2 of memories, the core is
+52.1% full (45.5% at the outline, from the scan netlists). Over both levels,
+with lane-2's 348.8 um2 of hold buffers in each lane, the hold buffers are
+about 3.3% of the cell area.
 
 Open
 ----
@@ -220,15 +249,13 @@ Open
   scan outputs miss by up to 21.5 ps in ``func``. The lane should budget
   ``scan_in`` and ``scan_out`` at about 400 ps outside and end its chains at
   their pins, or the chain ends should be moved nearer the west edge.
-* The flat clock spread (25.6 ps at SS, 25.4 ps at FF) rests on the lane's
-  view and on lane-2's own skew. It needs the flat timing of both levels,
-  which has not run. The register block's tree is 15.7 to 17.3 ps after the
-  core clock's, over A0's 15 ps.
-* The top's hold buffers are 6.67% of its own cell area, near the 7%.
-* The north ports' registers were found behind 896 of 1,198 north ports:
-  the timing-driven placement buffers some port nets before the registers
-  are moved, and the walk from the port then stops (912 in ``top-4``, 1,101
-  in ``top-1``).
+* The flat clock spread (20.8 ps at SS, 25.5 ps at FF in ``top-7``) rests
+  on the lane's view and on lane-2's own skew, and it moved by up to 20 ps
+  from the tree to the routed wires between runs. It needs the flat timing
+  of both levels, which has not run.
+* The top's hold buffers are 6.92% of its own cell area, near the 7%. Its
+  worst hold ends are the scan inputs of neighbouring flops in its own
+  chains.
 * The top has no M8 straps (section Top power grid of the plan), and its
   drop, the summed drop at each lane, the early sign-off, scan stitching
   checks (no flush of the 16 chains), equivalence of the top netlist and

@@ -84,6 +84,7 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 # Pins
 # The west pins take every third M4 and M6 track from the south edge up.
 export TOP_PORT_REGISTER_DEPTH = 5.4
+export TOP_PORT_WALK_DEPTH     = 8
 export TOP_WEST_PIN_PITCH      = 0.144
 
 # Lanes and keep-outs
