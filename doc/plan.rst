@@ -859,3 +859,25 @@ only through the M9 stacks, so over the top's rows an M8 strap of the other
 net would cut every stack under it, as A0 found over its memories. The top's
 straps every 2.7 um carry the top's own cells and the lanes' current, and
 the top's share of the drop (1.0%) is measured at sign-off.
+
+Top clocks and scan
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each lane's ``clk`` pin by the insertion delay of
+the lane's view (its earliest and latest paths, 218.9 to 250.9 ps at SS for
+the lane of the derivative RTL) against the top's registers, under the same
+skew bound of 30 ps. The lanes' pins then sit about 70 ps from the ``clk``
+pin and the top's registers about 300 ps. The lane's tree gains less from
+FF to SS than the top's, so a lane balanced at SS stands about 10 ps later
+at FF. Where the tree gives a lane a leaf buffer of its own, the pin is hung
+on the net above it, one buffer earlier, which centres the lane between the
+corners. ``make top-clock-report`` gives the top's registers, each lane's
+pin plus its view's insertion, and the offset of ``s_axi_aclk``, whose root
+is delayed as in A0.
+
+The 16 scan pins carry seven chains of each lane (pins 0 to 6 and 7 to 13)
+and the top's own chains, 14 on ``clk`` and 15 on ``s_axi_aclk``, stitched
+by place in a serpentine of 5.4 um strips. Each scan pin is budgeted
+against the clock of its chain. The lanes budget their own scan ports at the
+block's 285 ps, which leaves the top no time for the 230 um from lane 1's
+inner edge to the west pins, so those budgets must shrink in the lane.
