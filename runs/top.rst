@@ -224,6 +224,26 @@ of the lane's mean. The register block's tree stands 15.7 to 17.3 ps after
 the core clock's on the routed wires, against A0's 15 ps, though it was
 balanced to +7.2 ps at the tree.
 
+Early sign-off
+--------------
+
+An early run of the top's configuration (``signoff run
+signoff/amla_bvh_dual.toml --early``) on the placed DEF of ``top-7``, with
+the early lane views as the lane's ``[[macro]]``, passed every check it
+makes, in both modes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 4 s
+   PASS  exceptions   3 of 3 items passed, 41 s
+   PASS  constrained  19 of 19 items passed, 41 s
+   PASS  sdc          23 of 23 items passed, 42 s
+   SIGNOFF PARTIAL amla_bvh_dual (not signed off): 5 passed
+
+Sign-off wants a typical view of each block too, so ``make top-lane-views``
+writes the lane's TT view beside the SS and FF ones.
+
 Pictures and shares
 -------------------
 
@@ -257,9 +277,9 @@ Open
   worst hold ends are the scan inputs of neighbouring flops in its own
   chains.
 * The top has no M8 straps (section Top power grid of the plan), and its
-  drop, the summed drop at each lane, the early sign-off, scan stitching
-  checks (no flush of the 16 chains), equivalence of the top netlist and
-  the flat timing of both levels have not run.
+  drop, the summed drop at each lane, a whole sign-off run, a flush of the
+  16 chains, equivalence of the top netlist and the flat timing of both
+  levels have not run.
 * The lane views are early ones. The lane of the derivative RTL was taken
   from its trial database before its release, and its views were written
   with this branch's lane constraints.

@@ -5,8 +5,27 @@ patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]
 
 # Layout
-# The top's [files], its [[mode]] constraints and the hardened lane's
-# [[macro]] (lef, gds and lib) are added with the top's layout.
+# The lane's views are the early ones that make top-lane-views writes,
+# until the lane is released.
+[files]
+synth = "build/top/synth/amla_bvh.v"
+def = "build/top/flow/final.def"
+gds = "build/top/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amla_bvh_dual.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amla_bvh_dual.sdc"]
+
+# The hardened lane
+[[macro]]
+name = "amla_lane"
+lef = "build/top/lane/amla_lane.lef"
+gds = "build/top/lane/amla_lane.gds"
+lib = { slow = "build/top/lane/amla_lane_ss.lib", typical = "build/top/lane/amla_lane_tt.lib", fast = "build/top/lane/amla_lane_ff.lib" }
 
 # Memories inside the lanes
 [[macro]]

@@ -22,6 +22,7 @@ TOP_LANE_DIR ?= $(TOP_BUILD)/lane
 LANE_LEF ?= $(TOP_LANE_DIR)/amla_lane.lef
 LANE_LIB_SS ?= $(TOP_LANE_DIR)/amla_lane_ss.lib
 LANE_LIB_FF ?= $(TOP_LANE_DIR)/amla_lane_ff.lib
+LANE_LIB_TT ?= $(TOP_LANE_DIR)/amla_lane_tt.lib
 LANE_GDS ?= $(TOP_LANE_DIR)/amla_lane.gds
 LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
 
@@ -36,9 +37,11 @@ LANE_TRIAL_SDC ?= constraints/amla_lane.sdc
 EARLY_LANE := $(TOP_BUILD)/lane
 EARLY_LANE_LIBERTY_ss := $(LIBERTY)
 EARLY_LANE_LIBERTY_ff := $(subst _SS_,_FF_,$(LIBERTY))
+EARLY_LANE_LIBERTY_tt := $(subst _SS_,_TT_,$(LIBERTY))
 
+# The typical view serves sign-off's typical corner alone.
 top-lane-views: $(EARLY_LANE)/amla_lane.lef $(EARLY_LANE)/amla_lane_ss.lib $(EARLY_LANE)/amla_lane_ff.lib \
-    $(EARLY_LANE)/amla_lane.gds
+    $(EARLY_LANE)/amla_lane_tt.lib $(EARLY_LANE)/amla_lane.gds
 
 $(EARLY_LANE)/trial.sha256: FORCE
 	$(call stamp,$(LANE_TRIAL_RESULTS)/6_final.odb $(LANE_TRIAL_RESULTS)/6_final.spef \
@@ -62,7 +65,7 @@ $(EARLY_LANE)/trial_%.lib: $(EARLY_LANE)/trial.sha256 $(EARLY_LANE)/amla_lane_mo
 	    $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/write_timing_view.tcl 2>&1 | tee $(@D)/logs/$*.log
 
 # Keep the trial's own views beside the adapted ones
-.SECONDARY: $(EARLY_LANE)/trial_ss.lib $(EARLY_LANE)/trial_ff.lib
+.SECONDARY: $(EARLY_LANE)/trial_ss.lib $(EARLY_LANE)/trial_ff.lib $(EARLY_LANE)/trial_tt.lib
 
 $(EARLY_LANE)/amla_lane.lef: $(EARLY_LANE)/trial.lef scripts/early_lane_views.py
 	python3 scripts/early_lane_views.py --lef $< --lef-out $@
