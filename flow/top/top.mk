@@ -140,7 +140,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 
 $(TOP_LAYOUT_WORK)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
-	    $(addprefix $(TOP_LAYOUT_DIR)/,global_place_done.tcl scan_stitch.tcl port_registers.tcl) \
+	    $(addprefix $(TOP_LAYOUT_DIR)/,global_place_done.tcl scan_stitch.tcl port_registers.tcl resize_done.tcl) \
 	    $(addprefix flow/,scan_release.tcl ready_tree.tcl report_place.tcl),$(PLACE_ROUTE_VERSION))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_LAYOUT_WORK)/place.sha256
