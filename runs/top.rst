@@ -78,9 +78,14 @@ top-7      the same, port           placed       -266.8      --      none       
            registers found 8        tree         -68.1       +10.0   --                24,776      3,343      18.5%
            cells deep               grt          -16.3       +10.0   none              26,303      3,466      19.2%
                                     routed       -25.3       +8.1    0 violations      26,303      3,466      19.2%
+top-8      the same, port           tree         -68.5       +10.0   --                24,804      3,346      18.5%
+           buffers kept             grt          -27.3       +10.0   1 track           26,633      3,506      19.4%
+                                    routed       -38.6       +8.8    0 violations      26,633      3,506      19.4%
 =========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
 
 Areas are in um2. Every worst end from the tree on is a scan port (below).
+These are the flow's own figures. Sign-off's timing of ``top-8`` (next
+section) has its worst end at -6.5 ps, on the same scan port.
 The worst functional end of ``top-7`` is ``tri_ready[1]`` at +27.2 ps
 routed (``top-6``: +15.0 ps at ``descriptor_origin[11]`` of lane 0), and the
 register block's ends on ``s_axi_aclk`` have more than +75 ps. The detailed route of every run ended
@@ -210,12 +215,13 @@ lane's own spread
 ``clk``
 =====================  ===============  ===============  ==============  ==============
 
-The tree of ``top-7`` drives both lanes from one leaf buffer, so the step
-of ``top-6`` found no buffer of a lane's own and left the tree as built. Its
-routed lanes stand +4.5 ps (SS) and +9.9 ps (FF) from the top's mean, the
-top's registers spread 19.7 and 21.5 ps, every sink with the lane's own
-spread lies within 20.8 ps (SS) and 25.5 ps (FF), and ``s_axi_aclk`` stands
-+7.9 and +13.6 ps after ``clk``.
+The trees of ``top-7`` and ``top-8`` drive both lanes from one leaf
+buffer, so the step of ``top-6`` found no buffer of a lane's own and left
+the tree as built. The routed lanes of ``top-8`` stand +5.0 ps (SS) and
++10.2 ps (FF) from the top's mean, the top's registers spread 20.7 and
+17.9 ps, every sink with the lane's own spread lies within 20.7 ps (SS) and
+25.3 ps (FF), and ``s_axi_aclk`` stands +7.0 and +12.6 ps after ``clk``
+(``top-7``: +4.5 and +9.9 ps, 20.8 and 25.5 ps).
 
 All figures are routed. The lane's own registers spread about 15 ps around
 its mean (lane-2's own report, 15.0 ps at SS and 15.3 ps at FF, since the
@@ -244,6 +250,34 @@ makes, in both modes:
 Sign-off wants a typical view of each block too, so ``make top-lane-views``
 writes the lane's TT view beside the SS and FF ones.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/amla_bvh_dual.toml --only slack,electrical`` times the
+routed top in both modes at every corner on its own extraction, with the
+lanes by their views (not flat), in about 70 s.
+
+==================  ===============================  ===============================
+Check               ``top-7``                        ``top-8``
+==================  ===============================  ===============================
+slack               PASS, 36 of 36, setup +8.7 ps,   FAIL, 35 of 36, setup -6.5 ps,
+                    hold +7.4 ps                     hold +8.6 ps
+electrical          FAIL, 12 of 13                   PASS, 13 of 13
+==================  ===============================  ===============================
+
+.. code-block:: text
+
+   top-7: fail port_buffers: 1 ports meet logic with no buffer or pad between: tri0_valid
+   top-8: fail output_setup/func/SS: -0.006532 ns (at least 0), g_lane[1].u_lane/scan_out[0] to scan_out[7]; 1 of 601 endpoints miss, by 0.006532 ns in all
+
+The repairs after the tree of ``top-7`` had taken the buffer off
+``tri0_valid`` and joined the port to the logic. ``top-8`` marks every port
+net that holds the port and one buffer do-not-touch after the placement
+repair (1,330 nets, ``flow/top/resize_done.tcl``), which passes the
+electrical check. The port nets then keep their buffers where the repair
+could have moved them, and the worst scan output moved from +8.7 ps to
+-6.5 ps.
+
 Pictures and shares
 -------------------
 
@@ -254,28 +288,32 @@ register block in the south of the middle region. The congestion map shows
 the band over slot 1 at 60 to 70% where the triangle wires cross, the middle
 region at 40 to 60%, and no hot spot.
 
-The routed ``top-7`` has 2,837 hold buffers of 239.9 um2, 6.92% of its own
-cell area (5.91% in ``top-5``, 6.67% in ``top-6``), and 9.1% SLVT. Its own
-cells fill 19.2% of its own area (3,466.3 of 18,100.0 um2). Flat, with each
+The routed ``top-8`` has 3,079 hold buffers of 255.5 um2, 7.29% of its own
+cell area (5.91% in ``top-5``, 6.92% in ``top-7``), and 8.5% SLVT. Its own
+cells fill 19.4% of its own area (3,506.0 of 18,100.0 um2). Flat, with each
 lane's routed 12,475.7 um2 of cells and 3,285.6 um2 of memories, the core is
-52.1% full (45.5% at the outline, from the scan netlists). Over both levels,
+52.2% full (45.5% at the outline, from the scan netlists). Over both levels,
 with lane-2's 348.8 um2 of hold buffers in each lane, the hold buffers are
 about 3.3% of the cell area.
 
 Open
 ----
 
-* The lane's scan port budgets leave the top no time for its wires, so the
-  scan outputs miss by up to 21.5 ps in ``func``. The lane should budget
+* The lane's scan port budgets leave the top no time for its wires, so
+  sign-off's slack fails on ``scan_out[7]`` by 6.5 ps at SS in ``func``
+  (the flow's own figure is -38.6 ps). The lane should budget
   ``scan_in`` and ``scan_out`` at about 400 ps outside and end its chains at
   their pins, or the chain ends should be moved nearer the west edge.
-* The flat clock spread (20.8 ps at SS, 25.5 ps at FF in ``top-7``) rests
+* The flat clock spread (20.7 ps at SS, 25.3 ps at FF in ``top-8``) rests
   on the lane's view and on lane-2's own skew, and it moved by up to 20 ps
   from the tree to the routed wires between runs. It needs the flat timing
   of both levels, which has not run.
-* The top's hold buffers are 6.92% of its own cell area, near the 7%. Its
-  worst hold ends are the scan inputs of neighbouring flops in its own
-  chains.
+* The top's hold buffers are 7.29% of its own cell area, over the 7% if it
+  were held to the top alone (about 3.3% over both levels with lane-2's
+  hold buffers). Its worst hold ends are the scan inputs of neighbouring
+  flops in its own chains.
+* The global route of ``top-8`` ends 1 track over, on one edge in the band
+  over slot 1 with free tracks.
 * The top has no M8 straps (section Top power grid of the plan), and its
   drop, the summed drop at each lane, a whole sign-off run, a flush of the
   16 chains, equivalence of the top netlist and the flat timing of both
