@@ -222,3 +222,6 @@ TOP_LOGS = $(TOP_LAYOUT_WORK)/logs/asap7/$(TOP)_dual/base
 top-congestion: scripts/top_congestion.py
 	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/$(TOP_CONGESTION) --outline $(TOP_REPORTS)/2_outline.txt \
 	    --log $(TOP_LOGS)/$(TOP_CONGESTION_LOG)
+
+# Checks over both levels
+include flow/top/levels.mk

@@ -1,0 +1,70 @@
+# Checks over both levels of the dual-lane top
+
+# Each reads the top's routed netlist and parasitics and the lane's, and
+# the lane's defaults to its current build. Give LEVELS_LANE for another.
+LEVELS_LANE ?= /var/cache/amla-dual-lane/lane
+LEVELS_LANE_RESULTS ?= $(LEVELS_LANE)/flow/results/asap7/amla_lane/base
+LEVELS_LANE_NETLIST ?= $(LEVELS_LANE_RESULTS)/6_final.v
+LEVELS_LANE_SPEF ?= $(LEVELS_LANE_RESULTS)/6_final.spef
+LEVELS_LANE_DEF ?= $(LEVELS_LANE_RESULTS)/6_final.def
+LEVELS_LANE_IR ?= $(dir $(LEVELS_LANE))signoff/lane-1/ir
+LEVELS_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+LEVELS_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+LEVELS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+LEVELS_DIR ?= $(TOP_BUILD)/levels
+LEVELS_THREADS ?= 3
+LEVELS_PIN = taskset -c 0-5
+
+.PHONY: levels levels-timing levels-shares levels-selftest
+
+levels: levels-timing levels-shares
+
+# Flat timing and clock balance
+# Each mode and corner runs in a session of its own. Both corners share one
+# netlist, so the fast session reads the fast libraries through a
+# substitution of the corner's name.
+LEVELS_LIBERTY_SS := $(LIBERTY)
+LEVELS_LIBERTY_FF := $(subst _SS_,_FF_,$(LIBERTY))
+LEVELS_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+
+levels-timing: $(foreach run,$(LEVELS_RUNS),$(LEVELS_DIR)/timing/flat_$(run).txt $(LEVELS_DIR)/timing/view_$(run).txt)
+	python3 scripts/levels_timing.py --folder $(LEVELS_DIR)/timing $(LEVELS_RUNS)
+
+# Run the flat and the view session of one mode and corner
+# The target keeps its report when the check fails, so that the summary can
+# name the failing figure, and the summary then fails on it.
+$(LEVELS_DIR)/timing/%.txt: flow/top/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	run=$*; kind=$${run%%_*}; rest=$${run#*_}; mode=$${rest%_*}; corner=$${rest#*_}; \
+	liberty="$(LEVELS_LIBERTY_SS)"; lane_lib=$(LANE_LIB_SS); \
+	if [ $$corner = FF ]; then liberty="$(LEVELS_LIBERTY_FF)"; lane_lib=$(LANE_LIB_FF); fi; \
+	netlist=$(LEVELS_LANE_NETLIST); [ $$kind = view ] && netlist=; \
+	SIGNOFF_MODE=$$mode LEVELS_CORNER=$$corner LEVELS_LIBERTY="$$liberty" LEVELS_LANE_LIB=$$lane_lib \
+	LEVELS_LANE_NETLIST=$$netlist LEVELS_LANE_SPEF=$(LEVELS_LANE_SPEF) \
+	LEVELS_TOP_NETLIST=$(LEVELS_TOP_NETLIST) LEVELS_TOP_SPEF=$(LEVELS_TOP_SPEF) \
+	LEVELS_SDC=$(abspath $(TOP_SDC)) LEVELS_REPORT=$@.new \
+	$(LEVELS_PIN) $(OPENROAD_EXE) -exit -no_init -threads $(LEVELS_THREADS) flow/top/flat_timing.tcl \
+	    > $(@D)/$*.log 2>&1 || echo "levels: $* exited $$?" >> $@.new
+	mv $@.new $@
+	grep -h '^levels:' $(@D)/$*.log | tail -n 30
+
+# Self-test with one planted fault a check
+# Each command must fail, and the self-test fails if one passes.
+LEVELS_SELFTEST := $(LEVELS_DIR)/selftest
+define expect_failure
+	@echo "levels-selftest: $(1)"
+	@if $(2) > $(LEVELS_SELFTEST)/$(1).log 2>&1; then \
+	    echo "levels-selftest: FAIL, $(1) passed"; exit 1; \
+	else tail -n 3 $(LEVELS_SELFTEST)/$(1).log; echo "levels-selftest: $(1) failed as it must"; fi
+endef
+
+levels-selftest: $(foreach run,shift_SS shift_FF,$(LEVELS_DIR)/timing/flat_$(run).txt $(LEVELS_DIR)/timing/view_$(run).txt) $(LEVELS_DIR)/timing/view_func_FF.txt
+	rm -rf $(LEVELS_SELFTEST) && mkdir -p $(LEVELS_SELFTEST)/timing
+	$(MAKE) --no-print-directory -s $(LEVELS_SELFTEST)/timing/flat_func_FF.txt LEVELS_DIR=$(LEVELS_SELFTEST) \
+	    LEVELS_LANE_SPEF=$(LEVELS_SELFTEST)/none.spef > $(LEVELS_SELFTEST)/timing-run.log 2>&1
+	cp $(LEVELS_DIR)/timing/view_shift_SS.txt $(LEVELS_DIR)/timing/view_func_FF.txt $(LEVELS_SELFTEST)/timing/
+	$(call expect_failure,timing-missing-spef,python3 scripts/levels_timing.py --folder $(LEVELS_SELFTEST)/timing func_FF)
+	python3 scripts/levels_timing.py --folder $(LEVELS_DIR)/timing shift_SS > $(LEVELS_SELFTEST)/timing-clean.log
+	sed 's/^whole design  *max .*/whole design max slack lost/' $(LEVELS_DIR)/timing/flat_shift_SS.txt > $(LEVELS_SELFTEST)/timing/flat_shift_SS.txt
+	$(call expect_failure,timing-unparsed-line,python3 scripts/levels_timing.py --folder $(LEVELS_SELFTEST)/timing shift_SS)
+	$(call expect_failure,clock-skew-bound,python3 scripts/levels_timing.py --folder $(LEVELS_DIR)/timing --skew-bound 10 shift_FF)
