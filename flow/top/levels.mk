@@ -15,9 +15,9 @@ LEVELS_DIR ?= $(TOP_BUILD)/levels
 LEVELS_THREADS ?= 3
 LEVELS_PIN = taskset -c 0-5
 
-.PHONY: levels levels-timing levels-shares levels-selftest
+.PHONY: levels levels-timing levels-shares levels-selftest levels-selftest-shares
 
-levels: levels-timing levels-shares
+levels: levels-timing levels-shares levels-drop
 
 # Flat timing and clock balance
 # Each mode and corner runs in a session of its own. Both corners share one
@@ -68,3 +68,23 @@ levels-selftest: $(foreach run,shift_SS shift_FF,$(LEVELS_DIR)/timing/flat_$(run
 	sed 's/^whole design  *max .*/whole design max slack lost/' $(LEVELS_DIR)/timing/flat_shift_SS.txt > $(LEVELS_SELFTEST)/timing/flat_shift_SS.txt
 	$(call expect_failure,timing-unparsed-line,python3 scripts/levels_timing.py --folder $(LEVELS_SELFTEST)/timing shift_SS)
 	$(call expect_failure,clock-skew-bound,python3 scripts/levels_timing.py --folder $(LEVELS_DIR)/timing --skew-bound 10 shift_FF)
+
+# Hold buffer and SLVT shares and utilization
+LEVELS_TOP_OUTLINE ?= $(TOP_REPORTS)/2_outline.txt
+LEVELS_LANE_OUTLINE ?= $(LEVELS_LANE)/flow/reports/asap7/amla_lane/base/2_outline.txt
+LEVELS_SHARES = python3 scripts/level_shares.py --top-def $(LEVELS_TOP_DEF) --lane-def $(LEVELS_LANE_DEF) \
+    --top-outline $(LEVELS_TOP_OUTLINE) --lane-outline $(LEVELS_LANE_OUTLINE) --lef $(LAYOUT_LEFS) $(LANE_LEF)
+
+levels-shares:
+	mkdir -p $(LEVELS_DIR)
+	$(LEVELS_SHARES) 2>&1 | tee $(LEVELS_DIR)/shares.txt
+
+# Plant a garbled component and a low bound on the shares
+levels-selftest: levels-selftest-shares
+
+levels-selftest-shares:
+	mkdir -p $(LEVELS_SELFTEST)
+	awk '/^COMPONENTS/ { inside = 1 } inside && /^ *- / && !done { print "    - broken"; done = 1; next } { print }' \
+	    $(LEVELS_TOP_DEF) > $(LEVELS_SELFTEST)/garbled.def
+	$(call expect_failure,shares-unparsed-component,$(LEVELS_SHARES) --top-def $(LEVELS_SELFTEST)/garbled.def)
+	$(call expect_failure,shares-hold-bound,$(LEVELS_SHARES) --hold-bound 3)
