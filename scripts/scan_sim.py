@@ -19,6 +19,7 @@ SHOWN_ERRORS = 20
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+SCAN_BUS = re.compile(r"\.(scan_in|scan_out)\(\{(.*?)\}\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
 
 
@@ -64,7 +65,7 @@ def read_chain_list(path, chain_count):
     return chains, problems
 
 
-def read_netlist(path):
+def read_netlist(path, blocks=()):
     with open(path) as handle:
         text = handle.read()
     instances = {}
@@ -77,6 +78,13 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
                 drivers[net] = (plain(name), pin)
+        # Split a hardened block's scan buses into bits, lowest bit last
+        if cell in blocks:
+            for bus, nets in SCAN_BUS.findall(body):
+                for bit, net in enumerate(reversed([net.strip() for net in nets.split(",")])):
+                    pins[f"{bus}[{bit}]"] = net
+                    if bus == "scan_out":
+                        drivers[net] = (plain(name), f"scan_out[{bit}]")
     aliases = {left.strip(): right.strip() for left, right in ASSIGN.findall(text)}
     return instances, drivers, aliases
 
@@ -97,6 +105,8 @@ def trace_back(net, instances, drivers, aliases):
         cell, pins = instances[name]
         if cell == SCAN_FLOP and pin == "QN":
             return ("flop", name), inversions
+        if pin.startswith("scan_out["):
+            return ("block", f"{name}/{pin}"), inversions
         if cell.startswith(("BUF", "HB")):
             net = pins.get("A", "")
         elif cell.startswith(("INV", "CKINV")):
@@ -147,11 +157,41 @@ def check_structure(chains, instances, drivers, aliases):
     return problems
 
 
+def block_chains(block_chains, instances, drivers, aliases, block, chain_count):
+    # Assemble the top chains that pass through the hardened blocks
+    # Each block chain joins a top scan input to a top scan output, through
+    # buffers and inverters of the top. Its flops are named under the
+    # block's instance.
+    chains = []
+    problems = []
+    copies = sorted(name for name, (cell, _) in instances.items() if cell == block)
+    for copy in copies:
+        pins = instances[copy][1]
+        for inner in block_chains:
+            bit = inner["index"]
+            source, inversions = trace_back(pins.get(f"scan_in[{bit}]", ""), instances, drivers, aliases)
+            if source[0] != "port":
+                problems.append(f"{copy}/scan_in[{bit}] is fed by {source[0]} {source[1]}, not a scan input")
+                continue
+            index = source[1]
+            output, out_inversions = trace_back(f"scan_out[{index}]", instances, drivers, aliases)
+            if output != ("block", f"{copy}/scan_out[{bit}]"):
+                problems.append(f"scan_out[{index}] is fed by {output[0]} {output[1]}, "
+                                f"expected {copy}/scan_out[{bit}]")
+            inverting = (inner["length"] + inversions + out_inversions) % 2 == 1
+            chains.append({"index": index, "domain": inner["domain"], "length": inner["length"],
+                           "inverting": inverting, "flops": [f"{copy}/{flop}" for flop in inner["flops"]],
+                           "through": f"{copy} chain {bit}"})
+    if not copies:
+        problems.append(f"no instance of {block} in the top netlist")
+    return chains, problems
+
+
 def write_file_list(work, netlist, models, bench):
     macros = os.path.join(ROOT, "sim", "macros")
     files = [models, os.path.join(ROOT, "sim", "cells", f"{CLOCK_GATE}.v")]
     files += [os.path.join(macros, name) for name in sorted(os.listdir(macros)) if name.endswith(".v")]
-    files += [os.path.abspath(netlist), os.path.abspath(bench)]
+    files += [os.path.abspath(path) for path in netlist] + [os.path.abspath(bench)]
     path = os.path.join(work, "files.f")
     with open(path, "w") as handle:
         handle.write("\n".join(files) + "\n")
@@ -197,11 +237,18 @@ def main():
     parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "scan", "amla_scan_tb.sv"),
                         help="shift testbench")
     parser.add_argument("--bench-top", default="amla_scan_tb", help="top module of the shift testbench")
+    parser.add_argument("--block-netlist", help="routed netlist of a hardened block whose chains the top's pass through")
+    parser.add_argument("--block-chains", help="the block's own chain list")
+    parser.add_argument("--block", default="amla_lane", help="module of the hardened block")
     arguments = parser.parse_args()
     start = time.time()
 
     # Check the inputs
-    for path in (arguments.netlist, arguments.chains, arguments.cells):
+    blocks = [arguments.block_netlist, arguments.block_chains]
+    if any(blocks) and not all(blocks):
+        say("FAIL: give both --block-netlist and --block-chains")
+        return 1
+    for path in [arguments.netlist, arguments.chains, arguments.cells] + [path for path in blocks if path]:
         if not os.path.exists(path):
             say(f"FAIL: {path} is missing")
             return 1
@@ -211,13 +258,36 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     # Read the chain list and hold it to the netlist
-    chains, problems = read_chain_list(arguments.chains, arguments.chain_count)
-    say(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops in {arguments.chains}")
+    netlists = [arguments.netlist]
+    if arguments.block_netlist:
+        # The top's own list holds only the chains of its own flops
+        with open(arguments.block_chains) as handle:
+            block_count = sum(1 for line in handle if line.startswith("chain "))
+        inner, problems = read_chain_list(arguments.block_chains, block_count)
+        say(f"{len(inner)} chains, {sum(chain['length'] for chain in inner)} flops in {arguments.block_chains}")
+        own, own_problems = read_chain_list(arguments.chains, arguments.chain_count)
+        own_problems = [problem for problem in own_problems if not problem.startswith("chains [")]
+        problems += own_problems
+        say(f"{len(own)} chains of the top's own, {sum(chain['length'] for chain in own)} flops in {arguments.chains}")
+        netlists.insert(0, arguments.block_netlist)
+    else:
+        own, problems = read_chain_list(arguments.chains, arguments.chain_count)
+        say(f"{len(own)} chains, {sum(chain['length'] for chain in own)} flops in {arguments.chains}")
     say(f"reading {arguments.netlist}")
-    instances, drivers, aliases = read_netlist(arguments.netlist)
+    instances, drivers, aliases = read_netlist(arguments.netlist, {arguments.block} if arguments.block_netlist else set())
     flops = sum(1 for cell, _ in instances.values() if cell == SCAN_FLOP)
     say(f"{len(instances)} instances, {flops} scan flops")
-    problems += check_structure(chains, instances, drivers, aliases)
+    problems += check_structure(own, instances, drivers, aliases)
+    chains = own
+    if arguments.block_netlist:
+        through, block_problems = block_chains(inner, instances, drivers, aliases, arguments.block, arguments.chain_count)
+        problems += block_problems
+        for chain in through:
+            say(f"chain {chain['index']} through {chain['through']}, {chain['length']} flops, "
+                f"{'inverting' if chain['inverting'] else 'not inverting'}")
+        chains = sorted(own + through, key=lambda chain: chain["index"])
+        if [chain["index"] for chain in chains] != list(range(arguments.chain_count)):
+            problems.append(f"chains {[chain['index'] for chain in chains]}, expected 0 to {arguments.chain_count - 1}")
     for problem in problems[:20]:
         say(f"chain list: {problem}")
     if len(problems) > 20:
@@ -229,9 +299,16 @@ def main():
 
     # Build the cell models and shift
     models = os.path.join(arguments.work, "cells.v")
-    count = cell_models.write_models(arguments.netlist, models, arguments.cells, {CLOCK_GATE})
+    used = arguments.netlist
+    if arguments.block_netlist:
+        used = os.path.join(arguments.work, "netlists.v")
+        with open(used, "w") as handle:
+            for path in netlists:
+                with open(path) as part:
+                    handle.write(part.read())
+    count = cell_models.write_models(used, models, arguments.cells, {CLOCK_GATE})
     say(f"{count} cell models in {models}")
-    file_list = write_file_list(arguments.work, arguments.netlist, models, arguments.bench)
+    file_list = write_file_list(arguments.work, netlists, models, arguments.bench)
     log_path = os.path.join(arguments.work, "scan_sim.log")
     say(f"simulating, log in {log_path}")
     code, verdict = simulate(arguments.simulator, file_list, arguments.bench_top, chains, log_path)

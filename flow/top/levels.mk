@@ -15,9 +15,9 @@ LEVELS_DIR ?= $(TOP_BUILD)/levels
 LEVELS_THREADS ?= 3
 LEVELS_PIN = taskset -c 0-5
 
-.PHONY: levels levels-timing levels-shares levels-selftest levels-selftest-shares
+.PHONY: levels levels-timing levels-shares levels-drop levels-scan levels-selftest levels-selftest-shares levels-selftest-scan
 
-levels: levels-timing levels-shares levels-drop
+levels: levels-timing levels-shares levels-drop levels-scan
 
 # Flat timing and clock balance
 # Each mode and corner runs in a session of its own. Both corners share one
@@ -88,3 +88,23 @@ levels-selftest-shares:
 	    $(LEVELS_TOP_DEF) > $(LEVELS_SELFTEST)/garbled.def
 	$(call expect_failure,shares-unparsed-component,$(LEVELS_SHARES) --top-def $(LEVELS_SELFTEST)/garbled.def)
 	$(call expect_failure,shares-hold-bound,$(LEVELS_SHARES) --hold-bound 3)
+
+# Scan shift through the 16 chains of the top with both lanes' netlists
+LEVELS_LANE_CHAINS ?= $(LEVELS_LANE_RESULTS)/scan_chains.txt
+LEVELS_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+LEVELS_SCAN = python3 scripts/scan_sim.py --netlist $(LEVELS_TOP_NETLIST) --chains $(LEVELS_TOP_CHAINS) \
+    --block-netlist $(LEVELS_LANE_NETLIST) --block-chains $(LEVELS_LANE_CHAINS) --simulator "$(SIMULATE_GATES)"
+
+levels-scan:
+	mkdir -p $(LEVELS_DIR)/scan
+	$(LEVELS_SCAN) --work $(LEVELS_DIR)/scan 2>&1 | tee $(LEVELS_DIR)/scan.txt
+
+# Plant a lane chain one flop short, which only the shift can see
+levels-selftest: levels-selftest-scan
+
+levels-selftest-scan:
+	mkdir -p $(LEVELS_SELFTEST)
+	awk 'NR == 1 { print "chain 0 clk " $$4 - 1 " inverting"; next } NR == 2 { next } { print }' \
+	    $(LEVELS_LANE_CHAINS) > $(LEVELS_SELFTEST)/short_chains.txt
+	$(call expect_failure,scan-short-chain,$(LEVELS_SCAN) --block-chains $(LEVELS_SELFTEST)/short_chains.txt \
+	    --work $(LEVELS_SELFTEST)/scan)
