@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--simulator", default="", help="simulator command")
     parser.add_argument("--cells", default=cell_models.default_cell_folder(), help="platform cell models")
+    parser.add_argument("--block-netlist", help="netlist of a hardened block that the netlist instantiates")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -64,10 +65,25 @@ def main():
         if not os.path.exists(arguments.cells):
             say(f"FAIL: {arguments.cells} is missing")
             return 1
+        netlists = [arguments.netlist]
+        used = arguments.netlist
+        if arguments.block_netlist:
+            if not os.path.exists(arguments.block_netlist):
+                say(f"FAIL: {arguments.block_netlist} is missing")
+                return 1
+            netlists.insert(0, arguments.block_netlist)
+            say(f"block netlist {arguments.block_netlist}")
+
+            # Model the cells of both levels
+            used = os.path.join(arguments.work, "netlists.v")
+            with open(used, "w") as handle:
+                for path in netlists:
+                    with open(path) as part:
+                        handle.write(part.read())
         models = os.path.join(arguments.work, "cells.v")
-        count = cell_models.write_models(arguments.netlist, models, arguments.cells, {CLOCK_GATE})
+        count = cell_models.write_models(used, models, arguments.cells, {CLOCK_GATE})
         say(f"netlist {arguments.netlist}, {count} cell models in {models}")
-        files += [models, os.path.abspath(arguments.netlist)]
+        files += [models] + [os.path.abspath(path) for path in netlists]
     files.append(BENCH)
     missing = [path for path in files if not os.path.exists(path)]
     if missing:

@@ -15,9 +15,9 @@ LEVELS_DIR ?= $(TOP_BUILD)/levels
 LEVELS_THREADS ?= 3
 LEVELS_PIN = taskset -c 0-5
 
-.PHONY: levels levels-timing levels-shares levels-drop levels-scan levels-selftest levels-selftest-shares levels-selftest-scan
+.PHONY: levels levels-timing levels-shares levels-drop levels-scan levels-xcheck levels-selftest levels-selftest-shares levels-selftest-scan levels-selftest-xcheck
 
-levels: levels-timing levels-shares levels-drop levels-scan
+levels: levels-timing levels-shares levels-drop levels-scan levels-xcheck
 
 # Flat timing and clock balance
 # Each mode and corner runs in a session of its own. Both corners share one
@@ -108,3 +108,21 @@ levels-selftest-scan:
 	    $(LEVELS_LANE_CHAINS) > $(LEVELS_SELFTEST)/short_chains.txt
 	$(call expect_failure,scan-short-chain,$(LEVELS_SCAN) --block-chains $(LEVELS_SELFTEST)/short_chains.txt \
 	    --work $(LEVELS_SELFTEST)/scan)
+
+# Four-state reset check of the routed top with both lanes' netlists
+LEVELS_XCHECK = python3 scripts/xcheck.py --netlist $(LEVELS_TOP_NETLIST) --block-netlist $(LEVELS_LANE_NETLIST) \
+    --simulator "$(SIMULATE_GATES)"
+
+levels-xcheck:
+	mkdir -p $(LEVELS_DIR)/xcheck
+	$(LEVELS_XCHECK) --work $(LEVELS_DIR)/xcheck 2>&1 | tee $(LEVELS_DIR)/xcheck.txt
+
+# Cut the lane's reset at its input buffer, which must leave outputs unknown
+levels-selftest: levels-selftest-xcheck
+
+levels-selftest-xcheck:
+	mkdir -p $(LEVELS_SELFTEST)
+	sed 's/\.A(reset)/.A(1'"'"'bx)/' $(LEVELS_LANE_NETLIST) > $(LEVELS_SELFTEST)/lane_no_reset.v
+	! cmp -s $(LEVELS_LANE_NETLIST) $(LEVELS_SELFTEST)/lane_no_reset.v
+	$(call expect_failure,xcheck-lane-reset-cut,$(LEVELS_XCHECK) --block-netlist $(LEVELS_SELFTEST)/lane_no_reset.v \
+	    --work $(LEVELS_SELFTEST)/xcheck)
