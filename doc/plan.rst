@@ -793,3 +793,135 @@ lane output, and the armed bit and the claim reach only the lane's port
 queue and room count, so no other budget is split. The sign-off
 configuration holds each group to its budget, and the top's flat timing
 holds each pair of budgets to the path's whole slack.
+
+Dual-lane top level
+-------------------
+
+The top of the dual-lane derivative is ``amla_bvh`` at two lanes, with both
+lanes as hardened blocks. Its own logic is the triangle port registers, the
+node arbiter and output stage, the register block, the tag claims, the event
+collector and the reset pipelines. Its flow is in ``flow/top/`` and builds
+under ``build/top/`` (``make top-synth`` to ``make top-route``). The lane
+enters through its abstract, its SS and FF timing views and its GDS, which
+``TOP_LANE_DIR`` names. Until the lane is released, ``make top-lane-views``
+writes early views from the lane's trial database, and gives a lane of the
+released RTL the derivative's lane ports, so every figure that rests on
+them is an estimate.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The floorplan step derives the outline from the lane's view, so you get a
+new outline when a larger lane drops in. Every place below is the first one
+that meets its rules, and the step reports it in ``2_outline.txt``.
+
+* The core starts 41 sites (2.214 um) from the west edge, so that the top's
+  M9 straps, 1.35 um into the core on a pitch of 5.4 um for each net, stand
+  on the lane's straps (section Lane outline). It starts 8 rows (2.16 um)
+  from the south edge.
+* Lane 0 stands in R0 at the first place east of the core edge where each of
+  its straps lies on a top strap of its own net and its north pins lie on
+  the top's M5 tracks: x = 6.48 um.
+* Lane 1 stands in MY east of the middle region, at the first place that
+  meets the mirrored strap and track rules, which come back every 10.8 um.
+  The region's rows must be at least 35 um long. Both lanes' head buses
+  (2 x 555 wires) leave the lanes' inner edges there and run north to the
+  node output stage, and 1,110 wires at 60% of the 64 vertical tracks a
+  micron on M3, M5 and M7, less the supply stacks, need 35 um. Rows of the
+  14 um that tap cells need ran those wires over the lanes (``runs/top.rst``).
+* The east margin mirrors the west one, so that the middle region, the
+  ``clk`` pin and the node port share the die's centre line. This costs
+  3.2 um of width against an east margin of a halo and the core margin.
+* Both lanes stand at the first row at least 5 um of channel and a halo of
+  1.08 um above the core whose edge is on the M4 and M6 tracks (0.048 and
+  0.064 um), so that the lanes' side pins lie on the top's tracks:
+  y = 8.64 um.
+* The die is 2.5:1. Its width fixes its height, the core ends on the last
+  whole row 2.16 um under the north edge, and the north band takes the rest
+  above the lanes. The band must be 15 um deep below the rows of the port
+  registers (5.4 um) for the reversal of slot 1's 326 triangle wires
+  (section Floorplan of the architecture document), and the top's own cells
+  must fill no more than 62% of the area that the lanes leave. Either rule
+  widens the middle region by another 10.8 um. With the lane of the
+  derivative RTL the band binds once: a middle region of 38.232 um gives a
+  band of 19.98 um.
+
+============================  ============================================
+Item                          Value, lane of 177.768 x 131.760 um
+============================  ============================================
+Die                           417.528 x 167.011 um, 69,731.8 um2, 2.500:1
+Core                          413.100 x 162.540 um, 67,145.3 um2
+Lanes                         R0 at (6.480, 8.640), MY at (233.280, 8.640)
+Middle region                 49.032 um, 46.87 um of rows
+South channel                 6.480 um, 5.40 um of rows under the halos
+North band                    24.300 um (90 rows)
+Top's own cells               2,374.3 um2, 3,516 flops as ``SDFHx1``
+Top's own area                18,100.0 um2 (core less the lanes, their
+                              halos and the strips beside them)
+Utilization, top's own        13.1%
+Utilization, flat             45.5%, with each lane's 14,084.5 um2 of cells
+                              and memories at its outline
+============================  ============================================
+
+The lanes fix the outline, and the top's own cells start far below their
+62%. The flat figure is the cost of the hierarchy: at 45.5% over the whole
+core it stays under the 50% that the architecture estimated, while each
+level starts at its own 62% or less.
+
+The strips between the core's side edges and the lanes (3.19 um of rows) are
+too short for tap cells, so their rows are removed and they hold no cells.
+
+Top pins
+~~~~~~~~
+
+The north edge carries A0's 1,198 pins in the L2 port stack's order over
+the die's width, one every 0.349 um (7.3 M5 tracks), on M5 alone. Slot 0
+then spans 0 to 113.6 um, above lane 0's triangle pins at 7.6 to 111.6 um,
+and slot 1 spans 303.9 to 417.5 um, above lane 1's at 305.9 to 409.9 um in
+reversed order. The port registers stand in the top 5.4 um of the band,
+straight under their pins, and the rest of the band is left to the node
+output stage's skid entries and to the crossing wires of slot 1.
+
+The AXI4-Lite, interrupt and scan pins (142) stand on the west edge from
+the south core edge up to 22.6 um, on every third M4 and M6 track. Their
+wires run east to the middle region in the south channel, which the
+placer keeps free for wires and repeaters. ``clk`` and ``rst_n`` stand at
+the middle of the south edge, under the middle region.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top has rails on M1 and M2 and M9 straps of 1.2 um on the lanes' pitch
+and offset, with via stacks from M2 to M9. The grid stops its straps at the
+lanes, so ``lane_straps.tcl`` lays a top strap of the same width on each of
+the lanes' 65 M9 supply pins over the core's height, and each lane is fed
+along its whole height. The early abstract leaves M9 open between the
+lane's straps for that reason, since the lane has nothing else on M9.
+
+The top has no M8 straps. M8 runs parallel to the rails and reaches them
+only through the M9 stacks, so over the top's rows an M8 strap of the other
+net would cut every stack under it, as A0 found over its memories. The top's
+straps every 2.7 um carry the top's own cells and the lanes' current, and
+the top's share of the drop (1.0%) is measured at sign-off.
+
+Top clocks and scan
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each lane's ``clk`` pin by the insertion delay of
+the lane's view (its earliest and latest paths, 218.9 to 250.9 ps at SS for
+the lane of the derivative RTL) against the top's registers, under the same
+skew bound of 30 ps. The lanes' pins then sit about 70 ps from the ``clk``
+pin and the top's registers about 300 ps. The lane's tree gains less from
+FF to SS than the top's, so a lane balanced at SS stands about 10 ps later
+at FF. Where the tree gives a lane a leaf buffer of its own, the pin is hung
+on the net above it, one buffer earlier, which centres the lane between the
+corners. ``make top-clock-report`` gives the top's registers, each lane's
+pin plus its view's insertion, and the offset of ``s_axi_aclk``, whose root
+is delayed as in A0.
+
+The 16 scan pins carry seven chains of each lane (pins 0 to 6 and 7 to 13)
+and the top's own chains, 14 on ``clk`` and 15 on ``s_axi_aclk``, stitched
+by place in a serpentine of 5.4 um strips. Each scan pin is budgeted
+against the clock of its chain. The lanes budget their own scan ports at the
+block's 285 ps, which leaves the top no time for the 230 um from lane 1's
+inner edge to the west pins, so those budgets must shrink in the lane.

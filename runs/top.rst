@@ -1,0 +1,323 @@
+Top level trials
+================
+
+These are the first runs of the dual-lane top, ``make top-synth`` to ``make
+top-route`` with 6 threads a stage. Each run takes the lane from early views
+that ``make top-lane-views`` writes from the lane's trial database, so every
+figure here is an estimate until the lane is released. ``top-1`` and
+``top-2`` took the lane of the released lane RTL (177.768 x 127.170 um),
+whose views got the derivative's ports from ``scripts/early_lane_views.py``.
+From ``top-3`` on, the trial database held the lane of the derivative RTL
+(177.768 x 131.760 um, 14,450 flops), whose ports were kept as they were.
+That lane's timing views were written with the lane constraints of this
+branch, which still name ``quiet``, ``axi_pending`` and ``claim_start``
+(three warnings). The whole flow, synthesis to the merged GDS, takes about
+2 minutes.
+
+Synthesis and floorplan
+-----------------------
+
+The top synthesized with the lanes as their SS view in 3 s:
+
+.. code-block:: text
+
+   cells 14405
+   registers 3516
+   worst slack -22.5818
+   [FLOW-046] the latest path runs from beat_tag[0][0]$_DFFE_PP_/QN to g_lane[1].u_lane/claim_busy
+
+That path is the claim of lane 1 behind lane 0's on the same tag, the
+deepest path of the top (13 cells). It met from the tree on in every run
+(+8.6 ps at global route in ``top-3``).
+
+The floorplan check in ``flow/top/macros.tcl`` holds both copies to the
+top's straps and M5 tracks. On a die frozen one site narrower
+(385.074 um) it failed as it must:
+
+.. code-block:: text
+
+   [ERROR FLW-0721] Macros: the east lane at 200.826 um is off the strap or track grid
+
+After the straps over the lanes (``lane_straps.tcl``) the grid check reports
+every VDD and VSS shape connected. Without them both lanes were cut off
+from the grid (PSM-9098), because the grid stops its straps at the lanes.
+
+Figures
+-------
+
+Placement is timed with ideal clocks and before any timing repair. From the
+tree on, setup is at the slow corner and hold at the fast one with 10 ps of
+uncertainty, and the routed row is timed on the extracted wires. Overflow
+is the excess over the global route's reserve (the trial route at
+placement, then the global route stage). Area and utilization count the
+top's own cells against its own area, the core less the lanes, their halos
+and the strips beside them.
+
+=========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
+Run        Outline                  Stage        WNS (ps)    Hold    Overflow          Cells       Area       Util.
+=========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
+top-1      385.128 x 154.051 um,    placed       -667.1      --      162,438 tracks    --          --         --
+           middle 16.632 um
+top-2      406.728 x 162.691 um,    placed       -320.8      --      2 tracks          --          --         --
+           middle 38.232 um         tree         -96.5       +10.0   --                24,071      3,228      19.8%
+                                    grt          -45.9       +10.0   1 track           26,151      3,411      20.9%
+                                    routed       -55.6       +0.2    0 violations      26,151      3,411      20.9%
+top-3      the same, lane of        grt          -45.8       +10.0   11 tracks         --          --         --
+           131.760 um, band 19.98   routed       -66.3       +7.2    0 violations      24,928      3,337      22.8%
+top-4      417.528 x 167.011 um,    placed       -185.0      --      1 track           --          --         --
+           middle 49.032 um,        grt          -63.4       +10.0   none              25,285      3,368      18.6%
+           band 24.30 um            routed       -59.0       +8.9    0 violations      25,285      3,368      18.6%
+top-5      the same, scan ports     placed       -118.7      --      none              --          --         --
+           on their chain's clock   tree         -73.6       +10.0   --                24,282      3,297      18.2%
+                                    grt          -28.3       +10.0   none              25,590      3,408      18.8%
+                                    routed       -43.5       +8.9    0 violations      25,590      3,408      18.8%
+top-6      the same, lanes one      tree         -55.9       +9.7    --                24,244      3,295      18.2%
+           tree level higher        grt          -6.9        +10.0   none              25,841      3,413      18.9%
+                                    routed       -21.5       +8.7    0 violations      25,841      3,413      18.9%
+top-7      the same, port           placed       -266.8      --      none              --          --         --
+           registers found 8        tree         -68.1       +10.0   --                24,776      3,343      18.5%
+           cells deep               grt          -16.3       +10.0   none              26,303      3,466      19.2%
+                                    routed       -25.3       +8.1    0 violations      26,303      3,466      19.2%
+top-8      the same, port           tree         -68.5       +10.0   --                24,804      3,346      18.5%
+           buffers kept             grt          -27.3       +10.0   1 track           26,633      3,506      19.4%
+                                    routed       -38.6       +8.8    0 violations      26,633      3,506      19.4%
+=========  =======================  ===========  ==========  ======  ================  ==========  =========  =====
+
+Areas are in um2. Every worst end from the tree on is a scan port (below).
+These are the flow's own figures. Sign-off's timing of ``top-8`` (next
+section) has its worst end at -6.5 ps, on the same scan port.
+The worst functional end of ``top-7`` is ``tri_ready[1]`` at +27.2 ps
+routed (``top-6``: +15.0 ps at ``descriptor_origin[11]`` of lane 0), and the
+register block's ends on ``s_axi_aclk`` have more than +75 ps. The detailed route of every run ended
+with no violation, and the GDS was merged with the lane's.
+
+Middle region
+-------------
+
+In ``top-1`` the middle region was the narrowest that the grids allow and
+whose rows take tap cells (16.632 um, 14.47 um of rows). The trial route at
+placement was far over its reserve, and the router ran the wires over the
+lanes next to their inner edges:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 815% near (181.3, 133.4) um.
+   top-congestion: middle region: 4439 edges, 44111 tracks over
+   top-congestion: north band, over slot 0: 4823 edges, 40993 tracks over
+
+Both lanes' head buses (2 x 555 wires) leave the lanes' inner edges there
+and run north to the node output stage, and the register block filled the
+region's rows, so the arbiter spread along the band (its worst path ran
+from ``u_arbiter.skid_valid`` at x = 21 um to ``node_data[451]`` at 261 um,
+-667 ps). The middle region's rows were then sized for those wires: 1,110
+wires at 60% of the 64 vertical tracks a micron on M3, M5 and M7, less the
+supply stacks, need 35 um. The next place on the grids gives 38.232 um.
+``top-2`` placed the register block in the south of the region and the
+arbiter along both inner edges and under the node pins, and its trial route
+was 2 tracks over.
+
+North band
+----------
+
+With the lane of 131.760 um the 2.5:1 die of ``top-3`` left a band of
+19.98 um, of which the port registers take the top 5.4 um. Its global route
+ended 15 tracks over on M2, M4 and M6 at x = 348 to 351 um, the middle of
+slot 1's crossing, where all 326 triangle wires pass:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+   top-congestion: north band, over slot 1: 14 edges, 15 tracks over
+
+The band is now at least 15 um deep below the port register rows. The
+outline grows by one step of the middle region (49.032 um), the band is
+24.30 um, and the global routes of ``top-4`` and ``top-5`` end with no edge
+over. ``top-3`` was routed without a stop at global route, because the
+whole flow ran in one call. It routed with no violation all the same.
+
+Scan ports
+----------
+
+Every end that misses from the tree on is a scan port in the functional
+budget of 285 ps. In ``top-4`` the scan outputs were also held to
+``s_axi_aclk``, as in A0, where chains run in both domains, so a lane's
+chain end took the crossing uncertainty too (-59.0 ps). ``top-5`` budgets
+each scan port against the clock of its chain, and the worst end is
+``scan_out[7]`` at -43.5 ps on ``clk`` (-21.5 ps in ``top-6``, -25.3 ps at
+``scan_out[10]`` in ``top-7``). The routed
+path of ``scan_out[10]`` in ``top-4`` shows the cause (-17.3 ps on
+``clk``):
+
+.. code-block:: text
+
+                                             delay   time
+   g_lane[1].u_lane/clk (amla_lane)                  71.3
+   g_lane[1].u_lane/scan_out[3] (amla_lane)  533.7  605.0
+   4 x BUFx12f_ASAP7_75t_SL                  102.6  707.5
+   scan_out[10] (out)                          5.1  712.7   against 695.4
+
+The lane's view gives 533.7 ps from its clock pin to ``scan_out``, about
+300 ps after its mean clock arrival, within the lane's own budget of 409 ps.
+The lane budgets its scan ports as the block's ports (285 ps), which leaves
+the top no time for the 230 um from lane 1's inner edge to the west pins,
+about 100 ps with the largest buffers. The scan inputs into lane 1 are short
+in the same way (-8.8 ps at global route in ``top-4``, -6.9 ps in
+``top-6``). The shift mode, at 10 ns, was not timed on its own.
+
+Port registers
+--------------
+
+The port registers are moved under their pins right after the global
+placement, by a walk from each pin to its register. The timing-driven
+placement had already buffered many of the top's long port nets, and A0's
+walk of three cells stopped short of them: ``top-5`` found registers
+behind 896 of the 1,198 north ports (all of ``node_addr``, 173 of
+``node_data``, 62 of ``tri1_data``). ``top-7`` walks up to 8 cells
+(``flow/top/port_registers.tcl``) and finds 1,192. The other six are
+``node_ready`` and the valid and last inputs of both slots, which fan out by
+design, and ``tri1_ready``. The placed slack fell to -266.8 ps before the
+repair, since the registers now stand under their pins, and the repair after
+the tree and at global route closed it as before.
+
+Clock balance
+-------------
+
+``make top-clock-report`` compares the top's registers with each lane's
+clock pin plus the mean of its view's earliest and latest insertion
+(234.9 ps at SS, 152.3 ps at FF). The tree builder balances the lanes by
+their views at the slow corner:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 73.4 - 327.9 ps, skew 254.6 ps, largest slew at a register 56.4 ps, wire 4322 um
+
+On the routed wires of ``top-5`` the lanes came out late at both corners,
+and later at FF, because the lane's tree gains less from FF to SS than the
+top's, and the estimate of the top's tree ran long (its mean fell by 26 ps
+from the tree to the routed wires, the lanes' pins by 5 ps). Sizing the
+buffer that drives each lane's pin alone, for the least offset at both
+corners on the tree's estimate, kept the sizes that the tree had built
+(-8.5 and +11.4 ps) and was left out. ``top-6`` hangs each lane's pin on the
+net above that buffer instead, one buffer earlier.
+
+=====================  ===============  ===============  ==============  ==============
+Figure                 ``top-5``, SS    ``top-5``, FF    ``top-6``, SS   ``top-6``, FF
+=====================  ===============  ===============  ==============  ==============
+Top registers, skew    21.1 ps          15.8 ps          18.1 ps         15.2 ps
+Lane pins              76.5 ps          47.6 ps          60.3 ps         37.8 ps
+Lane mean from the     +12.5 ps         +23.1 ps         -8.1 ps         +11.6 ps
+top's mean
+Top registers and      22.0 ps          30.6 ps          18.1 ps         17.8 ps
+lane means
+Every sink, with the   about 30 ps      about 38 ps      25.6 ps         25.4 ps
+lane's own spread
+``s_axi_aclk`` less    +16.5 ps         +15.5 ps         +15.7 ps        +17.3 ps
+``clk``
+=====================  ===============  ===============  ==============  ==============
+
+The trees of ``top-7`` and ``top-8`` drive both lanes from one leaf
+buffer, so the step of ``top-6`` found no buffer of a lane's own and left
+the tree as built. The routed lanes of ``top-8`` stand +5.0 ps (SS) and
++10.2 ps (FF) from the top's mean, the top's registers spread 20.7 and
+17.9 ps, every sink with the lane's own spread lies within 20.7 ps (SS) and
+25.3 ps (FF), and ``s_axi_aclk`` stands +7.0 and +12.6 ps after ``clk``
+(``top-7``: +4.5 and +9.9 ps, 20.8 and 25.5 ps).
+
+All figures are routed. The lane's own registers spread about 15 ps around
+its mean (lane-2's own report, 15.0 ps at SS and 15.3 ps at FF, since the
+view gives no such figure), which the row "Every sink" adds on both sides
+of the lane's mean. The register block's tree stands 15.7 to 17.3 ps after
+the core clock's on the routed wires, against A0's 15 ps, though it was
+balanced to +7.2 ps at the tree.
+
+Early sign-off
+--------------
+
+An early run of the top's configuration (``signoff run
+signoff/amla_bvh_dual.toml --early``) on the placed DEF of ``top-7``, with
+the early lane views as the lane's ``[[macro]]``, passed every check it
+makes, in both modes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 4 s
+   PASS  exceptions   3 of 3 items passed, 41 s
+   PASS  constrained  19 of 19 items passed, 41 s
+   PASS  sdc          23 of 23 items passed, 42 s
+   SIGNOFF PARTIAL amla_bvh_dual (not signed off): 5 passed
+
+Sign-off wants a typical view of each block too, so ``make top-lane-views``
+writes the lane's TT view beside the SS and FF ones.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/amla_bvh_dual.toml --only slack,electrical`` times the
+routed top in both modes at every corner on its own extraction, with the
+lanes by their views (not flat), in about 70 s.
+
+==================  ===============================  ===============================
+Check               ``top-7``                        ``top-8``
+==================  ===============================  ===============================
+slack               PASS, 36 of 36, setup +8.7 ps,   FAIL, 35 of 36, setup -6.5 ps,
+                    hold +7.4 ps                     hold +8.6 ps
+electrical          FAIL, 12 of 13                   PASS, 13 of 13
+==================  ===============================  ===============================
+
+.. code-block:: text
+
+   top-7: fail port_buffers: 1 ports meet logic with no buffer or pad between: tri0_valid
+   top-8: fail output_setup/func/SS: -0.006532 ns (at least 0), g_lane[1].u_lane/scan_out[0] to scan_out[7]; 1 of 601 endpoints miss, by 0.006532 ns in all
+
+The repairs after the tree of ``top-7`` had taken the buffer off
+``tri0_valid`` and joined the port to the logic. ``top-8`` marks every port
+net that holds the port and one buffer do-not-touch after the placement
+repair (1,330 nets, ``flow/top/resize_done.tcl``), which passes the
+electrical check. The port nets then keep their buffers where the repair
+could have moved them, and the worst scan output moved from +8.7 ps to
+-6.5 ps.
+
+Pictures and shares
+-------------------
+
+The placed picture (``make top-picture``, ``doc/amla_bvh_dual_placed.png``)
+shows the port registers in the top rows of the band, the node output stage
+under the node pins, the arbiter along both lanes' inner edges and the
+register block in the south of the middle region. The congestion map shows
+the band over slot 1 at 60 to 70% where the triangle wires cross, the middle
+region at 40 to 60%, and no hot spot.
+
+The routed ``top-8`` has 3,079 hold buffers of 255.5 um2, 7.29% of its own
+cell area (5.91% in ``top-5``, 6.92% in ``top-7``), and 8.5% SLVT. Its own
+cells fill 19.4% of its own area (3,506.0 of 18,100.0 um2). Flat, with each
+lane's routed 12,475.7 um2 of cells and 3,285.6 um2 of memories, the core is
+52.2% full (45.5% at the outline, from the scan netlists). Over both levels,
+with lane-2's 348.8 um2 of hold buffers in each lane, the hold buffers are
+about 3.3% of the cell area.
+
+Open
+----
+
+* The lane's scan port budgets leave the top no time for its wires, so
+  sign-off's slack fails on ``scan_out[7]`` by 6.5 ps at SS in ``func``
+  (the flow's own figure is -38.6 ps). The lane should budget
+  ``scan_in`` and ``scan_out`` at about 400 ps outside and end its chains at
+  their pins, or the chain ends should be moved nearer the west edge.
+* The flat clock spread (20.7 ps at SS, 25.3 ps at FF in ``top-8``) rests
+  on the lane's view and on lane-2's own skew, and it moved by up to 20 ps
+  from the tree to the routed wires between runs. It needs the flat timing
+  of both levels, which has not run.
+* The top's hold buffers are 7.29% of its own cell area, over the 7% if it
+  were held to the top alone (about 3.3% over both levels with lane-2's
+  hold buffers). Its worst hold ends are the scan inputs of neighbouring
+  flops in its own chains.
+* The global route of ``top-8`` ends 1 track over, on one edge in the band
+  over slot 1 with free tracks.
+* The top has no M8 straps (section Top power grid of the plan), and its
+  drop, the summed drop at each lane, a whole sign-off run, a flush of the
+  16 chains, equivalence of the top netlist and the flat timing of both
+  levels have not run.
+* The lane views are early ones. The lane of the derivative RTL was taken
+  from its trial database before its release, and its views were written
+  with this branch's lane constraints.

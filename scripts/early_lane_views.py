@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Early lane views for the top"""
+
+import argparse
+import re
+import sys
+
+# Ports of the released lane that the derivative's lane no longer has, and
+# the derivative's new output that takes the place of two of them
+GONE = ["quiet", "axi_pending", "claim_start"]
+ROOM_PINS = {"claim_start": "tri_room[0]", "quiet": "tri_room[1]"}
+ROOM_TIMING_FROM = "tri_ready"
+
+
+def say(message):
+    print(f"early-lane-views: {message}", flush=True)
+
+
+def group_span(text, start):
+    """End of the brace group that opens at or after start."""
+    depth = 0
+    index = text.index("{", start)
+    while True:
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+
+
+def liberty_pin(text, name):
+    """Start and end of a pin group, with its leading blanks."""
+    match = re.search(r'\n([ \t]*)pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(name), text)
+    if not match:
+        raise SystemExit(f"early-lane-views: the Liberty view has no pin {name}")
+    return match.start() + 1, group_span(text, match.start()), match.group(1)
+
+
+def derivative_ports(text, pin_pattern):
+    """Whether a view already has the derivative's lane ports."""
+    return re.search(pin_pattern % re.escape("tri_room[0]"), text) is not None
+
+
+def adapt_liberty(text, library):
+    """The released lane's view with the derivative's ports."""
+    text = re.sub(r"^(\s*library\s*\()\s*[^)]*\)", r"\g<1>%s)" % library, text, count=1, flags=re.M)
+    if derivative_ports(text, r'pin\s*\(\s*"?%s"?\s*\)'):
+        return text, False
+    start, end, indent = liberty_pin(text, ROOM_TIMING_FROM)
+    ready = text[start:end]
+
+    # Drop the ports that the derivative removed
+    for name in GONE:
+        start, end, _ = liberty_pin(text, name)
+        text = text[:start] + text[end:].lstrip(" \t").lstrip("\n")
+
+    # Add tri_room as a bus of two bits, each launched like tri_ready
+    bits = []
+    for bit in (1, 0):
+        bits.append(re.sub(r'pin\s*\(\s*"?%s"?\s*\)' % ROOM_TIMING_FROM, f'pin("tri_room[{bit}]")', ready, count=1))
+    bus = (f'{indent}bus("tri_room") {{\n{indent}  bus_type : tri_room;\n{indent}  direction : output;\n'
+           f'{indent}  capacitance : 0.0000;\n' + "\n".join(indent + bit for bit in bits) + f"\n{indent}}}\n")
+    start, _, _ = liberty_pin(text, ROOM_TIMING_FROM)
+    text = text[:start] + bus + text[start:]
+
+    bus_type = ('  type ("tri_room") {\n    base_type : array;\n    data_type : bit;\n    bit_width : 2;\n'
+                '    bit_from : 1;\n    bit_to : 0;\n    downto : true;\n  }\n')
+    first_cell = re.search(r"\n  cell\s*\(", text)
+    text = text[:first_cell.start() + 1] + bus_type + text[first_cell.start() + 1:]
+    return text, True
+
+
+def lef_pin(text, name):
+    match = re.search(r"\n  PIN %s\n" % re.escape(name), text)
+    if not match:
+        raise SystemExit(f"early-lane-views: the LEF has no pin {name}")
+    end = text.index(f"\n  END {name}\n", match.start()) + len(f"\n  END {name}\n")
+    return match.start() + 1, end
+
+
+def adapt_lef(text):
+    """The released lane's abstract with the derivative's ports and M9 open between the straps."""
+    adapted = not derivative_ports(text, r"\n  PIN %s\n")
+    for old, new in ROOM_PINS.items() if adapted else ():
+        start, end = lef_pin(text, old)
+        pin = text[start:end - 1]
+        pin = pin.replace(f"PIN {old}\n", f"PIN {new}\n", 1).replace(f"END {old}", f"END {new}", 1)
+        pin = re.sub(r"DIRECTION \w+ ;", "DIRECTION OUTPUT ;", pin, count=1)
+        text = text[:start] + pin + "\n" + text[end:]
+    if adapted:
+        start, end = lef_pin(text, "axi_pending")
+        text = text[:start] + text[end:]
+
+    # The lane's M9 holds only its supply straps, which are its pins. The
+    # abstract covers the whole layer, so the top's straps would stop at the
+    # lane's edge instead of lying on those pins.
+    obs = text.index("\n  OBS\n")
+    obs_end = text.index("\n  END\n", obs)
+    block = text[obs:obs_end]
+    trimmed = re.sub(r"\n\s*LAYER M9 ;(\n\s*RECT [^;]*;)+", "", block)
+    if trimmed == block:
+        raise SystemExit("early-lane-views: the abstract has no M9 obstruction")
+    return text[:obs] + trimmed + text[obs_end:], adapted
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Give the released lane's views the derivative's ports.")
+    parser.add_argument("--lef", help="abstract of the released lane")
+    parser.add_argument("--lef-out")
+    parser.add_argument("--liberty", help="timing view of the released lane")
+    parser.add_argument("--liberty-out")
+    parser.add_argument("--library", help="library name of the view written")
+    args = parser.parse_args()
+
+    if args.lef:
+        with open(args.lef) as handle:
+            text, adapted = adapt_lef(handle.read())
+        text = re.sub(r"^# Generated by [^\n]*", "# Early lane abstract with the derivative's ports and M9 open between "
+                      "the straps. Written by scripts/early_lane_views.py.", text, count=1)
+        with open(args.lef_out, "w") as handle:
+            handle.write(text)
+        if adapted:
+            say(f"wrote {args.lef_out}: {', '.join(f'{old} as {new}' for old, new in ROOM_PINS.items())}, "
+                "axi_pending dropped, M9 open between the straps")
+        else:
+            say(f"wrote {args.lef_out}: the derivative's ports as they stand, M9 open between the straps")
+    if args.liberty:
+        with open(args.liberty) as handle:
+            text, adapted = adapt_liberty(handle.read(), args.library)
+        with open(args.liberty_out, "w") as handle:
+            handle.write(text)
+        if adapted:
+            say(f"wrote {args.liberty_out} as {args.library}: {', '.join(GONE)} dropped, "
+                f"tri_room[1:0] timed as {ROOM_TIMING_FROM}")
+        else:
+            say(f"wrote {args.liberty_out} as {args.library}: the derivative's ports as they stand")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
