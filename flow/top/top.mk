@@ -24,7 +24,7 @@ LANE_LIB_SS ?= $(TOP_LANE_DIR)/amla_lane_ss.lib
 LANE_LIB_FF ?= $(TOP_LANE_DIR)/amla_lane_ff.lib
 LANE_LIB_TT ?= $(TOP_LANE_DIR)/amla_lane_tt.lib
 LANE_GDS ?= $(TOP_LANE_DIR)/amla_lane.gds
-LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
+TOP_LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_FF)
 
 # Early lane views from the trial database
 # A trial lane built from the released lane RTL has the released lane's
@@ -110,7 +110,7 @@ TOP_LAYOUT_DIR := flow/top
 TOP_LAYOUT_WORK := $(TOP_BUILD)/flow
 TOP_RESULTS = $(TOP_LAYOUT_WORK)/results/asap7/$(TOP)_dual/base
 TOP_REPORTS = $(TOP_LAYOUT_WORK)/reports/asap7/$(TOP)_dual/base
-TOP_SETTINGS = $(TOP_LAYOUT_DIR)/config.mk flow/layer_rc.tcl $(LANE_VIEWS)
+TOP_SETTINGS = $(TOP_LAYOUT_DIR)/config.mk flow/layer_rc.tcl $(TOP_LANE_VIEWS)
 TOP_LEFS = $(filter-out $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES))),$(LAYOUT_LEFS)) $(LANE_LEF)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -122,7 +122,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Floorplan, pins, lanes, taps, power grid and the scan swap
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_LAYOUT_WORK)/floorplan.sha256: $(TOP_NETLIST) $(LANE_VIEWS) FORCE
+$(TOP_LAYOUT_WORK)/floorplan.sha256: $(TOP_NETLIST) $(TOP_LANE_VIEWS) FORCE
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) \
 	    $(addprefix $(TOP_LAYOUT_DIR)/,geometry.tcl outline.tcl pins.tcl macros.tcl short_rows.tcl pdn.tcl lane_straps.tcl) flow/scan_swap.tcl, \
 	    $(PLACE_ROUTE_VERSION))
