@@ -122,8 +122,10 @@ if {$mode eq "shift"} {
     budget_inputs $core 200 $reset_inputs
 
     # Budget the scan ports
-    budget_inputs $core 285 $scan_inputs
-    budget_outputs $core 285 $scan_outputs
+    # The top's scan pins keep the block's 285 ps, and the top adds up to
+    # 230 um of buffered wire from the lane's inner edge to its west pins.
+    budget_inputs $core 400 $scan_inputs
+    budget_outputs $core 400 $scan_outputs
 }
 
 if {$mode eq "layout"} {

@@ -740,7 +740,9 @@ Ports                                      Direction  Budget  Top's part
                                                               mux, and setup
 ``reset``, ``axi_clear``                   in         200 ps  reset pipeline register and its tree to
                                                               both lanes
-``scan_en``, ``scan_in``, ``scan_out``     both       285 ps  as the block's ports
+``scan_en``, ``scan_in``, ``scan_out``     both       400 ps  the block's 285 ps at the top's scan pins
+                                                              and up to 230 um of buffered wire from
+                                                              the lane's inner edge to the west pins
 Every port in ``shift``                    both       3.0 ns  as the block's ports
 =========================================  =========  ======  ==========================================
 
@@ -922,6 +924,6 @@ is delayed as in A0.
 The 16 scan pins carry seven chains of each lane (pins 0 to 6 and 7 to 13)
 and the top's own chains, 14 on ``clk`` and 15 on ``s_axi_aclk``, stitched
 by place in a serpentine of 5.4 um strips. Each scan pin is budgeted
-against the clock of its chain. The lanes budget their own scan ports at the
-block's 285 ps, which leaves the top no time for the 230 um from lane 1's
-inner edge to the west pins, so those budgets must shrink in the lane.
+against the clock of its chain. At the block's 285 ps the lanes' own scan
+ports left the top no time for the 230 um from lane 1's inner edge to the
+west pins (``runs/top.rst``), so the lane budgets them at 400 ps outside.

@@ -126,12 +126,12 @@ input_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# Scan ports, as the block's own
+# Scan ports, the block's own budget and the top's wire to its west pins
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.285]
-output_ns = [0.0, 0.285]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
