@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: model bench function dual-function early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
+.PHONY: model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
 
 # Check the reference model against its hand-worked cases
 model:
@@ -29,6 +29,13 @@ dual-function: dual-rtl
 # Hold the placed design's constraints and taps to the limits
 early-placed: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Hold each derivative level's placed design to its limits
+lane-early-placed: lane-place
+	signoff run signoff/amla_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/lane-early
+
+top-early-placed: top-place
+	signoff run signoff/amla_bvh_dual.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/top-early
 
 # Judge the routed layout's structure and timing
 # These cover illegal macros, unconnected supplies, unrouted nets, router
