@@ -86,6 +86,7 @@
   "spec": "doc/specification.rst",
   "model": "model/amla_model.py",
   "macros": [
+    "amla_lane",
     "fakeregfile_32x46",
     "fakeregfile_64x64",
     "fakeregfile_128x64",

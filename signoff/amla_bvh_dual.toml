@@ -48,6 +48,13 @@ model = ["sim/macros/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.v"]
 
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and chained by location after the first placement, with the lanes' chains joined to the block's scan ports"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
