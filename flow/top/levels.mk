@@ -15,7 +15,7 @@ LEVELS_DIR ?= $(TOP_BUILD)/levels
 LEVELS_THREADS ?= 3
 LEVELS_PIN = taskset -c 0-5
 
-.PHONY: levels levels-timing levels-shares levels-drop levels-scan levels-xcheck levels-selftest levels-selftest-shares levels-selftest-scan levels-selftest-xcheck
+.PHONY: levels levels-timing levels-shares levels-drop levels-scan levels-xcheck levels-selftest levels-selftest-shares levels-selftest-scan levels-selftest-xcheck levels-selftest-drop
 
 levels: levels-timing levels-shares levels-drop levels-scan levels-xcheck
 
@@ -126,3 +126,24 @@ levels-selftest-xcheck:
 	! cmp -s $(LEVELS_LANE_NETLIST) $(LEVELS_SELFTEST)/lane_no_reset.v
 	$(call expect_failure,xcheck-lane-reset-cut,$(LEVELS_XCHECK) --block-netlist $(LEVELS_SELFTEST)/lane_no_reset.v \
 	    --work $(LEVELS_SELFTEST)/xcheck)
+
+# Summed static drop at each lane
+# The top's drop comes from sign-off's own IR step, run with its own
+# output folder, since the flow's analysis stops on M8 and M9 without
+# resistance.
+LEVELS_TOP_IR ?= $(LEVELS_DIR)/signoff-ir/ir
+LEVELS_DROP = python3 scripts/levels_drop.py --lane-ir $(LEVELS_LANE_IR) --top-ir $(LEVELS_TOP_IR)
+
+$(LEVELS_TOP_IR)/VDD.voltage.csv:
+	$(LEVELS_PIN) signoff run signoff/amla_bvh_dual.toml --only ir -j 4 --out $(LEVELS_DIR)/signoff-ir \
+	    2>&1 | tee $(LEVELS_DIR)/signoff-ir.log
+
+levels-drop: $(LEVELS_TOP_IR)/VDD.voltage.csv
+	$(LEVELS_DROP) 2>&1 | tee $(LEVELS_DIR)/drop.txt
+
+# Take the lane's IR folder away
+levels-selftest: levels-selftest-drop
+
+levels-selftest-drop:
+	mkdir -p $(LEVELS_SELFTEST)
+	$(call expect_failure,drop-missing-lane-ir,$(LEVELS_DROP) --lane-ir $(LEVELS_SELFTEST)/no-ir)
