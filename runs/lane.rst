@@ -324,3 +324,42 @@ Open after ``lane-3``
   timing, which holds each pair of budgets to the whole path, has not run.
   The claim's 500 ps leaves the top 335 ps for the 13 cells that the
   boundary check's synthesis shows.
+
+``lane-4``: scan ports budgeted for the top
+-------------------------------------------
+
+The routed top of ``top-8`` missed one scan output by 6.5 ps in sign-off,
+because the lane budgeted its scan ports as the block's own (285 ps) and
+left the top nothing for the wire from the lane's inner edge to the west
+pins (``top.rst``). ``lane-4`` budgets ``scan_en``, ``scan_in`` and
+``scan_out`` at 400 ps outside, which leaves the lane 294 ps. Nothing else
+changed, and the same flow ran from synthesis to the hand-off views with 8
+threads. A rebuild of ``lane-3`` before the change gave its views byte for
+byte, so the run repeats.
+
+At placement, with ideal clocks, the worst ends are ``descriptor_tag[0]``
+(-48.4 ps) and the scan outputs (-32.4 ps), and the repair after the tree
+met them.
+
+=========  ===========================  ===========================
+Figure     ``lane-3``                   ``lane-4``
+=========  ===========================  ===========================
+Tree       --                           +5.2 ps, hold +9.9 ps
+Global     --                           +12.3 ps, hold +10.0 ps,
+route                                   1 track over
+Routed     +19.6 ps, hold +8.4 ps,      +10.2 ps (``head_valid``),
+           0 violations                 hold +5.3 ps, 0 violations
+Area       --                           12,521.5 um2, 69.5%
+SLVT       12.7%                        10.4% of cells
+Hold bufs  3.03% (5,529 cells)          3.04% (5,611 cells)
+Skew       10.7 ps slow, 10.3 fast      13.2 ps slow, 13.9 fast
+Clock      --                           64.4 ps worst transition
+=========  ===========================  ===========================
+
+The figures are the router's timer after the flow (``6_final_timing.txt``)
+and ``make lane-own``, which passed: floorplan, shares, tree, the flush of
+the seven chains and the proof of the routed netlist. The insertion at SS
+is 216.1 to 229.3 ps over the 14,450 registers. ``make lane-views`` wrote
+new SS and FF views, and the abstract is unchanged. The early sign-off on
+the placed DEF (``make lane-early-placed``) passed lock, taps, exceptions,
+constrained and sdc. The lane's whole sign-off has not run on ``lane-4``.

@@ -321,3 +321,114 @@ Open
 * The lane views are early ones. The lane of the derivative RTL was taken
   from its trial database before its release, and its views were written
   with this branch's lane constraints.
+
+``top-9``: the top on ``lane-4``
+--------------------------------
+
+``top-9`` is ``top-8``'s flow and settings on the views of ``lane-4``
+(``lane.rst``), whose scan ports are budgeted at 400 ps outside. A rebuild
+of ``top-8`` before the change gave its worst end again (-38.6 ps on
+``scan_out[7]`` in the router's timer), so the run repeats. The top routed
+in about 10 minutes with 6 threads.
+
+==================  ============================  ============================
+Figure              ``top-8``                     ``top-9``
+==================  ============================  ============================
+Routed setup        -38.6 ps (``scan_out[7]``)    +11.3 ps (``scan_out[8]``)
+(router's timer)    functional +14.5 ps           functional +24.6 ps
+Routed hold         +8.6 ps                       +8.7 ps
+Sign-off slack      35 of 36, -6.5 ps             36 of 36, setup +30.5 ps at SS,
+                                                  hold +8.5 ps at FF
+Top's hold buffers  7.29% of its own cell area    5.18% (2,213 cells)
+Top's SLVT          --                            8.7% of its own cells
+==================  ============================  ============================
+
+Every scan output now meets, and the worst functional end is a node output
+register (``u_arbiter.node_data[430]``, +24.6 ps).
+
+Whole sign-off of ``top-9``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run without ``--record`` (``signoff run signoff/amla_bvh_dual.toml
+-j 4 --out build/signoff/top-9``) read the routed top with the lane by its
+views from ``lane-4``. The lane's own whole sign-off had not run on
+``lane-4``, so the levels check could not pass. These checks passed: lock,
+placement, size, structure, grid, parasitics, electrical, slack (36 of 36),
+crossings, corners, routing, macros, coverage, exceptions, clocks,
+constrained, sdc, bench (1,916 triangles per kcycle), power, lvs and ir
+(0.55% on VDD and 0.30% on VSS, with the lanes' current only as their views
+give it). These failed:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail macros: 1 macros of the RTL are missing from "macros": amla_lane
+   FAIL  equiv        4 of 6 items passed
+           fail outputs: 2 of 605 outputs differ from the synthesised netlist: scan_out[14], scan_out[15]
+   FAIL  rtl          3 of 6 items passed
+           fail macros: 10 of 1010 macro inputs differ from the RTL: g_lane[1].u_lane/claim_busy, ...
+           note: 6 registers of the RTL have no partner: beat_tag[1], beat_tag[0], ...
+   FAIL  gatesim      12 of 24 items passed
+           fail final/test=workload: fails from seed2, seed3: %Error: amla_sort_stage.sv:143:
+           Assertion failed in amla_bvh_tb.dut.u_g_lane[0].u_lane.u_sorter.g_stage[0]...
+
+The first three are the configuration's: the design file did not list the
+lane among its macros, and the top's configuration did not declare its
+scan chains as inserted, so the comparisons ran with ``scan_en`` free. Both
+are now given, and a run of those three checks alone
+(``--only design,equiv,rtl --out build/signoff/top-9-logic``) passed all
+three: 14 of 14, 6 of 6 and 6 of 6 items, compared with ``scan_en`` at 0.
+
+The ``gatesim`` miss is a real finding: the
+reset pipeline of the top's netlist starts from a random state, so the
+lanes see ``reset`` low in the first cycles, and the sort stage's RTL
+assertion (the two queues never overlap), which the lane keeps as RTL at
+the top, fires on the lane's random state at time 0, before reset has acted.
+The lane's own sign-off simulates the lane as a netlist, without the
+assertion, and did not see it. The assertion must wait for a reset, which
+is an RTL change of the derivative. It has not been made.
+
+Checks over both levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make levels-timing`` linked both routed lanes of ``lane-4`` under the
+routed ``top-9`` in each mode and corner:
+
+.. code-block:: text
+
+   func_SS    whole_max     flat     12.5 ps  by view     13.8 ps  PASS
+   func_SS    boundary_max  flat     25.2 ps  by view     13.8 ps  PASS
+   func_FF    whole_min     flat     -4.7 ps  by view      9.2 ps  FAIL
+   func_FF    boundary_min  flat     28.7 ps  by view     28.8 ps  PASS
+   func_SS    clk           30961 sinks, insertion 291.5 to 323.5 ps, skew 32.0 ps (bound 30)  FAIL
+   func_FF    clk           30961 sinks, insertion 163.8 to 202.3 ps, skew 38.6 ps (bound 30)  FAIL
+
+The paths across the lane boundary meet at both corners. The hold miss is
+``u_arbiter.node_data[219]`` to its output pin, a top path: flat, the port
+budgets count from the mean clock arrival over every sink, and the lanes'
+28,900 registers move that mean 9 ps later at FF than the top's own
+registers, from which sign-off counts. The clock spread over every sink
+misses the 30 ps: ``make top-clock-report`` shows the lanes balanced at SS
+(-1.3 ps from the top's registers) and 19.7 ps late at FF, because the
+lane's tree of ``lane-4`` gains less from FF to SS than the top's longer
+tree (mean insertion 221.7 and 141.6 ps inside the lane, against 329.5 and
+183.0 ps at the top's registers). Balancing the lanes at the middle of the
+two corners halves that, and the top's tree must then get nearer the lane's
+ratio to meet 30 ps.
+
+``make levels-shares`` passed: hold buffers 3.30% and SLVT 10.2% over both
+levels, the lane at 69.5% of its core and the flat core at 52.2%.
+``make levels-scan`` shifted all 16 chains through the routed top and both
+routed lanes, and ``make levels-xcheck`` found every control output known
+after each reset (3 of 3). The summed drop at each lane has not run,
+because it needs the lane's own drop from a sign-off of ``lane-4``.
+
+Open after ``top-9``
+~~~~~~~~~~~~~~~~~~~~
+
+* The lane's whole sign-off on ``lane-4``, and then the top's, with
+  ``--record``.
+* The top's ``gatesim`` miss above.
+* The flat clock spread (32.0 ps at SS, 38.6 ps at FF) and the flat hold
+  figure's reference.
+* The summed drop at each lane.
