@@ -34,7 +34,7 @@ early-placed: place
 lane-early-placed: lane-place
 	signoff run signoff/amla_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/lane-early
 
-top-early-placed: top-place
+top-early-placed: top-place top-lane-views
 	signoff run signoff/amla_bvh_dual.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/top-early
 
 # Judge the routed layout's structure and timing
