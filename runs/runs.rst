@@ -95,6 +95,9 @@ lane-2     13,725 flops, lane     routed  +8.3      0     +8.3   --        0    
 lane-3     14,450 flops, lane     placed  -48.6     -1.8  --     1 track   --   11,832 um2, 66.5%
 lane-3     14,450 flops, lane     grt     +12.5     0     +10.0  1 track   --   12,476 um2, 69.3%
 lane-3     14,450 flops, lane     routed  +19.6     0     +8.4   --        0    12,476 um2, 69.3%
+lane-4     14,450 flops, lane     placed  -48.4     -1.9  --     --        --   --
+lane-4     14,450 flops, lane     grt     +12.3     0     +10.0  1 track   --   --
+lane-4     14,450 flops, lane     routed  +10.2     0     +5.3   --        0    12,522 um2, 69.5%
 =========  =====================  ======  ========  ====  =====  ========  ===  ======================
 
 TNS is in ns, as above. The record is ``lane.rst``.
