@@ -86,9 +86,11 @@ The five survivors of the draw over all modules:
 ==  ===============================================================  ========================================
 
 Survivor 18 is of the class of A0's surviving mutant in record buffer 1's
-box memory enable. Survivor 27 makes every beat of a chunk wait for room,
-not only the first, and the ``mixed`` run, the last that it ran, reports no
-bubble with it in place. Why no run sees it is not yet known. Each survivor
+box memory enable. Survivor 27 lets a first beat pass without waiting for
+room (the term reads ``!port_first`` stuck at 0 with ``port_first`` forced
+low, so ``consume`` ignores room for every beat). The top admits a first
+triangle only within ``tri_room``, so room is always there when that term
+matters, and no run of the top can show it. Each survivor
 needs a test of its own, and the testbench is locked, so the miss stands in
 ``signoff/pending`` with its figure and cause. A run of that check alone
 with the row in place (``--only mutants``, 5 minutes) drew the same 30

@@ -35,15 +35,15 @@ amla_lane,bench_cycles,3795
 amla_lane,bench_traffic_end_ns,2208
 amla_lane,bench_traffic_start_ns,301
 amla_lane,bench_triangles_per_kcycle,1916
-amla_lane,cell_area_um2,12475.7
+amla_lane,cell_area_um2,12521.5
 amla_lane,core_area_um2,22744.8
 amla_lane,die_area_um2,23422.7
 amla_lane,excepted_endpoints,0
 amla_lane,exceptions,2
-amla_lane,hold_slack_ns,0.007979
+amla_lane,hold_slack_ns,0.007452
 amla_lane,period_ns,0.714
-amla_lane,power_mw,123.363
-amla_lane,setup_slack_ns,0.021807
+amla_lane,power_mw,123.316
+amla_lane,setup_slack_ns,0.019208
 amla_lane,synth_cells,68320
 amla_lane,timed_endpoints,60092
-amla_lane,wire_length_um,476604
+amla_lane,wire_length_um,476818
