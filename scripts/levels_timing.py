@@ -9,7 +9,7 @@ import sys
 FIGURE = re.compile(r"^figure (\w+) (-?[\d.]+|)$")
 SLACK = re.compile(r"^(whole design|\S+ (?:into|out of))\s+(max|min)\s+(-?[\d.]+) ps\s+(.*)$")
 CLOCK = re.compile(r"^clock (\S+)\s+(\d+) sinks\s+insertion\s+(-?[\d.]+) to\s+(-?[\d.]+) ps, mean\s+(-?[\d.]+) ps, skew\s+([\d.]+) ps$")
-KNOWN = re.compile(r"^(read \S+ sha256 \w+|mode \w+, corner \w+, lane .*|annotation: .*|\S.* (max|min)\s+none)$")
+KNOWN = re.compile(r"^(read \S+ sha256 \w+|group \S+ \S+ \d+ sinks .*|mode \w+, corner \w+, lane .*|annotation: .*|\S.* (max|min)\s+none)$")
 SKEW_BOUND = 30.0
 
 

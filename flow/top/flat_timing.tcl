@@ -173,6 +173,7 @@ proc arrival { pin clock } {
 foreach clock {clk s_axi_aclk} {
   set times {}
   set unread 0
+  set groups [dict create]
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set time [arrival $pin $clock]
     if { $time eq "" } {
@@ -180,6 +181,26 @@ foreach clock {clk s_axi_aclk} {
       continue
     }
     lappend times $time
+    set name [get_full_name $pin]
+    set group top
+    foreach lane $lanes {
+      if { [string first "$lane/" $name] == 0 } {
+        set group $lane
+      }
+    }
+    dict lappend groups $group $time
+  }
+
+  # Give each level's own spread
+  # The lanes and the top's own registers are balanced by different trees,
+  # so their offsets and own spreads are listed apart.
+  foreach group [lsort [dict keys $groups]] {
+    set part [lsort -real [dict get $groups $group]]
+    set count [llength $part]
+    set part_mean [expr { [tcl::mathop::+ {*}$part] / double($count) }]
+    say [format "group %s %s %d sinks  insertion %.1f to %.1f ps, mean %.1f ps, 1st to 99th percentile %.1f to %.1f ps" \
+      $clock $group $count [lindex $part 0] [lindex $part end] $part_mean \
+      [lindex $part [expr { int(0.01 * $count) }]] [lindex $part [expr { int(0.99 * $count) }]]]
   }
   if { [llength $times] == 0 || $unread > 0 } {
     say "FAIL $clock: [llength $times] sinks read, $unread without an arrival"
