@@ -12,6 +12,11 @@ export MACRO_CLOCK_PINS     = none
 export PRE_CTS_TCL          = $(LAYOUT_DIR)/clock_tree_start.tcl
 export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L
 
+# Top register delay
+# A buffer in front of the top's own registers, since the lanes come out
+# later than their views give (flow/top/clock_tree_done.tcl).
+export TOP_REGISTER_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
 # Register clock delay
 # The register block's tree is delayed at its root until its mean insertion
 # meets the core clock's at the top's registers.

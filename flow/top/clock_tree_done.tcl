@@ -1,37 +1,64 @@
 # After the top clock tree
 
-# Hang each lane's clock pin on the net above its own leaf buffer
-# The tree balances the lanes by their views at the slow corner, but on
-# the routed wires the lanes came out 12.5 ps (SS) and 23.1 ps (FF) later
-# than the top's registers, because the lane's tree gains less from FF to SS
-# than the top's and the estimate of the top's tree runs long. One buffer
-# less in front of each lane moves it about a buffer's delay earlier at
-# both corners.
+# Delay the top's own registers behind the lanes
+# The tree balances each lane by its view's insertion delay on estimated
+# wires. Flat, on the routed wires of top-9, the lanes' registers came out
+# 17.0 ps (SS) and 25.5 ps (FF) after the top's own, mean against mean, so
+# the spread over both levels was 32.0 and 38.6 ps. One buffer in front of
+# every branch that leaves the lanes' clock path delays the top's registers
+# by a buffer's delay at both corners (about 27 and 16 ps), which leaves the
+# lanes' registers inside the top's spread at SS and close to it at FF.
 set block [ord::get_db_block]
-set lanes {}
+set lane_pins {}
+set path_nets {}
+set path_insts {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend lanes $inst
-  }
-}
-foreach inst $lanes {
-  set pin [$inst findITerm clk]
-  set leaf_net [$pin getNet]
-  set leaf ""
-  foreach iterm [$leaf_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set leaf [$iterm getInst]
-    }
-  }
-  if { $leaf eq "" || [llength [$leaf_net getITerms]] != 2 || ![regexp {^BUF} [[$leaf getMaster] getName]] } {
-    utl::warn FLW 741 "Lane clocks: [$inst getName] has no leaf buffer of its own, left as built"
+  if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  set parent [[$leaf findITerm A] getNet]
-  $pin connect $parent
-  odb::dbInst_destroy $leaf
-  odb::dbNet_destroy $leaf_net
-  puts "Lane clocks: [$inst getName] on [$parent getName], its leaf buffer removed"
+  set pin [$inst findITerm clk]
+  lappend lane_pins [$inst getName]/clk
+  set net [$pin getNet]
+  while { $net ne "NULL" && [lsearch -exact $path_nets [$net getName]] < 0 } {
+    lappend path_nets [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    lappend path_insts [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set count 0
+foreach name $path_nets {
+  set loads {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set load [[$iterm getInst] getName]
+    if { ![$iterm isInputSignal] || [lsearch -exact $path_insts $load] >= 0
+         || [lsearch -exact $lane_pins $load/[[$iterm getMTerm] getName]] >= 0 } {
+      continue
+    }
+    lappend loads [get_pins $load/[[$iterm getMTerm] getName]]
+    set first $iterm
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(TOP_REGISTER_DELAY_BUFFER) -load_pins $loads \
+    -buffer_name clk_top_delay -net_name clk_top_delay
+  set delayed [$first getNet]
+  $delayed setSigType CLOCK
+  incr count
+  puts "Lane clocks: [llength $loads] loads of $name moved to [$delayed getName] behind a $::env(TOP_REGISTER_DELAY_BUFFER)"
+}
+if { $count == 0 } {
+  utl::error FLW 742 "Lane clocks: no branch leaves the lanes' clock path"
 }
 
 source $::env(LAYOUT_DIR)/clock_tree_done.tcl
