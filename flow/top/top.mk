@@ -223,5 +223,40 @@ top-congestion: scripts/top_congestion.py
 	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/$(TOP_CONGESTION) --outline $(TOP_REPORTS)/2_outline.txt \
 	    --log $(TOP_LOGS)/$(TOP_CONGESTION_LOG)
 
+# Equivalence of the routed top netlist, and its self-test
+# Both lanes are cells of the lane's view in the netlist and in the synthesis
+# record, so the proof pairs the top's own flip-flops and compares the lanes
+# at their pins. The RTL ties the top's two scan outputs low and passes the
+# lanes' through, and the layout drives all 16 from the chains, so the
+# proofs leave scan_out out. The self-test makes one inverter of a copy a
+# buffer, which the proof must find unequal (exit 1).
+TOP_EQUIVALENCE_FINAL_DIR := $(TOP_BUILD)/equivalence-final
+TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_final.v
+TOP_PROVE_FINAL = $(PROVE) --top $(TOP) --words $(TOP_SYNTH_DIR)/words.v --liberty $(LIBERTY) $(LANE_LIB_SS) \
+    --threads $(TOP_THREADS) --clocks clk s_axi_aclk --scan-outputs scan_out
+
+.PHONY: top-equivalence-final top-equivalence-selftest
+
+top-equivalence-final: $(TOP_LAYOUT_WORK)/final.gds
+	rm -rf $(TOP_EQUIVALENCE_FINAL_DIR)
+	mkdir -p $(TOP_EQUIVALENCE_FINAL_DIR)/input
+	cp $(TOP_FINAL_NETLIST) $(TOP_EQUIVALENCE_FINAL_DIR)/input/final.v
+	$(TOP_PROVE_FINAL) --netlist $(TOP_EQUIVALENCE_FINAL_DIR)/input/final.v --work $(TOP_EQUIVALENCE_FINAL_DIR)/job \
+	    2>&1 | tee $(TOP_EQUIVALENCE_FINAL_DIR)/equivalence.log
+
+top-equivalence-selftest: $(TOP_LAYOUT_WORK)/final.gds
+	rm -rf $(TOP_EQUIVALENCE_FINAL_DIR)-selftest
+	mkdir -p $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/input
+	awk '!done && $$1 ~ /^INVx1_ASAP7_75t_S?L$$/ && $$2 !~ /clk|clock|cts/ { print "top-equivalence-selftest: " $$2 " made a buffer" > "/dev/stderr"; \
+	    sub(/INVx1_ASAP7_75t_S?L/, "BUFx2_ASAP7_75t_L"); done = 1 } { print }' \
+	    $(TOP_FINAL_NETLIST) > $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/input/final.v
+	if $(TOP_PROVE_FINAL) --netlist $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/input/final.v \
+	    --work $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/job > $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log 2>&1; then \
+	    tail -n 5 $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log; echo "top-equivalence-selftest: the faulty netlist was proved"; exit 1; \
+	fi
+	tail -n 5 $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log
+	grep -q 'paired job failed (exit 1)' $(TOP_EQUIVALENCE_FINAL_DIR)-selftest/equivalence.log
+	@echo "top-equivalence-selftest: the faulty netlist is refused, as it must be"
+
 # Checks over both levels
 include flow/top/levels.mk
