@@ -14,8 +14,10 @@ export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L
 
 # Top register delay
 # A buffer in front of the top's own registers, since the lanes come out
-# later than their views give (flow/top/clock_tree_done.tcl).
-export TOP_REGISTER_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# later than their views give (flow/top/clock_tree_done.tcl). BUFx2 left
+# 19.4 ps (SS) and 29.0 ps (FF) over every sink of both levels, and BUFx4
+# 23.0 and 24.1 ps, which keeps 6 ps to the 30 ps at both corners.
+export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
 # Register clock delay
 # The register block's tree is delayed at its root until its mean insertion
