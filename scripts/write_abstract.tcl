@@ -44,10 +44,14 @@ if { [llength $straps] < 2 } {
 # The top layer's obstruction: the whole block less the straps' columns
 # The chip's straps cross the whole block on the straps' pitch and offset,
 # so each strap's column stays open from edge to edge. Every other part of
-# the top layer is obstructed.
+# the top layer is obstructed. A strap cut into pieces along its length, as
+# over a block of the derivative's top, keeps one column.
 set columns {}
 foreach strap [lsort -integer -index 0 $straps] {
   lassign $strap x0 y0 x1 y1
+  if { [llength $columns] && [list $x0 $x1] eq [lindex $columns end] } {
+    continue
+  }
   if { [llength $columns] && $x0 <= [lindex $columns end 1] } {
     error "write_abstract.tcl: supply straps overlap at x = [expr { double($x0) / $units }] um"
   }
