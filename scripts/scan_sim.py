@@ -32,7 +32,7 @@ def plain(name):
     return name.strip().lstrip("\\").replace("\\", "")
 
 
-def read_chain_list(path, chain_count):
+def read_chain_list(path, chain_count, first=0):
     chains = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -54,8 +54,8 @@ def read_chain_list(path, chain_count):
 
     # Check the list against itself
     problems = []
-    if [chain["index"] for chain in chains] != list(range(chain_count)):
-        problems.append(f"chains {[chain['index'] for chain in chains]}, expected 0 to {chain_count - 1}")
+    if [chain["index"] for chain in chains] != list(range(first, chain_count)):
+        problems.append(f"chains {[chain['index'] for chain in chains]}, expected {first} to {chain_count - 1}")
     for chain in chains:
         if chain["length"] != len(chain["flops"]):
             problems.append(f"chain {chain['index']} gives length {chain['length']} "
