@@ -76,6 +76,10 @@ West   M4     ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``,
 South  M5     ``rst_n``, ``clk``
 =====  =====  ===============================================================
 
+In the dual-lane derivative the west pins stand at the south end of the
+edge, up to 22.6 um from the core's south edge, on M4 and M6 in turn. The
+order and the other edges are as in the table.
+
 Registers
 ---------
 

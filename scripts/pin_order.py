@@ -147,8 +147,9 @@ def bus_of(port):
     return (match.group(1), int(match.group(2))) if match else (port, -1)
 
 
-def check_order(rows, stack):
+def check_order(rows, stack, layers=None):
     """Problems where the pins as built leave the interface document's order."""
+    layers = layers or {}
     problems = []
     known = {port for edge in stack.values() for port in edge["ports"]}
     for row in rows:
@@ -156,9 +157,10 @@ def check_order(rows, stack):
             problems.append(f"{row['port']} is not in the pin order table")
     for edge, wanted in stack.items():
         on_edge = [row for row in rows if row["edge"] == edge]
+        allowed = layers.get(edge, [wanted["layer"]])
         for row in on_edge:
-            if row["layer"] != wanted["layer"]:
-                problems.append(f"{row['port']} is on {row['layer']}, the {edge} edge uses {wanted['layer']}")
+            if row["layer"] not in allowed:
+                problems.append(f"{row['port']} is on {row['layer']}, the {edge} edge uses {' and '.join(allowed)}")
 
         # Expand each port to its bits, lowest first
         expected = []
@@ -253,7 +255,15 @@ def main():
     parser.add_argument("--doc", default=DOCUMENT, help="interface document with the pin order table")
     parser.add_argument("--swap", nargs=2, metavar="PIN", help="write a copy of the DEF with these two pins exchanged")
     parser.add_argument("--out", help="where --swap writes its copy")
+    parser.add_argument("--layers", nargs="+", default=[], metavar="EDGE=LAYER,LAYER",
+                        help="layers of an edge where a revision departs from the table, as the document states")
     args = parser.parse_args()
+    layers = {}
+    for item in args.layers:
+        edge, _, names = item.partition("=")
+        if edge.lower() not in EDGE_DIRECTION or not names:
+            parser.error(f"--layers {item}: give an edge and its layers, such as west=M4,M6")
+        layers[edge.lower()] = names.split(",")
 
     if args.swap:
         if not args.out:
@@ -268,7 +278,7 @@ def main():
     tables = {}
     for path in [args.def_file] + ([args.same_as] if args.same_as else []):
         rows, problems = pin_table(path)
-        problems += check_order(rows, stack)
+        problems += check_order(rows, stack, layers)
         counts = ", ".join(f"{edge} {sum(row['edge'] == edge for row in rows)}"
                            for edge in EDGE_DIRECTION if any(row["edge"] == edge for row in rows))
         say(f"{path}: {len(rows)} signal pins ({counts})")
