@@ -126,12 +126,15 @@ $(LANE_LAYOUT_WORK)/route.sha256: $(LANE_RESULTS)/5_1_grt.odb FORCE
 	    $(addprefix flow/,detail_route.mk detail_route_start.tcl report_final.tcl report_timing.tcl), \
 	    $(PLACE_ROUTE_VERSION))
 
-$(LANE_GDS): $(LANE_LAYOUT_WORK)/route.sha256
+$(LANE_RESULTS)/6_final.gds: $(LANE_LAYOUT_WORK)/route.sha256
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(LANE_FLOW) do-gds
 	$(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
 	cp $(LANE_RESULTS)/6_final.def $(LANE_DEF)
-	cp $(LANE_RESULTS)/6_final.gds $@
+
+# Stream the GDS without dates, so that a rebuild gives the same file
+$(LANE_GDS): $(LANE_RESULTS)/6_final.gds scripts/clear_gds_dates.py scripts/gds_stream.py
+	python3 scripts/clear_gds_dates.py --in $< --out $@
 
 $(LANE_DEF): $(LANE_GDS)
 

@@ -178,12 +178,15 @@ $(TOP_LAYOUT_WORK)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb $(LANE_GDS) FORCE
 	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) $(LANE_GDS) $(TOP_LAYOUT_DIR)/detail_route.mk \
 	    $(addprefix flow/,report_final.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
 
-$(TOP_LAYOUT_WORK)/final.gds: $(TOP_LAYOUT_WORK)/route.sha256
+$(TOP_RESULTS)/6_final.gds: $(TOP_LAYOUT_WORK)/route.sha256
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_FLOW) do-gds
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing
 	cp $(TOP_RESULTS)/6_final.def $(TOP_LAYOUT_WORK)/final.def
-	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Stream the merged GDS without dates, so that a rebuild gives the same file
+$(TOP_LAYOUT_WORK)/final.gds: $(TOP_RESULTS)/6_final.gds scripts/clear_gds_dates.py scripts/gds_stream.py
+	python3 scripts/clear_gds_dates.py --in $< --out $@
 
 # Pictures of the placed top and its congestion, drawn by OpenROAD
 top-picture: $(TOP_RESULTS)/3_place.odb scripts/layout_image.tcl
@@ -260,3 +263,7 @@ top-equivalence-selftest: $(TOP_LAYOUT_WORK)/final.gds
 
 # Checks over both levels
 include flow/top/levels.mk
+
+# Hand-off views of the derivative
+# The revision's variables are read here, once the top's folders are known.
+$(eval $(call handoff_revision,dual,DUAL))
