@@ -180,3 +180,19 @@ model = ["sim/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.v"]
+
+# Lane testbench
+# The lane alone, with the top's port register, claims, ready admission and
+# node arbiter around it. Its runs leave gaps between beats, hold the node
+# port off, share it with the other lane and drop chunks, which the locked
+# bench never does at the lane's ports.
+[[extra_bench]]
+top = "amla_lane_tb"
+files = ["tests/lane/amla_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=mixed +gap=30 +seed=1",
+    "+case=keys +gap=20 +hold=30 +share=40 +drop=20 +seed=2",
+    "+case=swapped +gap=50 +hold=10 +share=20 +drop=30 +seed=3",
+    "+case=tags +gap=60 +hold=50 +drop=60 +seed=4",
+]
