@@ -94,6 +94,7 @@ include flow/lane/lane.mk
 include tests/checks.mk
 include tests/tests.mk
 include rtl/dual/dual.mk
+include tests/lane/lane.mk
 include flow/top/top.mk
 
 # Model, testbench and sign-off
@@ -113,7 +114,7 @@ ci-released: model function smoke two-lane synth report-synth equivalence check-
     layout-checks equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
     pin-order-selftest manifest-selftest handoff-sdc-ci
 
-ci-dual: dual-rtl dual-bench dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
+ci-dual: dual-rtl dual-bench lane-bench dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
     lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
     top-place top-early-placed top-route
 
