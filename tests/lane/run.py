@@ -45,7 +45,7 @@ def sources(entry, rtl):
 
 
 def run_name(plusargs):
-    return plusargs.replace("+", "").replace(" ", ",")
+    return plusargs.replace("+", "").replace(" ", ",").replace("/", "_")
 
 
 def verilate(entry, files, build, random_start):
