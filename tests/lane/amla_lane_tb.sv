@@ -379,7 +379,7 @@ module amla_lane_tb;
     int drops_sent = 0;
     int gaps_left = 0;
     int gap_cycles = 0;
-    int hold_cycles = 0;
+    int refused_cycles = 0;
     longint last_progress_edge = 0;
 
     function automatic int parse_records(int total);
@@ -558,7 +558,7 @@ module amla_lane_tb;
                 check_error();
             end
             if (pin_valid && !pin_ready) begin
-                hold_cycles++;
+                refused_cycles++;
             end
         end
         if (core_reset === 1'b1) begin
@@ -769,9 +769,9 @@ module amla_lane_tb;
             return;
         end
         note($sformatf("%0d beats, %0d lines, %0d builds, %0d dropped chunks, %0d gap cycles, %0d cycles not ready",
-                       beats_taken, lines_taken, builds_done, drops_sent, gap_cycles, hold_cycles));
+                       beats_taken, lines_taken, builds_done, drops_sent, gap_cycles, refused_cycles));
 
-        // Nothing may print after the verdict
+        // Print nothing after the verdict but the closing error, which fails the run's exit status
         finished = 1;
         if (error_count == 0) begin
             $display("BENCH PASS");
