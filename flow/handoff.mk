@@ -3,7 +3,7 @@
 HANDOFF_BUILD ?= $(BUILD)/handoff
 HANDOFF_DIR ?= handoff
 HANDOFF_THREADS := 4
-HANDOFF_REVISIONS := a0 b0
+HANDOFF_REVISIONS := a0 b0 dual
 HANDOFF_MODE := func
 
 .PHONY: handoff pin-order pin-order-selftest $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix pin-order-,$(HANDOFF_REVISIONS)) \
@@ -31,6 +31,24 @@ B0_SDC ?= constraints/amla_bvh_b0.sdc
 B0_SDC_FILES ?= $(B0_SDC) $(SDC)
 B0_SPEF ?= $(B0_WORK)/amla_bvh_b0.spef
 B0_SCAN_CHAINS ?= $(A0_SCAN_CHAINS)
+
+# Dual-lane derivative inputs
+# The top is timed with both lanes as cells of the lane's views, so its
+# sessions read the lane's Liberty and abstract beside the kit's. The GDS is
+# the top's merged with the lane's.
+DUAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+DUAL_DEF ?= $(TOP_LAYOUT_WORK)/final.def
+DUAL_GDS ?= $(TOP_LAYOUT_WORK)/final.gds
+DUAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
+DUAL_SPEF ?= $(TOP_RESULTS)/6_final.spef
+DUAL_SDC ?= $(TOP_SDC)
+DUAL_SDC_FILES ?= $(DUAL_SDC)
+DUAL_SCAN_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+DUAL_LIBERTY_ss ?= $(LANE_LIB_SS)
+DUAL_LIBERTY_ff ?= $(LANE_LIB_FF)
+DUAL_LEFS ?= $(TOP_LEFS)
+DUAL_PIN_ORDER_ARGS ?= --layers west=M4,M6
+DUAL_SCAN_CHAIN_ARGS ?= --block-chains $(LANE_RESULTS)/scan_chains.txt --block-instances 'g_lane[0].u_lane' 'g_lane[1].u_lane'
 
 # Corner libraries
 # The memories have one typical view, which both corners read.
@@ -71,11 +89,13 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.rst
 
 # Stamp the inputs of the timing views and the abstract
 $$(HANDOFF_OUT_$(1))/views.sha256: $$($(2)_SPEF) FORCE
-	$$(call stamp,$$($(2)_ODB) $$($(2)_SPEF) $$($(2)_SDC_FILES) $(HANDOFF_VIEW_SCRIPTS) $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff),$$(LAYOUT_VERSION) $(HANDOFF_MODE))
+	$$(call stamp,$$($(2)_ODB) $$($(2)_SPEF) $$($(2)_SDC_FILES) $(HANDOFF_VIEW_SCRIPTS) $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff) \
+	    $$($(2)_LIBERTY_ss) $$($(2)_LIBERTY_ff),$$(LAYOUT_VERSION) $(HANDOFF_MODE))
 
 # Stamp the inputs of the stand-alone constraints
 $$(HANDOFF_OUT_$(1))/sdc.sha256: $$($(2)_SPEF) FORCE
-	$$(call stamp,$$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) scripts/write_handoff_sdc.tcl $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff),$(HANDOFF_SDC_TIMER) $(HANDOFF_SDC_TIMER_VERSION))
+	$$(call stamp,$$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) scripts/write_handoff_sdc.tcl $$(HANDOFF_LIBERTY_ss) $$(HANDOFF_LIBERTY_ff) \
+	    $$($(2)_LIBERTY_ss) $$($(2)_LIBERTY_ff) $$($(2)_LEFS),$(HANDOFF_SDC_TIMER) $(HANDOFF_SDC_TIMER_VERSION))
 
 # Leave the driving cells out of the constraints
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc: $$(HANDOFF_OUT_$(1))/views.sha256
@@ -85,7 +105,7 @@ $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc: $$(HANDOFF_OUT_$(1))/views
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_%.lib: $$(HANDOFF_OUT_$(1))/views.sha256 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc
 	mkdir -p $$(@D)/logs
 	VIEW_ODB=$$($(2)_ODB) VIEW_SPEF=$$($(2)_SPEF) VIEW_SDC=$$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc \
-	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$*)" VIEW_LIBRARY=$$(HANDOFF_NAME_$(1))_$$* VIEW_REVISION=$(2) \
+	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$*) $$($(2)_LIBERTY_$$*)" VIEW_LIBRARY=$$(HANDOFF_NAME_$(1))_$$* VIEW_REVISION=$(2) \
 	    VIEW_OUT=$$@ SIGNOFF_MODE=$(HANDOFF_MODE) \
 	    $$(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_timing_view.tcl 2>&1 | tee $$(@D)/logs/$$*.log
 
@@ -101,8 +121,9 @@ $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1)).lef: $$(HANDOFF_OUT_$(1))/views.sha25
 $$(foreach scene,$(HANDOFF_SDC_SCENES),$$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_$$(scene).sdc): \
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_%.sdc: $$(HANDOFF_OUT_$(1))/sdc.sha256
 	mkdir -p $$(@D)/logs
-	VIEW_DEF=$$($(2)_DEF) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_SPEF=$$($(2)_SPEF) VIEW_SDC=$$($(2)_SDC) \
-	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$(lastword $$(subst _, ,$$*)))" VIEW_CORNER=$$(call uppercase,$$(lastword $$(subst _, ,$$*))) \
+	VIEW_DEF=$$($(2)_DEF) VIEW_LEFS="$$(or $$($(2)_LEFS),$(LAYOUT_LEFS))" VIEW_SPEF=$$($(2)_SPEF) VIEW_SDC=$$($(2)_SDC) \
+	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$(lastword $$(subst _, ,$$*))) $$($(2)_LIBERTY_$$(lastword $$(subst _, ,$$*)))" \
+	    VIEW_CORNER=$$(call uppercase,$$(lastword $$(subst _, ,$$*))) \
 	    VIEW_REVISION=$(2) VIEW_OUT=$$@ SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
 	    $(HANDOFF_SDC_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_handoff_sdc.tcl > $$(@D)/logs/sdc_$$*.log 2>&1 \
 	    || { tail -n 20 $$(@D)/logs/sdc_$$*.log; exit 1; }
@@ -162,12 +183,12 @@ pin-order-$(1): $(HANDOFF_DIR)/$(1)/pin_order.csv
 
 $(HANDOFF_DIR)/$(1)/pin_order.csv: $$($(2)_DEF) scripts/pin_order.py doc/interface.rst
 	mkdir -p $$(@D)
-	python3 scripts/pin_order.py --def $$< --csv $$@
+	python3 scripts/pin_order.py --def $$< --csv $$@ $$($(2)_PIN_ORDER_ARGS)
 
 # List the scan chains
 $(HANDOFF_DIR)/$(1)/scan_chains.csv: $$($(2)_SCAN_CHAINS) scripts/scan_chains.py
 	mkdir -p $$(@D)
-	python3 scripts/scan_chains.py --chains $$< --out $$@
+	python3 scripts/scan_chains.py --chains $$< --out $$@ $$($(2)_SCAN_CHAIN_ARGS)
 
 # Write the manifest of every view
 $(HANDOFF_DIR)/$(1)/MANIFEST.rst: $$(HANDOFF_COMMITTED_$(1)) $$(HANDOFF_COPIES_$(1)) scripts/manifest.py
@@ -182,7 +203,9 @@ $(eval $(call handoff_revision,b0,B0))
 # Every revision, with the pins of B0 held to those of A0
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-order
 
-handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS))
+# The derivative's constraints are not yet compared with its sign-off
+# timing, since the comparison times the released block's units.
+handoff-sdc-check: handoff-sdc-check-a0 handoff-sdc-check-b0
 
 # Run the A0 check and its self-test side by side
 # They share the sessions under the signed-off constraints, and each part runs
@@ -211,7 +234,7 @@ handoff-sdc-check-selftest: $(HANDOFF_CHECK_a0)/signed/unit_slack.csv $(HANDOFF_
 	grep -q "func SS node inputs setup" $(HANDOFF_SDC_SELFTEST)/report.rst
 	@echo "handoff-sdc-check-selftest: the check failed on the changed budget, as it must"
 
-pin-order: pin-order-a0 pin-order-b0
+pin-order: pin-order-a0 pin-order-b0 pin-order-dual
 	python3 scripts/pin_order.py --def $(A0_DEF) --same-as $(B0_DEF)
 
 # Check that the pin order check fails on a swapped pair

@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
+.PHONY: signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
 
 # Check the reference model against its hand-worked cases
 model:
@@ -96,4 +96,14 @@ signoff-own: scan-sim scan-sim-b0 xcheck check-floorplan clock-report hold-repor
     equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
     manifest-selftest handoff-sdc-check handoff-sdc-check-selftest
 
-signoff: signoff-run signoff-own
+# Sign-off of the dual-lane derivative
+# The lane's whole run goes first, since the top's levels check stands on
+# it, and the checks over both levels read the lane's drop from that run.
+signoff-dual-run:
+	$(MAKE) --no-print-directory lane-signoff LANE_SIGNOFF_ARGS="-j 4 $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS="-j 4 $(SIGNOFF_ARGS)"
+
+signoff-dual-own: dual-bench lane-bench lane-own lane-own-selftest top-equivalence-final top-equivalence-selftest \
+    levels levels-selftest
+
+signoff: signoff-run signoff-own signoff-dual-run signoff-dual-own

@@ -11,7 +11,7 @@ TOP_SYNTH_DIR := $(TOP_BUILD)/synth
 TOP_FILES := $(TOP_SYNTH_DIR)/files.f
 TOP_NETLIST := $(TOP_SYNTH_DIR)/$(TOP).v
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-picture top-route-picture \
+.PHONY: top-signoff top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-picture top-route-picture \
         top-clock-report top-hold-report top-congestion
 
 # Lane views
@@ -45,7 +45,7 @@ top-lane-views: $(EARLY_LANE)/amla_lane.lef $(EARLY_LANE)/amla_lane_ss.lib $(EAR
 
 $(EARLY_LANE)/trial.sha256: FORCE
 	$(call stamp,$(LANE_TRIAL_RESULTS)/6_final.odb $(LANE_TRIAL_RESULTS)/6_final.spef \
-	    $(wildcard $(LANE_TRIAL_RESULTS)/6_final.gds) $(LANE_TRIAL_SDC) \
+	    $(wildcard $(LANE_TRIAL)/final.gds) $(LANE_TRIAL_SDC) \
 	    scripts/model_sdc.py scripts/write_timing_view.tcl scripts/write_abstract.tcl scripts/early_lane_views.py,$(LAYOUT_VERSION))
 
 $(EARLY_LANE)/amla_lane_model.sdc: $(EARLY_LANE)/trial.sha256
@@ -73,15 +73,15 @@ $(EARLY_LANE)/amla_lane.lef: $(EARLY_LANE)/trial.lef scripts/early_lane_views.py
 $(EARLY_LANE)/amla_lane_%.lib: $(EARLY_LANE)/trial_%.lib scripts/early_lane_views.py
 	python3 scripts/early_lane_views.py --liberty $< --liberty-out $@ --library amla_lane_$*
 
-# Copy the trial lane's GDS, or stream its routed DEF where its flow left none
+# Copy the trial lane's undated GDS, or stream its routed DEF where its flow left none
 EARLY_LANE_GDS_WORK := $(EARLY_LANE)/gds
 EARLY_LANE_GDS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(EARLY_LANE_GDS_WORK)) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=2
 
 $(EARLY_LANE)/amla_lane.gds: $(EARLY_LANE)/trial.sha256
-	if [ -f $(LANE_TRIAL_RESULTS)/6_final.gds ]; then \
-	    cp $(LANE_TRIAL_RESULTS)/6_final.gds $@; \
+	if [ -f $(LANE_TRIAL)/final.gds ]; then \
+	    cp $(LANE_TRIAL)/final.gds $@; \
 	else \
 	    mkdir -p $(addprefix $(EARLY_LANE_GDS_WORK)/,results logs)/asap7/amla_lane/base; \
 	    cp $(LANE_TRIAL_RESULTS)/6_final.def $(EARLY_LANE_GDS_WORK)/results/asap7/amla_lane/base/6_final.def; \
@@ -187,6 +187,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_LAYOUT_WORK)/route.sha256
 # Stream the merged GDS without dates, so that a rebuild gives the same file
 $(TOP_LAYOUT_WORK)/final.gds: $(TOP_RESULTS)/6_final.gds scripts/clear_gds_dates.py scripts/gds_stream.py
 	python3 scripts/clear_gds_dates.py --in $< --out $@
+
+# Files that the route stage leaves beside its GDS
+$(TOP_LAYOUT_WORK)/final.def $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.v 6_final.spef scan_chains.txt): \
+    $(TOP_RESULTS)/6_final.gds ;
+
+# Whole sign-off of the top
+# Its levels check stands on the lane's whole run, so that runs first.
+TOP_SIGNOFF_ARGS ?=
+
+top-signoff: top-route top-lane-views
+	signoff run signoff/$(TOP)_dual.toml $(TOP_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
 # Pictures of the placed top and its congestion, drawn by OpenROAD
 top-picture: $(TOP_RESULTS)/3_place.odb scripts/layout_image.tcl
