@@ -47,6 +47,7 @@ DUAL_SCAN_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 DUAL_LIBERTY_ss ?= $(LANE_LIB_SS)
 DUAL_LIBERTY_ff ?= $(LANE_LIB_FF)
 DUAL_LEFS ?= $(TOP_LEFS)
+DUAL_TITLE ?= Dual-lane derivative
 DUAL_PIN_ORDER_ARGS ?= --layers west=M4,M6
 DUAL_SCAN_CHAIN_ARGS ?= --block-chains $(LANE_RESULTS)/scan_chains.txt --block-instances 'g_lane[0].u_lane' 'g_lane[1].u_lane'
 
@@ -192,7 +193,7 @@ $(HANDOFF_DIR)/$(1)/scan_chains.csv: $$($(2)_SCAN_CHAINS) scripts/scan_chains.py
 
 # Write the manifest of every view
 $(HANDOFF_DIR)/$(1)/MANIFEST.rst: $$(HANDOFF_COMMITTED_$(1)) $$(HANDOFF_COPIES_$(1)) scripts/manifest.py
-	python3 scripts/manifest.py --out $$@ --title "$(2) hand-off manifest" \
+	python3 scripts/manifest.py --out $$@ --title "$$(or $$($(2)_TITLE),$(2)) hand-off manifest" \
 	    --text "The files under $(HANDOFF_DIR)/$(1) are kept in the repository. The others are built by make handoff-$(1) and are not kept." \
 	    $$(filter-out scripts/manifest.py,$$^)
 endef
