@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-released ci-dual clean FORCE
+.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual clean FORCE
 
 TOP := amla_bvh
 THREADS ?= 8
@@ -101,22 +101,28 @@ include flow/top/top.mk
 include signoff/signoff.mk
 
 # Run the released design's checks and the derivative's side by side
-# Each group is a make of its own, with its own stages in order.
+# Each group is a make of its own, with its own stages in order. The
+# released design's function checks read only its RTL, so they run apart
+# from its layout.
+CI_GROUPS := ci-function ci-released ci-dual
+
 ci:
-	$(MAKE) --no-print-directory -j1 ci-released & released=$$!; \
-	$(MAKE) --no-print-directory -j1 ci-dual & dual=$$!; \
-	status=0; \
-	wait $$released || { echo "ci: the released design's checks failed"; status=1; }; \
-	wait $$dual || { echo "ci: the derivative's checks failed"; status=1; }; \
+	status=0; pids=""; \
+	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory -j1 $$group & pids="$$pids $$!:$$group"; done; \
+	for entry in $$pids; do \
+	    wait $${entry%%:*} || { echo "ci: $${entry#*:} failed"; status=1; }; \
+	done; \
 	exit $$status
 
-ci-released: model function smoke two-lane synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
+ci-function: model function smoke two-lane
+
+ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
     layout-checks equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
     pin-order-selftest manifest-selftest handoff-sdc-ci
 
 ci-dual: dual-rtl dual-bench lane-bench dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
     lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
-    top-place top-early-placed top-route
+    top-place top-early-placed top-route top-equivalence-final top-equivalence-selftest pin-order-dual
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

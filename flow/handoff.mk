@@ -235,7 +235,7 @@ handoff-sdc-check-selftest: $(HANDOFF_CHECK_a0)/signed/unit_slack.csv $(HANDOFF_
 	grep -q "func SS node inputs setup" $(HANDOFF_SDC_SELFTEST)/report.rst
 	@echo "handoff-sdc-check-selftest: the check failed on the changed budget, as it must"
 
-pin-order: pin-order-a0 pin-order-b0 pin-order-dual
+pin-order: pin-order-a0 pin-order-b0
 	python3 scripts/pin_order.py --def $(A0_DEF) --same-as $(B0_DEF)
 
 # Check that the pin order check fails on a swapped pair
