@@ -392,6 +392,24 @@ def main():
     return 1 if checks.failed else 0
 
 
+def clock_root(layout, instance, pin="CLK"):
+    """Clock port that an instance's clock pin traces back to, through buffers and clock gates."""
+    net = layout.net_of.get((instance, pin))
+    for _ in range(64):
+        if net is None:
+            return None
+        for component, pin in layout.nets.get(net, []):
+            if component == "PIN":
+                return pin
+        driver = next(((component, pin) for component, pin in layout.nets[net]
+                       if component in layout.components and pin in ("Y", "GCLK")), None)
+        if driver is None:
+            return None
+        component, pin = driver
+        net = layout.net_of.get((component, "CLK" if pin == "GCLK" else "A"))
+    return None
+
+
 def check_chains(layout, settings, checks):
     scan_master = settings.get("SCAN_FLOP_MASTER", "SDFHx1_ASAP7_75t_L")
     flops = {name for name, component in layout.components.items() if component["master"] == scan_master}
@@ -428,22 +446,6 @@ def check_chains(layout, settings, checks):
                         return port
         return None
 
-    def clock_root(flop):
-        net = layout.net_of.get((flop, "CLK"))
-        for _ in range(64):
-            if net is None:
-                return None
-            for component, pin in layout.nets.get(net, []):
-                if component == "PIN":
-                    return pin
-            driver = next(((component, pin) for component, pin in layout.nets[net]
-                           if component in layout.components and pin in ("Y", "GCLK")), None)
-            if driver is None:
-                return None
-            component, pin = driver
-            net = layout.net_of.get((component, "CLK" if pin == "GCLK" else "A"))
-        return None
-
     chains = []
     problems = []
     in_chain = set()
@@ -461,7 +463,7 @@ def check_chains(layout, settings, checks):
                 break
             in_chain.add(flop)
             length += 1
-            domains.add(clock_root(flop))
+            domains.add(clock_root(layout, flop))
             out_net = layout.net_of.get((flop, "QN"))
             end = reaches_port(out_net, set()) if out_net else None
             current = follow(out_net, set()) if out_net else []
