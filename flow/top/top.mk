@@ -223,6 +223,131 @@ top-congestion: scripts/top_congestion.py
 	python3 scripts/top_congestion.py --report $(TOP_REPORTS)/$(TOP_CONGESTION) --outline $(TOP_REPORTS)/2_outline.txt \
 	    --log $(TOP_LOGS)/$(TOP_CONGESTION_LOG)
 
+# Floorplan, pins, keep-outs, chains and routing layers of both levels
+# The lane's own floorplan is held by lane-check-floorplan. Each input can
+# be given on its own, so that the check runs on copies outside the flow.
+TOP_CHECK_FLOORPLAN_DEF ?= $(TOP_RESULTS)/2_floorplan.def
+TOP_CHECK_FINAL_DEF ?= $(TOP_RESULTS)/6_final.def
+TOP_CHECK_OUTLINE ?= $(TOP_REPORTS)/2_outline.txt
+TOP_CHECK_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
+TOP_CHECK_LANE_DEF ?= $(LANE_RESULTS)/6_final.def
+TOP_CHECK_LANE_CHAINS ?= $(LANE_RESULTS)/scan_chains.txt
+TOP_CHECK_FLOORPLAN = python3 scripts/check_top_floorplan.py --floorplan-def $(TOP_CHECK_FLOORPLAN_DEF) \
+    --routed-def $(TOP_CHECK_FINAL_DEF) --outline $(TOP_CHECK_OUTLINE) --chains $(TOP_CHECK_CHAINS) \
+    --lane-lef $(LANE_LEF) --lane-def $(TOP_CHECK_LANE_DEF) --lane-chains $(TOP_CHECK_LANE_CHAINS) \
+    --config $(TOP_LAYOUT_DIR)/config.mk --lane-config $(LANE_LAYOUT_DIR)/config.mk --lef $(LAYOUT_LEFS)
+
+.PHONY: top-check-floorplan top-check-floorplan-selftest
+
+top-check-floorplan:
+	$(TOP_CHECK_FLOORPLAN)
+
+# Self-test with one planted fault a rule
+# Each fault goes into a copy of one input. The rule must pass on the
+# clean inputs and fail on the copy, so that the fault is what it finds.
+TOP_CHECK_SELFTEST := $(TOP_BUILD)/floorplan-check-selftest
+
+define expect_rule_failure
+	@echo "top-check-floorplan-selftest: $(1)"
+	@if $(TOP_CHECK_FLOORPLAN) $(3) > $(TOP_CHECK_SELFTEST)/$(1).log 2>&1; then \
+	    echo "top-check-floorplan-selftest: FAIL, $(1) passed"; exit 1; fi
+	@grep -q '^PASS $(2):' $(TOP_CHECK_SELFTEST)/clean.log || \
+	    { echo "top-check-floorplan-selftest: FAIL, the clean inputs already fail '$(2)'"; exit 1; }
+	@grep '^FAIL $(2):' $(TOP_CHECK_SELFTEST)/$(1).log || \
+	    { tail -n 3 $(TOP_CHECK_SELFTEST)/$(1).log; echo "top-check-floorplan-selftest: FAIL, $(1) missed '$(2)'"; exit 1; }
+	@echo "top-check-floorplan-selftest: $(1) failed '$(2)' as it must"
+endef
+
+# Move one lane's placement line (lane 0 or 1, by dx and dy in DEF units, to an orientation or none)
+move_lane = awk -v lane='[$(1)' -v dx=$(2) -v dy=$(3) -v orientation=$(4) \
+    '$$3 == "amla_lane" && index($$2, lane) { $$7 += dx; $$8 += dy; if (orientation != "") $$10 = orientation } { print }'
+
+# Move one pin by dx and dy in DEF units
+move_pin = awk -v pin='$(1)' -v dx=$(2) -v dy=$(3) '$$1 == "PINS" { inside = 1 } $$1 == "END" { inside = 0 } \
+    $$1 == "-" { current = $$2 } inside && current == pin && $$2 == "FIXED" { $$4 += dx; $$5 += dy } { print }'
+
+# Exchange the clock pins of two flops, named in CLOCK_FLOP and AXI_FLOP
+swap_clocks = perl -pe 'BEGIN { ($$clock, $$axi) = @ENV{qw(CLOCK_FLOP AXI_FLOP)} } \
+    s/\( \Q$$clock\E CLK \)/( SWAPPED CLK )/; s/\( \Q$$axi\E CLK \)/( $$clock CLK )/; s/\( SWAPPED CLK \)/( $$axi CLK )/'
+
+top-check-floorplan-selftest:
+	rm -rf $(TOP_CHECK_SELFTEST) && mkdir -p $(TOP_CHECK_SELFTEST)
+	$(TOP_CHECK_FLOORPLAN) > $(TOP_CHECK_SELFTEST)/clean.log 2>&1 || true
+	tail -n 1 $(TOP_CHECK_SELFTEST)/clean.log
+
+# Inputs that cannot be read
+	$(call expect_rule_failure,missing-outline,inputs,--outline $(TOP_CHECK_SELFTEST)/none.txt)
+	sed 's/^END PINS/END PIN/' $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/unparsed_pins.def
+	$(call expect_rule_failure,unparsed-pins,inputs,--floorplan-def $(TOP_CHECK_SELFTEST)/unparsed_pins.def)
+
+# Outline and its report
+	awk '$$1 == "DIEAREA" { $$7 += 10800 } { print }' $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/stretched.def
+	$(call expect_rule_failure,outline-stretched,outline,--floorplan-def $(TOP_CHECK_SELFTEST)/stretched.def)
+	sed 's/^middle region: [0-9.]*/middle region: 0.000/' $(TOP_CHECK_OUTLINE) > $(TOP_CHECK_SELFTEST)/outline.txt
+	$(call expect_rule_failure,outline-report-changed,outline report,--outline $(TOP_CHECK_SELFTEST)/outline.txt)
+
+# Lanes
+	$(call move_lane,1,0,0,N) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/lane1_r0.def
+	$(call expect_rule_failure,lane1-in-r0,lane orientation,--floorplan-def $(TOP_CHECK_SELFTEST)/lane1_r0.def)
+	$(call move_lane,1,0,270,) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/lane1_row_up.def
+	$(call expect_rule_failure,lane1-row-up,lane positions,--floorplan-def $(TOP_CHECK_SELFTEST)/lane1_row_up.def)
+	$(call move_lane,1,-10800,0,) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/lane1_west.def
+	$(call expect_rule_failure,middle-off-centre,regions,--floorplan-def $(TOP_CHECK_SELFTEST)/lane1_west.def)
+	$(call move_lane,1,24,0,) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/lane1_half_track.def
+	$(call expect_rule_failure,lane1-half-track,lane north pin tracks,--floorplan-def $(TOP_CHECK_SELFTEST)/lane1_half_track.def)
+	$(call move_lane,,0,24,) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/lanes_up.def
+	$(call expect_rule_failure,lanes-half-track-up,lane side pin tracks,--floorplan-def $(TOP_CHECK_SELFTEST)/lanes_up.def)
+	$(call move_lane,1,48,0,) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/lane1_one_track.def
+	$(call expect_rule_failure,lane1-one-track,lane straps,--floorplan-def $(TOP_CHECK_SELFTEST)/lane1_one_track.def)
+
+# Pins
+	python3 scripts/pin_order.py --def $(TOP_CHECK_FLOORPLAN_DEF) --swap 'tri0_data[0]' 'tri0_data[1]' \
+	    --out $(TOP_CHECK_SELFTEST)/swapped.def
+	$(call expect_rule_failure,north-pins-swapped,north pin order,--floorplan-def $(TOP_CHECK_SELFTEST)/swapped.def)
+	awk '$$1 == "-" { current = $$2 } current == "tri0_data[5]" { sub(/LAYER M5/, "LAYER M7") } { print }' \
+	    $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/pin_on_m7.def
+	$(call expect_rule_failure,pin-on-m7,pin layers,--floorplan-def $(TOP_CHECK_SELFTEST)/pin_on_m7.def)
+	$(call move_pin,scan_en,$$(awk '$$1 == "DIEAREA" { print $$7 - 84; exit }' $(TOP_CHECK_FLOORPLAN_DEF)),0) \
+	    $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/scan_en_east.def
+	$(call expect_rule_failure,scan-en-on-east-edge,pin sides,--floorplan-def $(TOP_CHECK_SELFTEST)/scan_en_east.def)
+	$(call move_pin,irq,0,40000) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/irq_up.def
+	$(call expect_rule_failure,irq-up-the-edge,west pins,--floorplan-def $(TOP_CHECK_SELFTEST)/irq_up.def)
+	$(call move_pin,clk,4800,0) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/clk_east.def
+	$(call expect_rule_failure,clk-off-centre,clock pins,--floorplan-def $(TOP_CHECK_SELFTEST)/clk_east.def)
+	$(call move_pin,tri1_valid,0,100) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/pin_out.def
+	$(call expect_rule_failure,pin-out-of-die,pins inside die,--floorplan-def $(TOP_CHECK_SELFTEST)/pin_out.def)
+	$(call move_pin,tri0_valid,8,0) $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/pin_off_track.def
+	$(call expect_rule_failure,pin-off-track,pin tracks,--floorplan-def $(TOP_CHECK_SELFTEST)/pin_off_track.def)
+	$(call move_lane,0,54,0,) $(TOP_CHECK_FINAL_DEF) > $(TOP_CHECK_SELFTEST)/routed_lane0_moved.def
+	$(call expect_rule_failure,routed-lane0-moved,routed floorplan,--routed-def $(TOP_CHECK_SELFTEST)/routed_lane0_moved.def)
+
+# Keep-outs
+	awk '$$2 == "PLACEMENT" && /COMPONENT/ && index($$0, "[1") { next } { print }' \
+	    $(TOP_CHECK_FLOORPLAN_DEF) > $(TOP_CHECK_SELFTEST)/no_halo.def
+	$(call expect_rule_failure,lane1-halo-removed,lane halos,--floorplan-def $(TOP_CHECK_SELFTEST)/no_halo.def)
+	awk '$$1 == "COMPONENTS" { inside = 1 } inside && !done && $$5 == "PLACED" { $$7 = 5500; $$8 = 50000; done = 1 } { print }' \
+	    $(TOP_CHECK_FINAL_DEF) > $(TOP_CHECK_SELFTEST)/cell_in_halo.def
+	$(call expect_rule_failure,cell-in-halo,lane keep-outs,--routed-def $(TOP_CHECK_SELFTEST)/cell_in_halo.def)
+
+# Chains
+	awk 'NR == 1 { print $$1, $$2, $$3, $$4 - 1, ($$4 % 2 ? "not inverting" : "inverting"); next } NR == 2 { next } { print }' \
+	    $(TOP_CHECK_CHAINS) > $(TOP_CHECK_SELFTEST)/short_chains.txt
+	$(call expect_rule_failure,chain-one-flop-short,scan chains,--chains $(TOP_CHECK_SELFTEST)/short_chains.txt)
+	first_of() { awk -v chain=$$1 '$$1 == "chain" { found = ($$2 == chain); next } found { print $$1; exit }' $(TOP_CHECK_CHAINS); }; \
+	CLOCK_FLOP=$$(first_of 14) AXI_FLOP=$$(first_of 15) $(swap_clocks) $(TOP_CHECK_FINAL_DEF) \
+	    > $(TOP_CHECK_SELFTEST)/clocks_swapped.def
+	$(call expect_rule_failure,chains-cross-clocks,chain clock domains,--routed-def $(TOP_CHECK_SELFTEST)/clocks_swapped.def)
+
+# Routing layers
+	awk '$$1 == "NETS" { inside = 1 } inside && !done && $$1 == "NEW" && $$2 == "M7" { $$2 = "M8"; done = 1 } { print }' \
+	    $(TOP_CHECK_FINAL_DEF) > $(TOP_CHECK_SELFTEST)/top_wire_on_m8.def
+	$(call expect_rule_failure,top-wire-on-m8,top routing layers,--routed-def $(TOP_CHECK_SELFTEST)/top_wire_on_m8.def)
+	awk '$$1 == "NETS" { inside = 1 } inside && !done && $$1 == "NEW" && $$2 == "M7" { $$2 = "M8"; done = 1 } { print }' \
+	    $(TOP_CHECK_LANE_DEF) > $(TOP_CHECK_SELFTEST)/lane_wire_on_m8.def
+	$(call expect_rule_failure,lane-wire-on-m8,lane routing layers,--lane-def $(TOP_CHECK_SELFTEST)/lane_wire_on_m8.def)
+	rm -f $(TOP_CHECK_SELFTEST)/*.def
+	@echo "top-check-floorplan-selftest: each planted fault fails its rule, as it must"
+
 # Equivalence of the routed top netlist, and its self-test
 # Both lanes are cells of the lane's view in the netlist and in the synthesis
 # record, so the proof pairs the top's own flip-flops and compares the lanes
