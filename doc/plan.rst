@@ -873,6 +873,20 @@ level starts at its own 62% or less.
 The strips between the core's side edges and the lanes (3.19 um of rows) are
 too short for tap cells, so their rows are removed and they hold no cells.
 
+``make top-check-floorplan`` holds the floorplan and the routed top to these
+rules, with the lane's abstract, routed DEF and chain list. It checks the
+outline and the figures of ``2_outline.txt``, the lanes' orientations and
+places, the middle region, channel and band, both lanes' north pins on the
+top's M5 tracks, their side pins on the M4 and M6 tracks and their M9 straps
+on the top's straps of the same net. It also checks the pin sides, order,
+layers and tracks of section Top pins, the halos and that no cell of the top
+lies in a lane, its halo or the strips, the 16 chains and their clocks
+(section Top clocks and scan), and that no signal wire of either level is
+above M7. The lane's own floorplan is checked by ``make
+lane-check-floorplan``. On the routed top and its lane, all 23 rules pass.
+``make top-check-floorplan-selftest`` plants one fault for each rule in a
+copy of the inputs, and each copy fails its rule.
+
 Top pins
 ~~~~~~~~
 
