@@ -122,7 +122,7 @@ ci-released: synth report-synth equivalence check-floorplan early-placed scan-si
 
 ci-dual: dual-rtl dual-bench lane-bench dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
     lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
-    top-place top-early-placed top-route top-equivalence-final top-equivalence-selftest pin-order-dual
+    top-place top-early-placed top-route top-equivalence-final top-equivalence-selftest pin-order-dual top-check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -104,6 +104,6 @@ signoff-dual-run:
 	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS="-j 4 $(SIGNOFF_ARGS)"
 
 signoff-dual-own: dual-bench lane-bench lane-own lane-own-selftest top-equivalence-final top-equivalence-selftest \
-    levels levels-selftest
+    top-check-floorplan top-check-floorplan-selftest levels levels-selftest
 
 signoff: signoff-run signoff-own signoff-dual-run signoff-dual-own
