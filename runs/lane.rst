@@ -362,4 +362,10 @@ the seven chains and the proof of the routed netlist. The insertion at SS
 is 216.1 to 229.3 ps over the 14,450 registers. ``make lane-views`` wrote
 new SS and FF views, and the abstract is unchanged. The early sign-off on
 the placed DEF (``make lane-early-placed``) passed lock, taps, exceptions,
-constrained and sdc. The lane's whole sign-off has not run on ``lane-4``.
+constrained and sdc.
+
+The lane's whole sign-off on ``lane-4`` ended in SIGNOFF OPEN twice, with
+27 checks passed and only the listed mutant miss open: once without and
+once with the lane's own testbench (``signoff-lane-3.rst``). Its GDS is now
+streamed without dates (``0fa0422c``), and its DEF and parasitics rebuild
+byte for byte.
