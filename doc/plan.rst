@@ -927,13 +927,25 @@ The tree builder balances each lane's ``clk`` pin by the insertion delay of
 the lane's view (its earliest and latest paths, 218.9 to 250.9 ps at SS for
 the lane of the derivative RTL) against the top's registers, under the same
 skew bound of 30 ps. The lanes' pins then sit about 70 ps from the ``clk``
-pin and the top's registers about 300 ps. The lane's tree gains less from
-FF to SS than the top's, so a lane balanced at SS stands about 10 ps later
-at FF. Where the tree gives a lane a leaf buffer of its own, the pin is hung
-on the net above it, one buffer earlier, which centres the lane between the
-corners. ``make top-clock-report`` gives the top's registers, each lane's
-pin plus its view's insertion, and the offset of ``s_axi_aclk``, whose root
-is delayed as in A0.
+pin, three buffers down, and the top's registers about 300 ps. On the
+routed wires the lanes' registers come out later than the top's: flat, with
+each lane's netlist and parasitics under the top, their mean stood 17.0 ps
+(SS) and 25.5 ps (FF) after the top's registers, and the spread over every
+sink of both levels was 32.0 and 38.6 ps. The lane's own registers spread
+13.2 and 13.8 ps and the top's 15.9 and 9.6 ps, so the two groups must
+overlap at both corners.
+
+After the tree, one buffer therefore goes in front of every branch that
+leaves the lanes' clock path (one branch, which carries all of the top's
+registers), and delays the top's registers by a buffer's delay at both
+corners. A ``BUFx4`` driving one clock buffer takes about 33 ps at SS and
+20 ps at FF, which puts the top's registers inside the lanes' spread at SS
+and beside it at FF. The routed result is 23.0 ps at SS and 24.1 ps at FF
+over all 30,961 sinks (``make levels-timing``, ``runs/top.rst``). A
+``BUFx2`` left 19.4 and 29.0 ps. ``make top-clock-report`` gives the
+top's registers, each lane's pin plus its view's insertion, and the offset
+of ``s_axi_aclk``, whose root is delayed as in A0. Since it reads the views,
+it puts the lanes about 17 ps earlier than the flat timing does.
 
 The 16 scan pins carry seven chains of each lane (pins 0 to 6 and 7 to 13)
 and the top's own chains, 14 on ``clk`` and 15 on ``s_axi_aclk``, stitched
