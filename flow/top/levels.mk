@@ -15,9 +15,9 @@ LEVELS_DIR ?= $(TOP_BUILD)/levels
 LEVELS_THREADS ?= 3
 LEVELS_PIN = taskset -c 0-5
 
-.PHONY: levels levels-timing levels-shares levels-drop levels-scan levels-xcheck levels-selftest levels-selftest-shares levels-selftest-scan levels-selftest-xcheck levels-selftest-drop
+.PHONY: levels-drc-memories levels-selftest-drc levels levels-timing levels-shares levels-drop levels-scan levels-xcheck levels-selftest levels-selftest-shares levels-selftest-scan levels-selftest-xcheck levels-selftest-drop
 
-levels: levels-timing levels-shares levels-drop levels-scan levels-xcheck
+levels: levels-timing levels-shares levels-drop levels-scan levels-xcheck levels-drc-memories
 
 # Flat timing and clock balance
 # Each mode and corner runs in a session of its own. Both corners share one
@@ -147,3 +147,26 @@ levels-selftest: levels-selftest-drop
 levels-selftest-drop:
 	mkdir -p $(LEVELS_SELFTEST)
 	$(call expect_failure,drop-missing-lane-ir,$(LEVELS_DROP) --lane-ir $(LEVELS_SELFTEST)/no-ir)
+
+# Deck markers on the memories inside the lanes
+# At the top, the deck does not take the lanes' memories as their LEF pins,
+# as it does at the lane's level, so the M5 grid's vias onto their M4 pins
+# break M4.W.3 there. The check places every marker of that rule on a memory
+# of a lane, and fails on one elsewhere. The self-test moves one marker into
+# the middle region, between the lanes.
+LEVELS_DRC_RULE ?= M4.W.3
+LEVELS_DRC_VIOLATIONS ?= $(SIGNOFF_OUT)/top/drc/violations.txt
+LEVELS_DRC_MARKERS = python3 scripts/nested_macro_markers.py --rule $(LEVELS_DRC_RULE) --top-def $(LEVELS_TOP_DEF) \
+    --block-def $(LEVELS_LANE_DEF) --lef $(LANE_LEF) $(LAYOUT_LEFS)
+
+levels-drc-memories:
+	$(LEVELS_DRC_MARKERS) --violations $(LEVELS_DRC_VIOLATIONS) 2>&1 | tee $(LEVELS_DIR)/drc_memories.txt
+
+levels-selftest: levels-selftest-drc
+
+levels-selftest-drc:
+	mkdir -p $(LEVELS_SELFTEST)
+	awk '!moved && $$1 == "$(LEVELS_DRC_RULE)" { $$2 = 208.7; $$4 = 208.7; $$3 = 80.0; $$5 = 80.1; moved = 1 } { print }' \
+	    $(LEVELS_DRC_VIOLATIONS) \
+	    > $(LEVELS_SELFTEST)/violations.txt
+	$(call expect_failure,drc-marker-off-memory,$(LEVELS_DRC_MARKERS) --violations $(LEVELS_SELFTEST)/violations.txt)
