@@ -128,17 +128,14 @@ levels-selftest-xcheck:
 	    --work $(LEVELS_SELFTEST)/xcheck)
 
 # Summed static drop at each lane
-# The top's drop comes from sign-off's own IR step, run with its own
-# output folder, since the flow's analysis stops on M8 and M9 without
-# resistance.
-LEVELS_TOP_IR ?= $(LEVELS_DIR)/signoff-ir/ir
+# Both drops come from the levels' whole sign-off runs, the top's with each
+# lane's own current, since the flow's analysis stops on M8 and M9 without
+# resistance. The check fails when either run's IR folder is missing.
+LEVELS_TOP_IR ?= $(SIGNOFF_OUT)/top/ir
 LEVELS_DROP = python3 scripts/levels_drop.py --lane-ir $(LEVELS_LANE_IR) --top-ir $(LEVELS_TOP_IR)
 
-$(LEVELS_TOP_IR)/VDD.voltage.csv:
-	$(LEVELS_PIN) signoff run signoff/amla_bvh_dual.toml --only ir -j 4 --out $(LEVELS_DIR)/signoff-ir \
-	    2>&1 | tee $(LEVELS_DIR)/signoff-ir.log
-
-levels-drop: $(LEVELS_TOP_IR)/VDD.voltage.csv
+levels-drop:
+	mkdir -p $(LEVELS_DIR)
 	$(LEVELS_DROP) 2>&1 | tee $(LEVELS_DIR)/drop.txt
 
 # Take the lane's IR folder away
@@ -147,6 +144,7 @@ levels-selftest: levels-selftest-drop
 levels-selftest-drop:
 	mkdir -p $(LEVELS_SELFTEST)
 	$(call expect_failure,drop-missing-lane-ir,$(LEVELS_DROP) --lane-ir $(LEVELS_SELFTEST)/no-ir)
+	$(call expect_failure,drop-over-bound,$(LEVELS_DROP) --bound 1.5)
 
 # Deck markers on the memories inside the lanes
 # At the top, the deck does not take the lanes' memories as their LEF pins,
