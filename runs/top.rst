@@ -432,3 +432,103 @@ Open after ``top-9``
 * The flat clock spread (32.0 ps at SS, 38.6 ps at FF) and the flat hold
   figure's reference.
 * The summed drop at each lane.
+
+``top-10``: the top's registers behind the lanes
+------------------------------------------------
+
+The flat timing report now lists each level's own clock spread. On
+``top-9`` it showed why the spread missed, which the view-based clock report
+had hidden:
+
+.. code-block:: text
+
+   group clk g_lane[0].u_lane 14459 sinks  insertion 310.3 to 323.5 ps, mean 315.9 ps   (SS)
+   group clk top 2043 sinks  insertion 291.5 to 307.4 ps, mean 298.9 ps
+   group clk g_lane[0].u_lane 14459 sinks  insertion 188.5 to 202.3 ps, mean 193.6 ps   (FF)
+   group clk top 2043 sinks  insertion 163.8 to 173.4 ps, mean 168.1 ps
+
+The lanes' registers stood 17.0 ps (SS) and 25.5 ps (FF) after the top's,
+mean against mean, although the tree had balanced them by their views. Each
+group is tight on its own (13 to 16 ps), so the cure is an offset: the top's
+registers must come later by 2 to 32 ps at SS and by 8.5 to 45 ps at FF.
+The leaf-buffer step of ``top-6`` found no leaf of a lane's own in
+``top-7`` to ``top-9`` and did nothing. ``top-10`` replaces it: after the
+tree, a buffer goes in front of every branch that leaves the lanes' clock
+path. The tree of ``top-10`` has one such branch, the other half of the
+second-level net, which carries all of the top's registers. The rest of the
+flow is ``top-9``'s. Two buffers were tried, chosen by their delay in the
+Liberty at a small load:
+
+=========================  ==============  ==============  ==============
+Figure                     ``top-9``       ``BUFx2``       ``BUFx4``
+=========================  ==============  ==============  ==============
+Every sink, SS             32.0 ps         19.4 ps         23.0 ps
+Every sink, FF             38.6 ps         29.0 ps         24.1 ps
+Flat hold, worst           -4.7 ps         +3.4 ps         +7.4 ps
+Flat setup, boundary, SS   +25.2 ps        +28.2 ps        +14.9 ps
+``s_axi_aclk`` less        +7.3 / -9.5 ps  +5.6 / -10.6    +27.4 / +1.6
+``clk``, SS / FF
+Router's timer, routed     +11.3 / +8.7    +24.0 / +9.0    +18.3 / +9.3
+=========================  ==============  ==============  ==============
+
+``BUFx4`` keeps 6 ps to the 30 ps at both corners and is kept. The
+register block's tree is still delayed at its root until its mean meets
+``clk``'s at the tree; on the routed wires it comes out 27.4 ps later at SS
+and 1.6 ps later at FF, which the crossings' one core cycle covers. The
+routed ``top-10`` has 25,605 cells of 3,446.4 um2 (SLVT 10.3%, hold buffers
+5.22% of its own area), no router violation, and the global route ended
+one track over on one edge, as ``top-8`` did. ``make levels-timing`` passes
+in both modes at both corners:
+
+.. code-block:: text
+
+   func_SS    whole_max     flat     12.5 ps  by view     20.8 ps  PASS
+   func_SS    boundary_max  flat     14.9 ps  by view     20.8 ps  PASS
+   func_FF    whole_min     flat      7.4 ps  by view      9.3 ps  PASS
+   func_FF    boundary_min  flat     37.2 ps  by view     37.4 ps  PASS
+   func_SS    clk           30961 sinks, insertion 309.2 to 332.2 ps, skew 23.0 ps (bound 30)  PASS
+   func_FF    clk           30961 sinks, insertion 177.6 to 201.7 ps, skew 24.1 ps (bound 30)  PASS
+
+The worst flat hold is now inside lane 0 (a scan path of its output queue),
+and the worst setup inside lane 1 at a scan output, both with the lane's
+own figures. The routed top netlist is proved equal to its synthesis record
+with both lanes compared at their pins (``make top-equivalence-final``),
+and ``make top-check-floorplan`` passes its 23 rules.
+
+Whole run on ``top-10``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run with ``--record`` (``build/signoff/top``) on ``top-10`` passed
+26 checks, among them ``gatesim`` (24 of 24, with the lanes' assertions
+guarded), ``mutants`` (2 of 2), ``slack`` (36 of 36, setup +39.0 ps, hold
++9.1 ps) and ``design``. ``levels`` stayed open on the lane's open run, and
+two checks failed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 8.8311 % (at most 1), 61.8 mV at g_lane[0].u_lane (95.364, 74.52)
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.W.3: 484 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+
+Now that a lane run exists, each lane draws its own 123 mW in the top's
+drop analysis, which feeds a net over the top's M9 pins. The straps that
+the top lays on the lanes' pins were wires, not pins, so each lane was fed
+only from the strap pieces above and below it, 66 um from its centre.
+``top-11`` makes each of them a supply pin, as the grid's own straps are,
+since the chip's straps run on them.
+
+All 484 markers of M4.W.3 lie on the nine memories of each lane
+(``make levels-drc-memories``): the M4 enclosures of the lane grid's vias
+onto the memories' M4 pins, which the deck judges alone at the top because
+it takes no memory inside a hardened block as its LEF pins. At the lane's
+own level the same vias are judged with the pins in place and pass. The
+item is listed in ``signoff/pending`` as a tool item.
+
+``top-11``: the lanes' straps as supply pins
+--------------------------------------------
+
+``top-11`` is ``top-10`` with the 130 straps over the lanes as supply pins
+of the top. Its netlist and parasitics are those of ``top-10`` byte for
+byte, so every timing figure above holds, and only the DEF's pins, the GDS
+and the abstract changed (DEF ``10843769``, GDS ``84f4b695``).
