@@ -658,16 +658,16 @@ README in ``rtl/dual``): 504 inputs and 589 outputs besides ``clk``.
 =============  ========================================================  =====  ============
 Edge           Group, in order                                           Pins   Layer
 =============  ========================================================  =====  ============
-North, outer   ``tri_valid``, ``tri_ready``, ``tri_room``, ``tri_last``, 328    M5
-104 um         ``tri_tag``, ``tri_id``, ``tri_data``, from the outer
-               edge
+North, outer   ``tri_valid``, ``tri_ready``, ``tri_room``,               328    M5
+104 um         ``tri_last``, ``tri_tag``, ``tri_id``, ``tri_data``,
+               from the outer edge
 Inner (east)   ``clk`` at mid-height                                     1      M4
-Inner (east)   ``descriptor_armed`` and ``claim_busy``, then ``head_*``, 765    M4 and M6
-               then ``reset``, ``axi_clear``, ``scan_en``, then
-               ``descriptor_tag`` and the looked-up ``descriptor_*``,
-               then the events (``port_done*``, ``done_*``,
-               ``error_*``, ``stale_busy``), then ``scan_in`` and
-               ``scan_out``, from the north down
+Inner (east)   ``descriptor_armed`` and ``claim_busy``, then             765    M4 and M6
+               ``head_*``, then ``reset``, ``axi_clear``, ``scan_en``,
+               then ``descriptor_tag`` and the looked-up
+               ``descriptor_*``, then the events (``port_done*``,
+               ``done_*``, ``error_*``, ``stale_busy``), then
+               ``scan_in`` and ``scan_out``, from the north down
 =============  ========================================================  =====  ============
 
 The triangle pins take the outer 104 um of the north edge, about the width

@@ -271,23 +271,23 @@ routed setup ends are the claim's ``skid_busy[0]`` (+19.6 ps), ``head_valid``
 (+20.4 ps) and ``descriptor_tag[0]`` (+21.8 ps), and the worst hold ends are
 scan inputs of the sorter and the output queue at +8.4 ps.
 
-=========  ========================  ========================
-Figure     ``lane-2``                ``lane-3``
-=========  ========================  ========================
-RTL        released                  derivative
-Flip-flops 13,725                    14,450
-Die        177.768 x 127.170 um      177.768 x 131.760 um
-Placed     -11.6 ps, -130.3 ps TNS   -48.6 ps, -1,757.1 ps TNS
-Tree       +2.7 ps, hold +10.0 ps    +4.8 ps, hold +10.0 ps
-Global     +2.6 ps, hold +10.0 ps,   +12.5 ps, hold +10.0 ps,
-route      no overflow               1 track over
-Routed     +8.3 ps, hold +8.3 ps,    +19.6 ps, hold +8.4 ps,
-           0 violations              0 violations
-Area       11,990 um2, 69.6%         12,476 um2, 69.3%
-SLVT       12.7%                     12.7%
-Hold bufs  2.87% (5,004 cells)       3.03% (5,529 cells)
-Skew       15.0 ps slow, 15.3 fast   10.7 ps slow, 10.3 fast
-=========  ========================  ========================
+==========  ========================  ========================
+Figure      ``lane-2``                ``lane-3``
+==========  ========================  ========================
+RTL         released                  derivative
+Flip-flops  13,725                    14,450
+Die         177.768 x 127.170 um      177.768 x 131.760 um
+Placed      -11.6 ps, -130.3 ps TNS   -48.6 ps, -1,757.1 ps TNS
+Tree        +2.7 ps, hold +10.0 ps    +4.8 ps, hold +10.0 ps
+Global      +2.6 ps, hold +10.0 ps,   +12.5 ps, hold +10.0 ps,
+route       no overflow               1 track over
+Routed      +8.3 ps, hold +8.3 ps,    +19.6 ps, hold +8.4 ps,
+            0 violations              0 violations
+Area        11,990 um2, 69.6%         12,476 um2, 69.3%
+SLVT        12.7%                     12.7%
+Hold bufs   2.87% (5,004 cells)       3.03% (5,529 cells)
+Skew        15.0 ps slow, 15.3 fast   10.7 ps slow, 10.3 fast
+==========  ========================  ========================
 
 Views and checks
 ----------------
