@@ -48,14 +48,16 @@ Power and routing over the block
 --------------------------------
 
 The top's supply pins are its M9 straps, 1.2 um wide on A0's pitch of
-5.4 um for each net, and the lanes' own M9 straps lie on the same columns.
-The static drop is shared between the levels: at most 1.5% inside a lane,
-from its M9 pins to its cells, and at most 1.0% at the top, so the block as
-a whole stays within 2.5% per rail from its M9 straps. The lane's own drop
-passed at 1.31% on VSS and 1.15% on VDD in its sign-off run on ``lane-3``.
-The top's drop came out at 0.55% on VDD and 0.30% on VSS in the whole run
-``top-9``, with the lanes' current only as their timing views give it. The
-summed drop at each lane has not been measured yet.
+5.4 um for each net, over the whole block: over its own region, and over
+each lane, where a strap of the top lies on each of the lane's M9 straps.
+Run your own M9 straps on those columns over the whole block. The static
+drop is shared between the levels: at most 1.5% inside a lane, from its M9
+pins to its cells, and at most 1.0% at the top, so the block as a whole
+stays within 2.5% per rail from its M9 straps. The lane's own drop is 1.31%
+on VSS and 1.15% on VDD (``runs/signoff-lane-3.rst``), the top's 0.56% on
+VDD and 0.30% on VSS with each lane drawing its own 123.3 mW
+(``runs/signoff-top-1.rst``), and the sum at each lane 1.71% on VDD and
+1.61% on VSS (``make levels-drop``).
 
 The routing policy is that of A0 and B0: no wire of yours over the block on
 M1 to M8, and on M9 only supply straps of your own in the columns of the
@@ -67,18 +69,22 @@ State of the levels
 ================  =============================================================
 Level             State
 ================  =============================================================
-``amla_lane``     ``lane-4``, routed from the derivative's RTL with its scan
-                  ports budgeted for the top. Its whole sign-off on ``lane-3``
-                  passed every layout, timing, logic and deck check and missed
-                  the mutants bar by one mutant (``runs/signoff-lane-1.rst``),
-                  and it has not run on ``lane-4``. Its LEF and SS and FF
-                  timing views are in ``handoff/lane``.
-``amla_bvh_dual`` ``top-9``, routed on the views of ``lane-4`` with every
-                  sign-off slack item met. Its whole run fails the gate-level
-                  simulation and the levels check (``runs/top.rst``), and it
-                  has no hand-off views.
+``amla_lane``     ``lane-4``. Its whole sign-off ends in SIGNOFF OPEN: every
+                  layout, timing, logic and deck check passes, and the mutants
+                  bar is missed by one mutant (``runs/signoff-lane-3.rst``).
+                  Its LEF and SS and FF timing views are in ``handoff/lane``.
+``amla_bvh_dual`` ``top-11``. Its whole sign-off ends in SIGNOFF OPEN on the
+                  levels check, which waits for the lane's, and on a tool item
+                  of the deck (``runs/signoff-top-1.rst``). Its hand-off views
+                  are in ``handoff/dual``.
 ================  =============================================================
 
-Until the top is signed off, its timing views, SDC files, netlist, DEF,
-GDS, parasitics, pin order and scan chain list are not handed off. They will
-come with the same kinds of files and manifest as A0's and B0's.
+The views in ``handoff/dual`` are those of the routed ``top-11``: the LEF
+with the routing policy over the block, Liberty at SS and FF, written from
+the constraints without driving cells, one corner a session, the
+stand-alone SDC of each mode at SS and FF, the pin order as built and the
+list of the 16 chains, 14 of them through the lanes. The DEF, merged GDS,
+parasitics and netlist are built by ``make handoff-dual`` and listed with
+their hashes in the manifest. The block is not signed off, so these are
+views for integration trials, not a release. The stand-alone SDC files have
+not yet been timed against the sign-off constraints, as A0's and B0's are.
