@@ -66,18 +66,18 @@ block's straps. The lane's LEF states it the same way for the top.
 State of the levels
 -------------------
 
-================  =============================================================
-Level             State
-================  =============================================================
-``amla_lane``     ``lane-4``. Its whole sign-off ends in SIGNOFF OPEN: every
-                  layout, timing, logic and deck check passes, and the mutants
-                  bar is missed by one mutant (``runs/signoff-lane-3.rst``).
-                  Its LEF and SS and FF timing views are in ``handoff/lane``.
-``amla_bvh_dual`` ``top-11``. Its whole sign-off ends in SIGNOFF OPEN on the
-                  levels check, which waits for the lane's, and on a tool item
-                  of the deck (``runs/signoff-top-1.rst``). Its hand-off views
-                  are in ``handoff/dual``.
-================  =============================================================
+==================  =============================================================
+Level               State
+==================  =============================================================
+``amla_lane``       ``lane-4``. Its whole sign-off ends in SIGNOFF OPEN: every
+                    layout, timing, logic and deck check passes, and the mutants
+                    bar is missed by one mutant (``runs/signoff-lane-3.rst``).
+                    Its LEF and SS and FF timing views are in ``handoff/lane``.
+``amla_bvh_dual``   ``top-11``. Its whole sign-off ends in SIGNOFF OPEN on the
+                    levels check, which waits for the lane's, and on a tool item
+                    of the deck (``runs/signoff-top-1.rst``). Its hand-off views
+                    are in ``handoff/dual``.
+==================  =============================================================
 
 The views in ``handoff/dual`` are those of the routed ``top-11``: the LEF
 with the routing policy over the block, Liberty at SS and FF, written from
