@@ -34,8 +34,40 @@ UNIT_RULES = [
     ("other", "top-level registers", "axi_clear, stale_now, stale_before",
      r"(axi_clear|stale_now|stale_before)\$"),
 ]
-UNIT_PATTERNS = [(unit, part, re.compile("^" + pattern)) for unit, part, _, pattern in UNIT_RULES]
-UNITS = list(dict.fromkeys(rule[0] for rule in UNIT_RULES))
+
+# Units of the dual-lane top
+# Both lanes are cells of the lane's timing view there, so a lane's
+# endpoints are its own input pins. The top's units keep the block's
+# prefixes, and its port and ready registers get a unit of their own.
+TOP_UNIT_RULES = [
+    ("lane 0", "", "g_lane[0].u_lane", r"g_lane\[0\]\.u_lane$"),
+    ("lane 1", "", "g_lane[1].u_lane", r"g_lane\[1\]\.u_lane$"),
+] + [rule for rule in UNIT_RULES if not rule[3].startswith(LANE)] + [
+    ("other", "claim inputs", "armed_seen, release_seen", r"(armed_seen|release_seen)\["),
+    ("port registers", "triangle port registers", "beat_*, pin_index",
+     r"(beat_(valid|last|tag|id|data|first)|pin_index)\["),
+    ("port registers", "ready registers", "tri_ready, built_last", r"(tri_ready|built_last)\["),
+]
+
+# Hardened blocks, which are not memories
+HARDENED_BLOCKS = {"top": {"g_lane[0].u_lane", "g_lane[1].u_lane"}}
+
+RULE_SETS = {"block": UNIT_RULES, "top": TOP_UNIT_RULES}
+UNIT_PATTERNS = []
+UNITS = []
+HARDENED = set()
+
+
+def use_rules(name):
+    global UNIT_RULES
+    UNIT_RULES = RULE_SETS[name]
+    HARDENED.clear()
+    HARDENED.update(HARDENED_BLOCKS.get(name, ()))
+    UNIT_PATTERNS[:] = [(unit, part, re.compile("^" + pattern)) for unit, part, _, pattern in UNIT_RULES]
+    UNITS[:] = list(dict.fromkeys(rule[0] for rule in UNIT_RULES))
+
+
+use_rules("block")
 
 # Port groups
 # Ports are named without their bit index. The clock ports start no data
@@ -177,7 +209,7 @@ def read_session(table, mode, corner):
 
 # Sort one session into units and port groups
 def summarize(records, near, table, untimed_units=False):
-    macros = {fields[0] for _, fields in records["macro"]}
+    macros = {fields[0] for _, fields in records["macro"]} - HARDENED
     ports = {}
     for where, (name, direction, setup, hold) in records["port"]:
         ports[name] = (direction, slack_value(setup, where), slack_value(hold, where))
@@ -346,21 +378,34 @@ def write_rst(path, arguments, results, timing_by_openroad):
         lines.append("")
 
     lines += ["How the table is made", "---------------------", ""]
-    lines += wrap(
-        "Every endpoint of the flat netlist belongs to the unit whose instance name it starts with, as "
-        "listed below. Memory pins and the enable of the lane clock gate count for the instance that holds "
-        "them, and clock-gating checks for their gate. An endpoint that matches no prefix stops the script, "
-        "so a new instance must be given a unit here before the table can be made.")
+    if arguments.units == "top":
+        lines += wrap(
+            "Both lanes are cells of the lane's timing view, so the endpoints of a lane are its own input "
+            "pins, and every other endpoint of the top's netlist belongs to the unit whose instance name it "
+            "starts with, as listed below. An endpoint that matches no prefix stops the script, so a new "
+            "instance must be given a unit here before the table can be made.")
+    else:
+        lines += wrap(
+            "Every endpoint of the flat netlist belongs to the unit whose instance name it starts with, as "
+            "listed below. Memory pins and the enable of the lane clock gate count for the instance that holds "
+            "them, and clock-gating checks for their gate. An endpoint that matches no prefix stops the script, "
+            "so a new instance must be given a unit here before the table can be made.")
     lines.append("")
     lines += rst_table(["Prefix", "Unit"],
                        [[", ".join(f"``{name}``" for name in shown.split(", ")), unit if not part else f"{unit} ({part})"]
                         for unit, part, shown, _ in UNIT_RULES])
     lines.append("")
-    lines += wrap(
-        "Lane glue is a register of the lane itself, with no further level in its name: the port "
-        "register, the chunk decision, the buffer and build counts, the output queue and the events. "
-        "The table's pins are the endpoint pins of a unit that have a constrained path, and the ports "
-        "of a group that have one.")
+    if arguments.units == "top":
+        lines += wrap(
+            "The port registers are the triangle beats under their pins and the ready registers. "
+            "The table's pins are the endpoint pins of a unit that have a constrained path, and the ports "
+            "of a group that have one.")
+    else:
+        lines += wrap(
+            "Lane glue is a register of the lane itself, with no further level in its name: the port "
+            "register, the chunk decision, the buffer and build counts, the output queue and the events. "
+            "The table's pins are the endpoint pins of a unit that have a constrained path, and the ports "
+            "of a group that have one.")
     lines.append("")
     lines += wrap(
         "An input group gives the worst path that starts at one of its ports, and an output group the "
@@ -439,6 +484,8 @@ def main():
     parser.add_argument("--fast-liberty", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--revision", required=True)
+    parser.add_argument("--units", choices=sorted(RULE_SETS), default="block",
+                        help="unit rules: the released block's, or the dual-lane top's with its lanes as cells")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2)
@@ -449,6 +496,7 @@ def main():
     parser.add_argument("--reuse-sessions", action="store_true",
                         help="keep the complete session tables of an earlier run in --out")
     arguments = parser.parse_args()
+    use_rules(arguments.units)
 
     try:
         if not 1 <= arguments.jobs <= 4 or arguments.threads not in (1, 2):
