@@ -7,7 +7,8 @@ HANDOFF_REVISIONS := a0 b0 dual
 HANDOFF_MODE := func
 
 .PHONY: handoff pin-order pin-order-selftest $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix pin-order-,$(HANDOFF_REVISIONS)) \
-    handoff-sdc-check $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS)) handoff-sdc-check-selftest handoff-sdc-ci
+    handoff-sdc-check $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS)) handoff-sdc-check-selftest \
+    handoff-sdc-check-dual-selftest handoff-sdc-ci
 
 # A0 inputs
 # ASAP7 has one extraction rule set, so one SPEF serves both corners.
@@ -47,6 +48,7 @@ DUAL_SCAN_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 DUAL_LIBERTY_ss ?= $(LANE_LIB_SS)
 DUAL_LIBERTY_ff ?= $(LANE_LIB_FF)
 DUAL_LEFS ?= $(TOP_LEFS)
+DUAL_UNIT_ARGS ?= --units top
 DUAL_TITLE ?= Dual-lane derivative
 DUAL_PIN_ORDER_ARGS ?= --layers west=M4,M6
 DUAL_SCAN_CHAIN_ARGS ?= --block-chains $(LANE_RESULTS)/scan_chains.txt --block-instances 'g_lane[0].u_lane' 'g_lane[1].u_lane'
@@ -73,8 +75,8 @@ HANDOFF_SDC_TOLERANCE := 0.5
 uppercase = $(subst s,S,$(subst f,F,$(1)))
 uppercase_corner = $(firstword $(subst _, ,$(1)))_$(call uppercase,$(lastword $(subst _, ,$(1))))
 HANDOFF_CHECK = python3 scripts/unit_slack.py --timer $(HANDOFF_SDC_TIMER) --settings $(UNIT_SLACK_SETTINGS) \
-    --lef $(LAYOUT_LEFS) --slow-liberty $(HANDOFF_LIBERTY_ss) --fast-liberty $(HANDOFF_LIBERTY_ff) \
-    --jobs 4 --threads 2 --untimed-units
+    --lef $(or $($(1)_LEFS),$(LAYOUT_LEFS)) --slow-liberty $(HANDOFF_LIBERTY_ss) $($(1)_LIBERTY_ss) \
+    --fast-liberty $(HANDOFF_LIBERTY_ff) $($(1)_LIBERTY_ff) --jobs 4 --threads 2 --untimed-units $($(1)_UNIT_ARGS)
 
 # Views of one revision
 # Arguments: revision, prefix of its make variables.
@@ -135,11 +137,13 @@ HANDOFF_CHECK_$(1) := $(HANDOFF_BUILD)/check/$(1)
 
 handoff-sdc-check-$(1): $$(HANDOFF_CHECK_$(1))/report.rst
 
-$$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv: $$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) scripts/unit_slack.py scripts/unit_slack.tcl
-	$$(HANDOFF_CHECK) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$($(2)_SDC) --out $$(@D)
+$$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv: $$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) $$($(2)_LIBERTY_ss) $$($(2)_LIBERTY_ff) \
+    $$($(2)_LEFS) scripts/unit_slack.py scripts/unit_slack.tcl
+	$$(call HANDOFF_CHECK,$(2)) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$($(2)_SDC) --out $$(@D)
 
-$$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) scripts/unit_slack.py scripts/unit_slack.tcl
-	$$(HANDOFF_CHECK) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(firstword $$^) \
+$$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) $$($(2)_LIBERTY_ss) $$($(2)_LIBERTY_ff) \
+    $$($(2)_LEFS) scripts/unit_slack.py scripts/unit_slack.tcl
+	$$(call HANDOFF_CHECK,$(2)) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(firstword $$^) \
 	    --sdc-for $$(foreach scene,$(HANDOFF_SDC_SCENES),$$(call uppercase_corner,$$(scene))=$(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_$$(scene).sdc) \
 	    --out $$(@D)
 
@@ -204,9 +208,9 @@ $(eval $(call handoff_revision,b0,B0))
 # Every revision, with the pins of B0 held to those of A0
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-order
 
-# The derivative's constraints are not yet compared with its sign-off
-# timing, since the comparison times the released block's units.
-handoff-sdc-check: handoff-sdc-check-a0 handoff-sdc-check-b0
+# The derivative's top is timed with its lanes as cells, so its endpoints
+# fall into the top's own units.
+handoff-sdc-check: handoff-sdc-check-a0 handoff-sdc-check-b0 handoff-sdc-check-dual
 
 # Run the A0 check and its self-test side by side
 # They share the sessions under the signed-off constraints, and each part runs
@@ -215,25 +219,30 @@ handoff-sdc-ci: $(A0_DEF) $(A0_SPEF)
 	$(MAKE) --no-print-directory -j3 handoff-sdc-check-a0 handoff-sdc-check-selftest
 
 # Check that the constraints check fails on a changed port budget
-# A copy of the A0 functional file at SS with the node_ready input budget
-# moved by 10 ps is timed in functional mode and must fail the comparison.
-HANDOFF_SDC_SELFTEST := $(HANDOFF_BUILD)/selftest/sdc
-HANDOFF_SDC_CHANGED := $(HANDOFF_SDC_SELFTEST)/amla_bvh_a0_func_ss.sdc
+# A copy of the revision's functional file at SS with the node_ready input
+# budget moved by 10 ps is timed in functional mode and must fail the
+# comparison.
+# Arguments: revision, prefix of its make variables, target, work folder.
+define handoff_sdc_selftest
+HANDOFF_SDC_CHANGED_$(1) := $(4)/$$(HANDOFF_NAME_$(1))_func_ss.sdc
 
-handoff-sdc-check-selftest: $(HANDOFF_CHECK_a0)/signed/unit_slack.csv $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ss.sdc \
-    $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ff.sdc scripts/handoff_sdc_check.py
-	mkdir -p $(HANDOFF_SDC_SELFTEST)
+$(3): $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ss.sdc \
+    $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ff.sdc scripts/handoff_sdc_check.py
+	mkdir -p $(4)
 	sed -E '/-max .*\[get_ports \{node_ready\}\]/s/^set_input_delay 320\.0000 /set_input_delay 330.0000 /' \
-	    $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ss.sdc > $(HANDOFF_SDC_CHANGED)
-	test "$$(diff $(HANDOFF_DIR)/a0/amla_bvh_a0_func_ss.sdc $(HANDOFF_SDC_CHANGED) | grep -c '^>')" = 1
-	$(HANDOFF_CHECK) --revision A0 --layout $(A0_DEF) --spef $(A0_SPEF) --sdc $(HANDOFF_SDC_CHANGED) --modes func \
-	    --sdc-for func_SS=$(HANDOFF_SDC_CHANGED) func_FF=$(HANDOFF_DIR)/a0/amla_bvh_a0_func_ff.sdc \
-	    --out $(HANDOFF_SDC_SELFTEST)/handoff
-	! python3 scripts/handoff_sdc_check.py --revision A0 --signed $(HANDOFF_CHECK_a0)/signed \
-	    --handoff $(HANDOFF_SDC_SELFTEST)/handoff --modes func --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	    --sdc $(HANDOFF_SDC_CHANGED) --report $(HANDOFF_SDC_SELFTEST)/report.rst
-	grep -q "func SS node inputs setup" $(HANDOFF_SDC_SELFTEST)/report.rst
-	@echo "handoff-sdc-check-selftest: the check failed on the changed budget, as it must"
+	    $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ss.sdc > $$(HANDOFF_SDC_CHANGED_$(1))
+	test "$$$$(diff $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ss.sdc $$(HANDOFF_SDC_CHANGED_$(1)) | grep -c '^>')" = 1
+	$$(call HANDOFF_CHECK,$(2)) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(HANDOFF_SDC_CHANGED_$(1)) --modes func \
+	    --sdc-for func_SS=$$(HANDOFF_SDC_CHANGED_$(1)) func_FF=$(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ff.sdc \
+	    --out $(4)/handoff
+	! python3 scripts/handoff_sdc_check.py --revision $(2) --signed $$(HANDOFF_CHECK_$(1))/signed \
+	    --handoff $(4)/handoff --modes func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --sdc $$(HANDOFF_SDC_CHANGED_$(1)) --report $(4)/report.rst
+	grep -q "func SS node inputs setup" $(4)/report.rst
+	@echo "$(3): the check failed on the changed budget, as it must"
+endef
+
+$(eval $(call handoff_sdc_selftest,a0,A0,handoff-sdc-check-selftest,$(HANDOFF_BUILD)/selftest/sdc))
 
 pin-order: pin-order-a0 pin-order-b0
 	python3 scripts/pin_order.py --def $(A0_DEF) --same-as $(B0_DEF)

@@ -403,3 +403,4 @@ include flow/top/levels.mk
 # Hand-off views of the derivative
 # The revision's variables are read here, once the top's folders are known.
 $(eval $(call handoff_revision,dual,DUAL))
+$(eval $(call handoff_sdc_selftest,dual,DUAL,handoff-sdc-check-dual-selftest,$(HANDOFF_BUILD)/selftest/sdc-dual))
