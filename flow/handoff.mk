@@ -49,6 +49,7 @@ DUAL_LIBERTY_ss ?= $(LANE_LIB_SS)
 DUAL_LIBERTY_ff ?= $(LANE_LIB_FF)
 DUAL_LEFS ?= $(TOP_LEFS)
 DUAL_UNIT_ARGS ?= --units top
+DUAL_CHECK_ARGS ?= --units
 DUAL_TITLE ?= Dual-lane derivative
 DUAL_PIN_ORDER_ARGS ?= --layers west=M4,M6
 DUAL_SCAN_CHAIN_ARGS ?= --block-chains $(LANE_RESULTS)/scan_chains.txt --block-instances 'g_lane[0].u_lane' 'g_lane[1].u_lane'
@@ -149,7 +150,7 @@ $$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv: $$(addprefix $(HANDOFF_DIR)/$(1)/
 
 $$(HANDOFF_CHECK_$(1))/report.rst: $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv $$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv scripts/handoff_sdc_check.py
 	python3 scripts/handoff_sdc_check.py --revision $(2) --signed $$(HANDOFF_CHECK_$(1))/signed \
-	    --handoff $$(HANDOFF_CHECK_$(1))/handoff --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --handoff $$(HANDOFF_CHECK_$(1))/handoff --tolerance $(HANDOFF_SDC_TOLERANCE) $$($(2)_CHECK_ARGS) \
 	    --sdc $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) --report $$@.new
 	mv $$@.new $$@
 	cp $$@ runs/handoff_sdc_$(1).rst
@@ -236,7 +237,7 @@ $(3): $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv $(HANDOFF_DIR)/$(1)/$$(HANDOF
 	    --sdc-for func_SS=$$(HANDOFF_SDC_CHANGED_$(1)) func_FF=$(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ff.sdc \
 	    --out $(4)/handoff
 	! python3 scripts/handoff_sdc_check.py --revision $(2) --signed $$(HANDOFF_CHECK_$(1))/signed \
-	    --handoff $(4)/handoff --modes func --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	    --handoff $(4)/handoff --modes func --tolerance $(HANDOFF_SDC_TOLERANCE) $$($(2)_CHECK_ARGS) \
 	    --sdc $$(HANDOFF_SDC_CHANGED_$(1)) --report $(4)/report.rst
 	grep -q "func SS node inputs setup" $(4)/report.rst
 	@echo "$(3): the check failed on the changed budget, as it must"
