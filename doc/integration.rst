@@ -324,8 +324,9 @@ as ``-reference_pin``. Read the ``ss`` file with the SS libraries and the
 project's constraints. It times each revision's routed netlist and
 parasitics under both, one session for each mode and corner at SS and FF,
 and compares the worst setup and hold slack of the whole design and of each
-port group. It fails beyond 0.5 ps, and the reports are kept as
-``runs/handoff_sdc_a0.rst`` and ``runs/handoff_sdc_b0.rst``.
+port group, and for the dual-lane derivative of each unit as well. It fails
+beyond 0.5 ps, and the reports are kept as ``runs/handoff_sdc_a0.rst``,
+``runs/handoff_sdc_b0.rst`` and ``runs/handoff_sdc_dual.rst``.
 
 What sign-off covered
 ---------------------

@@ -86,5 +86,9 @@ stand-alone SDC of each mode at SS and FF, the pin order as built and the
 list of the 16 chains, 14 of them through the lanes. The DEF, merged GDS,
 parasitics and netlist are built by ``make handoff-dual`` and listed with
 their hashes in the manifest. The block is not signed off, so these are
-views for integration trials, not a release. The stand-alone SDC files have
-not yet been timed against the sign-off constraints, as A0's and B0's are.
+views for integration trials, not a release. The stand-alone SDC files time
+the same as the sign-off constraints, in every unit and port group of both
+modes at SS and FF (``make handoff-sdc-check-dual``,
+``runs/handoff_sdc_dual.rst``). The top is timed there with both lanes as
+cells of the lane's SS or FF view, so each lane's input pins form a unit of
+their own, as do the top's port and ready registers.
