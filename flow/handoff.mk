@@ -36,7 +36,8 @@ B0_SCAN_CHAINS ?= $(A0_SCAN_CHAINS)
 # Dual-lane derivative inputs
 # The top is timed with both lanes as cells of the lane's views, so its
 # sessions read the lane's Liberty and abstract beside the kit's. The GDS is
-# the top's merged with the lane's.
+# the top's merged with the lane's. Its constraints check sorts the
+# endpoints into the top's own units and compares each unit as well.
 DUAL_ODB ?= $(TOP_RESULTS)/6_final.odb
 DUAL_DEF ?= $(TOP_LAYOUT_WORK)/final.def
 DUAL_GDS ?= $(TOP_LAYOUT_WORK)/final.gds
