@@ -94,7 +94,7 @@ signoff-run: a0 b0 handoff
 
 signoff-own: scan-sim scan-sim-b0 xcheck check-floorplan clock-report hold-report report-synth \
     equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
-    manifest-selftest handoff-sdc-check handoff-sdc-check-selftest
+    manifest-selftest handoff-sdc-check handoff-sdc-check-selftest handoff-sdc-check-dual-selftest
 
 # Sign-off of the dual-lane derivative
 # The lane's whole run goes first, since the top's levels check stands on
