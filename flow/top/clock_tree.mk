@@ -21,7 +21,8 @@ export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
 # Register clock delay
 # The register block's tree is delayed at its root until its mean insertion
-# meets the core clock's at the top's registers.
+# meets the core clock's mean over every register of both levels, each lane
+# counted at its pin plus its view's insertion (flow/top/clock_tree_done.tcl).
 export DELAYED_CLOCK_PORT = s_axi_aclk
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 

@@ -113,11 +113,18 @@ TOP_REPORTS = $(TOP_LAYOUT_WORK)/reports/asap7/$(TOP)_dual/base
 TOP_SETTINGS = $(TOP_LAYOUT_DIR)/config.mk flow/layer_rc.tcl $(TOP_LANE_VIEWS)
 TOP_LEFS = $(filter-out $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(MEMORIES))),$(LAYOUT_LEFS)) $(LANE_LEF)
 
+# Registers of one lane, counted in its routed netlist when a recipe runs
+# The register clock is balanced over every register of both levels, and a
+# missing netlist leaves the count empty, which stops the clock tree step.
+TOP_LANE_NETLIST = $(LANE_RESULTS)/6_final.v
+TOP_LANE_REGISTERS = $$(grep -cE '^ *(ASYNC_DFF|DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7' $(TOP_LANE_NETLIST))
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(TOP_LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(TOP_LAYOUT_WORK)) \
     TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
     LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB_SS=$(abspath $(LANE_LIB_SS)) LANE_LIB_FF=$(abspath $(LANE_LIB_FF)) \
-    LANE_GDS=$(abspath $(LANE_GDS)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS)
+    LANE_GDS=$(abspath $(LANE_GDS)) LANE_REGISTERS=$(TOP_LANE_REGISTERS) \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS)
 
 # Floorplan, pins, lanes, taps, power grid and the scan swap
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -152,8 +159,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_LAYOUT_WORK)/place.sha256
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_LAYOUT_WORK)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_LAYOUT_DIR)/,clock_tree.mk clock_tree_done.tcl) \
-	    $(addprefix flow/,clock_tree_start.tcl clock_tree_done.tcl delay_cells.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_LANE_NETLIST) \
+	    $(addprefix $(TOP_LAYOUT_DIR)/,clock_tree.mk clock_tree_done.tcl lane_view.tcl) \
+	    $(addprefix flow/,clock_tree_start.tcl delay_cells.tcl report_timing.tcl),$(PLACE_ROUTE_VERSION))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_LAYOUT_WORK)/cts.sha256
 	$(TOP_FLOW) do-cts
