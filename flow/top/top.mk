@@ -220,6 +220,10 @@ top-route-picture: $(TOP_LAYOUT_WORK)/final.gds scripts/layout_image.tcl
 	    LAYOUT_IMAGE=$(TOP_REPORTS)/6_final_layout.png \
 	    LAYOUT_CONGESTION_IMAGE=$(TOP_REPORTS)/6_final_congestion.png \
 	    LAYOUT_IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 scripts/layout_image.tcl
+	magick $(TOP_REPORTS)/6_final_layout.png -colors 24 $(TOP_ROUTED_IMAGE)
+
+# The README's picture of the routed top, drawn by top-route-picture
+TOP_ROUTED_IMAGE ?= doc/amla_bvh_dual_routed.png
 
 # Clock balance over both levels at one stage
 TOP_REPORT_STAGE ?= 4_cts
