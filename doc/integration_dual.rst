@@ -54,10 +54,10 @@ Run your own M9 straps on those columns over the whole block. The static
 drop is shared between the levels: at most 1.5% inside a lane, from its M9
 pins to its cells, and at most 1.0% at the top, so the block as a whole
 stays within 2.5% per rail from its M9 straps. The lane's own drop is 1.31%
-on VSS and 1.15% on VDD (``runs/signoff-lane-3.rst``), the top's 0.56% on
-VDD and 0.30% on VSS with each lane drawing its own 123.3 mW
-(``runs/signoff-top-1.rst``), and the sum at each lane 1.71% on VDD and
-1.61% on VSS (``make levels-drop``).
+on VSS and 1.15% on VDD (``runs/signoff-lane-3.rst``), the top's 0.43% on
+VDD and 0.29% on VSS with each lane drawing its own 123.3 mW
+(``runs/signoff-top-2.rst``), and the sum at each lane 1.58% on VDD and
+1.60% on VSS (``make levels-drop``).
 
 The routing policy is that of A0 and B0: no wire of yours over the block on
 M1 to M8, and on M9 only supply straps of your own in the columns of the
@@ -73,13 +73,13 @@ Level               State
                     layout, timing, logic and deck check passes, and the mutants
                     bar is missed by one mutant (``runs/signoff-lane-3.rst``).
                     Its LEF and SS and FF timing views are in ``handoff/lane``.
-``amla_bvh_dual``   ``top-11``. Its whole sign-off ends in SIGNOFF OPEN on the
+``amla_bvh_dual``   ``top-12``. Its whole sign-off ends in SIGNOFF OPEN on the
                     levels check, which waits for the lane's, and on a tool item
-                    of the deck (``runs/signoff-top-1.rst``). Its hand-off views
+                    of the deck (``runs/signoff-top-2.rst``). Its hand-off views
                     are in ``handoff/dual``.
 ==================  =============================================================
 
-The views in ``handoff/dual`` are those of the routed ``top-11``: the LEF
+The views in ``handoff/dual`` are those of the routed ``top-12``: the LEF
 with the routing policy over the block, Liberty at SS and FF, written from
 the constraints without driving cells, one corner a session, the
 stand-alone SDC of each mode at SS and FF, the pin order as built and the

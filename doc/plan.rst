@@ -944,8 +944,21 @@ and beside it at FF. The routed result is 23.0 ps at SS and 24.1 ps at FF
 over all 30,961 sinks (``make levels-timing``, ``runs/top.rst``). A
 ``BUFx2`` left 19.4 and 29.0 ps. ``make top-clock-report`` gives the
 top's registers, each lane's pin plus its view's insertion, and the offset
-of ``s_axi_aclk``, whose root is delayed as in A0. Since it reads the views,
-it puts the lanes about 17 ps earlier than the flat timing does.
+of ``s_axi_aclk``.
+
+``s_axi_aclk`` is delayed at its root as in A0, by ``BUFx4`` buffers beside
+its pin until its mean insertion at the slow corner is within half a buffer
+of the mean insertion of ``clk``. In A0 that mean is over every register of
+the block; at the top the registers that exchange data with the register
+block are mostly the lanes' (the descriptor copies and the event counts),
+so the mean is taken over every register of both levels: the top's own
+2,043 at their arrivals, and each lane's 14,450 flops at its pin's arrival
+plus the middle of its view's clock tree path. Balanced against the top's
+registers alone, the register block's tree took four buffers and came out
+27.4 ps (SS) after the mean of every ``clk`` sink, flat on the routed wires
+of ``top-11``. Over both levels it takes three, and flat on ``top-12`` it
+stands +2.5 ps (SS) and -12.9 ps (FF) from that mean (``make
+levels-timing``), inside the 15 ps that the plan gives at both corners.
 
 The 16 scan pins carry seven chains of each lane (pins 0 to 6 and 7 to 13)
 and the top's own chains, 14 on ``clk`` and 15 on ``s_axi_aclk``, stitched

@@ -35,18 +35,18 @@ amla_bvh_dual,bench_cycles,3795
 amla_bvh_dual,bench_traffic_end_ns,2208
 amla_bvh_dual,bench_traffic_start_ns,301
 amla_bvh_dual,bench_triangles_per_kcycle,1916
-amla_bvh_dual,cell_area_um2,3446.39
+amla_bvh_dual,cell_area_um2,3398.69
 amla_bvh_dual,core_area_um2,67145.3
 amla_bvh_dual,die_area_um2,69731.8
 amla_bvh_dual,excepted_endpoints,0
 amla_bvh_dual,exceptions,2
-amla_bvh_dual,hold_slack_ns,0.009125
+amla_bvh_dual,hold_slack_ns,0.0079
 amla_bvh_dual,period_ns,0.714
-amla_bvh_dual,power_mw,257.169
-amla_bvh_dual,setup_slack_ns,0.038964
+amla_bvh_dual,power_mw,257.088
+amla_bvh_dual,setup_slack_ns,0.024766
 amla_bvh_dual,synth_cells,14367
 amla_bvh_dual,timed_endpoints,17278
-amla_bvh_dual,wire_length_um,295609
+amla_bvh_dual,wire_length_um,295206
 amla_lane,bench_cycles,3795
 amla_lane,bench_traffic_end_ns,2208
 amla_lane,bench_traffic_start_ns,301

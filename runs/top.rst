@@ -532,3 +532,80 @@ item is listed in ``signoff/pending`` as a tool item.
 of the top. Its netlist and parasitics are those of ``top-10`` byte for
 byte, so every timing figure above holds, and only the DEF's pins, the GDS
 and the abstract changed (DEF ``10843769``, GDS ``84f4b695``).
+
+``top-12``: the register clock balanced over both levels
+--------------------------------------------------------
+
+The plan delays ``s_axi_aclk`` at its root until its mean insertion is
+within 15 ps of that of ``clk`` at the registers that exchange data with
+the register block. The after-tree step of ``top-11`` balanced it, as in
+A0, against the mean of ``clk`` at the top's own registers, which at the
+top are 2,043 of about 31,000 ``clk`` sinks and come out behind the delay
+buffer of ``top-10``. Flat on the routed wires its mean stood 18.3 ps (SS)
+after the top's registers and 27.4 ps (SS) after every ``clk`` sink of
+both levels, four ``BUFx4`` buffers at its root. The registers that take
+the descriptors and give the event counts are mostly the lanes'. Read from
+the routed ``top-11`` at both corners, each delay buffer takes about 25 ps
+at SS and 14.5 ps at FF, so one buffer fewer puts the register block's
+mean inside 15 ps of every sink's at both corners.
+
+``top-12`` is ``top-11`` with the top's own after-tree step
+(``flow/top/clock_tree_done.tcl``): the register clock is balanced against
+the mean of ``clk`` over every register of both levels, the top's at their
+arrivals and each lane's 14,450 flops (counted in its routed netlist) at
+its pin's arrival plus the middle of its view's clock tree path. The rest
+is the core flow's step, without its memory part, which has nothing to do
+at the top. At the tree:
+
+.. code-block:: text
+
+   Clock balance: clk mean 329.1 ps over both levels (14450 registers a lane), 354.7 ps at the top's registers
+   Clock balance: 3 buffers on s_axi_aclk, mean 337.9 ps against 329.1 ps of clk over both levels at the slow corner
+   Clock balance: at the fast corner s_axi_aclk mean 190.6 ps against 201.9 ps of clk over both levels
+
+The global route ended 3 tracks over on 3 edges, and detailed routing with
+no violation. The routed top has 25,585 cells of 3,398.7 um2 (SLVT 8.6%,
+hold buffers 5.05% of its own area), and the router's timer gives +8.5 ps
+of setup (``scan_out[9]``) and +8.0 ps of hold. Flat (``make
+levels-timing``, both lanes' netlists and parasitics under the top's):
+
+.. code-block:: text
+
+   func_SS    whole_max     flat      8.4 ps  by view     12.5 ps  difference    -4.2 ps  PASS
+   func_SS    boundary_max  flat      8.4 ps  by view     12.5 ps  difference    -4.2 ps  PASS
+   func_SS    clk           30961 sinks, insertion 309.0 to 332.0 ps, skew 23.0 ps (bound 30)  PASS
+   func_SS    s_axi_aclk    1473 sinks, insertion 310.3 to 320.0 ps, skew 9.7 ps, mean +2.5 ps from clk's, +1.3 to -12.0 ps at the ends
+   func_FF    whole_min     flat      7.4 ps  by view      9.1 ps  difference    -1.7 ps  PASS
+   func_FF    boundary_min  flat     26.5 ps  by view     26.6 ps  difference    -0.1 ps  PASS
+   func_FF    clk           30961 sinks, insertion 177.4 to 201.6 ps, skew 24.2 ps (bound 30)  PASS
+   func_FF    s_axi_aclk    1473 sinks, insertion 174.3 to 181.6 ps, skew 7.3 ps, mean -12.9 ps from clk's, -3.1 to -20.0 ps at the ends
+
+============================  ===================  ===================
+Figure, flat                  ``top-11``           ``top-12``
+============================  ===================  ===================
+``s_axi_aclk`` less ``clk``   +27.4 / +1.6 ps      +2.5 / -12.9 ps
+(every sink), SS / FF
+``s_axi_aclk`` less the       +18.3 / +11.1 ps     -5.2 / -2.7 ps
+top's registers, SS / FF
+Setup, worst / boundary       +12.5 / +14.9 ps     +8.4 / +8.4 ps
+Hold, worst / boundary        +7.4 / +37.2 ps      +7.4 / +26.5 ps
+``clk`` over every sink       23.0 / 24.1 ps       23.0 / 24.2 ps
+============================  ===================  ===================
+
+The offsets to the top's registers are those of ``make top-clock-report``
+on the extracted wires. The worst setup is a scan output of lane 1 in
+``func`` mode (``used_b[0]`` of a sorter stage to ``scan_out[9]``), as the
+router's timer has it; the boundary's worst hold fell by 10.7 ps at FF,
+since the register block now launches into the lanes that much earlier.
+The routed netlist is proved equal to its synthesis record (``make
+top-equivalence-final``), and ``make top-check-floorplan``,
+``levels-shares``, ``levels-scan`` and ``levels-xcheck`` pass. The DEF is
+``41d21b1e``, the GDS ``5eddb456``, the parasitics ``0a58cf3f`` and the
+netlist ``b7466c4d``; the abstract, pin order and chain list are those of
+``top-11``.
+
+A whole run with ``--record`` on ``top-12`` (``runs/signoff-top-2.rst``)
+passed 27 checks, with setup +24.8 ps and hold +7.9 ps by the lanes'
+views, and stayed open on the same two items as on ``top-11``: the levels
+check on the lane's open run, and the deck's tool item, now 486 markers of
+M4.W.3, all on the lanes' memories (``make levels-drc-memories``).
