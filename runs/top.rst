@@ -555,7 +555,9 @@ the mean of ``clk`` over every register of both levels, the top's at their
 arrivals and each lane's 14,450 flops (counted in its routed netlist) at
 its pin's arrival plus the middle of its view's clock tree path. The rest
 is the core flow's step, without its memory part, which has nothing to do
-at the top. At the tree:
+at the top; its timing repair repeats the core flow's and the lane's lines,
+since those scripts are stamped inputs of the A0, B0 and lane layouts and
+stay as they are. At the tree:
 
 .. code-block:: text
 
