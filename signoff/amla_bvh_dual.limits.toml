@@ -94,3 +94,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_triangles_per_kcycle"
 min = 1900
+
+# Outline fixed at the derivative's RTL freeze
+# 417.528 x 167.011 um, 2.5:1 with the long edge north: the smallest that
+# holds both lanes, the north band and the channels, each level at 62% of
+# its own area at the outline.
+[[goal]]
+figure = "die_area_um2"
+max = 69732

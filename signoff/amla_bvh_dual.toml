@@ -65,9 +65,3 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
 
-# Outline fixed at the derivative's RTL freeze
-# 417.528 x 167.011 um, 2.5:1, the smallest that holds both lanes, the north
-# band and the channels, with the top's own cells far under 62% of its area.
-[[goal]]
-figure = "die_area_um2"
-max = 69732
