@@ -95,6 +95,7 @@ include tests/checks.mk
 include tests/tests.mk
 include rtl/dual/dual.mk
 include tests/lane/lane.mk
+include tests/proofs/proofs.mk
 include flow/top/top.mk
 
 # Model, testbench and sign-off

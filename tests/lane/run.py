@@ -72,6 +72,8 @@ def main():
     parser.add_argument("--verilator", action="store_true", help="build once in Verilator and run there")
     parser.add_argument("--random-start", type=int, metavar="SEED",
                         help="Verilator only: start every register and memory at random from this seed")
+    parser.add_argument("--extra", action="append", default=[],
+                        help="Verilator only: another file to build with the bench, such as bound checks")
     parser.add_argument("runs", nargs="*", help="plusargs of the runs to repeat (default: every run)")
     options = parser.parse_args()
 
@@ -83,6 +85,9 @@ def main():
     random_start = options.random_start is not None
     if random_start and not options.verilator:
         sys.exit("lane-bench: --random-start needs --verilator")
+    if options.extra and not options.verilator:
+        sys.exit("lane-bench: --extra needs --verilator")
+    files += options.extra
 
     if options.verilator:
         base = verilate(entry, files, build, random_start)
