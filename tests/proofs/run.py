@@ -13,6 +13,7 @@ import concurrent.futures
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -127,13 +128,16 @@ def run(proof, build, selftest, limit):
     sby = write_sby(proof, work, rtl)
     log = os.path.join(work, "sby.log")
     started = time.monotonic()
-    try:
-        with open(log, "w") as stream:
-            subprocess.run(["sby", "-f", sby], cwd=work, stdout=stream, stderr=subprocess.STDOUT, timeout=limit,
-                           start_new_session=True)
-    except subprocess.TimeoutExpired:
-        subprocess.run(["pkill", "-f", work])
-        return proof["name"], "undecided", f"no verdict in {limit} s", time.monotonic() - started
+    with open(log, "w") as stream:
+        process = subprocess.Popen(["sby", "-f", sby], cwd=work, stdout=stream, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            # The prover runs in the session that sby leads: stop all of it
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return proof["name"], "undecided", f"no verdict in {limit} s", time.monotonic() - started
     seconds = time.monotonic() - started
     with open(log) as stream:
         verdicts = DONE.findall(stream.read())
