@@ -121,7 +121,7 @@ ci-released: synth report-synth equivalence check-floorplan early-placed scan-si
     layout-checks equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
     pin-order-selftest manifest-selftest handoff-sdc-ci
 
-ci-dual: dual-rtl dual-bench lane-bench dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
+ci-dual: dual-rtl dual-bench lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
     lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
     top-place top-early-placed top-route top-equivalence-final top-equivalence-selftest pin-order-dual top-check-floorplan
 
