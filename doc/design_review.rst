@@ -366,6 +366,8 @@ self-test in ``tests/model/``.
        the hierarchy. The outline is fixed from the derivative's own
        synthesis at its RTL freeze.
      - The lane's outline at 62.0% of its core and the floorplan check
-       (second lane run). The top's and the flat utilization reports, and
-       the die area goal that joins the top's limits at freeze, have not run
-       yet.
+       (second lane run). The top's own and flat utilization reports ran on
+       ``top-12`` (18.8% own, 52.1% flat routed, 45.5% flat at the outline
+       from the scan netlists), and the die area goal of 69,732 um2 is in
+       the top's locked limits since Release 1.1, which ``signoff-top-3``
+       passes.

@@ -69,13 +69,16 @@ State of the levels
 ==================  =============================================================
 Level               State
 ==================  =============================================================
-``amla_lane``       ``lane-4``. Its whole sign-off ends in SIGNOFF OPEN: every
-                    layout, timing, logic and deck check passes, and the mutants
-                    bar is missed by one mutant (``runs/signoff-lane-3.rst``).
+``amla_lane``       ``lane-4``, released in Release 1.1 and not signed off. Its
+                    whole sign-off ends in SIGNOFF OPEN: every layout, timing,
+                    logic and deck check passes, and the mutants row is a tool
+                    item, 25 of 30 caught against 26 (``runs/signoff-lane-4.rst``).
                     Its LEF and SS and FF timing views are in ``handoff/lane``.
-``amla_bvh_dual``   ``top-12``. Its whole sign-off ends in SIGNOFF OPEN on the
-                    levels check, which waits for the lane's, and on a tool item
-                    of the deck (``runs/signoff-top-2.rst``). Its hand-off views
+``amla_bvh_dual``   ``top-12``, released in Release 1.1 and not signed off. Its
+                    whole sign-off ends in SIGNOFF OPEN on the levels check,
+                    which follows the lane's, and on a tool item of the deck
+                    (``runs/signoff-top-3.rst``); both release runs fail on those
+                    items alone (``runs/release-1.1.rst``). Its hand-off views
                     are in ``handoff/dual``.
 ==================  =============================================================
 

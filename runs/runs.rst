@@ -73,6 +73,8 @@ release runs are in ``signoff-4.rst`` (A0), ``signoff-b0-1.rst`` (B0) and
 with the new hand-off views, and the rebuild from a clean checkout are in
 ``release-1.0.1.rst``, and the timing of the stand-alone SDC files against
 the project's constraints in ``handoff_sdc_a0.rst`` and ``handoff_sdc_b0.rst``.
+Release 1.1, the dual-lane derivative's whole runs ``signoff-lane-4`` and
+``signoff-top-3`` and both levels' release runs, is in ``release-1.1.rst``.
 
 Lane level
 ----------

@@ -70,7 +70,12 @@ builder's counters, but none of the five:
   input at its ports reaches them. A trial with the gate held open
   (``scan_en`` high, which in the RTL only opens the gate) failed on the
   unmutated RTL, so the lane depends on the gate for its hold, and such a
-  run is no test of it.
+  run is no test of it. Corrected at Release 1.1: neither acts only while
+  the lane's clock is stopped. 4 needs a lane clock edge with ``advance``
+  low, which no run of the sorted stream gives, and 18 changes the word of
+  idle reads with the lane clock running, which enters only a front stage
+  left invalid (``signoff-lane-4.rst``; Verification, section Lane
+  survivors 4 and 18).
 * 0 changes no decision that a chunk can reach, 6 loses a row that the
   spare row takes up, and 27 matters only for a first beat admitted without
   room, which the top never admits.
