@@ -75,7 +75,7 @@ builder's counters, but none of the five:
   low, which no run of the sorted stream gives, and 18 changes the word of
   idle reads with the lane clock running, which enters only a front stage
   left invalid (``signoff-lane-4.rst``; Verification, section Lane
-  survivors 4 and 18).
+  survivors).
 * 0 changes no decision that a chunk can reach, 6 loses a row that the
   spare row takes up, and 27 matters only for a first beat admitted without
   room, which the top never admits.
