@@ -6,9 +6,10 @@ Release 1.1 is the dual-lane derivative at commit ``76e4307``: the lane
 both rebuilt byte for byte (lane DEF ``915210ff``, GDS ``0fa0422c``; top
 DEF ``41d21b1e``, merged GDS ``5eddb456``), with the lock copied in again
 and the lane's mutant row stated from its run. It is released as it
-stands and is not signed off: every open item below is listed in
-``signoff/pending``, and the release bars, which allow nothing open, fail on
-those items and on nothing else.
+stands and is not signed off: the open items below are the two rows of
+``signoff/pending`` and the top's levels check, which is open through the
+lane's row, and the release bars, which allow nothing open, fail on those
+items and on nothing else.
 
 The four runs
 -------------
@@ -59,8 +60,7 @@ run under ``build/signoff``, for its levels check.
 Items named by the release runs
 -------------------------------
 
-Every item that the release runs name is one of the three listed items;
-none is new.
+Every item that the release runs name is one of these three; none is new.
 
 ==================================  ==============================================================
 Item                                Figure and cause
