@@ -60,20 +60,20 @@ def proofs():
     table = []
     for level in range(8):
         table.append({"name": f"sorter_stage_{level}", "top": "sorter_stage_proof",
-                      "top_file": "sorter_stage_proof.sv", "params": {"LEVEL": level},
+                      "top_file": ["sorter_stage_proof.sv"], "params": {"LEVEL": level},
                       "rtl": SORTER_FILES, "models": SORTER_MODELS, "script": SORTER_SCRIPT,
                       "multiclock": False, "plant": PLANT_SORTER})
-    table.append({"name": "builder_hold_arm", "top": "builder_hold_arm_proof",
-                  "top_file": "builder_hold_arm_proof.sv", "params": {}, "rtl": BUILDER_FILES,
+    table.append({"name": "builder_hold_arm", "top": "builder_proof",
+                  "top_file": ["builder_proof.sv", "builder_hold_arm_check.sv"], "params": {}, "rtl": BUILDER_FILES,
                   "models": BUILDER_MODELS, "script": BUILDER_SCRIPT, "multiclock": True,
                   "plant": PLANT_ADVANCE})
-    table.append({"name": "builder_id_word", "top": "builder_id_word_proof",
-                  "top_file": "builder_id_word_proof.sv", "params": {}, "rtl": BUILDER_FILES,
+    table.append({"name": "builder_id_word", "top": "builder_proof",
+                  "top_file": ["builder_proof.sv", "builder_id_word_check.sv"], "params": {}, "rtl": BUILDER_FILES,
                   "models": BUILDER_MODELS, "script": BUILDER_SCRIPT, "multiclock": True,
                   "plant": PLANT_READ})
     script = list(BUILDER_SCRIPT)
     script.insert(script.index("techmap"), SAME_START)
-    table.append({"name": "packer_id", "top": "packer_id_proof", "top_file": "packer_id_proof.sv", "params": {},
+    table.append({"name": "packer_id", "top": "packer_id_proof", "top_file": ["packer_id_proof.sv"], "params": {},
                   "rtl": ["amla_primitive_packer.sv"], "models": [], "script": script, "multiclock": False,
                   "plant": PLANT_PACKER})
     return table
@@ -102,7 +102,7 @@ def rtl_copy(work, plant):
 def write_sby(proof, work, rtl):
     files = [os.path.join(rtl, name) for name in proof["rtl"]]
     files += [os.path.join(ROOT, name) for name in proof["models"]]
-    files.append(os.path.join(ROOT, HERE, proof["top_file"]))
+    files += [os.path.join(ROOT, HERE, name) for name in proof["top_file"]]
     params = " ".join(f"-G {key}={value}" for key, value in proof["params"].items())
     lines = ["[options]", "mode prove"]
     if proof["multiclock"]:

@@ -1,13 +1,12 @@
-// Proof top: the builder's keep arm of its leaf close flag
+// Proof top: the lane's builder under the lane's clock gate
 //
-// The builder's front registers keep their values while advance is low, and
-// mutant 4 of the lane's draw inverts the leaf close flag in that arm. The
-// builder runs on the lane clock, which the lane's clock gate opens on run
-// or reset (scan_en at 0). Assumed: the sorted stream leaves no gap inside
-// a chunk, which the sorter stage proofs give for chunks of up to 256
-// entries. Asserted: after reset advance is high, so no lane clock edge
-// takes the keep arm.
-module builder_hold_arm_proof (
+// The builder runs on the lane clock, which the lane's clock gate opens on
+// run or reset (scan_en at 0), with run free and every other builder input
+// free. Reset is held over the first two clock edges. Assumed: the sorted
+// stream leaves no gap inside a chunk, which the sorter stage proofs give
+// for chunks of up to 256 entries. The assertions are bound into the
+// builder by the check file that each proof reads beside this one.
+module builder_proof (
     (* gclk *) input logic step_clk,
     input  logic         reset,
     input  logic         run,
@@ -78,13 +77,3 @@ module builder_hold_arm_proof (
 
     always_comb if (started && !reset && in_chunk) assume (in_valid);
 endmodule
-
-// The assertion sits in the builder, where advance is
-module builder_hold_arm_check (
-    input logic reset,
-    input logic advance
-);
-    always_comb if (!reset) assert (advance);
-endmodule
-
-bind amla_builder builder_hold_arm_check u_hold_arm_check (.reset(reset), .advance(advance));
