@@ -94,6 +94,7 @@ include flow/lane/lane.mk
 include tests/checks.mk
 include tests/tests.mk
 include rtl/dual/dual.mk
+include rtl/1g6/1g6.mk
 include tests/lane/lane.mk
 include tests/proofs/proofs.mk
 include flow/top/top.mk
