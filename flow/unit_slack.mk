@@ -39,3 +39,28 @@ unit-slack-b0: $(UNIT_SLACK_OUT)/b0/unit_slack.rst
 
 $(UNIT_SLACK_OUT)/b0/unit_slack.rst: $(UNIT_SLACK_LAYOUT_B0) $(B0_SPEF) $(B0_SDC) $(UNIT_SLACK_SCRIPTS) $(UNIT_SLACK_SETTINGS)
 	$(UNIT_SLACK) --revision B0 --layout $(UNIT_SLACK_LAYOUT_B0) --spef $(B0_SPEF) --sdc $(B0_SDC) --out $(@D)
+
+# Speed grade baseline
+# The released RTL, synthesized under the speed grade's constraints and
+# placed in A0's floorplan by A0's flow, before any change for the speed
+# grade. The table is made on the placed database and, through the rest of
+# A0's flow, on the routed one.
+G6_BASE_WORK := $(BUILD)/1g6-base
+G6_BASE_SDC := constraints/amla_bvh_1g6.sdc
+G6_BASE_RESULTS = $(G6_BASE_WORK)/flow/results/asap7/$(TOP)/base
+G6_BASE_MAKE = $(MAKE) --no-print-directory SDC=$(G6_BASE_SDC) SYNTH_DIR=$(G6_BASE_WORK)/synth \
+    LAYOUT_WORK=$(G6_BASE_WORK)/flow LAYOUT_IMAGE=$(G6_BASE_WORK)/placed.png
+
+.PHONY: unit-slack-1g6-base unit-slack-1g6-base-routed
+
+unit-slack-1g6-base: $(G6_BASE_SDC) $(UNIT_SLACK_SCRIPTS) $(UNIT_SLACK_SETTINGS)
+	$(G6_BASE_MAKE) place
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(UNIT_SLACK) --revision "speed grade baseline" --target unit-slack-1g6-base --placed \
+	    --layout $(G6_BASE_RESULTS)/3_place.odb --sdc $(G6_BASE_SDC) --out $(UNIT_SLACK_OUT)/1g6-base
+	cp $(UNIT_SLACK_OUT)/1g6-base/unit_slack.rst runs/unit_slack_1g6_base.rst
+
+unit-slack-1g6-base-routed: $(G6_BASE_SDC) $(UNIT_SLACK_SCRIPTS) $(UNIT_SLACK_SETTINGS)
+	$(G6_BASE_MAKE) route $(G6_BASE_WORK)/flow/final.spef
+	$(UNIT_SLACK) --revision "speed grade baseline, routed" --target unit-slack-1g6-base-routed --layout $(G6_BASE_RESULTS)/6_final.odb \
+	    --spef $(G6_BASE_WORK)/flow/final.spef --sdc $(G6_BASE_SDC) --out $(UNIT_SLACK_OUT)/1g6-base-routed
+	cp $(UNIT_SLACK_OUT)/1g6-base-routed/unit_slack.rst runs/unit_slack_1g6_base_routed.rst

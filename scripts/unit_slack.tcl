@@ -35,14 +35,30 @@ if { [info exists ::env(UNIT_SLACK_SETTINGS)] && $::env(UNIT_SLACK_SETTINGS) ne 
 # built tree, so the parasitics must be read before them. They are read
 # again afterwards, because the timer keeps each net's reduced model from
 # that arrival query and would not see the port loads otherwise.
-set ::clock_tree_built 1
-read_spef $spef
+# A placed database has no parasitics yet, so they are estimated from the
+# placement with the platform's wire resistance and capacitance.
+proc read_parasitics {spef} {
+  if { $spef eq "placement" } {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef
+  }
+}
+
+# Before the tree the clock nets are single nets to every register, so a
+# placed layout keeps ideal clocks.
+set placed [expr { $spef eq "placement" }]
+set ::clock_tree_built [expr { !$placed }]
+read_parasitics $spef
 source $::env(UNIT_SLACK_SDC)
-set_propagated_clock [all_clocks]
+if { !$placed } {
+  set_propagated_clock [all_clocks]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-read_spef $spef
+read_parasitics $spef
 
 set stream [open $::env(UNIT_SLACK_OUT) w]
 puts $stream [join [list session $mode $corner $layout $spef] \t]
