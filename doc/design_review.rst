@@ -10,8 +10,9 @@ reading of the fixed plan. Row 16 came from the reference model's node counts
 before the builder was written, and rows 17 to 27 from a review of the plan
 after the key, leaf-record, stale and register rules had changed. Rows 28 to
 32 come from the review of the dual-lane derivative, which is built in two
-levels, the lane and the top. A later change to the architecture is reviewed
-the same way, and its findings are added here.
+levels, the lane and the top, and rows 33 to 36 from the review of the
+1.60 GHz speed grade. A later change to the architecture is reviewed the same
+way, and its findings are added here.
 
 High severity means lost or wrong data, or a missed sign-off target. Medium
 means a fault that a corner case, an integration detail or a later step would
@@ -371,3 +372,57 @@ self-test in ``tests/model/``.
        from the scan netlists), and the die area goal of 69,732 um2 is in
        the top's locked limits since Release 1.1, which ``signoff-top-3``
        passes.
+   * - 33
+     - The triangle inputs of A0 had +42.9 ps with 285 ps of input delay at
+       714 ps, a path of about 366 ps from ``tri0_valid`` through the chunk
+       and room logic to the lane's ready register. At 625 ps with 250 ps of
+       input delay that gives 625 - 250 - 20 - 366 = -11 ps, and the plan
+       had counted units only. Paths inside the ``s_axi_aclk`` domain lose
+       178 ps, not 89.
+     - high
+     - The slack table is made for every unit, port group and clock before
+       any change. Every triangle input ends at a register with a few gates
+       before it, with a skid entry, so that ``tri0_ready`` comes from a
+       register.
+     - The speed grade's slack table by unit and port group
+       (``make unit-slack-1g6-base``) and the port budgets of the slack
+       check in its whole sign-off run.
+   * - 34
+     - The throughput budget leaves 27 cycles from a chunk's last accepted
+       triangle to the builder's first record-store read, and the released
+       block uses all of them (952 per kcycle for back-to-back full
+       chunks). One more quantizer stage gives 256 / 269.5 = 949.9 per
+       kcycle, and two give 948.1, below the 950 goal.
+     - high
+     - Each cycle added on that path is taken back elsewhere on it, or the
+       budget is derived anew, and the specification's rate table is
+       restated from the speed grade's RTL.
+     - The locked ``workload`` run at 950 per kcycle on the speed grade's
+       RTL and netlists, and the ``mixed`` run's rate table.
+   * - 35
+     - The sorter's read-address branch (49 ps clock to output, compare and
+       select, 30 to 50 ps of link mux, padding for 65 ps of minimum delay
+       at FF that costs 100 to 130 ps at SS, 55 ps of memory setup) comes to
+       530 to 670 ps against 605. Only the compare and select shrink, so
+       they would have to lose about 14%, and SLVT on the link mux adds
+       padding.
+     - medium
+     - The read address leaves the compare cycle and is issued from the
+       registered winner a cycle later. SLVT stays off the last gate before
+       a padded memory input.
+     - The sequential proof of the changed sorter stage against the released
+       one, and the sorter's worst paths at both corners in the slack
+       tables of the speed grade.
+   * - 36
+     - A0 kept a 10.8 um north band across the die (11% of the core, about
+       750 um2 of it empty over slot 1) and two-site padding on the sorter's
+       registers for a later repair. The speed grade would start at 63 to
+       66% and reach 68 to 71% at placement, against A0's busiest routing
+       cell at 96%, and its fallback of a larger outline breaks the drop-in
+       outline.
+     - medium
+     - The band over slot 1 opens, the rest shrinks to the port registers'
+       rows, the sorter's padding is dropped, and every fallback stays
+       inside the outline.
+     - Global route with no overflow, the router check, and the project's
+       utilization report at the outline.
