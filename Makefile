@@ -89,6 +89,7 @@ include flow/eco_report.mk
 include flow/handoff.mk
 include flow/unit_slack.mk
 include flow/lane/lane.mk
+include flow/1g6/1g6.mk
 
 # Scan and reset checks
 include tests/checks.mk
