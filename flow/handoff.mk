@@ -81,9 +81,13 @@ HANDOFF_CHECK = python3 scripts/unit_slack.py --timer $(HANDOFF_SDC_TIMER) --set
     --fast-liberty $(HANDOFF_LIBERTY_ff) $($(1)_LIBERTY_ff) --jobs 4 --threads 2 --untimed-units $($(1)_UNIT_ARGS)
 
 # Views of one revision
-# Arguments: revision, prefix of its make variables.
+# Arguments: revision, prefix of its make variables. The prefix names the
+# revision in the views' headers unless PREFIX_REVISION does, and the build
+# folders are those under HANDOFF_BUILD unless PREFIX_OUT and
+# PREFIX_CHECK_OUT give others.
 define handoff_revision
-HANDOFF_OUT_$(1) := $(HANDOFF_BUILD)/$(1)
+HANDOFF_REVISION_$(1) := $(or $($(2)_REVISION),$(2))
+HANDOFF_OUT_$(1) := $(or $($(2)_OUT),$(HANDOFF_BUILD)/$(1))
 HANDOFF_NAME_$(1) := $(TOP)_$(1)
 HANDOFF_SDCS_$(1) := $$(foreach scene,$(HANDOFF_SDC_SCENES),$$(HANDOFF_NAME_$(1))_$$(scene).sdc)
 HANDOFF_VIEWS_$(1) := $$(HANDOFF_NAME_$(1)).lef $$(HANDOFF_NAME_$(1))_ss.lib $$(HANDOFF_NAME_$(1))_ff.lib $$(HANDOFF_SDCS_$(1))
@@ -110,14 +114,14 @@ $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc: $$(HANDOFF_OUT_$(1))/views
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_%.lib: $$(HANDOFF_OUT_$(1))/views.sha256 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc
 	mkdir -p $$(@D)/logs
 	VIEW_ODB=$$($(2)_ODB) VIEW_SPEF=$$($(2)_SPEF) VIEW_SDC=$$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_model.sdc \
-	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$*) $$($(2)_LIBERTY_$$*)" VIEW_LIBRARY=$$(HANDOFF_NAME_$(1))_$$* VIEW_REVISION=$(2) \
+	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$*) $$($(2)_LIBERTY_$$*)" VIEW_LIBRARY=$$(HANDOFF_NAME_$(1))_$$* VIEW_REVISION="$$(HANDOFF_REVISION_$(1))" \
 	    VIEW_OUT=$$@ SIGNOFF_MODE=$(HANDOFF_MODE) \
 	    $$(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_timing_view.tcl 2>&1 | tee $$(@D)/logs/$$*.log
 
 # Write the abstract
 $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1)).lef: $$(HANDOFF_OUT_$(1))/views.sha256
 	mkdir -p $$(@D)/logs
-	VIEW_ODB=$$($(2)_ODB) VIEW_REVISION=$(2) VIEW_OUT=$$@ \
+	VIEW_ODB=$$($(2)_ODB) VIEW_REVISION="$$(HANDOFF_REVISION_$(1))" VIEW_OUT=$$@ \
 	    $$(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_abstract.tcl 2>&1 | tee $$(@D)/logs/lef.log
 
 # Write the stand-alone constraints of each mode and corner
@@ -129,28 +133,28 @@ $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1))_%.sdc: $$(HANDOFF_OUT_$(1))/sdc.sha25
 	VIEW_DEF=$$($(2)_DEF) VIEW_LEFS="$$(or $$($(2)_LEFS),$(LAYOUT_LEFS))" VIEW_SPEF=$$($(2)_SPEF) VIEW_SDC=$$($(2)_SDC) \
 	    VIEW_LIBERTY="$$(HANDOFF_LIBERTY_$$(lastword $$(subst _, ,$$*))) $$($(2)_LIBERTY_$$(lastword $$(subst _, ,$$*)))" \
 	    VIEW_CORNER=$$(call uppercase,$$(lastword $$(subst _, ,$$*))) \
-	    VIEW_REVISION=$(2) VIEW_OUT=$$@ SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
+	    VIEW_REVISION="$$(HANDOFF_REVISION_$(1))" VIEW_OUT=$$@ SIGNOFF_MODE=$$(firstword $$(subst _, ,$$*)) \
 	    $(HANDOFF_SDC_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_handoff_sdc.tcl > $$(@D)/logs/sdc_$$*.log 2>&1 \
 	    || { tail -n 20 $$(@D)/logs/sdc_$$*.log; exit 1; }
 	grep "^Constraints:" $$(@D)/logs/sdc_$$*.log
 
 # Time the stand-alone constraints against the signed-off ones
-HANDOFF_CHECK_$(1) := $(HANDOFF_BUILD)/check/$(1)
+HANDOFF_CHECK_$(1) := $(or $($(2)_CHECK_OUT),$(HANDOFF_BUILD)/check/$(1))
 
 handoff-sdc-check-$(1): $$(HANDOFF_CHECK_$(1))/report.rst
 
 $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv: $$($(2)_DEF) $$($(2)_SPEF) $$($(2)_SDC_FILES) $$($(2)_LIBERTY_ss) $$($(2)_LIBERTY_ff) \
     $$($(2)_LEFS) scripts/unit_slack.py scripts/unit_slack.tcl
-	$$(call HANDOFF_CHECK,$(2)) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$($(2)_SDC) --out $$(@D)
+	$$(call HANDOFF_CHECK,$(2)) --revision "$$(HANDOFF_REVISION_$(1))" --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$($(2)_SDC) --out $$(@D)
 
 $$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) $$($(2)_LIBERTY_ss) $$($(2)_LIBERTY_ff) \
     $$($(2)_LEFS) scripts/unit_slack.py scripts/unit_slack.tcl
-	$$(call HANDOFF_CHECK,$(2)) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(firstword $$^) \
+	$$(call HANDOFF_CHECK,$(2)) --revision "$$(HANDOFF_REVISION_$(1))" --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(firstword $$^) \
 	    --sdc-for $$(foreach scene,$(HANDOFF_SDC_SCENES),$$(call uppercase_corner,$$(scene))=$(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_$$(scene).sdc) \
 	    --out $$(@D)
 
 $$(HANDOFF_CHECK_$(1))/report.rst: $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv $$(HANDOFF_CHECK_$(1))/handoff/unit_slack.csv scripts/handoff_sdc_check.py
-	python3 scripts/handoff_sdc_check.py --revision $(2) --signed $$(HANDOFF_CHECK_$(1))/signed \
+	python3 scripts/handoff_sdc_check.py --revision "$$(HANDOFF_REVISION_$(1))" --signed $$(HANDOFF_CHECK_$(1))/signed \
 	    --handoff $$(HANDOFF_CHECK_$(1))/handoff --tolerance $(HANDOFF_SDC_TOLERANCE) $$($(2)_CHECK_ARGS) \
 	    --sdc $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_SDCS_$(1))) --report $$@.new
 	mv $$@.new $$@
@@ -199,7 +203,7 @@ $(HANDOFF_DIR)/$(1)/scan_chains.csv: $$($(2)_SCAN_CHAINS) scripts/scan_chains.py
 
 # Write the manifest of every view
 $(HANDOFF_DIR)/$(1)/MANIFEST.rst: $$(HANDOFF_COMMITTED_$(1)) $$(HANDOFF_COPIES_$(1)) scripts/manifest.py
-	python3 scripts/manifest.py --out $$@ --title "$$(or $$($(2)_TITLE),$(2)) hand-off manifest" \
+	python3 scripts/manifest.py --out $$@ --title "$$(or $$($(2)_TITLE),$$(HANDOFF_REVISION_$(1))) hand-off manifest" \
 	    --text "The files under $(HANDOFF_DIR)/$(1) are kept in the repository. The others are built by make handoff-$(1) and are not kept." \
 	    $$(filter-out scripts/manifest.py,$$^)
 endef
@@ -224,20 +228,22 @@ handoff-sdc-ci: $(A0_DEF) $(A0_SPEF)
 # A copy of the revision's functional file at SS with the node_ready input
 # budget moved by 10 ps is timed in functional mode and must fail the
 # comparison.
-# Arguments: revision, prefix of its make variables, target, work folder.
+# Arguments: revision, prefix of its make variables, target, work folder, and
+# the node_ready budget with its changed value in ps (320 and 330 unless
+# given).
 define handoff_sdc_selftest
 HANDOFF_SDC_CHANGED_$(1) := $(4)/$$(HANDOFF_NAME_$(1))_func_ss.sdc
 
 $(3): $$(HANDOFF_CHECK_$(1))/signed/unit_slack.csv $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ss.sdc \
     $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ff.sdc scripts/handoff_sdc_check.py
 	mkdir -p $(4)
-	sed -E '/-max .*\[get_ports \{node_ready\}\]/s/^set_input_delay 320\.0000 /set_input_delay 330.0000 /' \
+	sed -E '/-max .*\[get_ports \{node_ready\}\]/s/^set_input_delay $(or $(5),320)\.0000 /set_input_delay $(or $(6),330).0000 /' \
 	    $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ss.sdc > $$(HANDOFF_SDC_CHANGED_$(1))
 	test "$$$$(diff $(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ss.sdc $$(HANDOFF_SDC_CHANGED_$(1)) | grep -c '^>')" = 1
-	$$(call HANDOFF_CHECK,$(2)) --revision $(2) --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(HANDOFF_SDC_CHANGED_$(1)) --modes func \
+	$$(call HANDOFF_CHECK,$(2)) --revision "$$(HANDOFF_REVISION_$(1))" --layout $$($(2)_DEF) --spef $$($(2)_SPEF) --sdc $$(HANDOFF_SDC_CHANGED_$(1)) --modes func \
 	    --sdc-for func_SS=$$(HANDOFF_SDC_CHANGED_$(1)) func_FF=$(HANDOFF_DIR)/$(1)/$$(HANDOFF_NAME_$(1))_func_ff.sdc \
 	    --out $(4)/handoff
-	! python3 scripts/handoff_sdc_check.py --revision $(2) --signed $$(HANDOFF_CHECK_$(1))/signed \
+	! python3 scripts/handoff_sdc_check.py --revision "$$(HANDOFF_REVISION_$(1))" --signed $$(HANDOFF_CHECK_$(1))/signed \
 	    --handoff $(4)/handoff --modes func --tolerance $(HANDOFF_SDC_TOLERANCE) $$($(2)_CHECK_ARGS) \
 	    --sdc $$(HANDOFF_SDC_CHANGED_$(1)) --report $(4)/report.rst
 	grep -q "func SS node inputs setup" $(4)/report.rst

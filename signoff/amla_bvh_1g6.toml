@@ -65,3 +65,20 @@ reason = "the block is built with one lane, so the second triangle slot is not r
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# Hand-off views, rebuilt by make 1g6-handoff
+[[rebuilt]]
+committed = "handoff/1g6/amla_bvh_1g6.lef"
+built = "build/1g6/handoff/amla_bvh_1g6.lef"
+
+[[rebuilt]]
+committed = "handoff/1g6/amla_bvh_1g6_*.lib"
+built = "build/1g6/handoff/amla_bvh_1g6_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1g6/amla_bvh_1g6_func_*.sdc"
+built = "build/1g6/handoff/amla_bvh_1g6_func_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/1g6/amla_bvh_1g6_shift_*.sdc"
+built = "build/1g6/handoff/amla_bvh_1g6_shift_*.sdc"
