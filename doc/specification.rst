@@ -378,3 +378,7 @@ Triangles per kcycle    71    108  265  271  276  350  567  830  950  952
 Short chunks are slow because each sorter stage whose runs are at least as
 long as the chunk waits for the chunk's last entry before its output starts.
 Full chunks reach the rate of the record buffers.
+
+The 1.60 GHz speed grade adds no cycle on any path, so the mixed run on its
+RTL (``make 1g6-bench``) gives the same figures for every chunk length, and
+the workload run the same 956 triangles per kcycle.
