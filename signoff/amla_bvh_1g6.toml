@@ -82,3 +82,16 @@ built = "build/1g6/handoff/amla_bvh_1g6_func_*.sdc"
 [[rebuilt]]
 committed = "handoff/1g6/amla_bvh_1g6_shift_*.sdc"
 built = "build/1g6/handoff/amla_bvh_1g6_shift_*.sdc"
+
+# Core reset sweep
+# rst_n alone falls at edges spread over a chunk, its sort and its build,
+# for one to three cycles, and the next two chunks must build exactly.
+[[extra_bench]]
+top = "amla_reset_sweep_tb"
+files = ["tb/amla_axi_master.sv", "tests/1g6/amla_reset_sweep_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=mixed +trials=24 +span=480 +seed=1",
+    "+case=mixed +trials=24 +span=480 +min_size=100 +seed=2",
+    "+case=keys +trials=16 +span=400 +min_size=64 +seed=3",
+]
