@@ -64,3 +64,15 @@ unit-slack-1g6-base-routed: $(G6_BASE_SDC) $(UNIT_SLACK_SCRIPTS) $(UNIT_SLACK_SE
 	$(UNIT_SLACK) --revision "speed grade baseline, routed" --target unit-slack-1g6-base-routed --layout $(G6_BASE_RESULTS)/6_final.odb \
 	    --spef $(G6_BASE_WORK)/flow/final.spef --sdc $(G6_BASE_SDC) --out $(UNIT_SLACK_OUT)/1g6-base-routed
 	cp $(UNIT_SLACK_OUT)/1g6-base-routed/unit_slack.rst runs/unit_slack_1g6_base_routed.rst
+
+# Speed grade
+# The database after the ECO stage, with its parasitics and constraints.
+.PHONY: unit-slack-1g6
+
+unit-slack-1g6: $(UNIT_SLACK_OUT)/1g6/unit_slack.rst
+	cp $< runs/unit_slack_1g6.rst
+
+$(UNIT_SLACK_OUT)/1g6/unit_slack.rst: $(BUILD)/1g6/eco/amla_bvh_1g6.odb $(BUILD)/1g6/eco/amla_bvh_1g6.spef $(G6_BASE_SDC) \
+    $(UNIT_SLACK_SCRIPTS) $(UNIT_SLACK_SETTINGS)
+	$(UNIT_SLACK) --revision "speed grade" --target unit-slack-1g6 --layout $(BUILD)/1g6/eco/amla_bvh_1g6.odb \
+	    --spef $(BUILD)/1g6/eco/amla_bvh_1g6.spef --sdc $(G6_BASE_SDC) --out $(@D)
