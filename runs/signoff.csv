@@ -15,6 +15,22 @@ amla_bvh,setup_slack_ns,0.024828
 amla_bvh,synth_cells,74463
 amla_bvh,timed_endpoints,68522
 amla_bvh,wire_length_um,508348
+amla_bvh_1g6,bench_cycles,6527
+amla_bvh_1g6,bench_traffic_end_ns,3646
+amla_bvh_1g6,bench_traffic_start_ns,301
+amla_bvh_1g6,bench_triangles_per_kcycle,956
+amla_bvh_1g6,cell_area_um2,14299.5
+amla_bvh_1g6,core_area_um2,24705.6
+amla_bvh_1g6,die_area_um2,26236.6
+amla_bvh_1g6,excepted_endpoints,0
+amla_bvh_1g6,exceptions,2
+amla_bvh_1g6,hold_slack_ns,0.007759
+amla_bvh_1g6,period_ns,0.625
+amla_bvh_1g6,power_mw,147.993
+amla_bvh_1g6,setup_slack_ns,0.031478
+amla_bvh_1g6,synth_cells,76966
+amla_bvh_1g6,timed_endpoints,69766
+amla_bvh_1g6,wire_length_um,525079
 amla_bvh_b0,bench_cycles,6527
 amla_bvh_b0,bench_traffic_end_ns,4165
 amla_bvh_b0,bench_traffic_start_ns,343
