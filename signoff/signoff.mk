@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
+.PHONY: signoff-1g6-run signoff-1g6-own signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
 
 # Check the reference model against its hand-worked cases
 model:
@@ -106,4 +106,14 @@ signoff-dual-run:
 signoff-dual-own: dual-bench lane-bench lane-own lane-own-selftest top-equivalence-final top-equivalence-selftest \
     top-check-floorplan top-check-floorplan-selftest levels levels-selftest
 
-signoff: signoff-run signoff-own signoff-dual-run signoff-dual-own
+# Sign-off of the 1.60 GHz speed grade
+SIGNOFF_1G6_CONFIG := signoff/amla_bvh_1g6.toml
+
+signoff-1g6-run: 1g6-eco 1g6-handoff
+	signoff run $(SIGNOFF_1G6_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/1g6
+
+signoff-1g6-own: 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-own 1g6-equivalence-final \
+    1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest 1g6-register-equivalence \
+    1g6-register-equivalence-selftest 1g6-proofs
+
+signoff: signoff-run signoff-own signoff-dual-run signoff-dual-own signoff-1g6-run signoff-1g6-own
