@@ -303,6 +303,35 @@ or built, with the same bytes.
 The pin order of both revisions is checked against the port stack's order in
 the interface page, and B0's against A0's, pin by pin (``make pin-order``).
 
+1.60 GHz speed grade
+--------------------
+
+The speed grade ``amla_bvh_1g6`` drops into the same place in the chip
+floorplan. Its LEF has the released outline, every pin with its layer,
+shape and position, the same pin order, the 16 scan ports and the supply
+pins (``make 1g6-lef-compare`` compares it with ``handoff/a0``), and the
+macro is still named ``amla_bvh``. Only the timing differs: ``clk`` at
+1.60 GHz (625 ps) and ``s_axi_aclk`` at 800 MHz (1,250 ps), with the port
+budgets scaled with the period.
+
+=====================  ===============  ===============
+Port group             1.40 GHz block   Speed grade
+=====================  ===============  ===============
+``tri0_``, ``tri1_``   285 ps           250 ps
+``node_``              320 ps           280 ps
+``s_axi_``             715 ps           626 ps
+``irq``                390 ps           342 ps
+``rst_n``              285 ps           250 ps
+Scan shift, every      3.0 ns           3.0 ns
+port
+=====================  ===============  ===============
+
+Its views are in ``handoff/1g6``, with the names of the level
+(``amla_bvh_1g6.lef``, ``amla_bvh_1g6_ss.lib`` and so on), built by ``make
+1g6-handoff`` as the released views are. The speed grade is timed with
+10 ps of hold uncertainty and 100 ps of signal transition, as B0 is, and
+with the same 25 ps between the clock pins.
+
 Constraints
 -----------
 
