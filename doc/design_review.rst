@@ -386,7 +386,10 @@ self-test in ``tests/model/``.
        register.
      - The speed grade's slack table by unit and port group
        (``make unit-slack-1g6-base``) and the port budgets of the slack
-       check in its whole sign-off run.
+       check in its whole sign-off run. ``signoff-1g6-1`` passes every port
+       group, and the routed table gives the triangle inputs +76.8 ps at SS.
+       The port was restructured without a skid entry, which would never
+       load (the speed grade page, section RTL changes).
    * - 34
      - The throughput budget leaves 27 cycles from a chunk's last accepted
        triangle to the builder's first record-store read, and the released
@@ -398,7 +401,9 @@ self-test in ``tests/model/``.
        budget is derived anew, and the specification's rate table is
        restated from the speed grade's RTL.
      - The locked ``workload`` run at 950 per kcycle on the speed grade's
-       RTL and netlists, and the ``mixed`` run's rate table.
+       RTL and netlists, and the ``mixed`` run's rate table. No change adds
+       a cycle, the workload gives 956 in ``signoff-1g6-1`` and the rate
+       table is the released one.
    * - 35
      - The sorter's read-address branch (49 ps clock to output, compare and
        select, 30 to 50 ps of link mux, padding for 65 ps of minimum delay
@@ -412,7 +417,10 @@ self-test in ``tests/model/``.
        a padded memory input.
      - The sequential proof of the changed sorter stage against the released
        one, and the sorter's worst paths at both corners in the slack
-       tables of the speed grade.
+       tables of the speed grade. The read address comes from registers
+       (+318 ps at SS after hold repair at global route, the sorter +34.4 ps
+       at SS in the routed table), but the memory stages are proved only to
+       14 cycles, and the proof's self-test misses a planted change there.
    * - 36
      - A0 kept a 10.8 um north band across the die (11% of the core, about
        750 um2 of it empty over slot 1) and two-site padding on the sorter's
@@ -425,4 +433,7 @@ self-test in ``tests/model/``.
        rows, the sorter's padding is dropped, and every fallback stays
        inside the outline.
      - Global route with no overflow, the router check, and the project's
-       utilization report at the outline.
+       utilization report at the outline. The scan netlist fills 63.4% at
+       the outline and the router check passes, but global route ends with
+       one M6 edge over the sorter's stage 6 memory one track over its
+       adjusted capacity, with free tracks left.
