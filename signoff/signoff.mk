@@ -114,6 +114,6 @@ signoff-1g6-run: 1g6-eco 1g6-handoff
 
 signoff-1g6-own: 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-own 1g6-equivalence-final \
     1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest 1g6-register-equivalence \
-    1g6-register-equivalence-selftest 1g6-proofs
+    1g6-register-equivalence-selftest 1g6-proofs 1g6-proofs-selftest
 
 signoff: signoff-run signoff-own signoff-dual-run signoff-dual-own signoff-1g6-run signoff-1g6-own

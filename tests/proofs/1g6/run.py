@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Sequential proofs of the speed grade's units against the released units"""
+"""Sequential proofs of the speed grade's units against the released units
+
+Each proof is a miter of two copies of a unit: the released unit, with its
+modules renamed, and the speed grade's unit. The survivor proof compares the
+speed grade's unit with a renamed copy of itself that carries one mutant of
+the sign-off run's draw instead.
+"""
 
 import argparse
 import concurrent.futures
@@ -16,7 +22,6 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 HERE = os.path.join(ROOT, "tests", "proofs", "1g6")
 RELEASED = os.path.join(ROOT, "rtl")
-PREFIX = "released_"
 
 SORT_FILES = ["amla_sort_stage.sv", "amla_sort_control.sv"]
 SORT_MEMORY_FILES = ["amla_sort_stage_memory.sv", "amla_sort_control.sv", "amla_sram_32x46.sv",
@@ -29,7 +34,7 @@ SORT_MEMORY_MODELS = ["sim/macros/fakeregfile_32x46.v", "sim/macros/fakeregfile_
 # memory word starts at zero in both copies. Out-of-range selects become
 # free values.
 PREPARE = ["prep -top {top}",
-           "chformal -remove t:$check a:src=*/released/* a:src=*/grade/* %u %i",
+           "chformal -remove t:$check a:src=*/{copy}/* a:src=*/grade/* %u %i",
            "flatten",
            "{script}",
            "memory_map",
@@ -67,12 +72,21 @@ SHARED_COMPARE = ["cd {top}",
                   "cd"]
 
 
-# Deepest bound that the memory stages reach in a few minutes. It is short
-# of a second run at levels 5 to 7, so reduced instances of the same RTL at
-# levels 2 and 3 (4 and 8 rows of the memory) cover merges of two runs and
-# the reuse of rows within the same bound.
-MEMORY_DEPTH = 14
+# Bounds of the memory stages' proofs
+# A chunk's last entry ends a run early, so short runs reach merges, reads
+# that follow a link and the reuse of rows within a few cycles; the planted
+# link change fails at the 15th cycle at every level. Each added cycle about
+# doubles the time. Reduced instances of the same RTL at levels 2 and 3 (4
+# and 8 rows of the memory) also reach a full memory within the bound.
+MEMORY_DEPTH = 16
 REDUCED_DEPTH = 16
+
+
+# At 4 rows the stage holds at most five entries, which its window and held
+# registers take, so it never writes its memory and the link change cannot
+# act there (sort_stage_memory_2_unwritten)
+PLANT_SORT_LINK_UNWRITTEN = {"change": PLANT_SORT_LINK, "expect": "passed",
+                             "reason": "the memory is never written at 4 rows"}
 
 
 def sort_stage_memory(level, depth=None):
@@ -84,10 +98,23 @@ def sort_stage_memory(level, depth=None):
              "ports": SORT_PORTS + "; both heads and their valid bits at the merge control",
              "assumed": SORT_ASSUMED + "; memories start at zero; one free compare result for both copies "
                                        "and one bit of key (data independence, see sort_stage_miter.sv)",
-             "plants": [PLANT_SORT_HALF, PLANT_SORT_LINK]}
+             "plants": [PLANT_SORT_HALF, PLANT_SORT_LINK if level > 2 else PLANT_SORT_LINK_UNWRITTEN]}
     if depth is not None:
         proof.update(engine="abc bmc3", depth=depth)
     return proof
+
+
+# Runs with the self-test only, where it accounts for the link change that
+# the reduced stage at 4 rows does not catch. The same check at 8 rows must
+# end in a counterexample.
+def sort_stage_unwritten():
+    return {"name": "sort_stage_memory_2_unwritten", "unit": "amla_sort_stage_memory",
+            "top": "sort_stage_unwritten", "top_files": ["sort_stage_unwritten.sv"], "rtl": SORT_MEMORY_FILES,
+            "models": SORT_MEMORY_MODELS, "params": {"LEVEL": 2}, "copy": None,
+            "script": ["cutpoint w:u_stage.u_control.a_wins"], "engine": "abc scorr; dc2; pdr", "depth": None,
+            "offset": "none", "ports": "the memory's write enable and written counts",
+            "assumed": SORT_ASSUMED + "; one free compare result and one bit of key",
+            "selftest_only": True, "plants": [{"params": {"LEVEL": 3}, "expect": "counterexample"}]}
 
 
 BUILDER_FILES = ["amla_builder.sv", "amla_builder_decision.sv", "amla_builder_level.sv",
@@ -112,11 +139,39 @@ def builder():
             "plants": [PLANT_BUILDER_AHEAD, PLANT_BUILDER_EXPONENT]}
 
 
+# Mutant 103 of the speed grade's whole run: the reset of sorter stage 6's
+# second_pending is lost, so the register keeps its next-state function while
+# reset is high
+MUTANT_103 = ("amla_sort_stage_memory.sv",
+              "                second_fetch[q] <= 1'b0;\n"
+              "                second_pending[q] <= 1'b0;\n"
+              "            end else begin",
+              "                second_fetch[q] <= 1'b0;\n"
+              "                second_pending[q] <= (from_memory[q] || (write[q] && (written_after_read == 1)))\n"
+              "                                   ? 1'b0 : second_fetch[q];\n"
+              "            end else begin")
+PLANT_SURVIVOR_WINDOW = ("amla_sort_stage_memory.sv",
+                         "assign bypass[q] = arrive[q] && beyond_empty[q] && (pop[q] || !third_valid[q]);",
+                         "assign bypass[q] = arrive[q] && beyond_empty[q] && (pop[q] || !next_valid[q]);")
+
+
+def survivor_103():
+    return {"name": "survivor_103", "unit": "amla_sort_stage_memory", "top": "survivor_miter",
+            "top_files": ["survivor_miter.sv"], "rtl": SORT_MEMORY_FILES, "models": SORT_MEMORY_MODELS,
+            "params": {"LEVEL": 6}, "copy": "mutant", "change": MUTANT_103,
+            "engine": "smtbmc yices", "depth": None, "induction": 8, "offset": "0",
+            "ports": "out_valid; out_entry", "assumed": "reset in the first cycle; every input free after it, "
+                                                         "reset too; every register and memory word starts at zero",
+            "plants": [PLANT_SURVIVOR_WINDOW]}
+
+
 def proofs():
     table = [sort_stage(level) for level in range(5)]
     table += [sort_stage_memory(level, MEMORY_DEPTH) for level in (5, 6, 7)]
     table += [sort_stage_memory(level, REDUCED_DEPTH) for level in (2, 3)]
     table.append(builder())
+    table.append(survivor_103())
+    table.append(sort_stage_unwritten())
     return table
 
 
@@ -124,17 +179,25 @@ def module_names(text):
     return re.findall(r"^\s*module\s+(\w+)", text, re.M)
 
 
-def copy_unit(proof, work, rtl, plant):
-    """Write the released copy with renamed modules, and the speed grade's copy with any planted change"""
-    released = os.path.join(work, "released")
-    grade = os.path.join(work, "grade")
-    for folder in (released, grade):
-        os.makedirs(folder)
+def apply_change(folder, change, what):
+    name, old, new = change
+    path = os.path.join(folder, name)
+    with open(path) as stream:
+        text = stream.read()
+    if text.count(old) != 1:
+        raise RuntimeError(f"the {what} does not match {name} once: {old}")
+    with open(path, "w") as stream:
+        stream.write(text.replace(old, new))
 
-    # Rename every module of the released copy
+
+def copy_reference(proof, work, rtl, copy):
+    """Write the reference copy with renamed modules: the released unit, or the speed grade's with a mutant"""
+    reference = os.path.join(work, copy)
+    os.makedirs(reference)
+    source = RELEASED if copy == "released" else rtl
     texts = {}
     for name in proof["rtl"]:
-        with open(os.path.join(RELEASED, name)) as stream:
+        with open(os.path.join(source, name)) as stream:
             texts[name] = stream.read()
     for name in proof["models"]:
         with open(os.path.join(ROOT, name)) as stream:
@@ -142,8 +205,27 @@ def copy_unit(proof, work, rtl, plant):
     modules = sorted({module for text in texts.values() for module in module_names(text)})
     pattern = re.compile(r"\b(" + "|".join(modules) + r")\b")
     for name, text in texts.items():
-        with open(os.path.join(released, name), "w") as stream:
-            stream.write(pattern.sub(PREFIX + r"\1", text))
+        with open(os.path.join(reference, name), "w") as stream:
+            stream.write(pattern.sub(copy + r"_\1", text))
+    if proof.get("change") is not None:
+        apply_change(reference, proof["change"], "mutant")
+
+    names = proof["rtl"] + [os.path.basename(name) for name in proof["models"]]
+    return [os.path.join(reference, name) for name in names]
+
+
+def copy_unit(proof, work, rtl, plant):
+    """Write the reference copy with renamed modules, and the speed grade's copy with any planted change"""
+    copy = proof.get("copy", "released")
+    grade = os.path.join(work, "grade")
+    os.makedirs(grade)
+    names = proof["rtl"] + [os.path.basename(name) for name in proof["models"]]
+    files = []
+
+    # Rename every module of the reference copy
+    # The released unit, or for a survivor proof the speed grade's unit
+    if copy is not None:
+        files += copy_reference(proof, work, rtl, copy)
 
     # Copy the speed grade's unit as it stands
     for name in proof["rtl"]:
@@ -151,27 +233,23 @@ def copy_unit(proof, work, rtl, plant):
     for name in proof["models"]:
         shutil.copyfile(os.path.join(ROOT, name), os.path.join(grade, os.path.basename(name)))
 
-    if plant is not None:
-        name, old, new = plant
-        path = os.path.join(grade, name)
-        with open(path) as stream:
-            text = stream.read()
-        if text.count(old) != 1:
-            raise RuntimeError(f"the planted change does not match {name} once: {old}")
-        with open(path, "w") as stream:
-            stream.write(text.replace(old, new))
+    if plant is not None and plant.get("change") is not None:
+        apply_change(grade, plant["change"], "planted change")
 
-    names = proof["rtl"] + [os.path.basename(name) for name in proof["models"]]
-    files = [os.path.join(released, name) for name in names]
     files += [os.path.join(grade, name) for name in names]
     files += [os.path.join(HERE, name) for name in proof["top_files"]]
     return files
 
 
-def write_sby(proof, work, files):
-    params = " ".join(f"-G {key}={value}" for key, value in proof["params"].items())
+def write_sby(proof, work, files, plant):
+    values = dict(proof["params"])
+    if plant is not None:
+        values.update(plant.get("params", {}))
+    params = " ".join(f"-G {key}={value}" for key, value in values.items())
     engine = proof["engine"]
-    if proof["depth"] is None:
+    if proof.get("induction"):
+        options = ["mode prove", f"depth {proof['induction']}"]
+    elif proof["depth"] is None:
         options = ["mode prove"]
     else:
         options = ["mode bmc", f"depth {proof['depth']}"]
@@ -183,7 +261,7 @@ def write_sby(proof, work, files):
         if step == "{script}":
             lines += [extra.format(top=proof["top"]) for extra in proof.get("script", [])]
         else:
-            lines.append(step.format(top=proof["top"]))
+            lines.append(step.format(top=proof["top"], copy=proof.get("copy", "released") or "grade"))
     path = os.path.join(work, "proof.sby")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -214,7 +292,7 @@ def run(proof, work, rtl, plant, limit):
         files = copy_unit(proof, work, rtl, plant)
     except RuntimeError as error:
         return "error", str(error), 0.0
-    sby = write_sby(proof, work, files)
+    sby = write_sby(proof, work, files, plant)
     log = os.path.join(work, "sby.log")
     with open(log, "w") as stream:
         process = subprocess.Popen(["sby", "-f", sby], cwd=work, stdout=stream, stderr=subprocess.STDOUT,
@@ -239,8 +317,27 @@ def run(proof, work, rtl, plant, limit):
     return "error", verdict, seconds
 
 
+def planted(plant):
+    """A planted change as a record: a change of the speed grade's copy or of the parameters, and its outcome"""
+    if isinstance(plant, tuple):
+        return {"change": plant, "expect": "counterexample"}
+    return plant
+
+
+def describe(plant):
+    if plant.get("change") is not None:
+        text = f"planted change {plant['change'][0]}"
+    else:
+        text = "parameters " + ", ".join(f"{key}={value}" for key, value in plant["params"].items())
+    if plant.get("reason"):
+        text += f" ({plant['reason']})"
+    return text
+
+
 def scope(proof):
-    if proof["depth"] is None:
+    if proof.get("induction"):
+        text = f"unbounded, induction over {proof['induction']} cycles with relational lemmas"
+    elif proof["depth"] is None:
         text = "unbounded"
     else:
         text = f"bounded, depth {proof['depth']} cycles from reset"
@@ -285,15 +382,18 @@ def main():
 
     # One run for each proof, or for each planted change
     build = os.path.abspath(options.build)
+    # A self-test-only proof runs as a proof in the self-test and not in
+    # the proofs' run
     runs = []
     for proof in table:
         if options.selftest:
+            if proof.get("selftest_only"):
+                runs.append((proof, proof["name"], None))
             for number, plant in enumerate(proof["plants"], 1):
-                runs.append((proof, f"{proof['name']}.{number}", plant))
-        else:
+                runs.append((proof, f"{proof['name']}.{number}", planted(plant)))
+        elif not proof.get("selftest_only"):
             runs.append((proof, proof["name"], None))
     mode = "selftest" if options.selftest else "proofs"
-    wanted = "counterexample" if options.selftest else ("proved", "passed")
 
     failed = []
     rows = []
@@ -303,17 +403,23 @@ def main():
                 for proof, name, plant in runs]
         for (proof, name, plant), job in zip(runs, jobs):
             outcome, detail, seconds = job.result()
+            wanted = ("proved", "passed") if plant is None else (plant["expect"],)
             ok = outcome in wanted
-            note = "" if ok else f" -- expected {wanted if options.selftest else 'proved or passed'}"
+            note = "" if ok else f" -- expected {' or '.join(wanted)}"
             print(f"proofs: {name}: {outcome} ({detail}, {seconds:.0f} s){note}", flush=True)
             if not ok:
                 failed.append(name)
             edits = changed(proof, rtl)
-            unit = f"``{PREFIX}{proof['unit']}`` against ``{proof['unit']}``"
-            if not edits:
+            copy = proof.get("copy", "released")
+            unit = f"``{copy}_{proof['unit']}`` against ``{proof['unit']}``"
+            if copy is None:
+                unit = f"``{proof['unit']}`` alone"
+            elif copy != "released":
+                unit += " (speed grade copy with one mutant)"
+            elif not edits:
                 unit += " (speed grade copy unchanged)"
             rows.append([name, unit, proof["offset"], scope(proof), proof["ports"], proof["assumed"],
-                         outcome if plant is None else f"{outcome} on planted change {plant[0]}",
+                         outcome if plant is None else f"{outcome} on {describe(plant)}",
                          f"{seconds:.0f} s"])
             results.append({"name": name, "unit": proof["unit"], "changed": edits, "params": proof["params"],
                              "scope": scope(proof), "outcome": outcome, "detail": detail,

@@ -11,10 +11,17 @@ module sort_stage_miter #(
     input  logic [38:0] in_entry
 );
 
+    logic [38:0] stage_entry;
     logic        released_valid;
     logic [38:0] released_entry;
     logic        grade_valid;
     logic [38:0] grade_entry;
+
+    // Hold the key bits at zero in the data-independent proof
+    // Tied in the netlist rather than assumed, so that the key bits of the
+    // memories and window registers drop out and the bounded proof reaches
+    // further in the same time.
+    assign stage_entry = PAYLOAD ? {37'd0, in_entry[1:0]} : in_entry;
 
     if (MEMORY) begin : g_memory
         released_amla_sort_stage_memory #(
@@ -23,7 +30,7 @@ module sort_stage_miter #(
             .clk       (clk),
             .reset     (reset),
             .in_valid  (in_valid),
-            .in_entry  (in_entry),
+            .in_entry  (stage_entry),
             .out_valid (released_valid),
             .out_entry (released_entry)
         );
@@ -34,7 +41,7 @@ module sort_stage_miter #(
             .clk       (clk),
             .reset     (reset),
             .in_valid  (in_valid),
-            .in_entry  (in_entry),
+            .in_entry  (stage_entry),
             .out_valid (grade_valid),
             .out_entry (grade_entry)
         );
@@ -45,7 +52,7 @@ module sort_stage_miter #(
             .clk       (clk),
             .reset     (reset),
             .in_valid  (in_valid),
-            .in_entry  (in_entry),
+            .in_entry  (stage_entry),
             .out_valid (released_valid),
             .out_entry (released_entry)
         );
@@ -56,7 +63,7 @@ module sort_stage_miter #(
             .clk       (clk),
             .reset     (reset),
             .in_valid  (in_valid),
-            .in_entry  (in_entry),
+            .in_entry  (stage_entry),
             .out_valid (grade_valid),
             .out_entry (grade_entry)
         );
@@ -84,8 +91,8 @@ module sort_stage_miter #(
             in_position <= '0;
             inside_in   <= 1'b0;
         end else if (in_valid) begin
-            in_position <= in_entry[0] ? '0 : in_position + 9'd1;
-            inside_in   <= !(in_entry[0] || ((in_position & IN_MASK) == IN_MASK));
+            in_position <= stage_entry[0] ? '0 : in_position + 9'd1;
+            inside_in   <= !(stage_entry[0] || ((in_position & IN_MASK) == IN_MASK));
         end
     end
 
@@ -120,7 +127,6 @@ module sort_stage_miter #(
                 g_memory.u_grade.u_control.head_b_valid, g_memory.u_grade.u_control.head_b};
 
         always_comb begin
-            assume (in_entry[38:2] == '0);
             if (started) begin
                 assert (grade_a_valid == released_a_valid);
                 assert (grade_b_valid == released_b_valid);
