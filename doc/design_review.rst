@@ -419,8 +419,8 @@ self-test in ``tests/model/``.
        one, and the sorter's worst paths at both corners in the slack
        tables of the speed grade. The read address comes from registers
        (+318 ps at SS after hold repair at global route, the sorter +34.4 ps
-       at SS in the routed table), but the memory stages are proved only to
-       14 cycles, and the proof's self-test misses a planted change there.
+       at SS in the routed table). The memory stages are proved only to
+       16 cycles, within which every planted change of the self-test fails.
    * - 36
      - A0 kept a 10.8 um north band across the die (11% of the core, about
        750 um2 of it empty over slot 1) and two-site padding on the sorter's

@@ -197,7 +197,7 @@ Proof                 Unit                                 Scope        Assumed 
 ====================  ===================================  ===========  ===============================================  ========
 sort_stage_0 to 4     ``amla_sort_stage``, with the new    unbounded    reset in the first cycle; runs of 2\ :sup:`L`    proved
                       merge control                                     entries with no gap inside
-sort_stage_memory_5   ``amla_sort_stage_memory``           14 cycles    the same, one free compare result shared by      passed
+sort_stage_memory_5   ``amla_sort_stage_memory``           16 cycles    the same, one free compare result shared by      passed
 to 7                                                                    both copies, one key bit an entry                to the
                                                                                                                          bound
 sort_stage_memory_2   the same at 4 and 8 rows             16 cycles    the same                                         passed
@@ -206,35 +206,65 @@ and 3                                                                           
 builder               ``amla_builder``                     unbounded    reset over the first two edges, ``scan_en``      proved
                                                                         low, every other input free, the lane clock
                                                                         from the lane's clock gate
+survivor_103          ``amla_sort_stage_memory`` at        unbounded    reset in the first cycle, then every input       proved
+                      level 6 against its copy with                     free, reset too
+                      mutant 103
 quantizer             ``amla_quantizer``                   every state  none                                             proved
 lane                  ``amla_lane``                        every state  none                                             proved
 ====================  ===================================  ===========  ===============================================  ========
 
 Each proof is run on planted changes (``make 1g6-proofs-selftest`` and
-``make 1g6-register-equivalence-selftest``). Every planted change in the
-merge control, the builder, the quantizer and the lane ends in a
-counterexample. The memory stages' bounded proofs do not catch a read
-address that ignores the link on the read data at 14 cycles, because the
-second run of a pair needs 32 or more entries at level 5; the reduced
-stage at 8 rows catches it in 23 s. So ``make 1g6-proofs-selftest`` fails,
-and the memory stages of levels 5 to 7 have no proof of their own beyond
-14 cycles. The testbench runs, which fill every stage, and sign-off's
-comparison of the netlists with the speed grade's RTL stand beside them.
-An unbounded proof of the memory stages did not end in 40 minutes.
+``make 1g6-register-equivalence-selftest``), and every planted change in
+the merge control, the memory stages, the builder, the quantizer and the
+lane ends in a counterexample. A read address that ignores the link on the
+read data fails at the 15th cycle at levels 5, 6 and 7 and at 8 rows,
+because a chunk's last entry ends a run early and short runs reach the
+reads that follow a link within a few cycles. The stage at 4 rows passes
+that change, as it must: it holds at most five entries, which its window
+and held registers take, so it never writes its memory. The self-test
+proves this (``sort_stage_memory_2_unwritten``, unbounded, with a free
+compare result), and the same check ends in a counterexample at 8 rows.
+That proof takes 14 to 23 minutes, so the self-test runs in
+``make signoff`` and not in CI.
+
+In the data-independent proofs the key bits are held at zero in the netlist
+rather than assumed, so that they drop out of the memories and the window
+registers. The memory stages of levels 5 to 7 have no unbounded proof. Each
+added cycle of the bound about doubles its time (in scratch runs at level 5,
+the prover reached 17 cycles after 71 s and 20 cycles after 677 s), and
+property-directed runs of levels 5 to 7 and of
+the reduced stages gave no verdict in 15 to 25 minutes. The testbench runs,
+which fill every stage, and sign-off's comparison of the netlists with the
+speed grade's RTL stand beside them.
 
 The compare results that both copies of a memory stage share are sound
 only if no logic other than the compare reads the key bits, which is read
 from the RTL. Every register and memory word starts at zero in both copies,
-and no proof resets in the middle of traffic.
+and only the survivor proof below resets in the middle of traffic.
 
 Coverage and mutants are the level's own. The whole run covers 100% of
 lines and 97.2% of branches, and catches 29 of 30 mutants and 19 of 20
-control mutants. The two survivors are listed in the Release 1.2 section of
-the README with their causes, which are read from the RTL and not proved.
+control mutants. Two mutants survive:
+
+* Mutant 103 loses the reset of sorter stage 6's ``second_pending``. After
+  a one-cycle reset the register can still be set for one cycle, while
+  nothing is written, and it then loads ``second_row`` from the read data.
+  That row is dead until the write of the second entry sets it, and the
+  first row and the read address that it can reach are dead in the same
+  way. The survivor proof (``survivor_103`` in ``make 1g6-proofs``) proves
+  stage 6 with the mutant equal to stage 6 without it, unbounded, by
+  induction over 8 cycles with relational lemmas, for every input and every
+  reset after the first cycle. It runs in about 35 s, and a planted change
+  of the window ends in a counterexample.
+* Mutant 24 reads record buffer 1's box memory on every cycle in which it
+  is not written, as A0's listed survivor does. The cause is read from the
+  RTL and not proved.
+
 A core reset sweep (``tests/1g6``, ``make 1g6-reset-sweep``) runs beside
 the locked testbench as an extra bench: ``rst_n`` falls for one to three
 cycles at edges spread over a chunk, its sort and its build, and the next
 two chunks must build exactly. It passes on the speed grade's and the
 released RTL and catches a planted lost reset of a sorter stage's written
 count, but none of its resets lands while stage 6 waits on a link, so it
-does not reach survivor 103.
+does not reach survivor 103, which the survivor proof shows no input can
+tell apart.
