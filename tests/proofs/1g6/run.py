@@ -59,7 +59,8 @@ PLANT_SORT_LINK = ("amla_sort_stage_memory.sv",
 
 def sort_stage(level):
     return {"name": f"sort_stage_{level}", "unit": "amla_sort_stage", "top": "sort_stage_miter",
-            "top_files": ["proof_delay.sv", "sort_stage_miter.sv"], "rtl": SORT_FILES, "models": [],
+            "top_files": ["proof_delay.sv", "sort_input_rules.sv", "sort_stage_miter.sv"], "rtl": SORT_FILES,
+            "models": [],
             "params": {"LEVEL": level, "MEMORY": 0, "LATENCY": 0}, "engine": "abc scorr; pdr", "depth": None,
             "offset": "0", "ports": SORT_PORTS, "assumed": SORT_ASSUMED, "plants": [PLANT_SORT_HALF]}
 
@@ -91,7 +92,7 @@ PLANT_SORT_LINK_UNWRITTEN = {"change": PLANT_SORT_LINK, "expect": "passed",
 
 def sort_stage_memory(level, depth=None):
     proof = {"name": f"sort_stage_memory_{level}", "unit": "amla_sort_stage_memory", "top": "sort_stage_miter",
-             "top_files": ["proof_delay.sv", "sort_stage_miter.sv"], "rtl": SORT_MEMORY_FILES,
+             "top_files": ["proof_delay.sv", "sort_input_rules.sv", "sort_stage_miter.sv"], "rtl": SORT_MEMORY_FILES,
              "models": SORT_MEMORY_MODELS, "params": {"LEVEL": level, "MEMORY": 1, "LATENCY": 0, "PAYLOAD": 1},
              "script": SHARED_COMPARE,
              "engine": "abc scorr; pdr", "depth": None, "offset": "0",
@@ -109,8 +110,8 @@ def sort_stage_memory(level, depth=None):
 # end in a counterexample.
 def sort_stage_unwritten():
     return {"name": "sort_stage_memory_2_unwritten", "unit": "amla_sort_stage_memory",
-            "top": "sort_stage_unwritten", "top_files": ["sort_stage_unwritten.sv"], "rtl": SORT_MEMORY_FILES,
-            "models": SORT_MEMORY_MODELS, "params": {"LEVEL": 2}, "copy": None,
+            "top": "sort_stage_unwritten", "top_files": ["sort_input_rules.sv", "sort_stage_unwritten.sv"],
+            "rtl": SORT_MEMORY_FILES, "models": SORT_MEMORY_MODELS, "params": {"LEVEL": 2}, "copy": None,
             "script": ["cutpoint w:u_stage.u_control.a_wins"], "engine": "abc scorr; dc2; pdr", "depth": None,
             "offset": "none", "ports": "the memory's write enable and written counts",
             "assumed": SORT_ASSUMED + "; one free compare result and one bit of key",

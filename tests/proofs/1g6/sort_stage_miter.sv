@@ -69,38 +69,18 @@ module sort_stage_miter #(
         );
     end
 
-    // Reset in the first cycle only
-    logic started = 1'b0;
+    // Reset in the first cycle, then runs with no gap inside
+    logic started;
 
-    always_ff @(posedge clk) begin
-        started <= 1'b1;
-    end
-
-    always_comb begin
-        assume (reset == !started);
-    end
-
-    // Runs of 2**LEVEL entries arrive with no gap inside, as the stage before delivers them
-    localparam logic [8:0] IN_MASK = (9'd1 << LEVEL) - 9'd1;
-
-    logic [8:0] in_position;
-    logic       inside_in;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            in_position <= '0;
-            inside_in   <= 1'b0;
-        end else if (in_valid) begin
-            in_position <= stage_entry[0] ? '0 : in_position + 9'd1;
-            inside_in   <= !(stage_entry[0] || ((in_position & IN_MASK) == IN_MASK));
-        end
-    end
-
-    always_comb begin
-        if (started && inside_in) begin
-            assume (in_valid);
-        end
-    end
+    sort_input_rules #(
+        .LEVEL (LEVEL)
+    ) u_rules (
+        .clk      (clk),
+        .reset    (reset),
+        .in_valid (in_valid),
+        .in_last  (stage_entry[0]),
+        .started  (started)
+    );
 
     // One bit of payload
     // With PAYLOAD set, the proof script gives both copies one free compare
