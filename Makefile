@@ -130,7 +130,7 @@ ci-dual: dual-rtl dual-bench lane-bench lane-survivor-bench lane-survivor-bench-
     lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
     top-place top-early-placed top-route top-equivalence-final top-equivalence-selftest pin-order-dual top-check-floorplan
 
-# 1g6-proofs-selftest holds a proof of 14 to 23 minutes, so it runs in
+# 1g6-proofs-selftest holds a proof of 13 to 23 minutes, so it runs in
 # make signoff and stays out of the group.
 ci-1g6: 1g6-rtl 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-synth 1g6-report-synth 1g6-equivalence \
     1g6-eco 1g6-equivalence-final 1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest \

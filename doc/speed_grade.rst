@@ -224,7 +224,7 @@ that change, as it must: it holds at most five entries, which its window
 and held registers take, so it never writes its memory. The self-test
 proves this (``sort_stage_memory_2_unwritten``, unbounded, with a free
 compare result), and the same check ends in a counterexample at 8 rows.
-That proof takes 14 to 23 minutes, so the self-test runs in
+That proof takes 13 to 23 minutes, so the self-test runs in
 ``make signoff`` and not in CI.
 
 In the data-independent proofs the key bits are held at zero in the netlist
@@ -254,7 +254,7 @@ control mutants. Two mutants survive:
   way. The survivor proof (``survivor_103`` in ``make 1g6-proofs``) proves
   stage 6 with the mutant equal to stage 6 without it, unbounded, by
   induction over 8 cycles with relational lemmas, for every input and every
-  reset after the first cycle. It runs in about 35 s, and a planted change
+  reset after the first cycle. It runs in under a minute, and a planted change
   of the window ends in a counterexample.
 * Mutant 24 reads record buffer 1's box memory on every cycle in which it
   is not written, as A0's listed survivor does. The cause is read from the

@@ -2,10 +2,12 @@ Sequential proofs of the speed grade, run 2
 ===========================================
 
 ``make 1g6-proofs`` and ``make 1g6-proofs-selftest`` were run at commit
-``a388073`` on the speed grade's RTL from ``make 1g6-rtl`` (the patches of
+``878a8bb`` on the speed grade's RTL from ``make 1g6-rtl`` (the patches of
 the RTL freeze, unchanged since ``4722b50``), four proofs side by side,
 one thread each. The run before it, at ``7325dcb``, is the one in
-``runs/release-1.2.rst``.
+``runs/release-1.2.rst``. At ``a388073``, before the input rules moved
+into a module of their own, the same runs gave the same verdicts, the
+4-row check taking 1,376 s beside the other proofs.
 
 What changed
 ------------
@@ -36,25 +38,25 @@ Results
 ===============================  ===============================  ==================  ========
 Run                              Scope                            Verdict             Time
 ===============================  ===============================  ==================  ========
-sort_stage_0 to 4                unbounded                        proved              1-4 s
-sort_stage_memory_5, 6, 7        16 cycles                        passed              24, 48, 65 s
-sort_stage_memory_2, 3           16 cycles, 4 and 8 rows          passed              33, 20 s
-builder                          unbounded                        proved              595 s
-survivor_103                     unbounded, induction             proved              35 s
+sort_stage_0 to 4                unbounded                        proved              1-3 s
+sort_stage_memory_5, 6, 7        16 cycles                        passed              22, 42, 55 s
+sort_stage_memory_2, 3           16 cycles, 4 and 8 rows          passed              29, 18 s
+builder                          unbounded                        proved              564 s
+survivor_103                     unbounded, induction             proved              29 s
 ===============================  ===============================  ==================  ========
 
 ::
 
     proofs: proofs: 12 of 12 as expected; table in build/1g6/proofs/proofs.rst
-    proofs: sort_stage_memory_5.2: counterexample (FAIL, 13 s)
+    proofs: sort_stage_memory_5.2: counterexample (FAIL, 11 s)
     proofs: sort_stage_memory_6.2: counterexample (FAIL, 14 s)
-    proofs: sort_stage_memory_7.2: counterexample (FAIL, 27 s)
-    proofs: sort_stage_memory_2.2: passed (PASS, 33 s)
-    proofs: sort_stage_memory_3.2: counterexample (FAIL, 11 s)
-    proofs: builder.1: counterexample (FAIL, 938 s)
-    proofs: builder.2: counterexample (FAIL, 696 s)
-    proofs: survivor_103.1: counterexample (FAIL, 14 s)
-    proofs: sort_stage_memory_2_unwritten: proved (PASS, 1376 s)
+    proofs: sort_stage_memory_7.2: counterexample (FAIL, 22 s)
+    proofs: sort_stage_memory_2.2: passed (PASS, 29 s)
+    proofs: sort_stage_memory_3.2: counterexample (FAIL, 7 s)
+    proofs: builder.1: counterexample (FAIL, 925 s)
+    proofs: builder.2: counterexample (FAIL, 652 s)
+    proofs: survivor_103.1: counterexample (FAIL, 15 s)
+    proofs: sort_stage_memory_2_unwritten: proved (PASS, 764 s)
     proofs: sort_stage_memory_2_unwritten.1: counterexample (FAIL, 1 s)
     proofs: selftest: 20 of 20 as expected; table in build/1g6/proofs/selftest.rst
 

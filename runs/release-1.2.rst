@@ -71,7 +71,7 @@ Not checked: the memories' own timing and power beyond their typical
 views, the drc deck outside its 58 sampled windows, and the memory stages'
 equivalence with the released stages beyond 14 cycles.
 
-The two proof rows above were run again at ``a388073`` on the same RTL,
+The two proof rows above were run again at ``878a8bb`` on the same RTL,
 with the memory stages' bound at 16 cycles and the proof of survivor 103
 added; ``runs/proofs_1g6.rst`` has the results, and the self-test passes
 there.
