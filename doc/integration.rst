@@ -133,12 +133,14 @@ and clock-to-output arcs on each output, relative to the clock pin. They are
 written without a driving cell on the clock pins, so your clock driver's
 delay is counted once, in your own timing.
 
-Every port has a register right behind its pin except the ready inputs
-``node_ready``, ``s_axi_bready`` and ``s_axi_rready``. Each of these drives
-its output stage's load enables directly, so that no beat is lost when you
-stop. ``node_ready`` fans out to about 545 enables inside its 374 ps, so keep
-its outside path within the 320 ps even where the rest of the stack has
-slack.
+The ready inputs ``node_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive
+their output stage's load enables directly, so that no beat is lost when you
+stop. Every other input has a register right behind its pin, but
+``triN_valid`` and ``triN_last`` also reach the ``triN_ready`` register
+through a few gates, and each reset pin also enters the reset term of its
+domain's ready, valid and interrupt outputs. ``node_ready`` fans out to
+about 545 enables inside its 374 ps, so keep its outside path within the
+320 ps even where the rest of the stack has slack.
 
 Port timing as signed off
 -------------------------

@@ -4,9 +4,11 @@ Amla-BVH interface
 Ports
 -----
 
-All ports are registered right behind the pin, except the ready inputs
-``node_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive their output
-stage's load enable directly.
+The ready inputs ``node_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive
+their output stage's load enables directly. Every other input is registered
+right behind its pin, but ``triN_valid`` and ``triN_last`` also reach the
+``triN_ready`` register through a few gates, and each reset pin also enters
+the reset term of its domain's ready, valid and interrupt outputs.
 
 ==================  ====  =====  ================  =================================
 Port                Dir   Width  Clock             Function
@@ -83,16 +85,19 @@ order and the other edges are as in the table.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Reads of unlisted addresses
-return zero, writes to them are ignored, and every response is OKAY. Byte
-strobes select the bytes that a write changes. In a write-one-to-clear
-register, a one in an enabled byte clears that bit.
+Addresses are byte addresses of 32-bit registers, and address bits 1:0 are
+ignored. Reads of unlisted addresses return zero, writes to them are ignored,
+and every response is OKAY. Bits that are not listed read 0 and ignore
+writes. Byte strobes select the bytes that a write changes. In a
+write-one-to-clear register, a one in an enabled byte clears that bit.
 
 =========================  ======  ==========================================
 Address                    Access  Register
 =========================  ======  ==========================================
 ``0x000``                  RO      ``ID``, reads ``0x414D4C41``
-``0x004``                  RO      ``STATUS``: bit 16 ``STALE_BUSY``
+``0x004``                  RO      ``STATUS``: bit 16 ``STALE_BUSY``, which
+                                   reads 0 at most 5 core cycles after the
+                                   last stale line is accepted
 ``0x008``                  RW1C    ``DONE``: bit ``t`` is tag ``t``'s done flag
 ``0x00C``                  RW1C    ``ERROR``: bits ``3t+2:3t`` of tag ``t``
                                    (bit 0 not armed, 1 claimed, 2 overlength)
@@ -112,6 +117,7 @@ Address                    Access  Register
 All registers reset to zero, except ``STATUS.STALE_BUSY``, which shows the
 core's state. ``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. A
 write to ``EXTENT`` with byte strobe 3 enabled and bit 31 set arms the tag and
-releases its claim in the core, even when the tag was already armed. When an
-event sets a write-one-to-clear bit in the cycle that a write clears it, the
-event wins.
+releases its claim in the core, even when the tag was already armed. A read
+performed at the same edge as a write to that register returns the value
+before the write. When an event sets a write-one-to-clear bit in the cycle
+that a write clears it, the event wins.

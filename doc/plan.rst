@@ -397,10 +397,13 @@ Ports                                           Period      Outside  Block's sha
 Every port in ``shift``                         10 ns       3.0 ns   6,980 ps
 ==============================================  ==========  =======  ===============
 
-Every port is registered right behind its pin except the ready inputs
-``node_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive their
-output stage's load enables directly. ``s_axi_bready`` and ``s_axi_rready``
-reach only a few dozen enables in 693 ps. ``node_ready`` is the tight one.
+The ready inputs ``node_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive
+their output stage's load enables directly. Every other input is registered
+right behind its pin, but ``triN_valid`` and ``triN_last`` also reach the
+``triN_ready`` register through a few gates, and each reset pin also enters
+the reset term of its domain's ready, valid and interrupt outputs.
+``s_axi_bready`` and ``s_axi_rready`` reach only a few dozen enables in
+693 ps. ``node_ready`` is the tight one.
 
 ``node_ready``
 ~~~~~~~~~~~~~~

@@ -45,10 +45,12 @@ Chunks and builds
 
 A chunk is a run of triangles on one lane's port with one build tag
 (``triN_tag``), ended by a beat with ``triN_last`` set. A chunk has 1 to 256
-triangles. The tag selects one of eight build descriptors. When the first
-triangle of a chunk is accepted, the lane copies the descriptor of its tag
-into its own registers and claims the tag. The chunk is then built with that
-copy, whatever software writes to the descriptor afterwards.
+triangles. The source may hold ``triN_valid`` low between any two beats,
+inside a chunk or between chunks. The tag selects one of eight build
+descriptors. When the first triangle of a chunk is accepted, the lane copies
+the descriptor of its tag into its own registers and claims the tag. The
+chunk is then built with that copy, whatever software writes to the
+descriptor afterwards.
 
 The tag of a chunk is the tag of its first triangle, and the tags of its
 later triangles are ignored. A chunk that reaches 256 triangles without
@@ -324,19 +326,25 @@ The lane then sends a done event with the build's node count (1 to 256) to the
 register block, which sets the tag's done flag, stores the count and sets the
 done interrupt status. Error events (not armed, claimed, overlength) set the
 tag's error flags and the error interrupt status. Events wait in the core
-until the register block has taken them. Error events of one tag merge into
-one pending set of flags, so dropped chunks never back up. When an event sets a flag in the same cycle as a write clears it, the
-event wins, and ``COUNT`` takes that event's count.
+until the register block has taken them. An event sets its register bits at
+most 7 core cycles after its cause (the root line's acceptance, the decision
+on a dropped chunk, the close of an overlength chunk at its 256th triangle),
+or at most 8 in the dual-lane derivative. Error events of one tag merge into
+one pending set of flags, so dropped chunks never back up. When an event sets
+a flag in the same cycle as a write clears it, the event wins, and ``COUNT``
+takes that event's count.
 
 Resets
 ------
 
 Core reset alone (``rst_n`` low)
-  The lanes, the node arbiter, the claims and all waiting events are reset.
-  ``tri0_ready``, ``tri1_ready`` and ``node_valid`` are low from the first
-  clock edge that samples ``rst_n`` low until the core is ready again. Builds
-  in flight are abandoned, and lines already accepted on the node port stay
-  written. The register block keeps working, and keeps its descriptors and
+  The lanes, the node arbiter and the claims are reset. ``tri0_ready``,
+  ``tri1_ready`` and ``node_valid`` are low from the first clock edge that
+  samples ``rst_n`` low until the core is ready again. Builds in flight are
+  abandoned, and lines already accepted on the node port stay written. An
+  event already on its way to the register block may still be reported, and
+  the others are lost. The first beat taken after the reset starts a new
+  chunk. The register block keeps working, and keeps its descriptors and
   status.
 
 Register-block reset alone (``s_axi_aresetn`` low)
@@ -347,9 +355,12 @@ Register-block reset alone (``s_axi_aresetn`` low)
   active. In the core, every claim is cleared, and every build in flight
   and every waiting event is marked stale. Stale builds finish writing with
   their copied descriptors, but their done and error events are discarded,
-  so that an event of an old build is never reported for a new one. The
-  ``STALE_BUSY`` status bit is a live view of the core, not a register that
-  the reset clears, and reads 1 while a stale build is still writing.
+  so that an event of an old build is never reported for a new one. A chunk
+  whose first triangle is taken in the cycles around the edge that samples
+  ``s_axi_aresetn`` low is either built stale or dropped, and reports
+  nothing. The ``STALE_BUSY`` status bit is a live view of the core, not a
+  register that the reset clears, and reads 1 while a stale build is still
+  writing.
 
 Throughput
 ----------
@@ -367,8 +378,9 @@ Each record buffer is busy from the first write of a chunk to the builder's
 last read of it, so two buffers sustain one triangle a cycle only if a full
 chunk's first sorted entry is read from the record store at most 27 cycles
 after the chunk's last triangle is accepted. The sustained rate of back-to-back
-chunks of one length is measured by the testbench's mixed run. With one lane
-it is:
+chunks of one length is measured by the testbench's mixed run. Rates are
+measured in steady state over whole pairs of chunks, with every tag armed
+ahead. With one lane it is:
 
 ======================  ====  ===  ===  ===  ===  ===  ===  ===  ===  ===
 Chunk length            1     2    15   16   17   32   100  200  255  256
