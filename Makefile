@@ -100,6 +100,7 @@ include flow/1g6/handoff.mk
 include tests/1g6/1g6.mk
 include tests/proofs/1g6/proofs.mk
 include tests/lane/lane.mk
+include tests/dual/dual_own.mk
 include tests/proofs/proofs.mk
 include flow/top/top.mk
 
