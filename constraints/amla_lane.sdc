@@ -65,8 +65,8 @@ set triangle_inputs [get_ports {tri_valid tri_last tri_tag[*] tri_id[*] tri_data
 set triangle_outputs [get_ports {tri_ready tri_room[*]}]
 set claim_inputs [get_ports claim_busy]
 set armed_inputs [get_ports descriptor_armed]
-set lookup_outputs [get_ports {descriptor_tag[*]}]
-set lookup_inputs [get_ports {descriptor_exponent[*] descriptor_origin[*] descriptor_node_base[*] descriptor_prim_base[*]}]
+set descriptor_inputs [get_ports {descriptor_exponent[*] descriptor_origin[*] descriptor_node_base[*] descriptor_prim_base[*]}]
+set start_outputs [get_ports chunk_started]
 set head_valid_outputs [get_ports head_valid]
 set head_outputs [get_ports {head_address[*] head_data[*] head_build_last head_count[*]}]
 set head_inputs [get_ports head_take]
@@ -79,9 +79,9 @@ set scan_outputs [get_ports {scan_out[*]}]
 if {$mode eq "shift"} {
 
     # Budget every port in shift
-    budget_inputs $core 3000 [concat $triangle_inputs $claim_inputs $armed_inputs $lookup_inputs $head_inputs \
+    budget_inputs $core 3000 [concat $triangle_inputs $claim_inputs $armed_inputs $descriptor_inputs $head_inputs \
         $event_inputs $reset_inputs $scan_inputs]
-    budget_outputs $core 3000 [concat $triangle_outputs $lookup_outputs $head_valid_outputs $head_outputs \
+    budget_outputs $core 3000 [concat $triangle_outputs $start_outputs $head_valid_outputs $head_outputs \
         $event_outputs $scan_outputs]
 
 } else {
@@ -99,12 +99,12 @@ if {$mode eq "shift"} {
     budget_inputs $core 500 $claim_inputs
     budget_inputs $core 300 $armed_inputs
 
-    # Budget the descriptor lookup
-    # descriptor_tag leaves the lane, selects a descriptor in the top, and
-    # the answer comes back in the same cycle. The lane keeps 154 ps out and
-    # 334 ps in, and the top 206 ps between.
-    budget_outputs $core 540 $lookup_outputs
-    budget_inputs $core 360 $lookup_inputs
+    # Budget the descriptors of the chunks that will start
+    # The top keeps the two oldest in registers beside the lane, and drops
+    # the oldest after chunk_started, whose load enable fans out to 156
+    # registers there.
+    budget_inputs $core 300 $descriptor_inputs
+    budget_outputs $core 450 $start_outputs
 
     # Budget the output queue pop
     # head_valid reaches the arbiter's grant, and head_take comes back to the

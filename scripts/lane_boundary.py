@@ -11,10 +11,6 @@ import sys
 
 # Lane inputs that may depend on a lane output in the same cycle
 ROUND_TRIPS = {
-    "descriptor_exponent": "descriptor lookup",
-    "descriptor_origin": "descriptor lookup",
-    "descriptor_node_base": "descriptor lookup",
-    "descriptor_prim_base": "descriptor lookup",
     "head_take": "queue pop",
 }
 

@@ -62,19 +62,19 @@ input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# Descriptor lookup, out
-[[timing.port]]
-name = ["descriptor_tag*"]
-modes = ["func"]
-output_ns = [0.0, 0.540]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-# Descriptor lookup, back in
+# Descriptors of the chunks that will start
 [[timing.port]]
 name = ["descriptor_exponent*", "descriptor_origin*", "descriptor_node_base*", "descriptor_prim_base*"]
 modes = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Start of a chunk, which drops its descriptor in the top
+[[timing.port]]
+name = ["chunk_started"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -12,12 +12,12 @@ source $::env(LAYOUT_DIR)/scan_stitch.tcl
 
 source $::env(LAYOUT_DIR)/clock_gates.tcl
 
-# Size up the registers that launch the round trips
-# descriptor_tag and head_valid leave the lane and come back in the same
-# cycle, so the lane keeps only about 150 ps for clock to output and wire.
-# The repair does not size registers, and the strongest scan flop saves
-# about 5 ps on the lookup and 13 ps on the pop. Their chains are already
-# stitched, so the chain list is unchanged.
+# Size up the registers that launch the round trip
+# head_valid leaves the lane and head_take comes back in the same cycle, so
+# the lane keeps only about 150 ps for clock to output and wire. The repair
+# does not size registers, and the strongest scan flop saves about 13 ps on
+# the pop. Their chains are already stitched, so the chain list is
+# unchanged.
 set strong [[ord::get_db] findMaster $::env(LANE_LAUNCH_FLOP_MASTER)]
 set launchers {}
 foreach start [get_fanin -to [get_ports $::env(LANE_ROUND_TRIP_OUTPUTS)] -startpoints_only -only_cells] {

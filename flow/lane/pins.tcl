@@ -112,13 +112,13 @@ puts [format "Pins: clk on the inner edge at %.2f um" $middle]
 # The armed bit and the claim come with a first triangle from the top's
 # port registers in the north band, so they stand at the north end. The
 # output queue head faces the node arbiter, which stands under the node pins
-# of the top. The lookup and event pins face the register block and the
+# of the top. The descriptor and event pins face the register block and the
 # event collector south of it.
 set inner_groups {
   claim {descriptor_armed claim_busy}
   head {head_valid head_take head_build_last head_count head_address head_data}
   control {reset axi_clear scan_en}
-  lookup {descriptor_tag descriptor_exponent descriptor_origin descriptor_node_base descriptor_prim_base}
+  descriptor {chunk_started descriptor_exponent descriptor_origin descriptor_node_base descriptor_prim_base}
   event {port_done port_done_count done_valid done_tag done_count error_valid error_tag
          error_kind stale_busy}
   scan {scan_in scan_out}

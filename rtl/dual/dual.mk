@@ -51,15 +51,14 @@ dual-packer: $(DUAL_FILES)
 # Synthesizes the lane alone and the top with the lanes as black boxes, then
 # fails on a lane output that the timer finds combinational from a lane
 # input, on a lane input that a lane output reaches in the same cycle other
-# than through the descriptor lookup and the queue pop, and on a lane input
-# that node_ready reaches.
+# than through the queue pop, and on a lane input that node_ready reaches.
 BOUNDARY = python3 scripts/lane_boundary.py --synthesize "$(SYNTHESIZE_BOXED)" --timer "$(OPENROAD_EXE)" \
     --liberty $(LIBERTY)
 
 dual-boundary: $(DUAL_FILES)
 	$(BOUNDARY) --files $(DUAL_FILES) --work $(DUAL_DIR)/boundary
 
-# The released RTL at two lanes must fail on exactly five ports
+# The released RTL at two lanes must fail on exactly nine ports
 dual-boundary-selftest:
 	mkdir -p $(DUAL_DIR)
 	if $(BOUNDARY) --files $(FILES) --lanes 2 --work $(DUAL_DIR)/boundary-released \
@@ -67,5 +66,5 @@ dual-boundary-selftest:
 	    cat $(DUAL_DIR)/boundary-released.log; echo "dual-boundary-selftest: the released RTL passed"; exit 1; \
 	fi
 	cat $(DUAL_DIR)/boundary-released.log
-	grep -q '^lane-boundary: 5 ports off the boundary rule' $(DUAL_DIR)/boundary-released.log
-	@echo "dual-boundary-selftest: the released RTL fails on five ports, as it must"
+	grep -q '^lane-boundary: 9 ports off the boundary rule' $(DUAL_DIR)/boundary-released.log
+	@echo "dual-boundary-selftest: the released RTL fails on nine ports, as it must"

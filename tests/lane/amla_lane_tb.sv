@@ -72,12 +72,12 @@ module amla_lane_tb;
     logic [2:0]   beat_tag;
     logic [31:0]  beat_id;
     logic [287:0] beat_data;
-    logic [2:0]   descriptor_tag;
     logic         descriptor_armed;
-    logic [7:0]   descriptor_exponent;
-    logic [95:0]  descriptor_origin;
-    logic [25:0]  descriptor_node_base;
-    logic [25:0]  descriptor_prim_base;
+    logic [1:0][7:0]  descriptor_exponent;
+    logic [1:0][95:0] descriptor_origin;
+    logic [1:0][25:0] descriptor_node_base;
+    logic [1:0][25:0] descriptor_prim_base;
+    logic         chunk_started;
     logic         claim_busy;
     logic         head_valid;
     logic [31:0]  head_address;
@@ -109,12 +109,12 @@ module amla_lane_tb;
         .tri_tag              (beat_tag),
         .tri_id               (beat_id),
         .tri_data             (beat_data),
-        .descriptor_tag       (descriptor_tag),
         .descriptor_armed     (descriptor_armed),
         .descriptor_exponent  (descriptor_exponent),
         .descriptor_origin    (descriptor_origin),
         .descriptor_node_base (descriptor_node_base),
         .descriptor_prim_base (descriptor_prim_base),
+        .chunk_started        (chunk_started),
         .claim_busy           (claim_busy),
         .head_valid           (head_valid),
         .head_address         (head_address),
@@ -157,12 +157,6 @@ module amla_lane_tb;
     logic [7:0]  tag_armed = '0;
     logic [7:0]  release_toggle = '0;
 
-    assign descriptor_exponent  = slot_exponent[descriptor_tag];
-    assign descriptor_origin    = {slot_origin[descriptor_tag][2], slot_origin[descriptor_tag][1],
-                                   slot_origin[descriptor_tag][0]};
-    assign descriptor_node_base = slot_node_base[descriptor_tag];
-    assign descriptor_prim_base = slot_prim_base[descriptor_tag];
-
     // Triangle pins and the top's port register
     logic         pin_valid = 0;
     logic         pin_last = 0;
@@ -203,18 +197,25 @@ module amla_lane_tb;
     end
 
     // Tag claims of the top, with the other lane idle
-    logic [7:0] armed_seen;
-    logic [7:0] release_seen;
-    logic [7:0] toggle_seen;
-    logic [7:0] claim;
-    logic [7:0] released;
-    logic       claim_start;
-    logic       claim_taken;
+    // The top takes the armed bits, releases and descriptors into clk at every edge, so a chunk gets the
+    // descriptor as it stood before the edge at which the pins take its first triangle.
+    logic [7:0]   armed_seen;
+    logic [7:0]   release_seen;
+    logic [7:0]   toggle_seen;
+    logic [155:0] descriptor_seen [8];
+    logic [7:0]   claim;
+    logic [7:0]   released;
+    logic         claim_start;
+    logic         claim_taken;
 
     always_ff @(posedge clk) begin
         armed_seen   <= tag_armed;
         release_seen <= release_toggle;
         toggle_seen  <= release_seen;
+        for (int tag = 0; tag < 8; tag++) begin
+            descriptor_seen[tag] <= {slot_exponent[tag], slot_origin[tag][2], slot_origin[tag][1],
+                                     slot_origin[tag][0], slot_node_base[tag], slot_prim_base[tag]};
+        end
     end
 
     assign released         = release_seen ^ toggle_seen;
@@ -255,6 +256,39 @@ module amla_lane_tb;
         end else begin
             built_last <= claim_taken;
         end
+    end
+
+    // Descriptor queue of the top
+    // A built first triangle pushes the copy of its tag as it passes into the lane, and the oldest entry is
+    // dropped one edge after the lane raises chunk_started. The lane reads entry chunk_started.
+    logic [155:0] waiting [2];
+    logic [1:0]   waiting_count;
+    logic [1:0]   waiting_slot;
+
+    assign waiting_slot = waiting_count - {1'b0, chunk_started};
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            waiting_count <= 2'd0;
+        end else begin
+            waiting_count <= waiting_slot + {1'b0, claim_taken};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (claim_taken && waiting_slot == 2'd0) begin
+            waiting[0] <= descriptor_seen[beat_tag];
+        end else if (chunk_started) begin
+            waiting[0] <= waiting[1];
+        end
+        if (claim_taken && waiting_slot == 2'd1) begin
+            waiting[1] <= descriptor_seen[beat_tag];
+        end
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_waiting
+        assign {descriptor_exponent[entry], descriptor_origin[entry], descriptor_node_base[entry],
+                descriptor_prim_base[entry]} = waiting[entry];
     end
 
     // Node arbiter of the top, with a stand-in for the other lane's queue head
@@ -377,6 +411,8 @@ module amla_lane_tb;
     int lines_taken = 0;
     int builds_done = 0;
     int drops_sent = 0;
+    int overwrite_tags [$];
+    int overwrites = 0;
     int gaps_left = 0;
     int gap_cycles = 0;
     int refused_cycles = 0;
@@ -539,7 +575,8 @@ module amla_lane_tb;
     // Lane outputs, judged only once the first reset has acted
     always @(posedge clk) begin
         if (checking) begin
-            if ($isunknown({head_valid, done_valid, error_valid, lane_ready, lane_room, stale_busy})) begin
+            if ($isunknown({head_valid, done_valid, error_valid, lane_ready, lane_room, chunk_started,
+                            stale_busy})) begin
                 fail("a control output of the lane is unknown");
             end
             if (stale_busy !== 1'b0) begin
@@ -559,6 +596,12 @@ module amla_lane_tb;
             end
             if (pin_valid && !pin_ready) begin
                 refused_cycles++;
+            end
+            if (claim_taken && waiting_slot == 2'd2) begin
+                fail("a built chunk's descriptor found both queue entries taken");
+            end
+            if (chunk_started === 1'b1 && waiting_count == 2'd0) begin
+                fail("chunk_started with no descriptor in the queue");
             end
         end
         if (core_reset === 1'b1) begin
@@ -640,8 +683,8 @@ module amla_lane_tb;
             note($sformatf("record %0d on tag %0d: %0d of %0d lines", record, rec_tag[record], rec_received[record],
                            rec_line_total[record]));
         end
-        note($sformatf("tri_ready %b (lane %b), tri_room %b, head_valid %b, node_ready %b", pin_ready, lane_ready,
-                       lane_room, head_valid, node_ready));
+        note($sformatf("tri_ready %b (lane %b), tri_room %b, head_valid %b, node_ready %b, %0d descriptors queued",
+                       pin_ready, lane_ready, lane_room, head_valid, node_ready, waiting_count));
     endfunction
 
     // Software: write a descriptor and arm its tag
@@ -667,14 +710,40 @@ module amla_lane_tb;
         register_lines(record);
     endtask
 
+    // Software: overwrite the descriptor of each chunk that has started
+    // The chunk must be built from the copy taken before the edge at which the pins took its first triangle, so
+    // the slot is inverted at the first s_axi_aclk edge after that edge. A lane or top that reads the descriptor
+    // any later builds from the inverted slot and fails the line checks.
+    initial begin
+        forever begin
+            @(posedge clk);
+            #(control_delay);
+            if (cycle % 2 == 1) begin
+                while (overwrite_tags.size() != 0) begin
+                    int tag;
+                    tag = overwrite_tags.pop_front();
+                    for (int axis = 0; axis < 3; axis++) begin
+                        slot_origin[tag][axis] = ~slot_origin[tag][axis];
+                    end
+                    slot_exponent[tag] = ~slot_exponent[tag];
+                    slot_node_base[tag] = ~slot_node_base[tag];
+                    slot_prim_base[tag] = ~slot_prim_base[tag];
+                    overwrites++;
+                end
+            end
+        end
+    end
+
     // Arm each build's tag ahead of its chunk, once the build before on that tag is done
+    // Arming one chunk ahead lets two built first triangles wait in the top's descriptor queue at once. Arming
+    // further ahead could arm a tag that a dropped chunk expects to find claimed.
     initial begin
         wait (traffic_go);
         for (int index = 0; index < plan.size(); index++) begin
             int tag;
             tag = index % BUILD_TAGS;
-            if (index > 0) begin
-                wait (rec_started[plan[index - 1]]);
+            if (index > 1) begin
+                wait (rec_started[plan[index - 2]]);
             end
             while (tag_busy[tag]) begin
                 @(posedge clk);
@@ -704,6 +773,7 @@ module amla_lane_tb;
                     if (built) begin
                         rec_started[record] = 1;
                         done_expected.push_back(record);
+                        overwrite_tags.push_back(tag);
                         note($sformatf("starts record %0d on tag %0d, %0d triangles, %0d lines", record, tag, count,
                                        rec_line_total[record]));
                     end else begin
@@ -770,6 +840,7 @@ module amla_lane_tb;
         end
         note($sformatf("%0d beats, %0d lines, %0d builds, %0d dropped chunks, %0d gap cycles, %0d cycles not ready",
                        beats_taken, lines_taken, builds_done, drops_sent, gap_cycles, refused_cycles));
+        note($sformatf("%0d descriptors overwritten after their chunk started", overwrites));
 
         // Print nothing after the verdict but the closing error, which fails the run's exit status
         finished = 1;
