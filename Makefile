@@ -124,18 +124,22 @@ ci:
 ci-function: model function smoke two-lane
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
-    layout-checks equivalence-final b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
+    layout-checks equivalence-final b0 layout-checks-b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
     pin-order-selftest manifest-selftest handoff-sdc-ci
 
-ci-dual: dual-rtl dual-bench lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
+# The routed checks of both levels go side by side once the top is routed.
+ci-dual: dual-rtl dual-bench dual-own-bench-ci lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
     lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
-    top-place top-early-placed top-route top-equivalence-final top-equivalence-selftest pin-order-dual top-check-floorplan
+    top-place top-early-placed top-route dual-layout-checks top-equivalence-final top-equivalence-selftest pin-order-dual \
+    top-check-floorplan
 
 # 1g6-proofs-selftest holds a proof of 13 to 23 minutes, so it runs in
-# make signoff and stays out of the group.
+# make signoff and stays out of the group. The proofs run beside the early
+# run and the routed layout check.
 ci-1g6: 1g6-rtl 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-synth 1g6-report-synth 1g6-equivalence \
     1g6-eco 1g6-equivalence-final 1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest \
-    1g6-lef-compare 1g6-lef-compare-selftest 1g6-register-equivalence 1g6-register-equivalence-selftest 1g6-proofs
+    1g6-lef-compare 1g6-lef-compare-selftest 1g6-register-equivalence 1g6-register-equivalence-selftest \
+    1g6-proofs-beside-checks
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

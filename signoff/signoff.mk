@@ -1,10 +1,14 @@
 # Sign-off and CI rules
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_B0_CONFIG := signoff/$(TOP)_b0.toml
+SIGNOFF_1G6_CONFIG := signoff/amla_bvh_1g6.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: signoff-1g6-run signoff-1g6-own signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0
+.PHONY: signoff-1g6-run signoff-1g6-own signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0 \
+        1g6-early-placed layout-checks-b0 lane-layout-checks top-layout-checks 1g6-layout-checks dual-layout-checks \
+        1g6-proofs-beside-checks
 
 # Check the reference model against its hand-worked cases
 model:
@@ -37,6 +41,24 @@ lane-early-placed: lane-place
 top-early-placed: top-place top-lane-views
 	signoff run signoff/amla_bvh_dual.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/top-early
 
+# Judge a run by the verdict line that its log ends with
+# A row of signoff/pending shows as OPEN and leaves an --only or --early run
+# PARTIAL with exit 0, so it passes. A run that stops before its verdict
+# fails here, whatever its exit code. The log stays beside the run's folder,
+# because a run empties its folder first.
+signoff_verdict = tail -n 1 $(1) | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL) ' > /dev/null \
+    || { echo "$@: $(1) ends without a passing verdict"; exit 1; }
+
+# Cores of each run that CI adds beside the flows of the other groups
+CHECK_CORES := 4
+
+# Hold the speed grade's placed design to its limits
+1g6-early-placed: 1g6-place
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_1G6_CONFIG) -j $(CHECK_CORES) --early $(G6_RESULTS)/3_place.def \
+	    --out $(SIGNOFF_OUT)/1g6-early 2>&1 | tee $(SIGNOFF_OUT)/1g6-early.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/1g6-early.log)
+
 # Judge the routed layout's structure and timing
 # These cover illegal macros, unconnected supplies, unrouted nets, router
 # violations and negative slack. The early run on the placed DEF covers
@@ -45,6 +67,46 @@ top-early-placed: top-place top-lane-views
 # the run.
 layout-checks: route
 	signoff run $(SIGNOFF_CONFIG) --only lock,macros,grid,placement,routing,slack --out $(SIGNOFF_OUT)/layout
+
+# Judge router violations and slack on the other routed layouts
+# routing runs the router's checker afresh and traces opens and shorts, and
+# slack times every mode at every corner on a fresh extraction. lock ties
+# the run to the locked limits.
+LAYOUT_CHECKS := lock,routing,slack
+
+layout-checks-b0: b0
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_B0_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_OUT)/layout-b0 2>&1 | tee $(SIGNOFF_OUT)/layout-b0.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/layout-b0.log)
+
+lane-layout-checks: lane-route
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/amla_lane.toml -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_OUT)/lane-layout 2>&1 | tee $(SIGNOFF_OUT)/lane-layout.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/lane-layout.log)
+
+top-layout-checks: top-route top-lane-views
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/amla_bvh_dual.toml -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_OUT)/top-layout 2>&1 | tee $(SIGNOFF_OUT)/top-layout.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/top-layout.log)
+
+1g6-layout-checks: 1g6-eco
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_1G6_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_OUT)/1g6-layout 2>&1 | tee $(SIGNOFF_OUT)/1g6-layout.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/1g6-layout.log)
+
+# Run the checks of both derivative levels side by side
+dual-layout-checks: lane-route top-route top-lane-views
+	$(MAKE) --no-print-directory -j2 --output-sync=target lane-layout-checks top-layout-checks
+
+# Run the speed grade's proofs beside its sign-off runs
+# The proofs hold one or two cores for about ten minutes, so the early run
+# and the routed layout check go beside them to keep ci-1g6 short.
+1g6-proofs-beside-checks: 1g6-place 1g6-eco
+	$(MAKE) --no-print-directory -j3 --output-sync=target 1g6-proofs 1g6-early-placed 1g6-layout-checks
 
 # Prove the routed netlist equal to the RTL
 # The proof pairs every flip-flop with its RTL register, with scan_en held at
@@ -85,7 +147,6 @@ scan-sim-b0: b0
 # whole sign-off of each revision against its own limits, and then the
 # project's own checks. SIGNOFF_ARGS passes options such as --release or
 # --record to both runs, which go one at a time to bound the memory.
-SIGNOFF_B0_CONFIG := signoff/$(TOP)_b0.toml
 SIGNOFF_ARGS ?=
 
 signoff-run: a0 b0 handoff
@@ -107,8 +168,6 @@ signoff-dual-own: dual-bench lane-bench lane-own lane-own-selftest top-equivalen
     top-check-floorplan top-check-floorplan-selftest levels levels-selftest
 
 # Sign-off of the 1.60 GHz speed grade
-SIGNOFF_1G6_CONFIG := signoff/amla_bvh_1g6.toml
-
 signoff-1g6-run: 1g6-eco 1g6-handoff
 	signoff run $(SIGNOFF_1G6_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/1g6
 
