@@ -195,4 +195,5 @@ plusargs = [
     "+case=keys +gap=20 +hold=30 +share=40 +drop=20 +seed=2",
     "+case=swapped +gap=50 +hold=10 +share=20 +drop=30 +seed=3",
     "+case=tags +gap=60 +hold=50 +drop=60 +seed=4",
+    "+case=tails +gap=30 +hold=90 +seed=5",
 ]

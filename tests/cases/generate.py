@@ -486,10 +486,25 @@ def swapped_case():
     return case
 
 
+def tails_case():
+    # Chunks of one to four full primitive lines and three, five or seven IDs more, each followed by a shorter
+    # chunk. While the node port is held, the shorter chunk's first ID then waits in the primitive packer behind
+    # an odd number of IDs of the chunk before.
+    case = CaseFile("tails")
+    workloads = ["tilted plane", "sphere", "heightfield", "random points"]
+    followers = [2, 16, 1, 8, 4, 17, 20, 1, 15, 2, 24, 32]
+    for lines in range(1, 5):
+        for tail in (3, 5, 7):
+            for length in (16 * lines + tail, followers[len(case.records) // 2]):
+                turn = len(case.records)
+                add_patch(case, 0, lane_tag(0, turn), workloads[turn % len(workloads)], turn, length)
+    return case
+
+
 def main():
     cases = [workload_case(), mixed_case("mixed", 1), reset_core_case(), reset_axi_case(),
              mixed_case("backpressure", 4), keys_case(), tags_case(), special_case(), nolast_case(), strand_case(),
-             swapped_case()]
+             swapped_case(), tails_case()]
     for case in cases:
         case.write()
 
