@@ -44,6 +44,8 @@ TOP_UNIT_RULES = [
     ("lane 1", "", "g_lane[1].u_lane", r"g_lane\[1\]\.u_lane$"),
 ] + [rule for rule in UNIT_RULES if not rule[3].startswith(LANE)] + [
     ("other", "claim inputs", "armed_seen, release_seen", r"(armed_seen|release_seen)\["),
+    ("other", "descriptor copy", "descriptor_seen", r"descriptor_seen\["),
+    ("other", "descriptor queues", "g_descriptor[N].waiting, count", r"g_descriptor\[[0-9]\]\.(waiting|count)\["),
     ("port registers", "triangle port registers", "beat_*, pin_index",
      r"(beat_(valid|last|tag|id|data|first)|pin_index)\["),
     ("port registers", "ready registers", "tri_ready, built_last", r"(tri_ready|built_last)\["),
