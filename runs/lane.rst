@@ -369,3 +369,47 @@ The lane's whole sign-off on ``lane-4`` ended in SIGNOFF OPEN twice, with
 once with the lane's own testbench (``signoff-lane-3.rst``). Its GDS is now
 streamed without dates (``0fa0422c``), and its DEF and parasitics rebuild
 byte for byte.
+
+``lane-5``: the descriptor with its first triangle
+--------------------------------------------------
+
+``lane-5`` takes the derivative's RTL of commit ``d56e3be``: the lane
+starts each chunk with a descriptor that the top keeps for it and reports
+the start on ``chunk_started``, ``descriptor_tag`` is gone, the primitive
+packer keeps seven waiting entries and the builder releases a record
+buffer two cycles earlier. The four descriptor inputs carry two entries
+each (312 pins), budgeted at 300 ps outside, and ``chunk_started`` at
+450 ps. Only ``head_valid`` launches a round trip now, so only its
+registers are sized up after placement. The flow and outline are those of
+``lane-4``, with 8 threads a stage.
+
+The lane synthesized to 14,438 flip-flops, 12 fewer than ``lane-4``: the
+copy of the descriptor at the decision (156) went, and the packer's four
+entries and the start register came. At the outline the scan netlist
+fills 62.19% of the core, inside the plan's 62% by the floorplan check's
+half a point, so the outline stays. The inner edge holds 920 pins.
+
+At placement, with ideal clocks, the worst ends are the scan outputs
+(-63.5 ps at ``scan_out[0]``), which the repair after the tree met.
+
+=========  ===========================  ===========================
+Figure     ``lane-4``                   ``lane-5``
+=========  ===========================  ===========================
+Tree       +5.2 ps, hold +9.9 ps        +10.6 ps, hold +9.9 ps
+Global     +12.3 ps, hold +10.0 ps,     +11.7 ps, hold +10.0 ps,
+route      1 track over                 4 edges 1 track over
+Routed     +10.2 ps (``head_valid``),   +16.0 ps (quantizer),
+           hold +5.3 ps, 0 violations   hold +8.2 ps, 0 violations
+Area       12,521.5 um2, 69.5%          12,614.8 um2, 69.9%
+SLVT       10.4% of cells               9.2% of cells
+Hold bufs  3.04% (5,611 cells)          3.00% (5,459 cells)
+Skew       13.2 ps slow, 13.9 fast      13.9 ps slow, 16.3 fast
+Clock      64.4 ps worst transition     58.6 ps worst transition
+=========  ===========================  ===========================
+
+The figures are the router's timer after the flow and ``make lane-own``,
+which passed: floorplan (14 of 14), shares, tree, the flush of the seven
+chains and the proof of the routed netlist. The routed cells fill 69.9% of
+the core against the check's 70%, so the lane has no room left for more
+logic at this outline. ``make lane-views`` wrote new views, and the
+abstract changed with the pins.

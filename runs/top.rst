@@ -611,3 +611,43 @@ passed 27 checks, with setup +24.8 ps and hold +7.9 ps by the lanes'
 views, and stayed open on the same two items as on ``top-11``: the levels
 check on the lane's open run, and the deck's tool item, now 486 markers of
 M4.W.3, all on the lanes' memories (``make levels-drc-memories``).
+
+``top-13``: the descriptor copy and queues
+------------------------------------------
+
+``top-13`` is ``top-12``'s flow on the derivative's RTL of commit
+``d56e3be`` with the lane of ``lane-5`` by its views. The top now takes all
+eight descriptors into ``clk`` at every edge (``descriptor_seen``, 1,248
+flip-flops) and keeps two descriptors for each lane (``g_descriptor``, 624),
+which it drops on the lane's ``chunk_started``; the lane's ``descriptor_tag``
+and the lookup round trip are gone. The top synthesized to 19,702 cells
+with 5,392 registers, 1,876 more than ``top-12``, and its ``clk`` chain
+holds 3,919 of them.
+
+The placed picture (``doc/amla_bvh_dual_placed.png``) shows the new
+registers in the middle region between the lanes, whose congestion map
+stands at 40 to 60% with one hot column along lane 1's inner edge, where
+the descriptor and queue head pins are. At the tree:
+
+.. code-block:: text
+
+   Clock balance: clk mean 317.9 ps over both levels (14438 registers a lane), 309.2 ps at the top's registers
+   Clock balance: 4 buffers on s_axi_aclk, mean 320.1 ps against 317.9 ps of clk over both levels at the slow corner
+   Clock balance: at the fast corner s_axi_aclk mean 206.3 ps against 200.8 ps of clk over both levels
+
+=============  ===========================  ===========================
+Figure         ``top-12``                   ``top-13``
+=============  ===========================  ===========================
+Tree           --                           -10.4 ps, hold +9.9 ps
+Global route   3 edges, 3 tracks over       +30.2 ps, hold +10.0 ps,
+                                            2 edges, 2 tracks over
+Routed         +8.5 ps, hold +8.0 ps,       +12.6 ps, hold +8.1 ps,
+               0 violations                 0 violations
+=============  ===========================  ===========================
+
+The figures are the router's timer after the flow. The repair after the
+tree met the one setup miss at the tree. ``make top-check-floorplan``
+passed 23 of 23, the routed netlist is proved equal to its synthesis record
+(``make top-equivalence-final``), and the pin order is unchanged (``make
+pin-order-dual``). The whole sign-off on ``top-13`` is ``signoff-top-4``
+(``runs/signoff-top-4.rst``).
