@@ -31,6 +31,11 @@ module amla_dual_tb;
     // rate goal of both lanes
     localparam real RATE_GOAL = 1900.0;
 
+    // one-triangle chunks that wait for an idle lane, and how long the
+    // lane stays idle before them
+    localparam int QUEUE_LEAD = 1;
+    localparam int DRAIN_CYCLES = 8;
+
     // Clocks, resets and ports
     logic clk = 0;
     logic s_axi_aclk = 0;
@@ -235,6 +240,8 @@ module amla_dual_tb;
     bit line_seen [int];
     int lines_total = 0;
     longint last_progress_edge = 0;
+    int lane_completed [2] = '{0, 0};
+    longint lane_line_edge [2] = '{0, 0};
 
     function automatic int new_build(int chunk, int lane, int tag, string label);
         int build;
@@ -369,7 +376,9 @@ module amla_dual_tb;
         end
         line_seen[key] = 1;
         build_received[build]++;
+        lane_line_edge[build_lane[build]] = cycle;
         if (build_complete(build)) begin
+            lane_completed[build_lane[build]]++;
             note($sformatf("all %0d lines of build %0d arrived", build_lines(build), build));
         end
     endfunction
@@ -587,6 +596,15 @@ module amla_dual_tb;
     longint lane_first_edge [2] = '{-10, -10};
     int held_firsts = 0;
 
+    // Count first triangles taken on the edge after the one before.
+    // A descriptor enters the lane's queue one edge after the pins take its
+    // first triangle and leaves three edges after at the earliest, so with
+    // both chunks built the lane then holds two descriptors at once.
+    int queued_pairs [2] = '{0, 0};
+    int lead_pairs [2] = '{0, 0};
+    int lead_count [2] = '{0, 0};
+    int lane_previous [2] = '{-1, -1};
+
     function automatic void report_bubble(int lane);
         int group;
         group = chunk_group[build_chunk[lane_build[lane] >= 0 ? lane_build[lane] : 0]];
@@ -603,6 +621,16 @@ module amla_dual_tb;
     endfunction
 
     function automatic void start_build(int build, int lane);
+        if (cycle - lane_first_edge[lane] == 1) begin
+            queued_pairs[lane]++;
+            if (chunk_group[build_chunk[lane_previous[lane]]] == QUEUE_LEAD) begin
+                lead_pairs[lane]++;
+            end
+        end
+        if (chunk_group[build_chunk[build]] == QUEUE_LEAD) begin
+            lead_count[lane]++;
+        end
+        lane_previous[lane] = build;
         build_started[build] = 1;
         build_start_edge[build] = cycle;
         lane_first_edge[lane] = cycle;
@@ -671,6 +699,14 @@ module amla_dual_tb;
             build = lane_order[lane][lane_position[lane]];
             if (!build_armed[build]) begin
                 build_waited[build] = 1;
+                continue;
+            end
+
+            // Keep a lead chunk back until its lane is idle and the chunk behind it is armed
+            if (chunk_group[build_chunk[build]] == QUEUE_LEAD && (lane_completed[lane] < build_place[build]
+                || cycle - lane_line_edge[lane] < DRAIN_CYCLES
+                || (build_place[build] + 1 < lane_order[lane].size()
+                    && !build_armed[lane_order[lane][build_place[build] + 1]]))) begin
                 continue;
             end
             lane_position[lane]++;
@@ -808,6 +844,12 @@ module amla_dual_tb;
                 for (int lane = 0; lane < 2; lane++) begin
                     note($sformatf("lane %0d: build %0d triangle %0d, tri%0d_ready %b", lane, lane_build[lane],
                                    lane_beat[lane], lane, tri_ready[lane]));
+                end
+                for (int build = 0; build < build_count; build++) begin
+                    if (build_open(build)) begin
+                        note($sformatf("%0d of %0d lines of %s arrived", build_received[build], build_lines(build),
+                                       build_name(build)));
+                    end
                 end
                 finish_run();
             end
@@ -1033,6 +1075,18 @@ module amla_dual_tb;
         check_no_errors();
     endtask
 
+    // descriptor_queue: chunks that follow a short one at once, two descriptors waiting for one lane
+    task automatic run_descriptor_queue();
+        stream_chunks();
+        for (int lane = 0; lane < 2; lane++) begin
+            $display("QUEUE lane %0d: %0d first triangles taken on the edge after the one before, %0d of them behind the %0d one-triangle chunks that waited for an idle lane",
+                     lane, queued_pairs[lane], lead_pairs[lane], lead_count[lane]);
+            if (lead_pairs[lane] == 0) begin
+                fail($sformatf("no chunk on lane %0d followed a one-triangle chunk at once", lane));
+            end
+        end
+    endtask
+
     // Average gap between chunk starts on each lane over a set of chunks
     function automatic real cycles_per_chunk(int lane, int group);
         longint first;
@@ -1167,7 +1221,7 @@ module amla_dual_tb;
         case (test_name)
             "descriptor_edge": begin
             end
-            "descriptor_held": begin
+            "descriptor_held", "descriptor_queue": begin
                 node_mode = NODE_TURNS;
                 count_bubbles = 1;
                 split_origin = 0;
@@ -1189,6 +1243,7 @@ module amla_dual_tb;
         case (test_name)
             "descriptor_edge": run_descriptor_edge();
             "descriptor_held": stream_chunks();
+            "descriptor_queue": run_descriptor_queue();
             "bubbles": run_bubbles();
             "rate": run_rate();
             default: begin

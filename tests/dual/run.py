@@ -19,18 +19,19 @@ import geometry  # noqa: E402
 from amla_model import Build, Descriptor, float_bits, line_words, MAGIC, CHUNK_LIMIT  # noqa: E402
 from generate import point_at_key  # noqa: E402
 
-RUNS = ["descriptor_edge", "descriptor_held", "bubbles", "rate"]
-SEEDS = {"descriptor_held": list(range(1, 9))}
+RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "rate"]
+SEEDS = {"descriptor_held": list(range(1, 9)), "descriptor_queue": list(range(1, 5))}
 DEFAULT_FILES = "build/dual/rtl/files.f"
 PERIOD = "+period_ns=0.714"
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
-SUMMARY = re.compile(r"^(FIGURE|GAPS|BUBBLES|EDGE|CHUNKS) ")
+SUMMARY = re.compile(r"^(FIGURE|GAPS|BUBBLES|EDGE|CHUNKS|QUEUE) ")
 TOP = "amla_dual_tb"
 
 # Chunk sets
 DENSE_LINES = (110, 134)
 SURFACES = ["tilted plane", "sphere", "heightfield", "axis-aligned plane"]
 FIXED_BOX = Descriptor([float_bits(0.0)] * 3, 10, 0, 0)
+QUEUE_LEAD = 1
 
 
 class Chunk:
@@ -84,11 +85,12 @@ def edge_chunk(number):
     return Chunk(0, 0, identified([point_at_key(key) for key in keys], 0, number), FIXED_BOX)
 
 
-def small_chunk(lane, number, rng):
-    """Chunk of 2 to 40 triangles in the fixed scene box, many of them in pairs of equal keys.
+def small_chunk(lane, number, rng, count=None):
+    """Chunk of 2 to 40 triangles, or of count, in the fixed scene box, many of them in pairs of equal keys.
 
     Pairs become leaf records, so the chunks send many lines for their length and fill the node port."""
-    count = rng.randrange(2, 5) if rng.random() < 0.4 else rng.randrange(5, 41)
+    if count is None:
+        count = rng.randrange(2, 5) if rng.random() < 0.4 else rng.randrange(5, 41)
     corner = [rng.randrange(0, 960) for _ in range(3)]
     triangles = []
     while len(triangles) < count:
@@ -106,6 +108,19 @@ def chunks_of(name):
     elif name == "descriptor_held":
         rng = random.Random("dual descriptor_held")
         chunks = [small_chunk(lane, number, rng) for number in range(800) for lane in range(2)]
+    elif name == "descriptor_queue":
+        rng = random.Random("dual descriptor_queue")
+        for lane in range(2):
+            number = 0
+            while number < 200:
+                # A one-triangle chunk in set 1 waits for an idle lane, and the next chunk follows it at once
+                if rng.random() < 0.3:
+                    chunks.append(small_chunk(lane, number, rng, 1))
+                    chunks[-1].group = QUEUE_LEAD
+                    number += 1
+                count = rng.choice((1, 2, 3)) if rng.random() < 0.5 else rng.randrange(4, 41)
+                chunks.append(small_chunk(lane, number, rng, count))
+                number += 1
     elif name == "bubbles":
         chunks = [dense_chunk(lane, 0, number) for number in range(24) for lane in range(2)]
         chunks += [surface_chunk(lane, 1, 100 + number) for number in range(24) for lane in range(2)]
