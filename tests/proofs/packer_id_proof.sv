@@ -2,9 +2,10 @@
 //
 // Two copies of the packer take the same inputs, except that the second
 // copy's ID is any value while id_valid is low. Both start from the same
-// state and are reset over the first two clock edges. Asserted: after reset
-// their outputs are the same, so an ID that arrives with id_valid low
-// reaches no output.
+// state and are reset over the first two clock edges. IDs stop two cycles
+// after the hold rises, as the builder's hold_request and the lane's run
+// stop them. Asserted: after reset their outputs are the same, so an ID
+// that arrives with id_valid low reaches no output.
 module packer_id_proof (
     input  logic         clk,
     input  logic         reset,
@@ -37,6 +38,17 @@ module packer_id_proof (
             .hold         (hold[copy])
         );
     end
+
+    // Stop the IDs two cycles after the hold rises
+    logic hold_request = 1'b0;
+    logic run = 1'b1;
+
+    always_ff @(posedge clk) begin
+        hold_request <= reset ? 1'b0 : hold[0];
+        run          <= reset ? 1'b1 : !hold_request;
+    end
+
+    always_comb if (!run) assume (!id_valid);
 
     // Reset over the first two clock edges
     logic [1:0] steps = 2'd0;

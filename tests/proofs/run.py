@@ -52,8 +52,8 @@ PLANT_READ = ("amla_builder.sv",
               "assign rs_read        = f1_valid & advance;",
               "assign rs_read        = f1_valid & advance & ~f1_last;")
 PLANT_PACKER = ("amla_primitive_packer.sv",
-                "assign stream_count = {1'b0, waiting_count} + {2'd0, id_valid};",
-                "assign stream_count = {1'b0, waiting_count} + {2'd0, id_valid | ~id_last};")
+                "assign stream_count = waiting_count + COUNT'(id_valid);",
+                "assign stream_count = waiting_count + COUNT'(id_valid | ~id_last);")
 
 
 def proofs():
