@@ -152,6 +152,12 @@ if {$mode eq "layout"} {
     set_multicycle_path -setup -end 7 -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
     # Hold into register-block registers stays at the launch edge.
     set_multicycle_path -hold -end 6 -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
+
+    # Keep 12 ps more hold on the core inputs
+    # Flat over both levels the mean clk arrival counts the lanes' registers,
+    # which come out up to 12 ps before the top's own at FF, so the inputs'
+    # hold there is up to 12 ps less than the views give.
+    set_input_delay {*}$core -min -12 [concat $triangle_inputs $node_inputs $core_inputs]
 }
 
 # Limit transitions

@@ -13,11 +13,14 @@ export PRE_CTS_TCL          = $(LAYOUT_DIR)/clock_tree_start.tcl
 export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L
 
 # Top register delay
-# A buffer in front of the top's own registers, since the lanes come out
-# later than their views give (flow/top/clock_tree_done.tcl). BUFx2 left
-# 19.4 ps (SS) and 29.0 ps (FF) over every sink of both levels, and BUFx4
-# 23.0 and 24.1 ps, which keeps 6 ps to the 30 ps at both corners.
-export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Buffers in series in front of the top's own registers, since the lanes
+# come out later than their views give (flow/top/clock_tree_done.tcl).
+# With the descriptor copy and queues the top holds 3,919 registers, and
+# one BUFx4 left them 12 ps early at SS, 36.2 ps over every sink of both
+# levels. Flat on that routed top, a BUFx2 behind the BUFx4 gave 20.3 ps
+# (SS) and 26.2 ps (FF), a second BUFx4 23.6 and 29.7 ps, and any single
+# buffer 38 ps or more at SS.
+export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
 # Register clock delay
 # The register block's tree is delayed at its root until its mean insertion

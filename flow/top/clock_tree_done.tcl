@@ -4,10 +4,11 @@
 # The tree balances each lane by its view's insertion delay on estimated
 # wires. Flat, on the routed wires of top-9, the lanes' registers came out
 # 17.0 ps (SS) and 25.5 ps (FF) after the top's own, mean against mean, so
-# the spread over both levels was 32.0 and 38.6 ps. One buffer in front of
-# every branch that leaves the lanes' clock path delays the top's registers
-# by a buffer's delay at both corners (about 27 and 16 ps), which leaves the
-# lanes' registers inside the top's spread at SS and close to it at FF.
+# the spread over both levels was 32.0 and 38.6 ps. The buffers of
+# TOP_REGISTER_DELAY_BUFFER, in series in front of every branch that leaves
+# the lanes' clock path, delay the top's registers alike at both corners,
+# which leaves the lanes' registers inside the top's spread at SS and close
+# to it at FF.
 set block [ord::get_db_block]
 set lane_pins {}
 set path_nets {}
@@ -50,12 +51,13 @@ foreach name $path_nets {
   if { [llength $loads] == 0 } {
     continue
   }
-  insert_buffer -buffer_cell $::env(TOP_REGISTER_DELAY_BUFFER) -load_pins $loads \
-    -buffer_name clk_top_delay -net_name clk_top_delay
-  set delayed [$first getNet]
-  $delayed setSigType CLOCK
+  foreach cell $::env(TOP_REGISTER_DELAY_BUFFER) {
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clk_top_delay -net_name clk_top_delay
+    set delayed [$first getNet]
+    $delayed setSigType CLOCK
+  }
   incr count
-  puts "Lane clocks: [llength $loads] loads of $name moved to [$delayed getName] behind a $::env(TOP_REGISTER_DELAY_BUFFER)"
+  puts "Lane clocks: [llength $loads] loads of $name moved to [$delayed getName] behind $::env(TOP_REGISTER_DELAY_BUFFER)"
 }
 if { $count == 0 } {
   utl::error FLW 742 "Lane clocks: no branch leaves the lanes' clock path"
