@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual ci-1g6 clean FORCE
+.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual-bench ci-dual ci-1g6 clean FORCE
 
 TOP := amla_bvh
 THREADS ?= 8
@@ -110,10 +110,13 @@ include signoff/signoff.mk
 # Run the released design's checks, the derivative's and the speed grade's side by side
 # Each group is a make of its own, with its own stages in order. The
 # released design's function checks read only its RTL, so they run apart
-# from its layout.
-CI_GROUPS := ci-function ci-released ci-dual ci-1g6
+# from its layout, and so do the derivative's. The derivative's RTL copy is
+# made once before the groups start, because both of its groups read it and
+# its recipe empties its folder.
+CI_GROUPS := ci-function ci-released ci-dual-bench ci-dual ci-1g6
 
 ci:
+	$(MAKE) --no-print-directory dual-rtl
 	status=0; pids=""; \
 	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory -j1 $$group & pids="$$pids $$!:$$group"; done; \
 	for entry in $$pids; do \
@@ -127,9 +130,11 @@ ci-released: synth report-synth equivalence check-floorplan early-placed scan-si
     layout-checks equivalence-final b0 layout-checks-b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
     pin-order-selftest manifest-selftest handoff-sdc-ci
 
+ci-dual-bench: dual-rtl dual-bench dual-own-bench-ci lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer \
+    dual-boundary dual-boundary-selftest unit-line-refusal
+
 # The routed checks of both levels go side by side once the top is routed.
-ci-dual: dual-rtl dual-bench dual-own-bench-ci lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer dual-boundary dual-boundary-selftest unit-line-refusal \
-    lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
+ci-dual: dual-rtl lane-synth lane-equivalence lane-place lane-early-placed lane-route lane-equivalence-final lane-scan-sim-final \
     top-place top-early-placed top-route dual-layout-checks top-equivalence-final top-equivalence-selftest pin-order-dual \
     top-check-floorplan
 
