@@ -47,35 +47,35 @@ amla_bvh_b0,setup_slack_ns,0.024828
 amla_bvh_b0,synth_cells,74463
 amla_bvh_b0,timed_endpoints,68522
 amla_bvh_b0,wire_length_um,508940
-amla_bvh_dual,bench_cycles,3795
-amla_bvh_dual,bench_traffic_end_ns,2208
+amla_bvh_dual,bench_cycles,3787
+amla_bvh_dual,bench_traffic_end_ns,2202
 amla_bvh_dual,bench_traffic_start_ns,301
-amla_bvh_dual,bench_triangles_per_kcycle,1916
-amla_bvh_dual,cell_area_um2,3398.69
+amla_bvh_dual,bench_triangles_per_kcycle,1921
+amla_bvh_dual,cell_area_um2,4945.92
 amla_bvh_dual,core_area_um2,67145.3
 amla_bvh_dual,die_area_um2,69731.8
 amla_bvh_dual,excepted_endpoints,0
 amla_bvh_dual,exceptions,2
-amla_bvh_dual,hold_slack_ns,0.0079
+amla_bvh_dual,hold_slack_ns,0.007703
 amla_bvh_dual,period_ns,0.714
-amla_bvh_dual,power_mw,257.088
-amla_bvh_dual,setup_slack_ns,0.024766
-amla_bvh_dual,synth_cells,14367
-amla_bvh_dual,timed_endpoints,17278
-amla_bvh_dual,wire_length_um,295206
-amla_lane,bench_cycles,3795
-amla_lane,bench_traffic_end_ns,2208
+amla_bvh_dual,power_mw,262.364
+amla_bvh_dual,setup_slack_ns,0.038931
+amla_bvh_dual,synth_cells,19700
+amla_bvh_dual,timed_endpoints,25406
+amla_bvh_dual,wire_length_um,353124
+amla_lane,bench_cycles,3787
+amla_lane,bench_traffic_end_ns,2202
 amla_lane,bench_traffic_start_ns,301
-amla_lane,bench_triangles_per_kcycle,1916
-amla_lane,cell_area_um2,12521.5
+amla_lane,bench_triangles_per_kcycle,1921
+amla_lane,cell_area_um2,12614.8
 amla_lane,core_area_um2,22744.8
 amla_lane,die_area_um2,23422.7
 amla_lane,excepted_endpoints,0
 amla_lane,exceptions,2
-amla_lane,hold_slack_ns,0.007452
+amla_lane,hold_slack_ns,0.007919
 amla_lane,period_ns,0.714
-amla_lane,power_mw,123.316
-amla_lane,setup_slack_ns,0.019208
-amla_lane,synth_cells,68320
-amla_lane,timed_endpoints,60092
-amla_lane,wire_length_um,476818
+amla_lane,power_mw,123.56
+amla_lane,setup_slack_ns,0.019561
+amla_lane,synth_cells,67439
+amla_lane,timed_endpoints,60040
+amla_lane,wire_length_um,486242

@@ -624,30 +624,67 @@ and the lookup round trip are gone. The top synthesized to 19,702 cells
 with 5,392 registers, 1,876 more than ``top-12``, and its ``clk`` chain
 holds 3,919 of them.
 
-The placed picture (``doc/amla_bvh_dual_placed.png``) shows the new
-registers in the middle region between the lanes, whose congestion map
-stands at 40 to 60% with one hot column along lane 1's inner edge, where
-the descriptor and queue head pins are. At the tree:
+The first layout, with ``top-12``'s single ``BUFx4`` in front of the top's
+own registers, routed with no violation at +12.6 ps and hold +8.1 ps, but
+flat (``make levels-timing``) its ``clk`` registers came out 12 ps before
+the lanes' at SS, a spread of 36.2 ps over all 32,813 sinks against the
+plan's 30. Flat timing on that routed top, with the delay buffer's cell
+swapped or a second cell added in a copy of the netlist, gave:
+
+==============================  ==============  ==============
+Cells in front of the top's     ``clk`` spread  ``clk`` spread
+registers                       at SS           at FF
+==============================  ==============  ==============
+``BUFx4`` (``top-12``'s)        36.2 ps         23.0 ps
+one other buffer, best          38.6 ps         24.2 ps
+``BUFx4`` and ``BUFx2``         20.3 ps         26.2 ps
+``BUFx4`` and ``BUFx4``         23.6 ps         29.7 ps
+==============================  ==============  ==============
+
+The second layout, behind a ``BUFx4`` and a ``BUFx2``, met the spread but
+left flat hold at FF at -2.1 ps on ``tri1_last`` into its port register,
+where the views gave +8.6 ps. Flat, the mean ``clk`` arrival that the
+constraints budget the ports from counts the lanes' registers, which come
+out up to 12 ps before the top's own at FF. The layout therefore repairs
+the core inputs' hold with 12 ps more margin (``-min -12`` in the layout
+mode of ``constraints/amla_bvh_dual.sdc``), and that third layout is
+``top-13``. At the tree:
 
 .. code-block:: text
 
-   Clock balance: clk mean 317.9 ps over both levels (14438 registers a lane), 309.2 ps at the top's registers
-   Clock balance: 4 buffers on s_axi_aclk, mean 320.1 ps against 317.9 ps of clk over both levels at the slow corner
-   Clock balance: at the fast corner s_axi_aclk mean 206.3 ps against 200.8 ps of clk over both levels
+   Clock balance: clk mean 320.2 ps over both levels (14438 registers a lane), 327.9 ps at the top's registers
+   Clock balance: 4 buffers on s_axi_aclk, mean 320.1 ps against 320.2 ps of clk over both levels at the slow corner
+   Clock balance: at the fast corner s_axi_aclk mean 206.3 ps against 202.1 ps of clk over both levels
 
 =============  ===========================  ===========================
 Figure         ``top-12``                   ``top-13``
 =============  ===========================  ===========================
-Tree           --                           -10.4 ps, hold +9.9 ps
-Global route   3 edges, 3 tracks over       +30.2 ps, hold +10.0 ps,
-                                            2 edges, 2 tracks over
-Routed         +8.5 ps, hold +8.0 ps,       +12.6 ps, hold +8.1 ps,
+Tree           --                           +7.1 ps, hold +9.9 ps
+Global route   3 edges, 3 tracks over       +16.1 ps, hold +10.0 ps,
+                                            1 edge, 1 track over
+Routed         +8.5 ps, hold +8.0 ps,       +20.9 ps, hold +7.6 ps,
                0 violations                 0 violations
 =============  ===========================  ===========================
 
-The figures are the router's timer after the flow. The repair after the
-tree met the one setup miss at the tree. ``make top-check-floorplan``
-passed 23 of 23, the routed netlist is proved equal to its synthesis record
-(``make top-equivalence-final``), and the pin order is unchanged (``make
-pin-order-dual``). The whole sign-off on ``top-13`` is ``signoff-top-4``
+Flat (``make levels-timing``, both lanes' netlists and parasitics under the
+top's):
+
+.. code-block:: text
+
+   func_SS    whole_max     flat     16.0 ps  by view     23.3 ps  difference    -7.3 ps  PASS
+   func_SS    clk           32813 sinks, insertion 302.5 to 323.8 ps, skew 21.3 ps (bound 30)  PASS
+   func_SS    s_axi_aclk    1473 sinks, insertion 289.1 to 301.6 ps, skew 12.5 ps, mean -11.5 ps from clk's, -13.4 to -22.2 ps at the ends
+   func_FF    whole_min     flat      8.3 ps  by view      8.7 ps  difference    -0.4 ps  PASS
+   func_FF    clk           32813 sinks, insertion 185.0 to 212.9 ps, skew 27.9 ps (bound 30)  PASS
+   func_FF    s_axi_aclk    1473 sinks, insertion 183.8 to 192.8 ps, skew 9.0 ps, mean -5.5 ps from clk's, -1.2 to -20.1 ps at the ends
+
+The figures are the router's timer after the flow. ``make
+top-check-floorplan`` passed 23 of 23, the routed netlist is proved equal
+to its synthesis record (``make top-equivalence-final``), and the pin order
+is unchanged (``make pin-order-dual``). The placed picture
+(``doc/amla_bvh_dual_placed.png``) shows the new registers in the middle
+region between the lanes, whose congestion map stands at 40 to 60% with
+one hot column along lane 1's inner edge, where the descriptor and queue
+head pins are. The top's DEF is ``42626a38`` and its merged GDS
+``5aef7835``. The whole sign-off on ``top-13`` is ``signoff-top-4``
 (``runs/signoff-top-4.rst``).
