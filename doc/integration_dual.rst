@@ -16,9 +16,12 @@ What changes at the ports
 The derivative has the ports of A0, with the same names, widths, budgets and
 order. Both triangle slots are live: ``tri1_ready`` rises after reset like
 ``tri0_ready``, and a source on slot 1 is served by lane 1. The block
-sustains 1,900 triangles per kcycle over both slots, 950 on each, on the
-testbench's workload run (1,916 measured at RTL level). Everything else that
-the interface page gives holds unchanged.
+sustains 1,903 triangles per kcycle over both slots on back-to-back full
+chunks, measured in steady state over whole pairs of chunks at RTL level
+(the derivative's own ``rate`` run), against the goal of 1,900. The
+workload run, which counts its first chunks that find both record buffers
+free, reports 1,921. Everything else that the interface page gives holds
+unchanged.
 
 The rules are B0's from the start: 10 ps of hold uncertainty, 100 ps of
 signal transition and 80 ps of clock transition, with A0's clocks and port

@@ -560,8 +560,8 @@ memories fill 62% of it, with every flip-flop counted as ``SDFHx1``.
 Item                          Value
 ============================  ====================================
 Synthesized cells             68,320 and 9 memories
-Flip-flops                    14,450, each counted as ``SDFHx1``
-Cell area, scan netlist       10,798.9 um2
+Flip-flops                    14,438, each counted as ``SDFHx1``
+Cell area, scan netlist       10,820.9 um2
 Memories                      3,285.6 um2
 Core area at 62%              22,716.9 um2
 ============================  ====================================
@@ -665,9 +665,9 @@ North, outer   ``tri_valid``, ``tri_ready``, ``tri_room``,               328    
 104 um         ``tri_last``, ``tri_tag``, ``tri_id``, ``tri_data``,
                from the outer edge
 Inner (east)   ``clk`` at mid-height                                     1      M4
-Inner (east)   ``descriptor_armed`` and ``claim_busy``, then             765    M4 and M6
+Inner (east)   ``descriptor_armed`` and ``claim_busy``, then             920    M4 and M6
                ``head_*``, then ``reset``, ``axi_clear``, ``scan_en``,
-               then ``descriptor_tag`` and the looked-up
+               then ``chunk_started`` and the two waiting
                ``descriptor_*``, then the events (``port_done*``,
                ``done_*``, ``error_*``, ``stale_busy``), then
                ``scan_in`` and ``scan_out``, from the north down
@@ -729,9 +729,10 @@ Ports                                      Direction  Budget  Top's part
                                                               the armed-bit select (four gates) and
                                                               20 um to the pin (255 ps), and the
                                                               balance
-``descriptor_tag``                         out        540 ps  lookup round trip, below
-``descriptor_exponent``,                   in         360 ps  lookup round trip, below
-``descriptor_origin``,
+``chunk_started``                          out        450 ps  about 40 um to the descriptor queue and
+                                                              the load enables of its 156 registers
+``descriptor_exponent``,                   in         300 ps  the queue register beside the lane and
+``descriptor_origin``,                                        about 40 um to the pin
 ``descriptor_node_base``,
 ``descriptor_prim_base``
 ``head_valid``                             out        544 ps  pop round trip, below
@@ -763,24 +764,17 @@ top then has 500 ps: its claim register (50 ps), up to 190 um from each
 slot's port register to the claims (95 ps), 20 um to the pin and the
 balance (20 ps), and 335 ps for the 13 cells of logic at 25 ps each.
 
-Two paths leave the lane and come back in the same cycle, so their budgets
+One path leaves the lane and comes back in the same cycle, so its budgets
 are split three ways, and each side gets less than a plain port.
 
 =====================  ===========  ==========  ===========  ============================
 Round trip             Lane, out    Top         Lane, in     Budgets
 =====================  ===========  ==========  ===========  ============================
-Descriptor lookup      154 ps       206 ps      334 ps       out 694 - 154 = 540 ps,
-                                                             in 154 + 206 = 360 ps
 Output queue pop       150 ps       150 ps      394 ps       out 694 - 150 = 544 ps,
                                                              in 150 + 150 = 300 ps
 =====================  ===========  ==========  ===========  ============================
 
-The lookup's lane parts are the port register's tag to the inner edge (up
-to about 170 um, 154 ps with clock to output) and, coming back, the
-descriptor into the lane's copy, the quantizer's chunk registers and the
-builder contexts. The top's part is 20 um of wire each way, the tag's
-fanout to 130 mux columns (40 ps) and the 8-to-1 mux of the register block
-(70 ps), with derate. The pop's lane parts are the queue count and its OR
+The pop's lane parts are the queue count and its OR
 gate to the pin (150 ps) and ``head_take`` into the queue pointers (394 ps,
 which leaves room), and the top's part is the arbiter's grant and take
 logic and 40 um of wire.
@@ -788,8 +782,8 @@ logic and 40 um of wire.
 The 5% derates of sign-off make a register's late clock arrival about
 24 ps later than the early arrival at the register that the budgets count
 from, less the common part of the tree, and that comes out of the lane's
-150 and 154 ps. The five registers that launch ``descriptor_tag`` and
-``head_valid`` are therefore the strongest scan flip-flop, ``SDFHx4``,
+150 ps. The registers that launch ``head_valid`` are therefore the
+strongest scan flip-flop, ``SDFHx4``,
 which the layout sets after the chains are stitched, because the repair
 sizes no register.
 
@@ -860,16 +854,17 @@ Lanes                         R0 at (6.480, 8.640), MY at (233.280, 8.640)
 Middle region                 49.032 um, 46.87 um of rows
 South channel                 6.480 um, 5.40 um of rows under the halos
 North band                    24.300 um (90 rows)
-Top's own cells               2,374.3 um2, 3,516 flops as ``SDFHx1``
+Top's own cells               3,317.0 um2, 5,392 flops as ``SDFHx1``
 Top's own area                18,100.0 um2 (core less the lanes, their
                               halos and the strips beside them)
-Utilization, top's own        13.1%
-Utilization, flat             45.5%, with each lane's 14,084.5 um2 of cells
-                              and memories at its outline
+Utilization, top's own        18.3%
+Utilization, flat             46.9%, with each lane's 14,084.5 um2 of cells
+                              and memories at its outline (``lane-4``'s;
+                              ``lane-5`` has 14,106.5)
 ============================  ============================================
 
 The lanes fix the outline, and the top's own cells start far below their
-62%. The flat figure is the cost of the hierarchy: at 45.5% over the whole
+62%. The flat figure is the cost of the hierarchy: at 46.9% over the whole
 core it stays under the 50% that the architecture estimated, while each
 level starts at its own 62% or less.
 
@@ -955,7 +950,7 @@ of the mean insertion of ``clk``. In A0 that mean is over every register of
 the block; at the top the registers that exchange data with the register
 block are mostly the lanes' (the descriptor copies and the event counts),
 so the mean is taken over every register of both levels: the top's own
-2,043 at their arrivals, and each lane's 14,450 flops at its pin's arrival
+at their arrivals, and each lane's flops at its pin's arrival
 plus the middle of its view's clock tree path. Balanced against the top's
 registers alone, the register block's tree took four buffers and came out
 27.4 ps (SS) after the mean of every ``clk`` sink, flat on the routed wires
