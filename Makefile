@@ -127,7 +127,7 @@ ci:
 ci-function: model function smoke two-lane
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
-    layout-checks equivalence-final b0 layout-checks-b0 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest pin-order \
+    layout-checks equivalence-final b0 b0-checks-beside pin-order \
     pin-order-selftest manifest-selftest handoff-sdc-ci
 
 ci-dual-bench: dual-rtl dual-bench dual-own-bench-ci lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer \

@@ -8,7 +8,7 @@ PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: signoff-1g6-run signoff-1g6-own signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0 \
         1g6-early-placed layout-checks-b0 lane-layout-checks top-layout-checks 1g6-layout-checks dual-layout-checks \
-        1g6-proofs-beside-checks
+        1g6-proofs-beside-checks b0-checks-beside b0-checks-rest
 
 # Check the reference model against its hand-worked cases
 model:
@@ -97,6 +97,15 @@ top-layout-checks: top-route top-lane-views
 	signoff run $(SIGNOFF_1G6_CONFIG) -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
 	    --out $(SIGNOFF_OUT)/1g6-layout 2>&1 | tee $(SIGNOFF_OUT)/1g6-layout.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/1g6-layout.log)
+
+# Run B0's routed layout check beside its other checks
+# The other checks run one after another in a make of their own, since
+# some share folders, and hold about a core each.
+b0-checks-beside: b0
+	$(MAKE) --no-print-directory -j2 --output-sync=target layout-checks-b0 b0-checks-rest
+
+b0-checks-rest: b0
+	$(MAKE) --no-print-directory -j1 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest
 
 # Run the checks of both derivative levels side by side
 dual-layout-checks: lane-route top-route top-lane-views
