@@ -127,8 +127,8 @@ ci:
 ci-function: model function smoke two-lane
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
-    layout-checks equivalence-final b0 b0-checks-beside pin-order \
-    pin-order-selftest manifest-selftest handoff-sdc-ci
+    layout-checks equivalence-final b0 released-checks-beside pin-order \
+    pin-order-selftest manifest-selftest
 
 ci-dual-bench: dual-rtl dual-bench dual-own-bench-ci lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer \
     dual-boundary dual-boundary-selftest unit-line-refusal

@@ -8,7 +8,7 @@ PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: signoff-1g6-run signoff-1g6-own signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0 \
         1g6-early-placed layout-checks-b0 lane-layout-checks top-layout-checks 1g6-layout-checks dual-layout-checks \
-        1g6-proofs-beside-checks b0-checks-beside b0-checks-rest
+        1g6-proofs-beside-checks b0-checks-beside b0-checks-rest released-checks-beside
 
 # Check the reference model against its hand-worked cases
 model:
@@ -106,6 +106,12 @@ b0-checks-beside: b0
 
 b0-checks-rest: b0
 	$(MAKE) --no-print-directory -j1 equivalence-b0 scan-sim-b0 eco-report eco-report-selftest
+
+# Run A0's hand-off constraints check beside B0's checks
+# It reads A0's routed layout and takes about 14 minutes, the longest check
+# of the released design, so it starts as soon as B0's does.
+released-checks-beside: b0
+	$(MAKE) --no-print-directory -j3 --output-sync=target layout-checks-b0 b0-checks-rest handoff-sdc-ci
 
 # Run the checks of both derivative levels side by side
 dual-layout-checks: lane-route top-route top-lane-views
