@@ -56,26 +56,33 @@ PLANT_PACKER = ("amla_primitive_packer.sv",
                 "assign stream_count = waiting_count + COUNT'(id_valid | ~id_last);")
 
 
+# The register stages of the sorter (1 to 4) carry invariants that make their
+# property inductive in one step, so they run k-induction. Their self-test
+# needs a base case deep enough for the planted change to show.
+PDR = {"engine": "abc pdr"}
+INDUCTION = {"engine": "smtbmc yices", "depth": 1, "selftest_depth": 24}
+
+
 def proofs():
     table = []
     for level in range(8):
         table.append({"name": f"sorter_stage_{level}", "top": "sorter_stage_proof",
                       "top_file": ["sorter_stage_proof.sv"], "params": {"LEVEL": level},
                       "rtl": SORTER_FILES, "models": SORTER_MODELS, "script": SORTER_SCRIPT,
-                      "multiclock": False, "plant": PLANT_SORTER})
+                      "multiclock": False, "plant": PLANT_SORTER, **(INDUCTION if 0 < level < 5 else PDR)})
     table.append({"name": "builder_hold_arm", "top": "builder_proof",
                   "top_file": ["builder_proof.sv", "builder_hold_arm_check.sv"], "params": {}, "rtl": BUILDER_FILES,
                   "models": BUILDER_MODELS, "script": BUILDER_SCRIPT, "multiclock": True,
-                  "plant": PLANT_ADVANCE})
+                  "plant": PLANT_ADVANCE, **PDR})
     table.append({"name": "builder_id_word", "top": "builder_proof",
                   "top_file": ["builder_proof.sv", "builder_id_word_check.sv"], "params": {}, "rtl": BUILDER_FILES,
                   "models": BUILDER_MODELS, "script": BUILDER_SCRIPT, "multiclock": True,
-                  "plant": PLANT_READ})
+                  "plant": PLANT_READ, **PDR})
     script = list(BUILDER_SCRIPT)
     script.insert(script.index("techmap"), SAME_START)
     table.append({"name": "packer_id", "top": "packer_id_proof", "top_file": ["packer_id_proof.sv"], "params": {},
                   "rtl": ["amla_primitive_packer.sv"], "models": [], "script": script, "multiclock": False,
-                  "plant": PLANT_PACKER})
+                  "plant": PLANT_PACKER, **PDR})
     return table
 
 
@@ -99,7 +106,7 @@ def rtl_copy(work, plant):
     return folder
 
 
-def write_sby(proof, work, rtl):
+def write_sby(proof, work, rtl, selftest):
     files = [os.path.join(rtl, name) for name in proof["rtl"]]
     files += [os.path.join(ROOT, name) for name in proof["models"]]
     files += [os.path.join(ROOT, HERE, name) for name in proof["top_file"]]
@@ -107,7 +114,9 @@ def write_sby(proof, work, rtl):
     lines = ["[options]", "mode prove"]
     if proof["multiclock"]:
         lines.append("multiclock on")
-    lines += ["", "[engines]", "abc pdr", "", "[script]",
+    if "depth" in proof:
+        lines.append(f"depth {proof['selftest_depth'] if selftest else proof['depth']}")
+    lines += ["", "[engines]", proof["engine"], "", "[script]",
               f"read_slang --top {proof['top']} {params} -D SYNTHESIS {' '.join(files)}".replace("  ", " "),
               f"prep -top {proof['top']}"]
     lines += proof["script"]
@@ -125,7 +134,7 @@ def run(proof, build, selftest, limit):
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     rtl = rtl_copy(work, proof["plant"] if selftest else None)
-    sby = write_sby(proof, work, rtl)
+    sby = write_sby(proof, work, rtl, selftest)
     log = os.path.join(work, "sby.log")
     started = time.monotonic()
     with open(log, "w") as stream:
