@@ -96,6 +96,7 @@ include tests/checks.mk
 include tests/tests.mk
 include rtl/dual/dual.mk
 include rtl/1g6/1g6.mk
+include eco/b1/b1.mk
 include flow/1g6/handoff.mk
 include tests/1g6/1g6.mk
 include tests/proofs/1g6/proofs.mk

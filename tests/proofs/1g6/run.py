@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Sequential proofs of the speed grade's units against the released units
 
-Each proof is a miter of two copies of a unit: the released unit, with its
-modules renamed, and the speed grade's unit. The survivor proof compares the
+Each proof is a miter of two copies of a unit: the one-lane block's unit
+(the released RTL with the B1 ECO's patches), with its modules renamed, and
+the speed grade's unit. The survivor proof compares the
 speed grade's unit with a renamed copy of itself that carries one mutant of
 the sign-off run's draw instead.
 """
@@ -363,6 +364,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "build", "1g6", "rtl"),
                         help="the speed grade's patched RTL (make 1g6-rtl)")
+    parser.add_argument("--released", default=os.path.join(ROOT, "build", "b1", "rtl"),
+                        help="the one-lane block's RTL that the units are compared with (make b1-rtl)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "1g6", "proofs"))
     parser.add_argument("--selftest", action="store_true", help="run each proof on its planted changes")
     parser.add_argument("--jobs", type=int, default=2, help="proofs side by side, one thread each")
@@ -373,6 +376,10 @@ def main():
     rtl = os.path.abspath(options.rtl)
     if not os.path.isfile(os.path.join(rtl, "files.f")):
         sys.exit(f"proofs: {rtl} holds no patched RTL; run make 1g6-rtl")
+    global RELEASED
+    RELEASED = os.path.abspath(options.released)
+    if not os.path.isfile(os.path.join(RELEASED, "files.f")):
+        sys.exit(f"proofs: {RELEASED} holds no patched RTL; run make b1-rtl")
     for tool in ("sby", "yosys", "yosys-abc", "yices-smt2"):
         if shutil.which(tool) is None:
             sys.exit(f"proofs: {tool} is not on PATH")
