@@ -125,7 +125,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-function: model function smoke two-lane
+ci-function: model function smoke two-lane b1-rtl b1-bench b1-own-capture capture-selftest
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
     layout-checks equivalence-final b0 released-checks-beside pin-order \
@@ -142,7 +142,7 @@ ci-dual: dual-rtl lane-synth lane-equivalence lane-place lane-early-placed lane-
 # 1g6-proofs-selftest holds a proof of 13 to 23 minutes, so it runs in
 # make signoff and stays out of the group. The proofs run beside the early
 # run and the routed layout check.
-ci-1g6: 1g6-rtl 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-synth 1g6-report-synth 1g6-equivalence \
+ci-1g6: 1g6-rtl 1g6-bench 1g6-own-capture 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-synth 1g6-report-synth 1g6-equivalence \
     1g6-eco 1g6-equivalence-final 1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest \
     1g6-lef-compare 1g6-lef-compare-selftest 1g6-register-equivalence 1g6-register-equivalence-selftest \
     1g6-proofs-beside-checks

@@ -24,3 +24,9 @@ $(B1_FILES): rtl/files.f $(wildcard rtl/*.sv) $(B1_PATCHES) eco/b1/b1.mk
 	sed -e 's|^rtl/|$(B1_RTL)/|' rtl/files.f > $@.new
 	mv $@.new $@
 	@echo "b1-rtl: $(words $(B1_PATCHES)) patches applied, file list in $@"
+
+# Every top-level run of the locked testbench on the B1 RTL
+.PHONY: b1-bench
+
+b1-bench: $(B1_FILES)
+	$(TEST_ENV) python3 tests/run_bench.py --simulator --files $(B1_FILES) --build $(TESTS_DIR)/b1-bench

@@ -133,6 +133,7 @@ module amla_dual_tb;
     int node_mode = NODE_ALWAYS;
     bit split_origin = 1;
     bit shuffle_bases = 0;
+    bit queue_leads = 0;
 
     // Core edge count; s_axi_aclk rises on odd edges
     longint cycle = 0;
@@ -586,6 +587,8 @@ module amla_dual_tb;
     int bubble_length [2] = '{0, 0};
     longint bubble_start [2] = '{0, 0};
     int bubble_beat [2] = '{0, 0};
+    int bubble_build [2] = '{0, 0};
+    string first_bubble = "";
     int bubble_count = 0;
     int bubble_cycles = 0;
     int group_bubbles [4] = '{0, 0, 0, 0};
@@ -606,15 +609,22 @@ module amla_dual_tb;
     int lane_previous [2] = '{-1, -1};
 
     function automatic void report_bubble(int lane);
+        int build;
         int group;
-        group = chunk_group[build_chunk[lane_build[lane] >= 0 ? lane_build[lane] : 0]];
+        string text;
+        build = bubble_build[lane];
+        group = chunk_group[build_chunk[build]];
         bubble_count++;
         bubble_cycles += bubble_length[lane];
         group_bubbles[group]++;
         group_bubble_cycles[group] += bubble_length[lane];
+        text = $sformatf("lane %0d place %0d (%s) after triangle %0d: tri%0d_ready low for %0d cycles", lane,
+                         build_place[build], set_name(group), bubble_beat[lane], lane, bubble_length[lane]);
+        if (first_bubble == "") begin
+            first_bubble = $sformatf("edge %0d, %s", bubble_start[lane], text);
+        end
         if (bubble_count <= 100) begin
-            $display("[%0d] BUBBLE lane %0d after triangle %0d: tri%0d_ready low for %0d cycles with node_ready %s",
-                     bubble_start[lane], lane, bubble_beat[lane], lane, bubble_length[lane],
+            $display("[%0d] BUBBLE %s with node_ready %s", bubble_start[lane], text,
                      node_mode == NODE_ALWAYS ? "high" : "toggling");
         end
         bubble_length[lane] = 0;
@@ -623,11 +633,11 @@ module amla_dual_tb;
     function automatic void start_build(int build, int lane);
         if (cycle - lane_first_edge[lane] == 1) begin
             queued_pairs[lane]++;
-            if (chunk_group[build_chunk[lane_previous[lane]]] == QUEUE_LEAD) begin
+            if (queue_leads && chunk_group[build_chunk[lane_previous[lane]]] == QUEUE_LEAD) begin
                 lead_pairs[lane]++;
             end
         end
-        if (chunk_group[build_chunk[build]] == QUEUE_LEAD) begin
+        if (queue_leads && chunk_group[build_chunk[build]] == QUEUE_LEAD) begin
             lead_count[lane]++;
         end
         lane_previous[lane] = build;
@@ -674,6 +684,7 @@ module amla_dual_tb;
             if (bubble_length[lane] == 0) begin
                 bubble_start[lane] = cycle;
                 bubble_beat[lane] = lane_beat[lane];
+                bubble_build[lane] = build;
                 if (cycle - lane_first_edge[lane] <= 2) begin
                     held_firsts++;
                 end
@@ -703,7 +714,8 @@ module amla_dual_tb;
             end
 
             // Keep a lead chunk back until its lane is idle and the chunk behind it is armed
-            if (chunk_group[build_chunk[build]] == QUEUE_LEAD && (lane_completed[lane] < build_place[build]
+            if (queue_leads && chunk_group[build_chunk[build]] == QUEUE_LEAD
+                && (lane_completed[lane] < build_place[build]
                 || cycle - lane_line_edge[lane] < DRAIN_CYCLES
                 || (build_place[build] + 1 < lane_order[lane].size()
                     && !build_armed[lane_order[lane][build_place[build] + 1]]))) begin
@@ -1024,7 +1036,14 @@ module amla_dual_tb;
     // Streams of chunks on both lanes, each tag re-armed as its chunk starts
     task automatic stream_chunks();
         longint performed;
-        if (lanes_present != 2) begin
+        int lanes_needed;
+        lanes_needed = 1;
+        for (int chunk = 0; chunk < chunk_count; chunk++) begin
+            if (chunk_lane[chunk] == 1) begin
+                lanes_needed = 2;
+            end
+        end
+        if (lanes_present < lanes_needed) begin
             fail("the run needs two lanes and tri1_ready stayed low");
             finish_run();
         end
@@ -1109,9 +1128,27 @@ module amla_dual_tb;
         return count > 1 ? real'(last - first) / (count - 1) : 0.0;
     endfunction
 
+    // Chunk sets of the bubble runs
+    function automatic string set_name(int group);
+        case (test_name)
+            "bubbles", "bubbles_records": begin
+                case (group)
+                    0: return "equal keys and clusters";
+                    1: return "deep trees";
+                    2: return "surface patches with pairs";
+                    3: return "surface patches";
+                    default: return $sformatf("set %0d", group);
+                endcase
+            end
+            "capture": return group == 1 ? "keys for one capture port" : "surface patches";
+            "capture_mix": return group == 1 ? "points with a dense corner" : "surface patches, points and strands";
+            default: return $sformatf("set %0d", group);
+        endcase
+    endfunction
+
+    // bubbles, bubbles_records, capture, capture_mix: every stop inside a chunk with node_ready high fails
     task automatic run_bubbles();
-        string names [2];
-        names = '{"equal keys and clusters", "surface patches"};
+        int sets;
         count_bubbles = 1;
         stream_chunks();
         for (int lane = 0; lane < 2; lane++) begin
@@ -1119,12 +1156,24 @@ module amla_dual_tb;
                 report_bubble(lane);
             end
         end
-        for (int group = 0; group < 2; group++) begin
-            $display("BUBBLES %s: %0d bubbles, %0d cycles, %0.1f and %0.1f cycles per chunk on lanes 0 and 1",
-                     names[group], group_bubbles[group], group_bubble_cycles[group], cycles_per_chunk(0, group),
-                     cycles_per_chunk(1, group));
+        sets = 0;
+        for (int chunk = 0; chunk < chunk_count; chunk++) begin
+            if (chunk_group[chunk] >= sets) begin
+                sets = chunk_group[chunk] + 1;
+            end
+        end
+        for (int group = 0; group < sets; group++) begin
+            if (lanes_present == 2) begin
+                $display("BUBBLES %s: %0d bubbles, %0d cycles, %0.1f and %0.1f cycles per chunk on lanes 0 and 1",
+                         set_name(group), group_bubbles[group], group_bubble_cycles[group], cycles_per_chunk(0, group),
+                         cycles_per_chunk(1, group));
+            end else begin
+                $display("BUBBLES %s: %0d bubbles, %0d cycles, %0.1f cycles per chunk on lane 0", set_name(group),
+                         group_bubbles[group], group_bubble_cycles[group], cycles_per_chunk(0, group));
+            end
         end
         if (bubble_count > 0) begin
+            $display("BUBBLES first at %s", first_bubble);
             fail($sformatf("%0d bubbles (%0d cycles) inside chunks with node_ready high", bubble_count,
                            bubble_cycles));
         end
@@ -1226,8 +1275,9 @@ module amla_dual_tb;
                 count_bubbles = 1;
                 split_origin = 0;
                 shuffle_bases = 1;
+                queue_leads = test_name == "descriptor_queue";
             end
-            "bubbles", "rate": begin
+            "bubbles", "bubbles_records", "capture", "capture_mix", "rate": begin
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
@@ -1244,7 +1294,7 @@ module amla_dual_tb;
             "descriptor_edge": run_descriptor_edge();
             "descriptor_held": stream_chunks();
             "descriptor_queue": run_descriptor_queue();
-            "bubbles": run_bubbles();
+            "bubbles", "bubbles_records", "capture", "capture_mix": run_bubbles();
             "rate": run_rate();
             default: begin
             end

@@ -19,7 +19,8 @@ import geometry  # noqa: E402
 from amla_model import Build, Descriptor, float_bits, line_words, MAGIC, CHUNK_LIMIT  # noqa: E402
 from generate import point_at_key  # noqa: E402
 
-RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "rate"]
+RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "bubbles_records", "capture",
+        "capture_mix", "rate"]
 SEEDS = {"descriptor_held": list(range(1, 9)), "descriptor_queue": list(range(1, 5))}
 DEFAULT_FILES = "build/dual/rtl/files.f"
 PERIOD = "+period_ns=0.714"
@@ -28,7 +29,11 @@ SUMMARY = re.compile(r"^(FIGURE|GAPS|BUBBLES|EDGE|CHUNKS|QUEUE) ")
 TOP = "amla_dual_tb"
 
 # Chunk sets
-DENSE_LINES = (110, 134)
+BUDGET_LINES = (127, 134)
+RECORD_LINES = (110, 126)
+MIX_LINES = (60, 90)
+MIX_CHUNKS = 384
+CORNER_EVERY = 96
 SURFACES = ["tilted plane", "sphere", "heightfield", "axis-aligned plane"]
 FIXED_BOX = Descriptor([float_bits(0.0)] * 3, 10, 0, 0)
 QUEUE_LEAD = 1
@@ -54,10 +59,19 @@ def surface_chunk(lane, group, number):
     return Chunk(lane, group, identified(triangles, lane, number), geometry.scene_descriptor(triangles))
 
 
-def dense_chunk(lane, group, number):
-    """Full chunk of equal-key pairs or of clusters of such pairs, whose tree has 110 to 134 lines."""
+def lines_of(chunk):
+    return chunk.build.node_count + len(chunk.build.prim_lines)
+
+
+def keyed_chunk(lane, group, number, keys):
+    return Chunk(lane, group, identified([point_at_key(key) for key in keys], lane, number), FIXED_BOX)
+
+
+def dense_chunk(lane, group, number, lines):
+    """Full chunk of equal-key pairs or of clusters of such pairs, whose tree has the given range of lines."""
     rng = random.Random(f"dual dense {lane} {number}")
     clusters = number % 2 == 1
+    runs = (1, 2, 2, 3) if lines[1] > RECORD_LINES[1] else (1, 1, 2, 3)
     while True:
         keys = []
         while len(keys) < CHUNK_LIMIT:
@@ -67,13 +81,87 @@ def dense_chunk(lane, group, number):
                 for _ in range(rng.randrange(4, 9)):
                     keys += [key ^ rng.getrandbits(3)] * 2
             else:
-                keys += [key] * rng.choice((1, 2, 2, 3))
+                keys += [key] * rng.choice(runs)
         keys = keys[:CHUNK_LIMIT]
         rng.shuffle(keys)
-        chunk = Chunk(lane, group, identified([point_at_key(key) for key in keys], lane, number), FIXED_BOX)
-        lines = chunk.build.node_count + len(chunk.build.prim_lines)
-        if DENSE_LINES[0] <= lines <= DENSE_LINES[1]:
+        chunk = keyed_chunk(lane, group, number, keys)
+        if lines[0] <= lines_of(chunk) <= lines[1]:
             return chunk
+
+
+def deep_chunk(lane, group, number, lines):
+    """Deep tree of 60 to 200 triangles, filled up to a full chunk with uniform keys.
+
+    The deep part branches two or three ways at each of the ten levels, and most of its leaves hold a pair of
+    equal keys."""
+    rng = random.Random(f"dual deep {lane} {number}")
+    while True:
+        size = rng.randrange(60, 201)
+        fanout = [rng.choice((2, 3)) for _ in range(10)]
+        keys = []
+
+        def branch(level, prefix):
+            if len(keys) >= size:
+                return
+            if level < 0:
+                keys.extend([prefix] * rng.choice((1, 2, 2, 2)))
+                return
+            for digit in rng.sample(range(8), fanout[level]):
+                branch(level - 1, prefix | digit << 3 * level)
+
+        branch(9, 0)
+        keys = keys[:size]
+        keys += [rng.getrandbits(30) for _ in range(CHUNK_LIMIT - size)]
+        rng.shuffle(keys)
+        chunk = keyed_chunk(lane, group, number, keys)
+        if lines[0] <= lines_of(chunk) <= lines[1]:
+            return chunk
+
+
+def paired_surface_chunk(lane, group, number, lines, workloads=SURFACES):
+    """Surface patch in its own scene box with some triangles sent twice, whose tree has a line count drawn from
+    the given range.
+
+    Each repeated triangle shares its key with the one before it, so it adds a leaf record."""
+    workload = workloads[number % len(workloads)]
+    rng = random.Random(f"dual paired {workload} {lane} {number}")
+    goal = rng.randint(*lines)
+    while True:
+        triangles = geometry.to_bits(geometry.WORKLOADS[workload](rng))
+        repeats = 0
+        for _ in range(12):
+            data = list(triangles)
+            for index in rng.sample(range(1, len(data)), repeats):
+                data[index] = data[index - 1]
+            chunk = Chunk(lane, group, identified(data, lane, number), geometry.scene_descriptor(data))
+            count = lines_of(chunk)
+            if lines[0] <= count <= lines[1] and abs(count - goal) <= 3:
+                return chunk
+            repeats = max(0, min(len(data) - 1, repeats + goal - count))
+
+
+def corner_chunk(lane, group, number):
+    """Spread points whose ten lowest keys are those of the keyed chunk of the capture run, at a random base."""
+    rng = random.Random(f"dual corner {number}")
+    base = rng.randrange(64) * 4096
+    spread = set()
+    while len(spread) < CHUNK_LIMIT - 10:
+        spread.add(rng.randrange(base + 4096, 1 << 30))
+    keys = [base + key for key in list(range(9)) + [16]] + sorted(spread)
+    rng.shuffle(keys)
+    return keyed_chunk(lane, group, number, keys)
+
+
+def capture_chunk(lane, group, number, order):
+    """Keys 0 to 8, 16 and 4096 to 246 x 4096, in ascending, descending or shuffled order.
+
+    Its tree has 53 lines."""
+    keys = list(range(9)) + [16] + [(index + 1) * 4096 for index in range(246)]
+    if order == "descending":
+        keys.reverse()
+    elif order == "shuffled":
+        random.Random(f"dual capture {number}").shuffle(keys)
+    return keyed_chunk(lane, group, number, keys)
 
 
 def edge_chunk(number):
@@ -121,9 +209,29 @@ def chunks_of(name):
                 count = rng.choice((1, 2, 3)) if rng.random() < 0.5 else rng.randrange(4, 41)
                 chunks.append(small_chunk(lane, number, rng, count))
                 number += 1
-    elif name == "bubbles":
-        chunks = [dense_chunk(lane, 0, number) for number in range(24) for lane in range(2)]
-        chunks += [surface_chunk(lane, 1, 100 + number) for number in range(24) for lane in range(2)]
+    elif name in ("bubbles", "bubbles_records"):
+        # Sets 0 to 2 on both lanes at once, near the port's budget
+        lines = BUDGET_LINES if name == "bubbles" else RECORD_LINES
+        first = 0 if name == "bubbles" else 1000
+        chunks = [dense_chunk(lane, 0, first + number, lines) for number in range(24) for lane in range(2)]
+        chunks += [deep_chunk(lane, 1, first + number, lines) for number in range(24) for lane in range(2)]
+        chunks += [paired_surface_chunk(lane, 2, first + number, lines) for number in range(24) for lane in range(2)]
+        if name == "bubbles":
+            chunks += [surface_chunk(lane, 3, 100 + number) for number in range(24) for lane in range(2)]
+    elif name == "capture":
+        # Two nodes for one capture port at the start of each chunk behind the keyed one
+        for number, order in enumerate(("ascending", "descending", "shuffled")):
+            if number == 0:
+                chunks.append(surface_chunk(0, 0, 300))
+            chunks.append(capture_chunk(0, 1, 310 + number, order))
+            chunks.append(surface_chunk(0, 0, 301 + number))
+    elif name == "capture_mix":
+        mix = list(SURFACES) + ["random points", "strand along x", "strand along y", "strand along z"]
+        for number in range(MIX_CHUNKS):
+            if number % CORNER_EVERY == CORNER_EVERY // 2 - 1:
+                chunks.append(corner_chunk(0, 1, 400 + number))
+            else:
+                chunks.append(paired_surface_chunk(0, 0, 400 + number, MIX_LINES, mix))
     elif name == "rate":
         chunks = [surface_chunk(lane, 0, 200 + number) for number in range(14) for lane in range(2)]
     return chunks
