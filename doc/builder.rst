@@ -81,15 +81,25 @@ node counter). Chunk ``k`` uses context ``k mod 4`` and record buffer
 Capture and jobs
 ----------------
 
-Each register set is the source of at most one write per step. The even sets
-and the odd sets each have a capture port into ``amla_job_queue``, so a step
-can hand over two nodes in one edge. The queue holds six jobs
-(``JOB_DEPTH``), because the top nodes of a chunk, with eight children each,
-close in successive steps while the next chunk starts. With four entries the
-model's surface chunks see about one hold cycle in three chunks. Leaf records need no
-box reads: they go to a four-entry queue of their own and straight to the
-line choice. Within a step the jobs may go in any order, because no node
-written in a step is the parent of another node of that step.
+Each register set is the source of at most one write per step, and
+``amla_job_queue`` has two capture ports, so a step can hand over two nodes
+in one edge. Port 0 takes the lowest waiting set of sets 0 to 8 and port 1
+the highest waiting set of sets 1 to 9, so the two nodes of a step may come
+from any two sets. Within one chunk the nodes of a step come from
+neighbouring sets, but where a chunk's steps run right behind the chunk
+before, the older chunk's last nodes meet the new chunk's first ones: its
+root from set 9 and the new chunk's first spill from set 1, for example. The
+one-lane block's A0 and B0 give the even and the odd sets a port each, so
+such a step holds their lane for three cycles. B1, the speed grade and the
+derivative capture as described here.
+
+The queue holds six jobs (``JOB_DEPTH``), because the top nodes of a chunk,
+with eight children each, close in successive steps while the next chunk
+starts. With four entries the model's surface chunks see about one hold
+cycle in three chunks. Leaf records need no box reads: they go to a
+four-entry queue of their own and straight to the line choice. Within a step
+the jobs may go in any order, because no node written in a step is the
+parent of another node of that step.
 
 The encoder takes the queue head and reads one unread child per memory each
 cycle. The box goes straight into a register, the planes are computed in the
@@ -109,14 +119,15 @@ Holds
 -----
 
 ``hold_request`` stops the lane two edges later, so every condition looks two
-steps ahead. The lookahead gives the writes of the next two steps.
+steps ahead. The lookahead gives the writes of the next two steps, as a count
+of node jobs and the leaf record of each step (a count of even and of odd
+sets in A0 and B0).
 
 ==========================  ================================================
 Condition                   Reason
 ==========================  ================================================
-More than one node for a    a port captures one node an edge
-port in this step or the
-next two
+More than two nodes in      the two ports capture two nodes an edge
+this step or the next two
 Nodes of the next three     the job queue must hold them even if the
 steps exceed the queue's    encoder takes none (a job taken now counts as
 free entries                taken)

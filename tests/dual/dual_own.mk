@@ -47,9 +47,10 @@ capture-selftest: rtl/files.f
 	done
 	@echo "capture-selftest: both capture runs fail on the frozen RTL, as they must"
 
-# Trials behind the bubbles miss, outside CI: job queues of 7 to 10 entries
-# and an arbiter that favours a lane near its hold, each on a copy of the
-# derivative's RTL, and the job queue's synthesized area at 6 and 10 entries
+# Trials behind the bubbles miss, outside CI: job queues of 8 to 12 entries,
+# output queues of 8 to 32 lines and an arbiter that favours a lane near its
+# hold, each on a copy of the derivative's RTL, and the job queue's
+# synthesized area at 6 and 10 entries
 dual-bubbles-trials: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/trials.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-trials \
 	    --synthesize "$(SYNTHESIZE)" --liberty "$(LIBERTY)"

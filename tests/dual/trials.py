@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Trials behind the derivative's bubbles miss: deeper job queues, an arbiter that favours a lane near its hold,
-and the synthesized area of the job queue at two depths.
+"""Trials behind the derivative's bubbles miss: deeper job queues, deeper output queues of the lane, an arbiter
+that favours a lane near its hold, and the synthesized area of the job queue at two depths.
 
-Each bubbles trial copies the derivative's RTL into the build folder, makes one change there and runs the own
-bench's bubbles run on the copy. The trials change no committed source; the arbiter trial reads the lanes' job
+Each trial copies the derivative's RTL into the build folder, makes one change there and runs the own bench's
+bubbles and bubbles_records runs on the copy. The trials change no committed source; the arbiter trial reads the lanes' job
 queues through the testbench's hierarchy and runs in the simulator only.
 """
 
@@ -16,13 +16,16 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-BUBBLES = re.compile(r"BUBBLES equal keys and clusters: (\d+) bubbles, (\d+) cycles, ([\d.]+) and ([\d.]+) cycles")
+TOTAL = re.compile(r"BENCH (PASS|FAIL)(?: edge \d+: (\d+) bubbles \((\d+) cycles\))?")
 CELL_AREA = re.compile(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\barea\s*:\s*([\d.]+)", re.S)
 INSTANCE = re.compile(r"^\s+(\w+_ASAP7_75t_[LRS]L?)\s+\S+\s*\(")
-VERDICT = re.compile(r"dual: bubbles: (BENCH (?:PASS|FAIL).*?)(?: \(\d|$)")
+RUNS = ["bubbles", "bubbles_records"]
 
 # Job queue depth of the builder, as written in the derivative's RTL
 JOB_DEPTH = "parameter int JOB_DEPTH = 6"
+
+# Output queue depth of the lane, as written in the derivative's RTL
+QUEUE_DEPTH = "parameter int QUEUE_DEPTH = 2"
 
 # Round robin of the node arbiter, as written in the derivative's RTL
 ROUND_ROBIN = "assign grant = head_valid[LANES-1] && (!head_valid[0] || !previous);"
@@ -77,21 +80,29 @@ def bubbles(files, build, name, change):
     if change:
         change(os.path.join(folder, "rtl"))
     result = subprocess.run([sys.executable, os.path.join(ROOT, "tests", "dual", "run.py"), "--files", copied,
-                             "--build", os.path.join(folder, "bench"), "bubbles"],
+                             "--build", os.path.join(folder, "bench"), *RUNS],
                             cwd=ROOT, capture_output=True, text=True)
     with open(os.path.join(folder, "bench.log"), "w") as stream:
         stream.write(result.stdout + result.stderr)
-    figures = BUBBLES.search(result.stdout)
-    verdict = VERDICT.search(result.stdout)
-    if not figures or not verdict:
-        sys.exit(f"trials: {name}: no bubbles figure or verdict in {folder}/bench.log")
-    count, cycles, lane0, lane1 = figures.groups()
-    return [name, count, cycles, f"{lane0} / {lane1}", verdict.group(1).split(" edge")[0]]
+    row = [name]
+    for run in RUNS:
+        verdicts = [line for line in result.stdout.splitlines() if line.startswith(f"dual: {run}: BENCH")]
+        figures = TOTAL.search(verdicts[-1]) if verdicts else None
+        if not figures or (figures.group(1) == "FAIL" and figures.group(2) is None):
+            sys.exit(f"trials: {name}: no verdict with a bubble count for {run} in {folder}/bench.log")
+        row += ["0", "0"] if figures.group(1) == "PASS" else [figures.group(2), figures.group(3)]
+    print(f"trials: {name}: {' '.join(row[1:])}", flush=True)
+    return row
 
 
 def job_depth(depth):
     return lambda folder: replace_once(os.path.join(folder, "amla_builder.sv"), JOB_DEPTH,
                                        f"parameter int JOB_DEPTH = {depth}")
+
+
+def queue_depth(depth):
+    return lambda folder: replace_once(os.path.join(folder, "amla_lane.sv"), QUEUE_DEPTH,
+                                       f"parameter int QUEUE_DEPTH = {depth}")
 
 
 def urgent(limit):
@@ -192,11 +203,12 @@ def main():
     os.makedirs(build, exist_ok=True)
 
     trials = [("derivative", None)]
-    trials += [(f"job_depth_{depth}", job_depth(depth)) for depth in (7, 8, 9, 10)]
+    trials += [(f"job_depth_{depth}", job_depth(depth)) for depth in (8, 10, 12)]
+    trials += [(f"output_queue_{depth}", queue_depth(depth)) for depth in (8, 16, 32)]
     trials += [(f"urgent_at_{limit}", urgent(limit)) for limit in (1, 2, 3)]
     rows = [bubbles(options.files, build, name, change) for name, change in trials]
-    output = ["Bubbles run of the derivative's own bench, each trial on a copy of the RTL",
-              table(["Trial", "Bubbles", "Cycles", "Cycles a chunk, lane 0 / 1", "Verdict"], rows)]
+    output = ["Bubble runs of the derivative's own bench, each trial on a copy of the RTL",
+              table(["Trial", "bubbles", "Cycles", "bubbles_records", "Cycles"], rows)]
     if options.synthesize:
         if not options.liberty:
             parser.error("--synthesize needs --liberty")
