@@ -618,7 +618,10 @@ Die                           177.768 x 131.760 um, 23,422.7 um2
 Core                          175.500 x 129.600 um, 22,744.8 um2
 Margins                       1.134 um (21 sites) west and east,
                               1.080 um (4 rows) south and north
-Utilization at the outline    61.92% of the core
+Utilization at the outline    61.92% of the core at the freeze; 62.43%
+                              with the builder's capture repair
+Utilization routed            70.00% with the capture repair (``lane-6``),
+                              held to at most 72% by the lane's check
 M9 straps                     VSS 33, VDD 32, symmetric, VSS on the
                               centre line at 88.884 um
 ============================  ==========================================

@@ -100,6 +100,12 @@ lane-3     14,450 flops, lane     routed  +19.6     0     +8.4   --        0    
 lane-4     14,450 flops, lane     placed  -48.4     -1.9  --     --        --   --
 lane-4     14,450 flops, lane     grt     +12.3     0     +10.0  1 track   --   --
 lane-4     14,450 flops, lane     routed  +10.2     0     +5.3   --        0    12,522 um2, 69.5%
+lane-5     14,438 flops, lane     placed  -63.5     --    --     --        --   --
+lane-5     14,438 flops, lane     grt     +11.7     0     +10.0  4 tracks  --   --
+lane-5     14,438 flops, lane     routed  +16.0     0     +8.2   --        0    12,615 um2, 69.9%
+lane-6     14,434 flops, lane     placed  -70.6     -0.5  --     --        --   --
+lane-6     14,434 flops, lane     grt     +16.4     0     +10.0  3 tracks  --   --
+lane-6     14,434 flops, lane     routed  +20.6     0     +7.8   --        0    12,636 um2, 70.0%
 =========  =====================  ======  ========  ====  =====  ========  ===  ======================
 
 TNS is in ns, as above. The record is ``lane.rst``.

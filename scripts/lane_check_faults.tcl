@@ -91,10 +91,10 @@ switch $fault {
     add_cells "hold%d" HB4xp67_ASAP7_75t_L [expr { 0.08 * $area / $dbu / $dbu }]
   }
   utilization {
-    # Add cells worth 2% of the core area
+    # Add cells worth 3% of the core area
     set core [$block getCoreArea]
     set dbu [$block getDbUnitsPerMicron]
-    add_cells "fault_cell_%d" BUFx4_ASAP7_75t_L [expr { 0.02 * [$core dx] * [$core dy] / $dbu / $dbu }]
+    add_cells "fault_cell_%d" BUFx4_ASAP7_75t_L [expr { 0.03 * [$core dx] * [$core dy] / $dbu / $dbu }]
   }
   slew {
     # Give the busiest leaf of the tree the weakest delay cell

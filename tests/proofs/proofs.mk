@@ -1,4 +1,4 @@
-# Proofs that stand in for the lane's survivors 4 and 18
+# Proofs that stand in for the lane's survivors 25 and 18
 
 .PHONY: lane-survivor-proofs lane-survivor-proofs-selftest lane-survivor-bench lane-survivor-bench-selftest
 

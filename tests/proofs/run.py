@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proofs that stand in for the lane's survivors 4 and 18
+"""Proofs that stand in for the lane's survivors 25 and 18
 
 Each proof is a SymbiYosys run of one proof top over the derivative's RTL
 (build/dual/rtl, from make dual-rtl). A proof passes only on a PASS from the
