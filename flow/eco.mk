@@ -49,6 +49,7 @@ B0_NETLIST ?= $(B0_WORK)/amla_bvh_b0.v
 B0_SPEF ?= $(B0_WORK)/amla_bvh_b0.spef
 B0_SLEW_MARGIN ?= 3
 B0_HOLD_MARGIN ?= 2
+B0_LOCK_HELD ?= 0
 
 B0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(B0_WORK)/flow) \
@@ -59,7 +60,7 @@ B0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 b0: $(B0_GDS) $(B0_SPEF)
 
 $(B0_WORK)/inputs.sha256: $(A0_GDS) $(A0_SPEF) FORCE
-	$(call stamp,$(A0_ODB) $(A0_SPEF) $(B0_SDC) $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,eco_b0.tcl eco_measure.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION) $(B0_SLEW_MARGIN) $(B0_HOLD_MARGIN))
+	$(call stamp,$(A0_ODB) $(A0_SPEF) $(B0_SDC) $(SDC) $(LAYOUT_SETTINGS) $(addprefix $(LAYOUT_DIR)/,eco_b0.tcl eco_measure.tcl report_final.tcl report_timing.tcl),$(LAYOUT_VERSION) $(B0_SLEW_MARGIN) $(B0_HOLD_MARGIN) $(B0_LOCK_HELD))
 
 $(B0_ODB): $(B0_WORK)/inputs.sha256
 	rm -rf $(B0_WORK)/flow
@@ -72,7 +73,7 @@ $(B0_ODB): $(B0_WORK)/inputs.sha256
 	$(B0_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/eco_measure.tcl) RUN_LOG_NAME_STEM=6_0_a0_shift \
 	    SIGNOFF_MODE=shift ECO_MEASURE_ODB=$(abspath $(B0_RESULTS)/6_0_a0.odb) ECO_MEASURE_SPEF=$(abspath $(B0_RESULTS)/6_0_a0.spef)
 	$(B0_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/eco_b0.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN)
+	    ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_LOCK_HELD=$(B0_LOCK_HELD)
 	$(B0_FLOW) do-6_report do-gds
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_final.sdc
 	$(B0_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/report_final.tcl) RUN_LOG_NAME_STEM=6_report_timing

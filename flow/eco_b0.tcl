@@ -73,6 +73,21 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $a0_cells] A0 cells without fill"
 
+# Lock the held cells' sites for the repair, where asked
+# The repair shifts the neighbours of the buffers it places. With
+# ECO_LOCK_HELD set, every held register, memory, clock-tree cell and hold
+# buffer keeps its site, and only other logic may shift.
+if { [info exists ::env(ECO_LOCK_HELD)] && $::env(ECO_LOCK_HELD) } {
+  set locked 0
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] && [$inst getPlacementStatus] ne "FIRM" } {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  puts "ECO: $locked held cells locked for the repair"
+}
+
 # Open the routes for change
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M5-M7 0.15

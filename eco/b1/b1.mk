@@ -30,3 +30,82 @@ $(B1_FILES): rtl/files.f $(wildcard rtl/*.sv) $(B1_PATCHES) eco/b1/b1.mk
 
 b1-bench: $(B1_FILES)
 	$(TEST_ENV) python3 tests/run_bench.py --simulator --files $(B1_FILES) --build $(TESTS_DIR)/b1-bench
+
+# One-lane block, B1 capture ECO: layout
+# B1 runs the A0 flow on the B1 RTL and then the B0 repair on its routed
+# database. Each target is the released design's own target, run in a make
+# of its own with the build folder and the file list pointed at B1.
+.PHONY: b1-synth b1-place b1-layout b1-equivalence b1-equivalence-final b1-early b1-eco-report
+
+B1_RUN := $(B1_DIR)/run
+B1_ECO := $(B1_RUN)/eco
+B1_THREADS := 8
+B1_PLACED_DEF := $(B1_RUN)/flow/results/asap7/$(TOP)/base/3_place.def
+
+# Pin the thread counts to those of make a0
+B1_MAKE = $(MAKE) --no-print-directory -j1 BUILD=$(B1_RUN) FILES=$(B1_FILES) \
+    THREADS=$(B1_THREADS) LAYOUT_THREADS=$(B1_THREADS) B0_WORK=$(B1_ECO) \
+    B0_ODB=$(B1_ECO)/$(TOP)_b1.odb B0_DEF=$(B1_ECO)/$(TOP)_b1.def B0_GDS=$(B1_ECO)/$(TOP)_b1.gds \
+    B0_NETLIST=$(B1_ECO)/$(TOP)_b1.v B0_SPEF=$(B1_ECO)/$(TOP)_b1.spef B0_LOCK_HELD=1
+
+# Synthesize and place the B1 RTL
+b1-synth: $(B1_FILES)
+	$(B1_MAKE) synth report-synth
+
+b1-place: $(B1_FILES)
+	$(B1_MAKE) place
+
+# Lay out B1 through the B0 repair
+b1-layout: $(B1_FILES)
+	$(B1_MAKE) report-synth b0
+
+# Prove the synthesized and the repaired netlists equal to the B1 RTL
+b1-equivalence: $(B1_FILES)
+	$(B1_MAKE) equivalence
+
+b1-equivalence-final: $(B1_FILES)
+	$(B1_MAKE) equivalence-b0
+
+# Hold the placed design's constraints and taps to the limits
+b1-early: b1-place
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(TOP)_b1.toml --early $(B1_PLACED_DEF) --out $(SIGNOFF_OUT)/b1-early \
+	    2>&1 | tee $(SIGNOFF_OUT)/b1-early.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/b1-early.log)
+
+# B1's own checks: floorplan, scan flush, reset check, clock and hold
+# buffer reports, the repaired netlist's proof, the ECO report, the pins
+# against A0's and the capture runs
+.PHONY: b1-own
+
+b1-own: b1-layout b1-equivalence-final b1-eco-report b1-own-capture
+	$(B1_MAKE) check-floorplan scan-sim-b0 xcheck clock-report hold-report
+	python3 scripts/pin_order.py --def $(A0_DEF) --same-as $(B1_DEF)
+
+# Count the cells that the repair added and moved
+# The note stays in the build folder, because handoff/b0 keeps B0's own.
+b1-eco-report: b1-layout
+	$(B1_MAKE) eco-report ECO_NOTE=$(B1_ECO)/eco_note.rst
+
+# One-lane block, B1 capture ECO: hand-off views
+# The views, lists and manifest go into handoff/b1. B1's chains are those
+# of its own run of the A0 flow, which the repair keeps.
+.PHONY: handoff-b1-layout
+
+B1_REVISION := B1
+B1_ODB := $(B1_ECO)/$(TOP)_b1.odb
+B1_DEF := $(B1_ECO)/$(TOP)_b1.def
+B1_GDS := $(B1_ECO)/$(TOP)_b1.gds
+B1_NETLIST := $(B1_ECO)/$(TOP)_b1.v
+B1_SPEF := $(B1_ECO)/$(TOP)_b1.spef
+B1_SDC := constraints/amla_bvh_b0.sdc
+B1_SDC_FILES := $(B1_SDC) $(SDC)
+B1_SCAN_CHAINS := $(B1_RUN)/flow/results/asap7/$(TOP)/base/scan_chains.txt
+
+$(B1_ODB) $(B1_DEF) $(B1_GDS) $(B1_NETLIST) $(B1_SPEF) $(B1_SCAN_CHAINS): handoff-b1-layout ;
+
+handoff-b1-layout: b1-layout
+
+$(eval $(call handoff_revision,b1,B1))
+
+handoff: handoff-b1
