@@ -688,3 +688,68 @@ one hot column along lane 1's inner edge, where the descriptor and queue
 head pins are. The top's DEF is ``42626a38`` and its merged GDS
 ``5aef7835``. The whole sign-off on ``top-13`` is ``signoff-top-4``
 (``runs/signoff-top-4.rst``).
+
+``top-14``: the lane with the capture change
+--------------------------------------------
+
+``top-14`` is ``top-13``'s flow on the derivative's RTL of commit
+``55293c8`` with the lane of ``lane-6`` by its views. The top's own RTL is
+unchanged, and it synthesized to 19,392 cells. The lane's views give a clock
+tree about 27 ps shorter than ``lane-5``'s (SS minimum clock tree path
+198.0 against 225.5 ps at the smallest slew), so the delay in front of the
+top's own registers no longer balanced the register clock over both levels.
+
+The first layout, with ``top-13``'s ``BUFx4`` and ``BUFx2``, routed with no
+violation at +28.5 ps and hold +9.1 ps, but flat (``make levels-timing``)
+its ``clk`` registers came out 35 ps after the lanes' at SS, a spread of
+49.3 ps against the plan's 30. Laid out again with each choice:
+
+==============================  ==============  ==============  ====================
+Cells in front of the top's     ``clk`` spread  ``clk`` spread  Top's mean against
+registers                       at SS           at FF           the lanes' at SS
+==============================  ==============  ==============  ====================
+``BUFx4`` and ``BUFx2``         49.3 ps         --              +34.9 ps
+none                            41.3 ps         35.7 ps         -14.0 ps
+``BUFx4``                       28.5 ps         19.7 ps         +13.8 ps
+==============================  ==============  ==============  ====================
+
+``top-14`` keeps one ``BUFx4`` (``flow/top/clock_tree.mk``). At the tree:
+
+.. code-block:: text
+
+   Clock balance: clk mean 291.1 ps over both levels (14434 registers a lane), 303.2 ps at the top's registers
+   Clock balance: 4 buffers on s_axi_aclk, mean 281.5 ps against 291.1 ps of clk over both levels at the slow corner
+   Clock balance: at the fast corner s_axi_aclk mean 184.8 ps against 193.4 ps of clk over both levels
+
+=============  ===========================  ===========================
+Figure         ``top-13``                   ``top-14``
+=============  ===========================  ===========================
+Tree           +7.1 ps, hold +9.9 ps        +7.2 ps, hold +9.6 ps
+Global route   +16.1 ps, hold +10.0 ps,     +19.0 ps, hold +10.0 ps,
+               1 edge, 1 track over         no overflow
+Routed         +20.9 ps, hold +7.6 ps,      +23.3 ps, hold +8.8 ps,
+               0 violations                 0 violations
+=============  ===========================  ===========================
+
+Flat (``make levels-timing``, both lanes' netlists and parasitics under the
+top's):
+
+.. code-block:: text
+
+   func_SS    whole_max     flat     20.6 ps  by view     23.3 ps  difference    -2.8 ps  PASS
+   func_SS    clk           32805 sinks, insertion 270.1 to 298.6 ps, skew 28.5 ps (bound 30)  PASS
+   func_FF    whole_min     flat      8.2 ps  by view      8.8 ps  difference    -0.6 ps  PASS
+   func_FF    clk           32805 sinks, insertion 176.6 to 196.3 ps, skew 19.7 ps (bound 30)  PASS
+
+The SS spread keeps 1.5 ps of its bound. The figures are the router's
+timer after the flow. ``make top-check-floorplan`` passed 23 of 23, the
+routed netlist is proved equal to its synthesis record (``make
+top-equivalence-final``), and the pin order is unchanged (``make
+pin-order-dual``). The top's DEF is ``a51458ca`` and its merged GDS
+``5d0173f4``. The whole sign-off on ``top-14`` is ``signoff-top-5``.
+
+A first whole run on the first layout stopped in lvs, drc and levels on a
+stale lane GDS: ``make top-route`` had been run alone, and the top's copy of
+the lane's GDS and typical view come from ``make top-lane-views``, which
+``make top-signoff`` and CI run and that run did not. The copy was
+``lane-5``'s, which no run of the lane had judged with ``lane-6``'s.

@@ -14,13 +14,14 @@ export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L
 
 # Top register delay
 # Buffers in series in front of the top's own registers, since the lanes
-# come out later than their views give (flow/top/clock_tree_done.tcl).
-# With the descriptor copy and queues the top holds 3,919 registers, and
-# one BUFx4 left them 12 ps early at SS, 36.2 ps over every sink of both
-# levels. Flat on that routed top, a BUFx2 behind the BUFx4 gave 20.3 ps
-# (SS) and 26.2 ps (FF), a second BUFx4 23.6 and 29.7 ps, and any single
-# buffer 38 ps or more at SS.
-export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# come out later than their views give (flow/top/clock_tree_done.tcl). The
+# count follows the lane's tree. With lane-5 one BUFx4 left the top's 3,919
+# registers 12 ps early at SS and a BUFx2 behind it gave 20.3 ps over every
+# sink of both levels. lane-6's tree is about 27 ps shorter by its view,
+# and flat on the routed top the spread at SS was 49.3 ps behind both
+# buffers, 41.3 ps behind none (the top's registers early) and 28.5 ps
+# behind one BUFx4 (19.7 ps at FF).
+export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
 # Register clock delay
 # The register block's tree is delayed at its root until its mean insertion
