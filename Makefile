@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual-bench ci-dual ci-1g6 clean FORCE
+.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual-bench ci-dual ci-1g6 ci-b1 clean FORCE
 
 TOP := amla_bvh
 THREADS ?= 8
@@ -113,11 +113,12 @@ include signoff/signoff.mk
 # released design's function checks read only its RTL, so they run apart
 # from its layout, and so do the derivative's. The derivative's RTL copy is
 # made once before the groups start, because both of its groups read it and
-# its recipe empties its folder.
-CI_GROUPS := ci-function ci-released ci-dual-bench ci-dual ci-1g6
+# its recipe empties its folder. The same holds for B1's RTL copy, which
+# the function checks, B1's group and the speed grade's proofs read.
+CI_GROUPS := ci-function ci-released ci-dual-bench ci-dual ci-1g6 ci-b1
 
 ci:
-	$(MAKE) --no-print-directory dual-rtl
+	$(MAKE) --no-print-directory dual-rtl b1-rtl
 	status=0; pids=""; \
 	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory -j1 $$group & pids="$$pids $$!:$$group"; done; \
 	for entry in $$pids; do \
@@ -125,7 +126,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-function: model function smoke two-lane b1-rtl b1-bench b1-own-capture capture-selftest
+ci-function: model function smoke two-lane b1-bench capture-selftest
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
     layout-checks equivalence-final b0 released-checks-beside pin-order \
@@ -146,6 +147,10 @@ ci-1g6: 1g6-rtl 1g6-bench 1g6-own-capture 1g6-reset-sweep 1g6-reset-sweep-selfte
     1g6-eco 1g6-equivalence-final 1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest \
     1g6-lef-compare 1g6-lef-compare-selftest 1g6-register-equivalence 1g6-register-equivalence-selftest \
     1g6-proofs-beside-checks
+
+# B1 through the B0 repair, with its early and routed layout checks and its
+# own checks
+ci-b1: b1-rtl b1-layout b1-early b1-layout-checks b1-own
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

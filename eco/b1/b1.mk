@@ -109,3 +109,20 @@ handoff-b1-layout: b1-layout
 $(eval $(call handoff_revision,b1,B1))
 
 handoff: handoff-b1
+
+# Judge router violations and slack on B1's repaired layout
+.PHONY: b1-layout-checks
+
+b1-layout-checks: b1-layout
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(TOP)_b1.toml -j $(CHECK_CORES) --only $(LAYOUT_CHECKS) \
+	    --out $(SIGNOFF_OUT)/b1-layout 2>&1 | tee $(SIGNOFF_OUT)/b1-layout.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/b1-layout.log)
+
+# Whole sign-off of B1, after the released revisions' in make signoff
+.PHONY: signoff-b1-run
+
+signoff-b1-run: b1-layout handoff-b1
+	signoff run signoff/$(TOP)_b1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b1
+
+signoff: signoff-b1-run b1-own
