@@ -19,18 +19,18 @@ amla_bvh_1g6,bench_cycles,6527
 amla_bvh_1g6,bench_traffic_end_ns,3646
 amla_bvh_1g6,bench_traffic_start_ns,301
 amla_bvh_1g6,bench_triangles_per_kcycle,956
-amla_bvh_1g6,cell_area_um2,14299.5
+amla_bvh_1g6,cell_area_um2,14545.7
 amla_bvh_1g6,core_area_um2,24705.6
 amla_bvh_1g6,die_area_um2,26236.6
 amla_bvh_1g6,excepted_endpoints,0
 amla_bvh_1g6,exceptions,2
-amla_bvh_1g6,hold_slack_ns,0.007759
+amla_bvh_1g6,hold_slack_ns,0.008746
 amla_bvh_1g6,period_ns,0.625
-amla_bvh_1g6,power_mw,147.993
-amla_bvh_1g6,setup_slack_ns,0.031478
-amla_bvh_1g6,synth_cells,76966
-amla_bvh_1g6,timed_endpoints,69766
-amla_bvh_1g6,wire_length_um,525079
+amla_bvh_1g6,power_mw,149.672
+amla_bvh_1g6,setup_slack_ns,0.017088
+amla_bvh_1g6,synth_cells,79634
+amla_bvh_1g6,timed_endpoints,69750
+amla_bvh_1g6,wire_length_um,544036
 amla_bvh_b0,bench_cycles,6527
 amla_bvh_b0,bench_traffic_end_ns,4165
 amla_bvh_b0,bench_traffic_start_ns,343
@@ -51,18 +51,18 @@ amla_bvh_dual,bench_cycles,3787
 amla_bvh_dual,bench_traffic_end_ns,2202
 amla_bvh_dual,bench_traffic_start_ns,301
 amla_bvh_dual,bench_triangles_per_kcycle,1921
-amla_bvh_dual,cell_area_um2,4945.92
+amla_bvh_dual,cell_area_um2,4925.23
 amla_bvh_dual,core_area_um2,67145.3
 amla_bvh_dual,die_area_um2,69731.8
 amla_bvh_dual,excepted_endpoints,0
 amla_bvh_dual,exceptions,2
-amla_bvh_dual,hold_slack_ns,0.007703
+amla_bvh_dual,hold_slack_ns,0.008642
 amla_bvh_dual,period_ns,0.714
-amla_bvh_dual,power_mw,262.364
-amla_bvh_dual,setup_slack_ns,0.038931
-amla_bvh_dual,synth_cells,19700
+amla_bvh_dual,power_mw,15.1861
+amla_bvh_dual,setup_slack_ns,0.02414
+amla_bvh_dual,synth_cells,19390
 amla_bvh_dual,timed_endpoints,25406
-amla_bvh_dual,wire_length_um,353124
+amla_bvh_dual,wire_length_um,355926
 amla_lane,bench_cycles,3787
 amla_lane,bench_traffic_end_ns,2202
 amla_lane,bench_traffic_start_ns,301
