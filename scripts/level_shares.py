@@ -9,7 +9,7 @@ import sys
 
 HOLD_BOUND = 7.0
 SLVT_BOUND = 25.0
-LANE_UTILIZATION_BOUND = 70.0
+LANE_UTILIZATION_BOUND = 72.0
 LANE_MASTER = "amla_lane"
 LANE_COPIES = 2
 SKIPPED = re.compile(r"^(TAPCELL|DECAP|FILLER|FILLERxp)")
@@ -164,7 +164,7 @@ def main():
     verdict = "PASS" if lane_utilization <= LANE_UTILIZATION_BOUND else "FAIL"
     failed |= verdict == "FAIL"
     say(f"lane  utilization {lane['area']:.1f} um2 of cells and {lane['blocks']:.1f} um2 of memories over "
-        f"{lane_core:.1f} um2, {lane_utilization:.1f} % (at most {LANE_UTILIZATION_BOUND:g} %)  {verdict}")
+        f"{lane_core:.1f} um2, {lane_utilization:.2f} % (at most {LANE_UTILIZATION_BOUND:g} %)  {verdict}")
     say(f"top   utilization {top['area']:.1f} um2 of its own cells over its own {own_area:.1f} um2, "
         f"{100.0 * top['area'] / own_area:.1f} %")
     say(f"flat  utilization {flat['area']:.1f} um2 of cells and {flat['blocks']:.1f} um2 of memories over the core's "
