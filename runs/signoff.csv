@@ -47,6 +47,22 @@ amla_bvh_b0,setup_slack_ns,0.024828
 amla_bvh_b0,synth_cells,74463
 amla_bvh_b0,timed_endpoints,68522
 amla_bvh_b0,wire_length_um,508940
+amla_bvh_b1,bench_cycles,6527
+amla_bvh_b1,bench_traffic_end_ns,4165
+amla_bvh_b1,bench_traffic_start_ns,343
+amla_bvh_b1,bench_triangles_per_kcycle,956
+amla_bvh_b1,cell_area_um2,13474.2
+amla_bvh_b1,core_area_um2,24705.6
+amla_bvh_b1,die_area_um2,26236.6
+amla_bvh_b1,excepted_endpoints,0
+amla_bvh_b1,exceptions,2
+amla_bvh_b1,hold_slack_ns,0.003068
+amla_bvh_b1,period_ns,0.714
+amla_bvh_b1,power_mw,128.677
+amla_bvh_b1,setup_slack_ns,0.029137
+amla_bvh_b1,synth_cells,76113
+amla_bvh_b1,timed_endpoints,68506
+amla_bvh_b1,wire_length_um,522628
 amla_bvh_dual,bench_cycles,3787
 amla_bvh_dual,bench_traffic_end_ns,2202
 amla_bvh_dual,bench_traffic_start_ns,301
