@@ -115,7 +115,7 @@ include signoff/signoff.mk
 # made once before the groups start, because both of its groups read it and
 # its recipe empties its folder. The same holds for B1's RTL copy, which
 # the function checks, B1's group and the speed grade's proofs read.
-CI_GROUPS := ci-function ci-released ci-dual-bench ci-dual ci-1g6 ci-b1
+CI_GROUPS := ci-function ci-released ci-dual-bench ci-dual ci-1g6
 
 ci:
 	$(MAKE) --no-print-directory dual-rtl b1-rtl
@@ -149,7 +149,7 @@ ci-1g6: 1g6-rtl 1g6-bench 1g6-own-capture 1g6-reset-sweep 1g6-reset-sweep-selfte
     1g6-proofs-beside-checks
 
 # B1 through the B0 repair, with its early and routed layout checks and its
-# own checks
+# own checks; in make ci these run in ci-released after B0's layout check
 ci-b1: b1-rtl b1-layout b1-early b1-layout-checks b1-own
 
 clean:
