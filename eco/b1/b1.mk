@@ -126,3 +126,6 @@ signoff-b1-run: b1-layout handoff-b1
 	signoff run signoff/$(TOP)_b1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b1
 
 signoff: signoff-b1-run b1-own
+
+# Time B1's stand-alone constraints with the other revisions'
+handoff-sdc-check: handoff-sdc-check-b1
