@@ -19,7 +19,7 @@ Module                       Function
 ``amla_builder_lookahead``   Counts of the same levels three steps ahead
 ``amla_builder_decision``    Add rule of the specification (shared)
 ``amla_row_allocator``       Free rows of the two memories
-``amla_job_queue``           Node jobs in node order
+``amla_job_queue``           Node jobs in step order
 ``amla_primitive_packer``    Sixteen IDs a line
 ``amla_encoder``             Box reads, planes, line assembly, line choice
 ``amla_child_planes``        Six planes of one child
@@ -97,9 +97,11 @@ The queue holds six jobs (``JOB_DEPTH``), because the top nodes of a chunk,
 with eight children each, close in successive steps while the next chunk
 starts. With four entries the model's surface chunks see about one hold
 cycle in three chunks. Leaf records need no box reads: they go to a
-four-entry queue of their own and straight to the line choice. Within a step
-the jobs may go in any order, because no node written in a step is the
-parent of another node of that step.
+four-entry queue of their own and straight to the line choice. The queue
+holds the jobs in step order, and within a step the lowest set first, so
+jobs of one step need not be in node order. That is safe, because each
+line carries its own address and no node written in a step is the parent of
+another node of that step.
 
 The encoder takes the queue head and reads one unread child per memory each
 cycle. The box goes straight into a register, the planes are computed in the

@@ -11,8 +11,9 @@ before the builder was written, and rows 17 to 27 from a review of the plan
 after the key, leaf-record, stale and register rules had changed. Rows 28 to
 32 come from the review of the dual-lane derivative, which is built in two
 levels, the lane and the top, and rows 33 to 36 from the review of the
-1.60 GHz speed grade. A later change to the architecture is reviewed the same
-way, and its findings are added here.
+1.60 GHz speed grade. Row 37 comes from the review of the builder's capture
+change (B1, the speed grade and the derivative). A later change to the
+architecture is reviewed the same way, and its findings are added here.
 
 High severity means lost or wrong data, or a missed sign-off target. Medium
 means a fault that a corner case, an integration detail or a later step would
@@ -437,3 +438,18 @@ self-test in ``tests/model/``.
        the outline and the router check passes, but global route ends with
        one M6 edge over the sorter's stage 6 memory one track over its
        adjusted capacity, with free tracks left.
+   * - 37
+     - With the capture change, a step whose level L spills and takes an item
+       node writes set L at index r and set L - 1 at index r + 1, and port 0
+       queues set L - 1 first, so the job queue is not in node order, as the
+       builder page said it was. Behind a chunk's end the new chunk's first
+       spill also goes in ahead of the older chunk's root. A0 does the same
+       whenever L - 1 is even.
+     - low
+     - None in the RTL: each line carries its own address, no node written
+       in a step is the parent of another node of that step, and the root
+       stays its chunk's last job. The builder page now says that the queue
+       holds jobs in step order.
+     - ``capture``, ``capture_mix`` and every locked run on B1, the speed
+       grade and the derivative, and the builder's unit bench at six, four
+       and three job entries, in which no step ran with a job left uncaptured.

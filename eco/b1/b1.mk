@@ -127,5 +127,5 @@ signoff-b1-run: b1-layout handoff-b1
 
 signoff: signoff-b1-run b1-own
 
-# Time B1's stand-alone constraints with the other revisions'
+# Time B1's stand-alone constraints with the other revisions
 handoff-sdc-check: handoff-sdc-check-b1
