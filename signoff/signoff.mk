@@ -115,8 +115,10 @@ b0-checks-rest: b0
 released-checks-beside: b0
 	$(MAKE) --no-print-directory -j3 --output-sync=target b0-b1-checks b0-checks-rest handoff-sdc-ci
 
-b0-b1-checks: b0
-	$(MAKE) --no-print-directory -j1 layout-checks-b0 b1-layout b1-early b1-layout-checks b1-own
+# B0's check runs in this make, so that only one make of the slot's two
+# restamps the released build folders
+b0-b1-checks: layout-checks-b0
+	$(MAKE) --no-print-directory -j1 b1-layout b1-early b1-layout-checks b1-own
 
 # Run the checks of both derivative levels side by side
 dual-layout-checks: lane-route top-route top-lane-views
