@@ -111,7 +111,7 @@ b0-checks-rest: b0
 # It reads A0's routed layout and takes about 14 minutes, the longest check
 # of the released design, so it starts as soon as B0's does. B1 follows
 # B0's routed layout check in the same slot: beside the other groups'
-# layout checks, a sixth routed check at once ran the machine out of memory.
+# layout checks, one more routed check at once ran the machine out of memory.
 released-checks-beside: b0
 	$(MAKE) --no-print-directory -j3 --output-sync=target b0-b1-checks b0-checks-rest handoff-sdc-ci
 
