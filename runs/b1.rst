@@ -57,8 +57,10 @@ Whole sign-off
 
 The run ``signoff-b1-1`` read the repaired layout above, its synthesized
 netlist and the views of ``handoff/b1``, with B0's constraints in both modes
-and a ``[frozen]`` table whose start is B1's own routed pre-repair DEF, at
-commit ``cb1d73f``. It took 31 minutes and wrote its figures to
+and a ``[frozen]`` table whose start is B1's own routed pre-repair DEF. It
+started on the files of commit ``473674b``; ``cb1d73f``, committed while it
+ran, changes only the shares check over the derivative's levels, which the
+run does not read. It took 31 minutes and wrote its figures to
 ``runs/signoff.csv``.
 
 .. code-block:: text
