@@ -95,10 +95,8 @@ load_ff = 4.0
 figure = "bench_triangles_per_kcycle"
 min = 1900
 
-# Outline fixed at the derivative's RTL freeze
-# 417.528 x 167.011 um, 2.5:1 with the long edge north: the smallest that
-# holds both lanes, the north band and the channels, each level at 62% of
-# its own area at the outline.
-[[goal]]
-figure = "die_area_um2"
-max = 69732
+# Outline fixed at the derivative's RTL freeze: 2.5:1 with the long edge
+# north, the smallest that holds both lanes, the north band and the
+# channels, each level at 62% of its own area at the outline. The freeze
+# of the change that stops the builder's holds from reaching the triangle
+# ports inside a chunk fixes it anew, and its die area goal is locked then.
