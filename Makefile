@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual-bench ci-dual ci-1g6 ci-b1 clean FORCE
+.PHONY: all synth report-synth equivalence early place route bench model signoff ci ci-function ci-released ci-dual-bench ci-dual ci-1g6 clean FORCE
 
 TOP := amla_bvh
 THREADS ?= 8
@@ -96,7 +96,6 @@ include tests/checks.mk
 include tests/tests.mk
 include rtl/dual/dual.mk
 include rtl/1g6/1g6.mk
-include eco/b1/b1.mk
 include flow/1g6/handoff.mk
 include tests/1g6/1g6.mk
 include tests/proofs/1g6/proofs.mk
@@ -113,12 +112,11 @@ include signoff/signoff.mk
 # released design's function checks read only its RTL, so they run apart
 # from its layout, and so do the derivative's. The derivative's RTL copy is
 # made once before the groups start, because both of its groups read it and
-# its recipe empties its folder. The same holds for B1's RTL copy, which
-# the function checks, B1's group and the speed grade's proofs read.
+# its recipe empties its folder.
 CI_GROUPS := ci-function ci-released ci-dual-bench ci-dual ci-1g6
 
 ci:
-	$(MAKE) --no-print-directory dual-rtl b1-rtl
+	$(MAKE) --no-print-directory dual-rtl
 	status=0; pids=""; \
 	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory -j1 $$group & pids="$$pids $$!:$$group"; done; \
 	for entry in $$pids; do \
@@ -126,7 +124,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-function: model function smoke two-lane b1-bench capture-selftest
+ci-function: model function smoke two-lane own-capture capture-selftest jobs-selftest
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
     layout-checks equivalence-final b0 released-checks-beside pin-order \
@@ -147,10 +145,6 @@ ci-1g6: 1g6-rtl 1g6-bench 1g6-own-capture 1g6-reset-sweep 1g6-reset-sweep-selfte
     1g6-eco 1g6-equivalence-final 1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest \
     1g6-lef-compare 1g6-lef-compare-selftest 1g6-register-equivalence 1g6-register-equivalence-selftest \
     1g6-proofs-beside-checks
-
-# B1 through the B0 repair, with its early and routed layout checks and its
-# own checks; in make ci these run in ci-released after B0's layout check
-ci-b1: b1-rtl b1-layout b1-early b1-layout-checks b1-own
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)

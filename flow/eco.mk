@@ -38,6 +38,8 @@ manifest-selftest: $(A0_GDS) scripts/manifest.py
 # The stage copies the A0 database and parasitics into its own results
 # folder, repairs transition and hold there, routes the changed nets and
 # fills, and then runs the flow's final report and GDS steps on the result.
+# Held registers, memories, clock-tree cells and hold buffers keep their
+# sites (B0_LOCK_HELD = 1), so that the repair moves no register.
 B0_WORK ?= $(BUILD)/b0
 B0_SDC ?= constraints/amla_bvh_b0.sdc
 B0_RESULTS = $(B0_WORK)/flow/results/asap7/$(TOP)/base
@@ -49,7 +51,7 @@ B0_NETLIST ?= $(B0_WORK)/amla_bvh_b0.v
 B0_SPEF ?= $(B0_WORK)/amla_bvh_b0.spef
 B0_SLEW_MARGIN ?= 3
 B0_HOLD_MARGIN ?= 2
-B0_LOCK_HELD ?= 0
+B0_LOCK_HELD ?= 1
 
 B0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(B0_WORK)/flow) \

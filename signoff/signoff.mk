@@ -8,7 +8,7 @@ PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: signoff-1g6-run signoff-1g6-own signoff-dual-run signoff-dual-own model bench function dual-function early-placed lane-early-placed top-early-placed layout-checks equivalence-final equivalence-b0 signoff-run signoff-own scan-sim-b0 \
         1g6-early-placed layout-checks-b0 lane-layout-checks top-layout-checks 1g6-layout-checks dual-layout-checks \
-        1g6-proofs-beside-checks b0-checks-beside b0-checks-rest released-checks-beside b0-b1-checks
+        1g6-proofs-beside-checks b0-checks-beside b0-checks-rest released-checks-beside
 
 # Check the reference model against its hand-worked cases
 model:
@@ -109,16 +109,11 @@ b0-checks-rest: b0
 
 # Run A0's hand-off constraints check beside B0's checks
 # It reads A0's routed layout and takes about 14 minutes, the longest check
-# of the released design, so it starts as soon as B0's does. B1 follows
-# B0's routed layout check in the same slot: beside the other groups'
-# layout checks, one more routed check at once ran the machine out of memory.
+# of the released design, so it starts as soon as B0's does. B0's routed
+# layout check runs in this make, so that only one make restamps the
+# released build folders.
 released-checks-beside: b0
-	$(MAKE) --no-print-directory -j3 --output-sync=target b0-b1-checks b0-checks-rest handoff-sdc-ci
-
-# B0's check runs in this make, so that only one make of the slot's two
-# restamps the released build folders
-b0-b1-checks: layout-checks-b0
-	$(MAKE) --no-print-directory -j1 b1-layout b1-early b1-layout-checks b1-own
+	$(MAKE) --no-print-directory -j3 --output-sync=target layout-checks-b0 b0-checks-rest handoff-sdc-ci
 
 # Run the checks of both derivative levels side by side
 dual-layout-checks: lane-route top-route top-lane-views

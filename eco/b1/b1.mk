@@ -1,3 +1,8 @@
+# One-lane block, B1 capture ECO
+# The one-lane RTL now carries these patches, so this file is no longer
+# included in the build. Its targets run at commit 2ae8ef5, the last whose
+# rtl folder holds the frozen RTL.
+
 # One-lane block, B1 capture ECO: RTL
 
 .PHONY: b1-rtl

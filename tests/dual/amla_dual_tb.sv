@@ -4,9 +4,9 @@
 module amla_dual_tb;
 
     // case store sizes
-    localparam int WORD_LIMIT = 1 << 21;
-    localparam int CHUNK_LIMIT = 2048;
-    localparam int BUILD_LIMIT = 2048;
+    localparam int WORD_LIMIT = 1 << 24;
+    localparam int CHUNK_LIMIT = 4096;
+    localparam int BUILD_LIMIT = 4096;
     localparam int LINE_LIMIT = 512;
     localparam logic [31:0] MAGIC = 32'h414D4C41;
 
@@ -1142,11 +1142,12 @@ module amla_dual_tb;
             end
             "capture": return group == 1 ? "keys for one capture port" : "surface patches";
             "capture_mix": return group == 1 ? "points with a dense corner" : "surface patches, points and strands";
+            "jobs": return group == 1 ? "full chunks of small boxes" : "quad patches";
             default: return $sformatf("set %0d", group);
         endcase
     endfunction
 
-    // bubbles, bubbles_records, capture, capture_mix: every stop inside a chunk with node_ready high fails
+    // bubbles, bubbles_records, capture, capture_mix, jobs: every stop inside a chunk with node_ready high fails
     task automatic run_bubbles();
         int sets;
         count_bubbles = 1;
@@ -1277,7 +1278,7 @@ module amla_dual_tb;
                 shuffle_bases = 1;
                 queue_leads = test_name == "descriptor_queue";
             end
-            "bubbles", "bubbles_records", "capture", "capture_mix", "rate": begin
+            "bubbles", "bubbles_records", "capture", "capture_mix", "jobs", "rate": begin
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
@@ -1289,12 +1290,16 @@ module amla_dual_tb;
             finish_run();
         end
         load_cases(case_path);
+        // long runs get a thousand cycles a chunk
+        if (longint'(chunk_count) * 1000 > cycle_limit) begin
+            cycle_limit = longint'(chunk_count) * 1000;
+        end
         reset_both();
         case (test_name)
             "descriptor_edge": run_descriptor_edge();
             "descriptor_held": stream_chunks();
             "descriptor_queue": run_descriptor_queue();
-            "bubbles", "bubbles_records", "capture", "capture_mix": run_bubbles();
+            "bubbles", "bubbles_records", "capture", "capture_mix", "jobs": run_bubbles();
             "rate": run_rate();
             default: begin
             end

@@ -1,9 +1,9 @@
 # Derivative's own top-level runs
 
-.PHONY: dual-own-bench dual-own-bench-ci dual-bubbles-trials dual-own-bubbles b1-own-capture 1g6-own-capture \
-        capture-selftest
+.PHONY: dual-own-bench dual-own-bench-ci dual-bubbles-trials dual-own-bubbles own-capture 1g6-own-capture \
+        capture-selftest jobs-selftest
 
-# Descriptor edge, held lane and queue, capture, bubbles with node_ready high, sustained rate
+# Descriptor edge, held lane and queue, capture, job queue, bubbles with node_ready high, sustained rate
 # The runner generates each run's chunks and expected lines from the
 # reference model into the build folder. The bubbles and bubbles_records
 # runs fail, listed misses: the builder's queues still stop a lane inside
@@ -12,7 +12,7 @@ dual-own-bench: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own
 
 # The runs that CI holds, every run but the two bubble runs
-DUAL_OWN_CI_RUNS := descriptor_edge descriptor_held descriptor_queue capture capture_mix rate
+DUAL_OWN_CI_RUNS := descriptor_edge descriptor_held descriptor_queue capture capture_mix jobs rate
 
 dual-own-bench-ci: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own-ci $(DUAL_OWN_CI_RUNS)
@@ -22,30 +22,53 @@ dual-own-bubbles: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own-bubbles \
 	    bubbles bubbles_records
 
-# Lane 0 alone, behind chunks whose first steps need two nodes of one
-# parity, on the one-lane block's B1 RTL and on the speed grade
-CAPTURE_RUNS := capture capture_mix
+# Lane 0 alone: chunks whose first steps need two nodes of one parity
+# (capture, capture_mix), and chunks whose top nodes close as the next chunk
+# starts (jobs), on the one-lane RTL and on the speed grade
+CAPTURE_RUNS := capture capture_mix jobs
 
-b1-own-capture: $(B1_FILES)
-	$(TEST_ENV) python3 tests/dual/run.py --files $(B1_FILES) --build $(TESTS_DIR)/b1-own-capture $(CAPTURE_RUNS)
+own-capture: rtl/files.f
+	$(TEST_ENV) python3 tests/dual/run.py --files rtl/files.f --build $(TESTS_DIR)/own-capture $(CAPTURE_RUNS)
 
 1g6-own-capture: $(G6_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(G6_FILES) --build $(TESTS_DIR)/1g6-own-capture $(CAPTURE_RUNS)
 
-# The frozen one-lane RTL, whose capture ports take the even and the odd
-# sets, must fail both capture runs
-capture-selftest: rtl/files.f
-	mkdir -p $(TESTS_DIR)/capture-selftest
-	for run in $(CAPTURE_RUNS); do \
-	    if $(TEST_ENV) python3 tests/dual/run.py --files rtl/files.f --build $(TESTS_DIR)/capture-selftest $$run \
-	        > $(TESTS_DIR)/capture-selftest/$$run.log 2>&1; then \
-	        cat $(TESTS_DIR)/capture-selftest/$$run.log; echo "capture-selftest: $$run passed on the frozen RTL"; exit 1; \
+# Copy the one-lane RTL into $(1) with the patch $(2) applied
+define selftest_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp rtl/*.sv $(1)/rtl/
+	patch --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -p1 -d $(1)/rtl < $(2) > $(1)/patch.log 2>&1 \
+	    || { cat $(1)/patch.log; exit 1; }
+	if grep -E 'offset|fuzz' $(1)/patch.log; then exit 1; fi
+	sed -e 's|^rtl/|$(abspath $(1))/rtl/|' rtl/files.f > $(1)/rtl/files.f
+endef
+
+# Each named run must fail with a bubble on the RTL of $(1)
+define selftest_runs
+	for run in $(2); do \
+	    if $(TEST_ENV) python3 tests/dual/run.py --files $(1)/rtl/files.f --build $(1)/runs $$run \
+	        > $(1)/$$run.log 2>&1; then \
+	        cat $(1)/$$run.log; echo "$@: $$run passed on the copy"; exit 1; \
 	    fi; \
-	    grep -q "BENCH FAIL.*bubbles" $(TESTS_DIR)/capture-selftest/$$run.log || \
-	        { cat $(TESTS_DIR)/capture-selftest/$$run.log; echo "capture-selftest: $$run failed without a bubble"; exit 1; }; \
-	    grep "BUBBLES first" $(TESTS_DIR)/capture-selftest/$$run.log; \
+	    grep -q "BENCH FAIL.*bubbles" $(1)/$$run.log || \
+	        { cat $(1)/$$run.log; echo "$@: $$run failed without a bubble"; exit 1; }; \
+	    grep "BUBBLES first" $(1)/$$run.log; \
 	done
-	@echo "capture-selftest: both capture runs fail on the frozen RTL, as they must"
+endef
+
+# The released capture ports, which take the even and the odd sets, must
+# fail both capture runs
+capture-selftest: rtl/files.f $(wildcard rtl/*.sv) tests/dual/selftest/capture_ports.patch
+	$(call selftest_rtl,$(TESTS_DIR)/capture-selftest,tests/dual/selftest/capture_ports.patch)
+	$(call selftest_runs,$(TESTS_DIR)/capture-selftest,capture capture_mix)
+	@echo "capture-selftest: both capture runs fail with the released capture ports, as they must"
+
+# The released job queue of six entries must fail the jobs run
+jobs-selftest: rtl/files.f $(wildcard rtl/*.sv) tests/dual/selftest/job_depth.patch
+	$(call selftest_rtl,$(TESTS_DIR)/jobs-selftest,tests/dual/selftest/job_depth.patch)
+	$(call selftest_runs,$(TESTS_DIR)/jobs-selftest,jobs)
+	@echo "jobs-selftest: the jobs run fails with six job entries, as it must"
 
 # Trials behind the bubbles miss, outside CI: job queues of 8 to 12 entries,
 # output queues of 8 to 32 lines and an arbiter that favours a lane near its

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import random
 import re
@@ -20,7 +21,7 @@ from amla_model import Build, Descriptor, float_bits, line_words, MAGIC, CHUNK_L
 from generate import point_at_key  # noqa: E402
 
 RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "bubbles_records", "capture",
-        "capture_mix", "rate"]
+        "capture_mix", "jobs", "rate"]
 SEEDS = {"descriptor_held": list(range(1, 9)), "descriptor_queue": list(range(1, 5))}
 DEFAULT_FILES = "build/dual/rtl/files.f"
 PERIOD = "+period_ns=0.714"
@@ -164,6 +165,38 @@ def capture_chunk(lane, group, number, order):
     return keyed_chunk(lane, group, number, keys)
 
 
+def quad_chunk(lane, group, number, s, t, k, corner):
+    """First 200 triangles of a patch of quads, sixteen to a row, in the fixed scene box.
+
+    Quad q sits at column x = q mod 16 and row y = q div 16 and gives the triangles (c0, c1, c2) and (c0, c2, c3),
+    with c0 = P(x, y), c1 = P(x + 1, y), c2 = P(x + 1, y + 1), c3 = P(x, y + 1) and
+    P(a, b) = (x0 + a s, y0 + b s cos t, z0 + b s sin t + a s k), each coordinate plus 0.5."""
+    x0, y0, z0 = corner
+
+    def point(a, b):
+        return (x0 + a * s, y0 + b * s * math.cos(t), z0 + b * s * math.sin(t) + a * s * k)
+
+    triangles = []
+    quad = 0
+    while len(triangles) < 200:
+        x, y = quad % 16, quad // 16
+        c0, c1, c2, c3 = point(x, y), point(x + 1, y), point(x + 1, y + 1), point(x, y + 1)
+        for triangle in ((c0, c1, c2), (c0, c2, c3)):
+            triangles.append([float_bits(value + 0.5) for vertex in triangle for value in vertex])
+        quad += 1
+    return Chunk(lane, group, identified(triangles[:200], lane, number), FIXED_BOX)
+
+
+def box_chunk(lane, group, number):
+    """Full chunk of triangles in small random boxes of the fixed scene box."""
+    rng = random.Random(f"dual box {lane} {number}")
+    triangles = []
+    for _ in range(CHUNK_LIMIT):
+        corner = [rng.uniform(0.0, 1020.0) for _ in range(3)]
+        triangles.append([float_bits(value + rng.uniform(0.0, 3.0)) for _ in range(3) for value in corner])
+    return Chunk(lane, group, identified(triangles, lane, number), FIXED_BOX)
+
+
 def edge_chunk(number):
     """Eight triangles in three pairs of equal keys and two single keys, so that the tree has several nodes."""
     rng = random.Random(f"dual edge {number}")
@@ -232,6 +265,11 @@ def chunks_of(name):
                 chunks.append(corner_chunk(0, 1, 400 + number))
             else:
                 chunks.append(paired_surface_chunk(0, 0, 400 + number, MIX_LINES, mix))
+    elif name == "jobs":
+        # Two quad patches whose top nodes close as the next chunk starts, then two full chunks
+        chunks = [quad_chunk(0, 0, 500, 1024 / 63, 0.21, 32 / 300, (177, 3, 232)),
+                  quad_chunk(0, 0, 501, 1024 / 36, 0.54, 80 / 300, (149, 61, 313)),
+                  box_chunk(0, 1, 502), box_chunk(0, 1, 503)]
     elif name == "rate":
         chunks = [surface_chunk(lane, 0, 200 + number) for number in range(14) for lane in range(2)]
     return chunks

@@ -8,13 +8,13 @@ G6_PROOF_LIMIT ?= 3600
 
 # Every proof, one thread each and G6_PROOF_LIMIT seconds each; a proof
 # without a verdict fails the target
-1g6-proofs: $(G6_FILES) $(B1_FILES)
-	python3 tests/proofs/1g6/run.py --rtl $(G6_RTL) --released $(B1_RTL) --build $(G6_PROOFS_DIR) \
+1g6-proofs: $(G6_FILES) rtl/files.f
+	python3 tests/proofs/1g6/run.py --rtl $(G6_RTL) --released rtl --build $(G6_PROOFS_DIR) \
 	    --jobs $(G6_PROOF_JOBS) --limit $(G6_PROOF_LIMIT)
 
 # Each planted change in the speed grade's copy must end in a counterexample
-1g6-proofs-selftest: $(G6_FILES) $(B1_FILES)
-	python3 tests/proofs/1g6/run.py --selftest --rtl $(G6_RTL) --released $(B1_RTL) --build $(G6_PROOFS_DIR) \
+1g6-proofs-selftest: $(G6_FILES) rtl/files.f
+	python3 tests/proofs/1g6/run.py --selftest --rtl $(G6_RTL) --released rtl --build $(G6_PROOFS_DIR) \
 	    --jobs $(G6_PROOF_JOBS) --limit $(G6_PROOF_LIMIT)
 
 # Register-matched equivalence of the units that move no register

@@ -364,8 +364,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "build", "1g6", "rtl"),
                         help="the speed grade's patched RTL (make 1g6-rtl)")
-    parser.add_argument("--released", default=os.path.join(ROOT, "build", "b1", "rtl"),
-                        help="the one-lane block's RTL that the units are compared with (make b1-rtl)")
+    parser.add_argument("--released", default=os.path.join(ROOT, "rtl"),
+                        help="the one-lane block's RTL that the units are compared with")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "1g6", "proofs"))
     parser.add_argument("--selftest", action="store_true", help="run each proof on its planted changes")
     parser.add_argument("--jobs", type=int, default=2, help="proofs side by side, one thread each")
@@ -379,7 +379,7 @@ def main():
     global RELEASED
     RELEASED = os.path.abspath(options.released)
     if not os.path.isfile(os.path.join(RELEASED, "files.f")):
-        sys.exit(f"proofs: {RELEASED} holds no patched RTL; run make b1-rtl")
+        sys.exit(f"proofs: {RELEASED} holds no RTL file list")
     for tool in ("sby", "yosys", "yosys-abc", "yices-smt2"):
         if shutil.which(tool) is None:
             sys.exit(f"proofs: {tool} is not on PATH")
