@@ -22,7 +22,7 @@ INSTANCE = re.compile(r"^\s+(\w+_ASAP7_75t_[LRS]L?)\s+\S+\s*\(")
 RUNS = ["bubbles", "bubbles_records"]
 
 # Job queue depth of the builder, as written in the derivative's RTL
-JOB_DEPTH = "parameter int JOB_DEPTH = 6"
+JOB_DEPTH = "parameter int JOB_DEPTH = 8"
 
 # Output queue depth of the lane, as written in the derivative's RTL
 QUEUE_DEPTH = "parameter int QUEUE_DEPTH = 2"
@@ -203,7 +203,7 @@ def main():
     os.makedirs(build, exist_ok=True)
 
     trials = [("derivative", None)]
-    trials += [(f"job_depth_{depth}", job_depth(depth)) for depth in (8, 10, 12)]
+    trials += [(f"job_depth_{depth}", job_depth(depth)) for depth in (10, 12, 15)]
     trials += [(f"output_queue_{depth}", queue_depth(depth)) for depth in (8, 16, 32)]
     trials += [(f"urgent_at_{limit}", urgent(limit)) for limit in (1, 2, 3)]
     rows = [bubbles(options.files, build, name, change) for name, change in trials]
@@ -212,7 +212,7 @@ def main():
     if options.synthesize:
         if not options.liberty:
             parser.error("--synthesize needs --liberty")
-        rows = area(options.synthesize, options.liberty, build, (6, 10), options.threads)
+        rows = area(options.synthesize, options.liberty, build, (8, 12), options.threads)
         output += ["", "Job queue alone, 217 bits an entry, synthesized at the slow corner; area from the netlist's cells and the"
                    " libraries' figures, flip-flops unscanned",
                    table(["Depth", "Cells", "Flip-flops", "Area um2"], rows)]
