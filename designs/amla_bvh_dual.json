@@ -24,6 +24,7 @@
     "build/dual/rtl/amla_builder.sv",
     "build/dual/rtl/amla_child_planes.sv",
     "build/dual/rtl/amla_encoder.sv",
+    "build/dual/rtl/amla_sorted_queue.sv",
     "build/dual/rtl/amla_lane.sv",
     "build/dual/rtl/amla_node_arbiter.sv",
     "build/dual/rtl/amla_tag_claims.sv",

@@ -5,24 +5,27 @@
 DUAL_DIR := $(BUILD)/dual
 DUAL_RTL := $(DUAL_DIR)/rtl
 DUAL_PATCHES := $(sort $(wildcard rtl/dual/*.patch))
+DUAL_SOURCES := $(sort $(wildcard rtl/dual/*.sv))
 DUAL_FILES := $(DUAL_RTL)/files.f
 
-# Copy the released RTL and apply the derivative's patches
+# Copy the released RTL and the derivative's own modules, and apply the
+# derivative's patches. The own modules join the file list ahead of the lane.
 # Every hunk must apply exactly where it was written: a patch that needs fuzz
 # or an offset was made against other sources and fails the target.
 dual-rtl: $(DUAL_FILES)
 
-$(DUAL_FILES): rtl/files.f $(wildcard rtl/*.sv) $(DUAL_PATCHES) rtl/dual/dual.mk
+$(DUAL_FILES): rtl/files.f $(wildcard rtl/*.sv) $(DUAL_SOURCES) $(DUAL_PATCHES) rtl/dual/dual.mk
 	rm -rf $(DUAL_RTL)
 	mkdir -p $(DUAL_RTL)
-	cp rtl/*.sv $(DUAL_RTL)/
+	cp rtl/*.sv $(DUAL_SOURCES) $(DUAL_RTL)/
 	for file in $(DUAL_PATCHES); do \
 	    echo "dual-rtl: applying $$file"; \
 	    patch --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -p1 -d $(DUAL_RTL) \
 	        < $$file > $(DUAL_DIR)/patch.log 2>&1 || { cat $(DUAL_DIR)/patch.log; exit 1; }; \
 	    if grep -E 'offset|fuzz' $(DUAL_DIR)/patch.log; then exit 1; fi; \
 	done
-	sed -e 's|^rtl/|$(DUAL_RTL)/|' rtl/files.f > $@.new
+	sed -e 's|^rtl/|$(DUAL_RTL)/|' $(foreach file,$(DUAL_SOURCES),-e '/\/amla_lane\.sv$$/i $(DUAL_RTL)/$(notdir $(file))') \
+	    rtl/files.f > $@.new
 	mv $@.new $@
 	@echo "dual-rtl: $(words $(DUAL_PATCHES)) patches applied, file list in $@"
 

@@ -1,18 +1,16 @@
 # Derivative's own top-level runs
 
-.PHONY: dual-own-bench dual-own-bench-ci dual-bubbles-trials dual-own-bubbles own-capture 1g6-own-capture \
+.PHONY: dual-own-bench dual-own-bench-ci dual-own-bubbles own-capture 1g6-own-capture \
         capture-selftest jobs-selftest
 
 # Descriptor edge, held lane and queue, capture, job queue, bubbles with node_ready high, sustained rate
 # The runner generates each run's chunks and expected lines from the
-# reference model into the build folder. The bubbles and bubbles_records
-# runs fail, listed misses: the builder's queues still stop a lane inside
-# chunks whose trees come near the node port's budget on both lanes at once.
+# reference model into the build folder.
 dual-own-bench: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own
 
-# The runs that CI holds, every run but the two bubble runs
-DUAL_OWN_CI_RUNS := descriptor_edge descriptor_held descriptor_queue capture capture_mix jobs rate
+# The runs that CI holds, every run
+DUAL_OWN_CI_RUNS := descriptor_edge descriptor_held descriptor_queue bubbles bubbles_records capture capture_mix jobs rate
 
 dual-own-bench-ci: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own-ci $(DUAL_OWN_CI_RUNS)
@@ -69,11 +67,3 @@ jobs-selftest: rtl/files.f $(wildcard rtl/*.sv) tests/dual/selftest/job_depth.pa
 	$(call selftest_rtl,$(TESTS_DIR)/jobs-selftest,tests/dual/selftest/job_depth.patch)
 	$(call selftest_runs,$(TESTS_DIR)/jobs-selftest,jobs)
 	@echo "jobs-selftest: the jobs run fails with six job entries, as it must"
-
-# Trials behind the bubbles miss, outside CI: job queues of 8 to 12 entries,
-# output queues of 8 to 32 lines and an arbiter that favours a lane near its
-# hold, each on a copy of the derivative's RTL, and the job queue's
-# synthesized area at 6 and 10 entries
-dual-bubbles-trials: $(DUAL_FILES)
-	$(TEST_ENV) python3 tests/dual/trials.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-trials \
-	    --synthesize "$(SYNTHESIZE)" --liberty "$(LIBERTY)"

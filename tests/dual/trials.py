@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Trials behind the derivative's bubbles miss: deeper job queues, deeper output queues of the lane, an arbiter
+"""Trials behind the derivative's former bubbles miss, kept as the record of that decision: they run at commit
+2ae8ef5 (make dual-bubbles-trials there), on the derivative's RTL before its sorted-entry queue.
+
+Trials behind the derivative's bubbles miss: deeper job queues, deeper output queues of the lane, an arbiter
 that favours a lane near its hold, and the synthesized area of the job queue at two depths.
 
 Each trial copies the derivative's RTL into the build folder, makes one change there and runs the own bench's
@@ -22,7 +25,7 @@ INSTANCE = re.compile(r"^\s+(\w+_ASAP7_75t_[LRS]L?)\s+\S+\s*\(")
 RUNS = ["bubbles", "bubbles_records"]
 
 # Job queue depth of the builder, as written in the derivative's RTL
-JOB_DEPTH = "parameter int JOB_DEPTH = 8"
+JOB_DEPTH = "parameter int JOB_DEPTH = 6"
 
 # Output queue depth of the lane, as written in the derivative's RTL
 QUEUE_DEPTH = "parameter int QUEUE_DEPTH = 2"
@@ -203,7 +206,7 @@ def main():
     os.makedirs(build, exist_ok=True)
 
     trials = [("derivative", None)]
-    trials += [(f"job_depth_{depth}", job_depth(depth)) for depth in (10, 12, 15)]
+    trials += [(f"job_depth_{depth}", job_depth(depth)) for depth in (8, 10, 12)]
     trials += [(f"output_queue_{depth}", queue_depth(depth)) for depth in (8, 16, 32)]
     trials += [(f"urgent_at_{limit}", urgent(limit)) for limit in (1, 2, 3)]
     rows = [bubbles(options.files, build, name, change) for name, change in trials]
@@ -212,7 +215,7 @@ def main():
     if options.synthesize:
         if not options.liberty:
             parser.error("--synthesize needs --liberty")
-        rows = area(options.synthesize, options.liberty, build, (8, 12), options.threads)
+        rows = area(options.synthesize, options.liberty, build, (6, 10), options.threads)
         output += ["", "Job queue alone, 217 bits an entry, synthesized at the slow corner; area from the netlist's cells and the"
                    " libraries' figures, flip-flops unscanned",
                    table(["Depth", "Cells", "Flip-flops", "Area um2"], rows)]
