@@ -101,6 +101,7 @@ include tests/1g6/1g6.mk
 include tests/proofs/1g6/proofs.mk
 include tests/lane/lane.mk
 include tests/dual/dual_own.mk
+include tests/unit/sorted_queue/sorted_queue.mk
 include tests/proofs/proofs.mk
 include flow/top/top.mk
 

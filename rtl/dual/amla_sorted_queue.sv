@@ -3,11 +3,9 @@
 // and the builder takes the entry shown at each edge where take is high. An
 // entry that finds the queue empty while the builder takes passes straight
 // through, so the queue adds no latency while the builder keeps up. Up to
-// DEPTH entries wait: the two oldest in head registers, the rest in a 64x64
+// 64 entries wait: the two oldest in head registers, the rest in a 64x64
 // memory, whose read lands in the head one edge after it is issued.
-module amla_sorted_queue #(
-    parameter int DEPTH = 64
-) (
+module amla_sorted_queue (
     input  logic         clk,
     input  logic         reset,
 
@@ -50,7 +48,7 @@ module amla_sorted_queue #(
     assign passing   = arriving && take && used == 7'd0;
     assign leaving   = take && head_count != 2'd0;
     assign head_kept = head_count - 2'(leaving);
-    assign to_head   = arriving && !passing && !reading && stored == 7'd0 && head_kept != 2'd2;
+    assign to_head   = arriving && !passing && stored == 7'd0 && head_kept + 2'(reading) != 2'd2;
     assign to_memory = arriving && !passing && !to_head;
 
     // Read the memory while the head, with the word on its way, has room
@@ -73,7 +71,7 @@ module amla_sorted_queue #(
         end
     end
 
-    // Shift the head as its first entry leaves, then add the word read or
+    // Shift the head as its first entry leaves, then add the word read and
     // the entry that arrives behind the entries kept
     logic [38:0] head_next [2];
 
@@ -82,8 +80,9 @@ module amla_sorted_queue #(
         head_next[1] = head[1];
         if (reading) begin
             head_next[head_kept[0]] = read_word[38:0];
-        end else if (to_head) begin
-            head_next[head_kept[0]] = in_entry;
+        end
+        if (to_head) begin
+            head_next[head_kept[0] | reading] = in_entry;
         end
     end
 
@@ -111,8 +110,8 @@ module amla_sorted_queue #(
         end else if (reset_seen) begin
             assert (!(to_memory && stored == 7'd64))
                 else $error("sorted queue: entry written into a full memory");
-            assert (used <= 7'(DEPTH))
-                else $error("sorted queue: more than %0d entries", DEPTH);
+            assert (used <= 7'd64)
+                else $error("sorted queue: more than 64 entries");
         end
     end
 `endif
