@@ -82,12 +82,12 @@ judge "hold buffers" [expr { $share < 7.0 }] \
 
 # Utilization of the core
 # The outline was fixed at 62% of the scan netlist. A repair after that may
-# fill it up to 74% routed, as long as the lane still routes and closes.
+# fill it up to 72% routed, as long as the lane still routes and closes.
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set share [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-judge "utilization" [expr { $share <= 74.0 }] \
-  [format "%.1f um2 of cells and %.1f um2 of memories over %.1f um2, %.2f %% (at most 74 %%)" \
+judge "utilization" [expr { $share <= 72.0 }] \
+  [format "%.1f um2 of cells and %.1f um2 of memories over %.1f um2, %.2f %% (at most 72 %%)" \
      $cell_area $macro_area $core_area $share]
 
 # Clock transition on every pin of the clock nets
