@@ -2,8 +2,11 @@
 
 # Build the lane's tree with a skew bound
 # The top balances each lane pin against its own registers within 30 ps over
-# both levels, and leaves the lane 20 ps of its own.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+# both levels, and leaves the lane 20 ps of its own. The routed tree spreads
+# a few ps more than the builder's bound: with the builder on a gated clock
+# of its own, a bound of 20 gave 21 ps over the registers at the slow corner
+# once routed, so the bound leaves 5 ps for routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 
 # Memory clock pins
 export MACRO_CLOCK_PINS = clk rclk wclk

@@ -34,15 +34,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 
 # Outline
-# The core holds 10,798.9 um2 of cells, every flop counted as the scan flop,
-# and 3,285.6 um2 in nine memories at 62%. Its width is an odd number of
+# The core holds 11,356.9 um2 of cells, every flop counted as the scan flop,
+# and 3,519.7 um2 in ten memories at 62%. Its width is an odd number of
 # 2.7 um half-pitches of the M9 straps, so that straps at the A0 offset are
 # symmetric about the centre line, and the side margins are an odd number
 # of sites, so that the lane's width is a whole number of 0.024 um steps.
 # The plan derives both. The height is the whole number of rows that brings
 # the core nearest 62% from below.
-export DIE_AREA            = 0 0 177.768 131.760
-export CORE_AREA           = 1.134 1.080 176.634 130.680
+export DIE_AREA            = 0 0 177.768 139.050
+export CORE_AREA           = 1.134 1.080 176.634 137.970
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT      = 1.4
 export OUTLINE_MARGIN      = 1.134
@@ -66,7 +66,7 @@ export LANE_SCAN_CHAINS       = 7
 export MACRO_PLACEMENT_TCL = $(LANE_LAYOUT_DIR)/macros.tcl
 export MACRO_SOUTH_ROW     = {box0 MY} channel {id0 R0} gap {box1 MY} channel {id1 R0} gap \
                             {sorter7 MY} channel {stack {sorter6 R0} {sorter5 R0}} gap \
-                            {builder0 MY} channel {builder1 R0}
+                            {builder0 MY} channel {stack {builder1 R0} {queue R0}}
 export MACRO_CHANNEL       = 14.0
 export MACRO_PIN_STRIP     = 2.0
 export MACRO_ROWS_HALO_X   = 1.08

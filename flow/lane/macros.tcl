@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
   switch -glob -- "$master $plain" {
     "fakeregfile_32x46 *sorter*" { set role sorter5 }
     "fakeregfile_64x64 *sorter*" { set role sorter6 }
+    "fakeregfile_64x64 *sorted_queue*" { set role queue }
     "fakeregfile_128x64 *sorter*" { set role sorter7 }
     "fakeregfile_128x64 *" { set role builder }
     "fakeram_256x64 *record_store*" { set role box }
