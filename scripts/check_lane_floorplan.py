@@ -107,7 +107,7 @@ def main():
     layers = {layer for name in others for layer in layout.pins[name]["layers"]}
     checks.report("inner pin layers", layers <= {"M4", "M6"} and bool(layers), f"on {', '.join(sorted(layers))}")
 
-    # Memories in the south row, in R0 or MY
+    # Ten memories in the south row, in R0 or MY
     count = len(layout.macros)
     orientations = {component["orientation"] for component in layout.macros.values()}
     checks.report("memory orientation", orientations <= {"N", "FN"}, f"{count} memories in R0 or MY")
@@ -118,7 +118,7 @@ def main():
     grounded = [box for box in boxes if box[1] - core_y0 < 0.1]
     stacked = [box for box in boxes if box not in grounded
                and any(other[3] <= box[1] < other[3] + 1.2 and other[0] <= box[0] < other[2] for other in grounded)]
-    checks.report("south row", len(grounded) + len(stacked) == count == 9,
+    checks.report("south row", len(grounded) + len(stacked) == count == 10,
                   f"{len(grounded)} on the south edge and {len(stacked)} stacked on them, of {count}")
 
     print(f"{checks.passed} passed, {checks.failed} failed", flush=True)
