@@ -88,15 +88,27 @@ the highest waiting set of sets 1 to 9, so the two nodes of a step may come
 from any two sets. Within one chunk the nodes of a step come from
 neighbouring sets, but where a chunk's steps run right behind the chunk
 before, the older chunk's last nodes meet the new chunk's first ones: its
-root from set 9 and the new chunk's first spill from set 1, for example. The
-one-lane block's A0 and B0 give the even and the odd sets a port each, so
-such a step holds their lane for three cycles. B1, the speed grade and the
-derivative capture as described here.
+root from set 9 and the new chunk's first spill from set 1, for example.
+Every level (the one-lane block, the speed grade and the derivative)
+captures so.
 
-The queue holds six jobs (``JOB_DEPTH``), because the top nodes of a chunk,
-with eight children each, close in successive steps while the next chunk
-starts. With four entries the model's surface chunks see about one hold
-cycle in three chunks. Leaf records need no box reads: they go to a
+The queue holds eight jobs (``JOB_DEPTH``), because the top nodes of a
+chunk, with eight children each, close in successive steps while the next
+chunk starts, and the encoder takes such a job only every few cycles: it
+reads one child per memory a cycle, and a node's children need not alternate
+between the memories. The ``jobs`` run of the top-level bench (Verification
+page) is that case: two quad patches of 200 triangles and then full chunks,
+lane 0 alone. With six entries it stops the lane inside the third chunk (2
+cycles on the one-lane block and the speed grade, 4 on the derivative). On a
+copy with fifteen entries and a trace of its fill, the queue held at most
+seven jobs in that run, and four to six in the ``capture`` and
+``capture_mix`` runs and in a one-lane run of 60 dense, 60 deep and 60
+paired-surface chunks of 90 to 134 lines (run record Job queue depth), so
+eight leave one entry over the highest seen. That is a measured margin, not
+a bound: no proof shows that eight entries hold every tree inside the
+port's budget.
+
+Leaf records need no box reads: they go to a
 four-entry queue of their own and straight to the line choice. The queue
 holds the jobs in step order, and within a step the lowest set first, so
 jobs of one step need not be in node order. That is safe, because each
@@ -122,8 +134,7 @@ Holds
 
 ``hold_request`` stops the lane two edges later, so every condition looks two
 steps ahead. The lookahead gives the writes of the next two steps, as a count
-of node jobs and the leaf record of each step (a count of even and of odd
-sets in A0 and B0).
+of node jobs and the leaf record of each step.
 
 ==========================  ================================================
 Condition                   Reason
@@ -154,7 +165,10 @@ Size and timing
 ---------------
 
 These figures come from synthesizing the builder and encoder together at the
-slow corner with LVT cells only, and are estimates before placement.
+slow corner with LVT cells only, and are estimates before placement. They
+were taken with a job queue of six entries. The queue now has eight, whose
+1,746 registers the one-lane block's synthesis of this revision counts
+(434 more); its logic was not counted apart.
 
 ==========================  ========  ==========
 Part                        Cells     Registers

@@ -12,7 +12,7 @@ after the key, leaf-record, stale and register rules had changed. Rows 28 to
 32 come from the review of the dual-lane derivative, which is built in two
 levels, the lane and the top, and rows 33 to 36 from the review of the
 1.60 GHz speed grade. Row 37 comes from the review of the builder's capture
-change (B1, the speed grade and the derivative). A later change to the
+change, which every level now carries. A later change to the
 architecture is reviewed the same way, and its findings are added here.
 
 High severity means lost or wrong data, or a missed sign-off target. Medium
