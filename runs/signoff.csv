@@ -3,18 +3,18 @@ amla_bvh,bench_cycles,6527
 amla_bvh,bench_traffic_end_ns,4165
 amla_bvh,bench_traffic_start_ns,343
 amla_bvh,bench_triangles_per_kcycle,956
-amla_bvh,cell_area_um2,13216.9
+amla_bvh,cell_area_um2,13770.2
 amla_bvh,core_area_um2,24705.6
 amla_bvh,die_area_um2,26236.6
 amla_bvh,excepted_endpoints,0
 amla_bvh,exceptions,2
-amla_bvh,hold_slack_ns,0.008662
+amla_bvh,hold_slack_ns,0.007789
 amla_bvh,period_ns,0.714
-amla_bvh,power_mw,127.524
-amla_bvh,setup_slack_ns,0.024828
-amla_bvh,synth_cells,74463
-amla_bvh,timed_endpoints,68522
-amla_bvh,wire_length_um,508348
+amla_bvh,power_mw,128.806
+amla_bvh,setup_slack_ns,0.024512
+amla_bvh,synth_cells,78207
+amla_bvh,timed_endpoints,70242
+amla_bvh,wire_length_um,534769
 amla_bvh_1g6,bench_cycles,6527
 amla_bvh_1g6,bench_traffic_end_ns,3646
 amla_bvh_1g6,bench_traffic_start_ns,301
@@ -35,18 +35,18 @@ amla_bvh_b0,bench_cycles,6527
 amla_bvh_b0,bench_traffic_end_ns,4165
 amla_bvh_b0,bench_traffic_start_ns,343
 amla_bvh_b0,bench_triangles_per_kcycle,956
-amla_bvh_b0,cell_area_um2,13237.8
+amla_bvh_b0,cell_area_um2,13787.7
 amla_bvh_b0,core_area_um2,24705.6
 amla_bvh_b0,die_area_um2,26236.6
 amla_bvh_b0,excepted_endpoints,0
 amla_bvh_b0,exceptions,2
-amla_bvh_b0,hold_slack_ns,0.003662
+amla_bvh_b0,hold_slack_ns,0.002789
 amla_bvh_b0,period_ns,0.714
-amla_bvh_b0,power_mw,127.606
-amla_bvh_b0,setup_slack_ns,0.024828
-amla_bvh_b0,synth_cells,74463
-amla_bvh_b0,timed_endpoints,68522
-amla_bvh_b0,wire_length_um,508940
+amla_bvh_b0,power_mw,128.871
+amla_bvh_b0,setup_slack_ns,0.024512
+amla_bvh_b0,synth_cells,78207
+amla_bvh_b0,timed_endpoints,70242
+amla_bvh_b0,wire_length_um,535293
 amla_bvh_b1,bench_cycles,6527
 amla_bvh_b1,bench_traffic_end_ns,4165
 amla_bvh_b1,bench_traffic_start_ns,343
