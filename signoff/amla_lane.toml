@@ -185,7 +185,9 @@ model = ["sim/macros/fakeram7_256x32.v"]
 # The lane alone, with the top's port register, claims, ready admission and
 # node arbiter around it. Its runs leave gaps between beats, hold the node
 # port off, share it with the other lane and drop chunks, which the locked
-# bench never does at the lane's ports.
+# bench never does at the lane's ports. The last run holds the builder while
+# the sorter side writes the next chunk, which the record store's copy of
+# the last read and the early release's wait for a step must both survive.
 [[extra_bench]]
 top = "amla_lane_tb"
 files = ["tests/lane/amla_lane_tb.sv"]
@@ -196,4 +198,5 @@ plusargs = [
     "+case=swapped +gap=50 +hold=10 +share=20 +drop=30 +seed=3",
     "+case=tags +gap=60 +hold=50 +drop=60 +seed=4",
     "+case=tails +gap=30 +hold=90 +seed=5",
+    "+case=swapped +gap=10 +hold=80 +share=50 +seed=180",
 ]

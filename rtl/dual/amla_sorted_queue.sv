@@ -3,7 +3,7 @@
 // and the builder takes the entry shown at each edge where take is high. An
 // entry that finds the queue empty while the builder takes passes straight
 // through, so the queue adds no latency while the builder keeps up. Up to
-// 64 entries wait: the two oldest in head registers, the rest in a 64x64
+// 128 entries wait: the two oldest in head registers, the rest in a 128x64
 // memory, whose read lands in the head one edge after it is issued.
 module amla_sorted_queue (
     input  logic         clk,
@@ -17,16 +17,16 @@ module amla_sorted_queue (
     output logic         out_valid,
     output logic [38:0]  out_entry,
 
-    output logic [6:0]   used
+    output logic [7:0]   used
 );
 
     // Head registers, oldest first, and the memory behind them
     logic [38:0] head [2];
     logic [1:0]  head_count;
     logic        reading;
-    logic [6:0]  stored;
-    logic [5:0]  write_row;
-    logic [5:0]  read_row;
+    logic [7:0]  stored;
+    logic [6:0]  write_row;
+    logic [6:0]  read_row;
     logic [63:0] read_word;
 
     logic        arriving;
@@ -38,36 +38,36 @@ module amla_sorted_queue (
     logic [1:0]  head_kept;
     logic [1:0]  head_after;
 
-    assign used      = 7'(head_count) + 7'(reading) + stored;
-    assign out_valid = (head_count != 2'd0) || (used == 7'd0 && offer && in_valid);
+    assign used      = 8'(head_count) + 8'(reading) + stored;
+    assign out_valid = (head_count != 2'd0) || (used == 8'd0 && offer && in_valid);
     assign out_entry = (head_count != 2'd0) ? head[0] : in_entry;
 
     // An offered entry passes through, joins the head behind the entries there,
     // or goes to the memory once the memory or a read holds older entries
     assign arriving  = offer && in_valid;
-    assign passing   = arriving && take && used == 7'd0;
+    assign passing   = arriving && take && used == 8'd0;
     assign leaving   = take && head_count != 2'd0;
     assign head_kept = head_count - 2'(leaving);
-    assign to_head   = arriving && !passing && stored == 7'd0 && head_kept + 2'(reading) != 2'd2;
+    assign to_head   = arriving && !passing && stored == 8'd0 && head_kept + 2'(reading) != 2'd2;
     assign to_memory = arriving && !passing && !to_head;
 
     // Read the memory while the head, with the word on its way, has room
     assign head_after = head_kept + 2'(reading);
-    assign read_now   = stored != 7'd0 && head_after != 2'd2;
+    assign read_now   = stored != 8'd0 && head_after != 2'd2;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             head_count <= 2'd0;
             reading    <= 1'b0;
-            stored     <= 7'd0;
-            write_row  <= 6'd0;
-            read_row   <= 6'd0;
+            stored     <= 8'd0;
+            write_row  <= 7'd0;
+            read_row   <= 7'd0;
         end else begin
             head_count <= head_kept + 2'(reading) + 2'(to_head);
             reading    <= read_now;
-            stored     <= stored + 7'(to_memory) - 7'(read_now);
-            write_row  <= write_row + 6'(to_memory);
-            read_row   <= read_row + 6'(read_now);
+            stored     <= stored + 8'(to_memory) - 8'(read_now);
+            write_row  <= write_row + 7'(to_memory);
+            read_row   <= read_row + 7'(read_now);
         end
     end
 
@@ -90,7 +90,7 @@ module amla_sorted_queue (
         head <= head_next;
     end
 
-    amla_sram_64x64 u_memory (
+    amla_sram_128x64 u_memory (
         .clk           (clk),
         .read_enable   (read_now),
         .read_address  (read_row),
@@ -108,10 +108,10 @@ module amla_sorted_queue (
         if (reset) begin
             reset_seen <= 1'b1;
         end else if (reset_seen) begin
-            assert (!(to_memory && stored == 7'd64))
+            assert (!(to_memory && stored == 8'd128))
                 else $error("sorted queue: entry written into a full memory");
-            assert (used <= 7'd64)
-                else $error("sorted queue: more than 64 entries");
+            assert (used <= 8'd128)
+                else $error("sorted queue: more than 128 entries");
         end
     end
 `endif

@@ -1143,11 +1143,12 @@ module amla_dual_tb;
             "capture": return group == 1 ? "keys for one capture port" : "surface patches";
             "capture_mix": return group == 1 ? "points with a dense corner" : "surface patches, points and strands";
             "jobs": return group == 1 ? "full chunks of small boxes" : "quad patches";
+            "bubbles_burst": return "deep trees closing early";
             default: return $sformatf("set %0d", group);
         endcase
     endfunction
 
-    // bubbles, bubbles_records, capture, capture_mix, jobs: every stop inside a chunk with node_ready high fails
+    // bubbles, bubbles_records, bubbles_burst, capture, capture_mix, jobs: every stop inside a chunk with node_ready high fails
     task automatic run_bubbles();
         int sets;
         count_bubbles = 1;
@@ -1278,7 +1279,7 @@ module amla_dual_tb;
                 shuffle_bases = 1;
                 queue_leads = test_name == "descriptor_queue";
             end
-            "bubbles", "bubbles_records", "capture", "capture_mix", "jobs", "rate": begin
+            "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs", "rate": begin
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
@@ -1299,7 +1300,7 @@ module amla_dual_tb;
             "descriptor_edge": run_descriptor_edge();
             "descriptor_held": stream_chunks();
             "descriptor_queue": run_descriptor_queue();
-            "bubbles", "bubbles_records", "capture", "capture_mix", "jobs": run_bubbles();
+            "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs": run_bubbles();
             "rate": run_rate();
             default: begin
             end

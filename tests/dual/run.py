@@ -20,8 +20,8 @@ import geometry  # noqa: E402
 from amla_model import Build, Descriptor, float_bits, line_words, MAGIC, CHUNK_LIMIT  # noqa: E402
 from generate import point_at_key  # noqa: E402
 
-RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "bubbles_records", "capture",
-        "capture_mix", "jobs", "rate"]
+RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "bubbles_records", "bubbles_burst",
+        "capture", "capture_mix", "jobs", "rate"]
 SEEDS = {"descriptor_held": list(range(1, 9)), "descriptor_queue": list(range(1, 5))}
 DEFAULT_FILES = "build/dual/rtl/files.f"
 PERIOD = "+period_ns=0.714"
@@ -32,6 +32,8 @@ TOP = "amla_dual_tb"
 # Chunk sets
 BUDGET_LINES = (127, 134)
 RECORD_LINES = (110, 126)
+BURST_LINES = (120, 134)
+BURST_CHUNKS = 24
 MIX_LINES = (60, 90)
 MIX_CHUNKS = 384
 CORNER_EVERY = 96
@@ -113,6 +115,36 @@ def deep_chunk(lane, group, number, lines):
         branch(9, 0)
         keys = keys[:size]
         keys += [rng.getrandbits(30) for _ in range(CHUNK_LIMIT - size)]
+        rng.shuffle(keys)
+        chunk = keyed_chunk(lane, group, number, keys)
+        if lines[0] <= lines_of(chunk) <= lines[1]:
+            return chunk
+
+
+def burst_chunk(lane, group, number, lines):
+    """Deep tree of 90 to 180 triangles at the low keys, the rest of a full chunk on the highest key.
+
+    Nearly every line of the tree closes within the first part of the sorted stream, and the rest of the chunk
+    adds only its primitive lines and top nodes."""
+    rng = random.Random(f"dual burst {lane} {number} b")
+    while True:
+        size = rng.randrange(90, 181)
+        fanout = [rng.choice((2, 3)) for _ in range(10)]
+        keys = []
+
+        def branch(level, prefix):
+            if len(keys) >= size:
+                return
+            if level < 0:
+                keys.extend([prefix] * rng.choice((1, 2, 2, 2)))
+                return
+            digits = range(4) if level == 9 else range(8)
+            for digit in rng.sample(digits, min(fanout[level], len(digits))):
+                branch(level - 1, prefix | digit << 3 * level)
+
+        branch(9, 0)
+        keys = keys[:size]
+        keys += [(1 << 30) - 1] * (CHUNK_LIMIT - size)
         rng.shuffle(keys)
         chunk = keyed_chunk(lane, group, number, keys)
         if lines[0] <= lines_of(chunk) <= lines[1]:
@@ -251,6 +283,10 @@ def chunks_of(name):
         chunks += [paired_surface_chunk(lane, 2, first + number, lines) for number in range(24) for lane in range(2)]
         if name == "bubbles":
             chunks += [surface_chunk(lane, 3, 100 + number) for number in range(24) for lane in range(2)]
+    elif name == "bubbles_burst":
+        # Both lanes at once, each tree's lines closing early in its chunk
+        chunks = [burst_chunk(lane, 0, 2000 + number, BURST_LINES) for number in range(BURST_CHUNKS)
+                  for lane in range(2)]
     elif name == "capture":
         # Two nodes for one capture port at the start of each chunk behind the keyed one
         for number, order in enumerate(("ascending", "descending", "shuffled")):

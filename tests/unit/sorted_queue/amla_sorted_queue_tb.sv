@@ -2,7 +2,7 @@
 
 module amla_sorted_queue_tb;
 
-    localparam int DEPTH = 64;
+    localparam int DEPTH = 128;
     localparam int ERROR_LIMIT = 10;
     localparam int FILL_TIMEOUT = 400;
     localparam int FILL_HOLD = 16;
@@ -21,7 +21,7 @@ module amla_sorted_queue_tb;
     logic        take;
     logic        out_valid;
     logic [38:0] out_entry;
-    logic [6:0]  used;
+    logic [7:0]  used;
 
     amla_sorted_queue dut (
         .clk       (clk),
@@ -115,7 +115,7 @@ module amla_sorted_queue_tb;
     int          resets = 0;
     int          taking_edges = 0;
     logic        sampled_valid;
-    logic [6:0]  sampled_used;
+    logic [7:0]  sampled_used;
 
     function automatic void fail(string message);
         string line;
@@ -353,7 +353,7 @@ module amla_sorted_queue_tb;
         fill_cycles++;
         case (fill_step)
             FILL_UP: begin
-                if (sampled_used == 7'(DEPTH)) begin
+                if (sampled_used == 8'(DEPTH)) begin
                     fills++;
                     $display("queue: cycle %0d: filled to %0d entries in %0d cycles", cycle, DEPTH, fill_cycles);
                     fill_step = FILL_FULL;

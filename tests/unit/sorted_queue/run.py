@@ -15,7 +15,7 @@ import simulator  # noqa: E402
 
 TOP = "amla_sorted_queue_tb"
 BENCH = os.path.join(HERE, "amla_sorted_queue_tb.sv")
-FILES = ["rtl/dual/amla_sorted_queue.sv", "rtl/amla_sram_64x64.sv", "sim/macros/fakeregfile_64x64.v"]
+FILES = ["rtl/dual/amla_sorted_queue.sv", "rtl/amla_sram_128x64.sv", "sim/macros/fakeregfile_128x64.v"]
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
 
 

@@ -3,7 +3,7 @@
 .PHONY: unit-sorted-queue unit-sorted-queue-selftest
 
 SORTED_QUEUE_SOURCE ?= rtl/dual/amla_sorted_queue.sv
-SORTED_QUEUE_MEMORY := rtl/amla_sram_64x64.sv sim/macros/fakeregfile_64x64.v
+SORTED_QUEUE_MEMORY := rtl/amla_sram_128x64.sv sim/macros/fakeregfile_128x64.v
 SORTED_QUEUE_RUN = $(TEST_ENV) python3 tests/unit/sorted_queue/run.py
 
 unit-sorted-queue:
@@ -17,20 +17,20 @@ SORTED_QUEUE_SELFTEST := $(TESTS_DIR)/unit-sorted-queue-selftest
 SORTED_QUEUE_SELFTEST_SEEDS := 1 2 3 4
 
 # Pass an entry through while the builder does not take it
-SORTED_QUEUE_pass_through_OLD := assign passing   = arriving && take && used == 7'd0;
-SORTED_QUEUE_pass_through_NEW := assign passing   = arriving && used == 7'd0;
+SORTED_QUEUE_pass_through_OLD := assign passing   = arriving && take && used == 8'd0;
+SORTED_QUEUE_pass_through_NEW := assign passing   = arriving && used == 8'd0;
 
 # Keep the entry that left in the first head register
 SORTED_QUEUE_head_shift_OLD := head_next[0] = leaving ? head[1] : head[0];
 SORTED_QUEUE_head_shift_NEW := head_next[0] = head[0];
 
 # Issue a memory read only once the head would be empty, one edge late
-SORTED_QUEUE_late_read_OLD := assign read_now   = stored != 7'd0 && head_after != 2'd2;
-SORTED_QUEUE_late_read_NEW := assign read_now   = stored != 7'd0 && head_after == 2'd0;
+SORTED_QUEUE_late_read_OLD := assign read_now   = stored != 8'd0 && head_after != 2'd2;
+SORTED_QUEUE_late_read_NEW := assign read_now   = stored != 8'd0 && head_after == 2'd0;
 
 # Leave the read on its way out of the count
-SORTED_QUEUE_used_count_OLD := assign used      = 7'(head_count) + 7'(reading) + stored;
-SORTED_QUEUE_used_count_NEW := assign used      = 7'(head_count) + stored;
+SORTED_QUEUE_used_count_OLD := assign used      = 8'(head_count) + 8'(reading) + stored;
+SORTED_QUEUE_used_count_NEW := assign used      = 8'(head_count) + stored;
 
 # Write the memory at the read row
 SORTED_QUEUE_write_row_OLD := .write_address (write_row),
