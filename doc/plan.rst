@@ -284,6 +284,14 @@ tree would balance the SRAMs among themselves but not against those
 registers, and any skew between an SRAM and its address registers adds to
 the 55 ps of hold padding on every input.
 
+In the derivative's lane some memories sit across a clock gate from part of
+their registers. The sorted-entry queue's memory, on ``clk``, is written from
+the sorter's output registers behind the lane gate, and the record store's
+memories, on ``clk``, are written from the quantizer behind the lane gate and
+read into the builder behind the builder gate. Each memory pin is still
+hung on the nearest leaf of its own net, and the hold repair covers the
+difference; the lane check holds the hold buffers under 7% of the area.
+
 Lane clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -297,6 +305,12 @@ The gate is placed near the middle of its gated sinks, and ``run`` beside it.
 The tree below the gate is balanced against the lane's ungated sinks within
 the same 30 ps. The gate is not cloned, so that ``run`` drives a single gate
 right beside it.
+
+The derivative's lane has a second gate, the builder's, whose enable is
+``build_run`` (section Sorted-entry queue of the derivative notes). The lane
+gate then drives the quantizer and sorter, and the builder gate the
+builder's front end and levels that ran on the lane gate before. The record
+store runs on ``clk``.
 
 The enable is checked at the gate's clock pin, which sees the clock earlier
 than the leaves by the delay of the gated subtree (80 to 150 ps, estimate).
@@ -553,24 +567,27 @@ of them failing on a bad input.
 Lane outline
 ~~~~~~~~~~~~
 
-The lane's core is sized like A0's, so that the scan netlist and the nine
-memories fill 62% of it, with every flip-flop counted as ``SDFHx1``.
+The lane's core is sized like A0's, so that the scan netlist and the ten
+memories fill 62% of it, with every flip-flop counted as ``SDFHx1``. The
+outline was fixed at the RTL freeze of the sorted-entry queue (derivative
+notes, section Sorted-entry queue), from the lane that ``make lane-synth``
+gives at that freeze.
 
 ============================  ====================================
 Item                          Value
 ============================  ====================================
-Synthesized cells             68,320 and 9 memories
-Flip-flops                    14,438, each counted as ``SDFHx1``
-Cell area, scan netlist       10,820.9 um2
-Memories                      3,285.6 um2
-Core area at 62%              22,716.9 um2
+Synthesized cells             71,080 and 10 memories
+Flip-flops                    15,065, each counted as ``SDFHx1``
+Cell area, scan netlist       11,351.6 um2
+Memories                      3,566.5 um2
+Core area at 62%              24,061.5 um2
 ============================  ====================================
 
 The shape comes from the top. The two lanes stand side by side with a
 middle region of about 20 um between them, under a north band of 15 um and
 over a south channel of 5 um, and the top is 2.5:1. With a lane core of
-width w and height h, ``2 w + 29 = 2.5 (h + 27)`` and ``w h = 22,716.9``
-give a core of about 178 by 127 um.
+width w and height h, ``2 w + 29 = 2.5 (h + 27)`` and ``w h = 24,061.5``
+give a core of about 183 by 131 um.
 
 The width is then fixed by the grids that the two copies share with the
 top, and the height by the area. You can check each rule on
@@ -581,9 +598,8 @@ top, and the height by the area. You can check each rule on
   symmetric about the lane's vertical centre line exactly when the core
   width is an odd multiple of 2.7 um, because the centre line then falls on
   a strap centre and mirroring maps every strap onto one of its own net.
-  The core is 65 x 2.7 = 175.5 um wide, the odd multiple nearest to
-  178 um. The next one, 180.9 um, is further from it and would move both
-  copies in the top.
+  The core is 67 x 2.7 = 180.9 um wide, the odd multiple nearest to
+  183 um. The next one, 186.3 um, is further from it.
 * Mirroring moves a pin at x in a lane of width W placed at X to
   X + W - x. The lane's M5 tracks lie at 0.012 + 0.048 j, like the top's, so
   the R0 copy needs X0 = 0 (mod 0.048) and the MY copy X1 + W = 0.024
@@ -591,10 +607,12 @@ top, and the height by the area. You can check each rule on
 * Both copies' straps must stand on the top's straps, so X1 - X0 is a
   multiple of 5.4 um. Since 5.4 = 0.024 (mod 0.048), both conditions can
   hold only if W = 0 (mod 0.024).
-* 175.5 um is 0.012 (mod 0.024), so the margin m on each side must be
-  0.006 (mod 0.012), an odd number of 0.054 um sites. A margin of 21 sites
-  (1.134 um) gives W = 177.768 um, which is 0.024 (mod 0.048) and a whole
-  number of sites.
+* 180.9 um is 0.012 (mod 0.024), so the margin m on each side must be
+  0.006 (mod 0.012), an odd number of 0.054 um sites. For W = 0.024
+  (mod 0.048) the number of sites must also be 3 (mod 4). A margin of 23
+  sites (1.242 um) gives W = 183.384 um. The 19 sites below it (1.026 um)
+  would leave the inner pins closer to the rows than the 4 rows (1.08 um)
+  at the south and north edges.
 
 With that width, X1 + W = 0.024 (mod 0.048) holds exactly when X1 = 0
 (mod 0.048), so lane 1 stands a multiple of 10.8 um (the least common
@@ -602,28 +620,28 @@ multiple of 5.4 and 0.048 um) east of lane 0, which also keeps it on the
 site grid.
 
 The core height is the whole number of 0.27 um rows that brings the core
-nearest 62% without passing it: 480 rows, 129.6 um.
+nearest 62% without passing it: 493 rows, 133.11 um.
 
-The same rules bind the top. The lane's first strap centre is 2.484 um
-from its edge, which is 0.012 (mod 0.024), so the top's strap centres must
-be 0.012 (mod 0.024) as well. The A0 grid puts them 1.35 um inside the
-core, so the top's core must start 4k + 1 sites from its die edge. The
-A0 margin of 40 sites (2.16 um) does not meet that, and 41 sites
-(2.214 um) does; lane 0 then stands at X0 = 6.48 um (mod 10.8 um).
+The same rules bind the top. The lane's first strap centre is 2.592 um
+from its edge, which is 0 (mod 0.024), so the top's strap centres must be
+0 (mod 0.024) as well. The A0 grid puts them 1.35 um inside the core, so
+the top's core must start 4k + 3 sites from its die edge. The A0 margin of
+40 sites (2.16 um) does not meet that, and 43 sites (2.322 um) does.
 
 ============================  ==========================================
 Item                          Value
 ============================  ==========================================
-Die                           177.768 x 131.760 um, 23,422.7 um2
-Core                          175.500 x 129.600 um, 22,744.8 um2
-Margins                       1.134 um (21 sites) west and east,
+Die                           183.384 x 135.270 um, 24,806.4 um2
+Core                          180.900 x 133.110 um, 24,079.6 um2
+Margins                       1.242 um (23 sites) west and east,
                               1.080 um (4 rows) south and north
-Utilization at the outline    61.92% of the core at the freeze; 62.43%
-                              with the builder's capture repair
-Utilization routed            70.00% with the capture repair (``lane-6``),
-                              held to at most 72% by the lane's check
-M9 straps                     VSS 33, VDD 32, symmetric, VSS on the
-                              centre line at 88.884 um
+Utilization at the outline    61.95% of the core from the synthesized
+                              figures above; 62.03% in the floorplan
+                              check (``make lane-check-floorplan``)
+Utilization routed            69.84% (``lane-7``), held to at most 72% by
+                              the lane's check
+M9 straps                     VSS 34, VDD 33, symmetric, VDD on the
+                              centre line at 91.692 um
 ============================  ==========================================
 
 Lane floorplan
@@ -645,12 +663,17 @@ Sorter stage 7 (``fakeregfile_128x64``)     MY      next
 Sorter stages 6 and 5                       R0      stacked, face stage 7
 Builder, first memory                       MY      next
 Builder, second memory                      R0      faces the first
+Sorted entries (``fakeregfile_128x64``)     R0      on the builder's second
+                                                    memory
 ==========================================  ======  ========================
 
-The row is 142.84 um of the core's 175.5 um: four pairs with a 14 um
+The row is 142.84 um of the core's 180.9 um: four pairs with a 14 um
 channel each and three gaps of 1.08 um. The builder's pair ends the row, so
-that the 32.7 um beyond it and the whole inner edge stay free for the
+that the 38.06 um beyond it and the whole inner edge stay free for the
 builder's levels, the encoder and the output queue behind the inner pins.
+The sorted-entry queue's memory stands on the builder's second memory, a
+halo above it, with its pins in the builder's channel, because the builder
+reads it.
 The strips of 2 um in front of every pin edge are soft blockages for the
 hold buffers, as in A0, and the sorter's registers of stages 0 to 4 keep
 two free sites on either side.
@@ -694,7 +717,8 @@ Lane scan
 
 The lane's flip-flops are swapped for ``SDFHx1`` after the floorplan and
 stitched by location after the first global placement into seven chains of
-2,064 or 2,065 flip-flops on ``clk``. Seven chains in each lane and two in
+2,152 or 2,153 flip-flops on ``clk``, each starting and ending at the inner
+edge, where its ports are. Seven chains in each lane and two in
 the top (one for each clock) make the block's 16. The chains end at the
 lane's own ports ``scan_in[6:0]`` and ``scan_out[6:0]``, which the RTL
 declares with ``scan_out`` tied low, and ``scan_en`` drives the lane clock
@@ -817,7 +841,7 @@ The floorplan step derives the outline from the lane's view, so you get a
 new outline when a larger lane drops in. Every place below is the first one
 that meets its rules, and the step reports it in ``2_outline.txt``.
 
-* The core starts 41 sites (2.214 um) from the west edge, so that the top's
+* The core starts 43 sites (2.322 um) from the west edge, so that the top's
   M9 straps, 1.35 um into the core on a pitch of 5.4 um for each net, stand
   on the lane's straps (section Lane outline). It starts 8 rows (2.16 um)
   from the south edge.
@@ -845,33 +869,32 @@ that meets its rules, and the step reports it in ``2_outline.txt``.
   (section Floorplan of the architecture document), and the top's own cells
   must fill no more than 62% of the area that the lanes leave. Either rule
   widens the middle region by another 10.8 um. With the lane of the
-  derivative RTL the band binds once: a middle region of 38.232 um gives a
-  band of 19.98 um.
+  sorted-entry queue's freeze the band binds: the middle region of 43.416
+  um gives a band of 22.95 um.
 
 ============================  ============================================
-Item                          Value, lane of 177.768 x 131.760 um
+Item                          Value, lane of 183.384 x 135.270 um
 ============================  ============================================
-Die                           417.528 x 167.011 um, 69,731.8 um2, 2.500:1
-Core                          413.100 x 162.540 um, 67,145.3 um2
+Die                           423.144 x 169.258 um, 71,620.5 um2, 2.500:1
+Core                          418.500 x 164.700 um, 68,927.0 um2
 Lanes                         R0 at (6.480, 8.640), MY at (233.280, 8.640)
-Middle region                 49.032 um, 46.87 um of rows
+Middle region                 43.416 um, 41.26 um of rows
 South channel                 6.480 um, 5.40 um of rows under the halos
-North band                    24.300 um (90 rows)
-Top's own cells               3,317.0 um2, 5,392 flops as ``SDFHx1``
-Top's own area                18,100.0 um2 (core less the lanes, their
+North band                    22.950 um (85 rows)
+Top's own cells               3,262.4 um2, 5,392 flops as ``SDFHx1``
+Top's own area                17,082.3 um2 (core less the lanes, their
                               halos and the strips beside them)
-Utilization, top's own        18.3%
-Utilization, flat             46.9%, with each lane's 14,084.5 um2 of cells
-                              and memories at its outline (``lane-4``'s;
-                              ``lane-5`` has 14,106.5)
+Utilization, top's own        19.1%
+Utilization, flat             48.0%, with each lane's 14,918.1 um2 of cells
+                              and memories at its outline
 ============================  ============================================
 
 The lanes fix the outline, and the top's own cells start far below their
-62%. The flat figure is the cost of the hierarchy: at 46.9% over the whole
+62%. The flat figure is the cost of the hierarchy: at 48.0% over the whole
 core it stays under the 50% that the architecture estimated, while each
 level starts at its own 62% or less.
 
-The strips between the core's side edges and the lanes (3.19 um of rows) are
+The strips between the core's side edges and the lanes (3.08 um of rows) are
 too short for tap cells, so their rows are removed and they hold no cells.
 
 ``make top-check-floorplan`` holds the floorplan and the routed top to these

@@ -74,9 +74,25 @@ proc location_of { inst } {
   return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
 
+# Find the edge that holds the scan ports
+# A block with its scan ports east of its middle runs its chains the other
+# way round.
+set port_x 0.0
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if { [string match "scan_in*" [$bterm getName]] || [string match "scan_out*" [$bterm getName]] } {
+    set box [$bterm getBBox]
+    set port_x [expr { $port_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    incr port_count
+  }
+}
+set die [$block getDieArea]
+set ports_east [expr { $port_count > 0 && $port_x / $port_count > ([$die xMin] + [$die xMax]) / 2.0 }]
+puts "Scan: ports on the [expr { $ports_east ? "east" : "west" }] edge"
+
 # Order each domain's flops into bands from north to south
-# Each chain runs east along the lower half of its band and back west along
-# the upper half, so that it starts and ends near its ports on the west edge.
+# Each chain runs away from its ports along the lower half of its band and
+# back along the upper half, so that it starts and ends near its ports.
 set chains {}
 dict for {domain flops} $domains {
   set located [lsort -real -decreasing -index 2 [lmap inst $flops { list $inst {*}[location_of $inst] }]]
@@ -87,8 +103,13 @@ dict for {domain flops} $domains {
     set last [expr { ($band + 1) * $total / $count - 1 }]
     set members [lrange $located $first $last]
     set middle [expr { [llength $members] / 2 }]
-    set upper [lsort -real -decreasing -index 1 [lrange $members 0 [expr { $middle - 1 }]]]
-    set lower [lsort -real -index 1 [lrange $members $middle end]]
+    if { $ports_east } {
+      set upper [lsort -real -index 1 [lrange $members 0 [expr { $middle - 1 }]]]
+      set lower [lsort -real -decreasing -index 1 [lrange $members $middle end]]
+    } else {
+      set upper [lsort -real -decreasing -index 1 [lrange $members 0 [expr { $middle - 1 }]]]
+      set lower [lsort -real -index 1 [lrange $members $middle end]]
+    }
     lappend chains [list $domain [lmap entry [concat $lower $upper] { lindex $entry 0 }]]
   }
 }

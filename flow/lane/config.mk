@@ -34,18 +34,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 
 # Outline
-# The core holds 11,356.9 um2 of cells, every flop counted as the scan flop,
-# and 3,519.7 um2 in ten memories at 62%. Its width is an odd number of
+# The core holds 11,351.6 um2 of cells, every flop counted as the scan flop,
+# and 3,566.5 um2 in ten memories at 62%. Its width is an odd number of
 # 2.7 um half-pitches of the M9 straps, so that straps at the A0 offset are
 # symmetric about the centre line, and the side margins are an odd number
 # of sites, so that the lane's width is a whole number of 0.024 um steps.
 # The plan derives both. The height is the whole number of rows that brings
 # the core nearest 62% from below.
-export DIE_AREA            = 0 0 177.768 139.050
-export CORE_AREA           = 1.134 1.080 176.634 137.970
+export DIE_AREA            = 0 0 183.384 135.270
+export CORE_AREA           = 1.242 1.080 182.142 134.190
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT      = 1.4
-export OUTLINE_MARGIN      = 1.134
+export OUTLINE_MARGIN      = 1.242
 export SCAN_FLOP_MASTER    = SDFHx1_ASAP7_75t_L
 export PLAIN_FLOP_PATTERN  = DFFHQN*
 

@@ -9,7 +9,8 @@ set gap $::env(MACRO_ROWS_HALO_X)
 # Name each memory by its role from its master and hierarchy
 # Two memories of one role are told apart by name order, which puts record
 # buffer 0 before buffer 1. The builder's two child memories are the 128x64
-# memories outside the sorter, wherever the RTL puts their ports.
+# memories outside the sorter and the sorted-entry queue, wherever the RTL
+# puts their ports.
 set found {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -22,8 +23,8 @@ foreach inst [$block getInsts] {
   switch -glob -- "$master $plain" {
     "fakeregfile_32x46 *sorter*" { set role sorter5 }
     "fakeregfile_64x64 *sorter*" { set role sorter6 }
-    "fakeregfile_64x64 *sorted_queue*" { set role queue }
     "fakeregfile_128x64 *sorter*" { set role sorter7 }
+    "fakeregfile_128x64 *sorted_queue*" { set role queue }
     "fakeregfile_128x64 *" { set role builder }
     "fakeram_256x64 *record_store*" { set role box }
     "fakeram7_256x32 *record_store*" { set role id }

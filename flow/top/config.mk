@@ -48,12 +48,12 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 # inner edges there and run north to the node output stage, which takes 35
 # um at 60% of the 64 vertical tracks a micron on M3, M5 and M7 less the
 # supply stacks. At 14 um the trial route at placement ran them over the
-# lanes. The core starts 41 sites in, so that the top's M9 straps
+# lanes. The core starts 43 sites in, so that the top's M9 straps
 # stand on those of both lanes.
 # The band is at least 15 um deep below the port register rows, for the
 # crossing of slot 1's 326 triangle wires. With 15 um in all, the global
 # route ended 15 tracks over at the middle of the crossing.
-export TOP_CORE_MARGIN_X      = 2.214
+export TOP_CORE_MARGIN_X      = 2.322
 export TOP_CORE_MARGIN_Y      = 2.16
 export TOP_ASPECT             = 2.5
 export TOP_UTILIZATION        = 62
@@ -72,8 +72,8 @@ export TOP_NORTH_TRACK_PITCH  = 0.048
 export TOP_NORTH_TRACK_OFFSET = 0.012
 export TOP_SIDE_TRACK_PITCHES = 0.048 0.064
 # Cells and memories of one lane at its own outline, from the lane of the
-# derivative RTL (14,450 flops as SDFHx1 and nine memories)
-export TOP_LANE_CONTENT_AREA  = 14084.5
+# derivative RTL (15,065 flops as SDFHx1 and ten memories)
+export TOP_LANE_CONTENT_AREA  = 14918.1
 export SCAN_FLOP_MASTER       = SDFHx1_ASAP7_75t_L
 export PLAIN_FLOP_PATTERN     = DFFHQN*
 
