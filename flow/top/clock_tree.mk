@@ -20,8 +20,11 @@ export MEMORY_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L
 # sink of both levels. lane-6's tree is about 27 ps shorter by its view,
 # and flat on the routed top the spread at SS was 49.3 ps behind both
 # buffers, 41.3 ps behind none (the top's registers early) and 28.5 ps
-# behind one BUFx4 (19.7 ps at FF).
-export TOP_REGISTER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# behind one BUFx4 (19.7 ps at FF). The lane of the sorted-entry queue
+# (lane-7) left the top's registers 27 to 30 ps late behind one BUFx4, with
+# a spread of 43.9 ps at SS and 41.4 ps at FF, so no buffer stands there
+# now. An empty list inserts none.
+export TOP_REGISTER_DELAY_BUFFER =
 
 # Register clock delay
 # The register block's tree is delayed at its root until its mean insertion

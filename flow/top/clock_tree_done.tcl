@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
 }
 
 set count 0
+if { [llength $::env(TOP_REGISTER_DELAY_BUFFER)] == 0 } {
+  set path_nets {}
+  set count -1
+  puts "Lane clocks: no delay buffer in front of the top's registers"
+}
 foreach name $path_nets {
   set loads {}
   foreach iterm [[$block findNet $name] getITerms] {
