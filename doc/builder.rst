@@ -8,7 +8,10 @@ handles its boundary in the same clock edge, lower levels first, exactly as
 the specification numbers the nodes. The primitive list is packed on the
 side. ``amla_builder`` runs its steps on the lane clock and its queues on the
 core clock. ``amla_encoder`` runs on the core clock only, so it keeps
-emitting lines while the lane is stalled.
+emitting lines while the lane is stalled. In the derivative the steps run
+on a gated clock of the builder's own, behind a queue of sorted entries, so
+that a hold stops the builder alone (derivative notes, section Sorted-entry
+queue).
 
 ===========================  ==================================================
 Module                       Function

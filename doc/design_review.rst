@@ -12,7 +12,8 @@ after the key, leaf-record, stale and register rules had changed. Rows 28 to
 32 come from the review of the dual-lane derivative, which is built in two
 levels, the lane and the top, and rows 33 to 36 from the review of the
 1.60 GHz speed grade. Row 37 comes from the review of the builder's capture
-change, which every level now carries. A later change to the
+change, which every level now carries, and rows 38 to 44 from the review of
+the derivative's sorted-entry queue. A later change to the
 architecture is reviewed the same way, and its findings are added here.
 
 High severity means lost or wrong data, or a missed sign-off target. Medium
@@ -453,3 +454,69 @@ self-test in ``tests/model/``.
      - ``capture``, ``capture_mix`` and every locked run on B1, the speed
        grade and the derivative, and the builder's unit bench at six, four
        and three job entries, in which no step ran with a job left uncaptured.
+   * - 38
+     - Both lanes send full chunks whose trees of 120 to 134 lines lie in
+       the first 90 to 180 sorted entries, with ``node_ready`` high. Each
+       builder holds for more than 64 steps, the queue of 64 entries fills,
+       ``run`` falls and ``tri1_ready`` drops inside a chunk.
+     - medium
+     - The queue holds 128 entries (a ``fakeregfile_128x64``). Its depth is
+       a measured figure, twice the highest fill seen, not a bound.
+     - ``bubbles_burst``: 1 bubble of 3 cycles with 64 entries, none with
+       128; a trace copy of 256 entries peaked at 63.
+   * - 39
+     - With one entry in the head, a memory read on its way and no entry
+       stored, an arriving entry went into the memory, and the head emptied
+       one cycle before the entry could be read back. The builder lost a
+       step while entries waited.
+     - low
+     - An arriving entry joins the head behind the word on its way whenever
+       the head has room.
+     - ``make unit-sorted-queue`` (the gap on every seed before the mend) and
+       its self-test.
+   * - 40
+     - The record store had a clock gate of its own, whose branch of 94
+       registers and four memory pins came out 7 ps later than every other
+       register at the slow corner.
+     - medium
+     - The record store runs on ``clk``, with writes qualified by ``run`` and
+       reads by ``build_run``.
+     - The lane checks' skew at both corners.
+   * - 41
+     - Neither sign-off bench of the lane catches a record store without its
+       copy of the last read, or an early release that does not wait for a
+       step: both pass the locked bench and the five lane bench runs, and
+       only the derivative's own runs fail (13 and 10 runs).
+     - low
+     - A sixth lane bench run holds the node port 80% of the time with the
+       other lane sharing it.
+     - The new run fails on both changes and passes on the RTL.
+   * - 42
+     - The tenth memory, the queue's logic and the job queue's eight entries
+       grow the lane, and the top follows it: the die area goal locked since
+       Release 1.1 no longer holds.
+     - medium
+     - The outline is fixed anew at this freeze by the plan's rule (Plan,
+       sections Lane outline and Top floorplan), and the plan and the README
+       state the new die area so that it can be locked again.
+     - ``make lane-check-floorplan`` and ``make top-check-floorplan``.
+   * - 43
+     - Some memories now sit across a clock gate from part of their
+       registers: the queue's memory on ``clk`` is written from the sorter
+       behind the lane gate, and the record store's memories on ``clk`` are
+       written from the quantizer behind the lane gate and read into the
+       builder behind the builder gate. That contradicts the plan's rule
+       that memories share leaf nets with their registers.
+     - low
+     - Accepted; the plan (section SRAM clocks) says so. Hold repair covers
+       the difference.
+     - The lane's hold buffer share (3.5%, under 7%) and hold at FF in the
+       lane's sign-off.
+   * - 44
+     - Texts describe a lane with one gate and nine memories that stalls as
+       a whole, and a builder whose hold stops the lane.
+     - low
+     - The plan, the builder page and the derivative notes describe the
+       derivative's two gates, ten memories and the queue. The architecture
+       document keeps its one-lane description.
+     - Reading.
