@@ -59,6 +59,12 @@ of the rows. The core height is snapped to whole rows of 0.27 um and its width
 to whole sites of 0.054 um, so the core comes out at about 2.56:1 inside a
 2.5:1 die.
 
+The outline is frozen at these figures. With the builder's capture ports
+and its eight job entries, mended after the freeze, the scan netlist of
+78,207 cells (16,982 flip-flops, 12,480.8 um2 as ``SDFHx1``) fills 64.0% of
+the same core, and ``make check-floorplan`` allows a repaired RTL up to
+65%.
+
 At 62% overall, the standard cells fill about 53% of the core that the SRAMs
 and their halos leave free. The difference is the room that the clock tree,
 timing repair and the B0 revision will need, since cell area grows from the

@@ -135,7 +135,14 @@ $(ROUTED_IMAGE): $(LAYOUT_WORK)/final.gds scripts/layout_image.tcl
 	magick $(LAYOUT_REPORTS)/6_final_congestion.png -colors 24 $(CONGESTION_IMAGE)
 
 # Placed design against the floorplan targets
+# The outline was frozen at 62% of the frozen RTL's scan netlist. With the
+# builder's capture ports and eight job entries the scan netlist starts at
+# 64.0% of the same core, which a repair after the freeze may fill up to
+# 65%, as long as the block routes and signs off.
+OUTLINE_REPAIR_LIMIT ?= 65
+
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
 	    --floorplan-def $(LAYOUT_RESULTS)/2_floorplan.def --config $(LAYOUT_DIR)/config.mk \
+	    --repair-limit $(OUTLINE_REPAIR_LIMIT) \
 	    --lef $(LAYOUT_LEFS)

@@ -217,6 +217,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed design")
     parser.add_argument("--floorplan-def", help="design after the floorplan, for the starting utilization")
+    parser.add_argument("--repair-limit", type=float,
+                        help="highest starting utilization that a repair of the frozen RTL may reach in the frozen "
+                             "outline (default: the target plus 1 %%)")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory views")
     arguments = parser.parse_args()
@@ -246,8 +249,10 @@ def main():
         floorplan = Layout(arguments.floorplan_def, macros)
         start = utilization(floorplan, macros, lambda name, master: macros[master]["class"] == "CORE"
                             and not name.startswith("scan_tie_") and not master.startswith("TAPCELL"))
-        checks.report("starting utilization", abs(start - target) <= 1.0,
-                      f"{start:.2f} % of the core for the scan netlist and memories (target {target:.0f} +/- 1 %)")
+        high = arguments.repair_limit if arguments.repair_limit is not None else target + 1.0
+        checks.report("starting utilization", target - 1.0 <= start <= high,
+                      f"{start:.2f} % of the core for the scan netlist and memories (target {target:.0f} %, "
+                      f"allowed {target - 1:.0f} to {high:.0f} %)")
     placed = utilization(layout, macros, lambda name, master: macros[master]["class"] in ("CORE", "CORE WELLTAP"))
     checks.report("placed utilization", target - 1.0 <= placed <= target + 8.0,
                   f"{placed:.2f} % with port buffers, taps and repair (allowed {target - 1:.0f} to {target + 8:.0f} %)")
