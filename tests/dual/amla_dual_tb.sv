@@ -1144,6 +1144,7 @@ module amla_dual_tb;
             "capture_mix": return group == 1 ? "points with a dense corner" : "surface patches, points and strands";
             "jobs": return group == 1 ? "full chunks of small boxes" : "quad patches";
             "bubbles_burst": return "deep trees closing early";
+            "jobs_held": return group == 1 ? "deep trees" : "equal keys and clusters";
             default: return $sformatf("set %0d", group);
         endcase
     endfunction
@@ -1272,6 +1273,9 @@ module amla_dual_tb;
         case (test_name)
             "descriptor_edge": begin
             end
+            "jobs_held": begin
+                node_mode = NODE_TURNS;
+            end
             "descriptor_held", "descriptor_queue": begin
                 node_mode = NODE_TURNS;
                 count_bubbles = 1;
@@ -1298,7 +1302,7 @@ module amla_dual_tb;
         reset_both();
         case (test_name)
             "descriptor_edge": run_descriptor_edge();
-            "descriptor_held": stream_chunks();
+            "descriptor_held", "jobs_held": stream_chunks();
             "descriptor_queue": run_descriptor_queue();
             "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs": run_bubbles();
             "rate": run_rate();

@@ -10,7 +10,8 @@ dual-own-bench: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own
 
 # The runs that CI holds, every run
-DUAL_OWN_CI_RUNS := descriptor_edge descriptor_held descriptor_queue bubbles bubbles_records capture capture_mix jobs rate
+DUAL_OWN_CI_RUNS := descriptor_edge descriptor_held descriptor_queue bubbles bubbles_records bubbles_burst capture capture_mix jobs \
+    jobs_held rate
 
 dual-own-bench-ci: $(DUAL_FILES)
 	$(TEST_ENV) python3 tests/dual/run.py --files $(DUAL_FILES) --build $(TESTS_DIR)/dual-own-ci $(DUAL_OWN_CI_RUNS)
@@ -21,9 +22,11 @@ dual-own-bubbles: $(DUAL_FILES)
 	    bubbles bubbles_records
 
 # Lane 0 alone: chunks whose first steps need two nodes of one parity
-# (capture, capture_mix), and chunks whose top nodes close as the next chunk
-# starts (jobs), on the one-lane RTL and on the speed grade
-CAPTURE_RUNS := capture capture_mix jobs
+# (capture, capture_mix), chunks whose top nodes close as the next chunk
+# starts (jobs), and dense trees behind a node port held off at random, so
+# that the job queue fills (jobs_held), on the one-lane RTL and on the
+# speed grade
+CAPTURE_RUNS := capture capture_mix jobs jobs_held
 
 own-capture: rtl/files.f
 	$(TEST_ENV) python3 tests/dual/run.py --files rtl/files.f --build $(TESTS_DIR)/own-capture $(CAPTURE_RUNS)

@@ -21,7 +21,7 @@ from amla_model import Build, Descriptor, float_bits, line_words, MAGIC, CHUNK_L
 from generate import point_at_key  # noqa: E402
 
 RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "bubbles_records", "bubbles_burst",
-        "capture", "capture_mix", "jobs", "rate"]
+        "capture", "capture_mix", "jobs", "jobs_held", "rate"]
 SEEDS = {"descriptor_held": list(range(1, 9)), "descriptor_queue": list(range(1, 5))}
 DEFAULT_FILES = "build/dual/rtl/files.f"
 PERIOD = "+period_ns=0.714"
@@ -306,6 +306,10 @@ def chunks_of(name):
         chunks = [quad_chunk(0, 0, 500, 1024 / 63, 0.21, 32 / 300, (177, 3, 232)),
                   quad_chunk(0, 0, 501, 1024 / 36, 0.54, 80 / 300, (149, 61, 313)),
                   box_chunk(0, 1, 502), box_chunk(0, 1, 503)]
+    elif name == "jobs_held":
+        # Lane 0 alone with the node port held off at random, so that the job queue fills behind dense trees
+        chunks = [dense_chunk(0, 0, 3000 + number, (90, 134)) for number in range(40)]
+        chunks += [deep_chunk(0, 1, 3000 + number, (90, 134)) for number in range(40)]
     elif name == "rate":
         chunks = [surface_chunk(lane, 0, 200 + number) for number in range(14) for lane in range(2)]
     return chunks
