@@ -22,7 +22,9 @@ DEF, GDS                     ``9c03a31e``, ``80055421``
 
    signoff run signoff/amla_bvh_b0.toml --record --out build/signoff/b0-2
 
-It ran at commit ``aab9415`` with the B0 constraints (10 ps of hold
+It ran on the files of commit ``43bf9df``, whose changes since ``aab9415``
+(the files that ``signoff-5`` read) touch only the derivative and documents,
+with the B0 constraints (10 ps of hold
 uncertainty, 100 ps signal transition) in both modes, with the A0 DEF of
 ``signoff-5`` as the ``[frozen]`` start, and took 24 minutes.
 
