@@ -19,18 +19,18 @@ amla_bvh_1g6,bench_cycles,6527
 amla_bvh_1g6,bench_traffic_end_ns,3646
 amla_bvh_1g6,bench_traffic_start_ns,301
 amla_bvh_1g6,bench_triangles_per_kcycle,956
-amla_bvh_1g6,cell_area_um2,14545.7
+amla_bvh_1g6,cell_area_um2,14849.5
 amla_bvh_1g6,core_area_um2,24705.6
 amla_bvh_1g6,die_area_um2,26236.6
 amla_bvh_1g6,excepted_endpoints,0
 amla_bvh_1g6,exceptions,2
-amla_bvh_1g6,hold_slack_ns,0.008746
+amla_bvh_1g6,hold_slack_ns,0.007125
 amla_bvh_1g6,period_ns,0.625
-amla_bvh_1g6,power_mw,149.672
-amla_bvh_1g6,setup_slack_ns,0.017088
-amla_bvh_1g6,synth_cells,79634
-amla_bvh_1g6,timed_endpoints,69750
-amla_bvh_1g6,wire_length_um,544036
+amla_bvh_1g6,power_mw,150.162
+amla_bvh_1g6,setup_slack_ns,0.024415
+amla_bvh_1g6,synth_cells,81435
+amla_bvh_1g6,timed_endpoints,71486
+amla_bvh_1g6,wire_length_um,552155
 amla_bvh_b0,bench_cycles,6527
 amla_bvh_b0,bench_traffic_end_ns,4165
 amla_bvh_b0,bench_traffic_start_ns,343
