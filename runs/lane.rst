@@ -457,3 +457,53 @@ the quantizer are the job queue's entries (+22.4 ps at
 unchanged. The early sign-off on the placed DEF passed. The DEF is
 ``0fb8ff60``, the GDS ``87e35d1f`` and the parasitics ``b8236a1d``. The
 whole sign-off on ``lane-6`` is ``signoff-lane-6``.
+
+``lane-7``: the sorted-entry queue and a new outline
+----------------------------------------------------
+
+``lane-7`` is the lane of the derivative's RTL with the builder's eight job
+entries, its own gated clock and the queue of 128 sorted entries in a
+``fakeregfile_128x64`` (derivative notes, section Sorted-entry queue). At
+this RTL freeze the outline was fixed anew by the plan's rule: 11,351.6 um2
+of scan netlist and 3,566.5 um2 of ten memories at 62% give a core of
+180.9 x 133.11 um (493 rows) and a die of 183.384 x 135.270 um (Plan,
+section Lane outline). The queue's memory stands on the builder's second
+memory.
+
+Three layouts came before it, each judged after routing:
+
+* With a queue of 64 entries in the old outline, the routed lane filled
+  72.84% of its core, over the check's 72%. That called for the new outline.
+* In a core of 175.5 um (507 rows) the record store's own clock gate left its
+  94 registers 7 ps later than every other register at the slow corner
+  (skew 26.6 ps against 20). The store runs on ``clk`` now. With the tree's
+  bound at 20 ps the registers still spread 21.0 ps once routed, so the
+  bound is 15 ps.
+* The lane's chains started and ended at its west edge, while its scan
+  ports stand on the east edge, and the top timed lane 1's ``scan_out[0]``
+  8.2 ps short. A block whose scan ports stand east now runs its chains the
+  other way round (clock to ``scan_out[0]`` 415 ps in the lane's view, 443
+  before). The width of 175.5 um then gave way to the plan's 180.9 um, whose
+  top is 2% smaller in area.
+
+=========  ====================================
+Figure     ``lane-7``
+=========  ====================================
+Routed     setup +2.4 ps (``claim_busy`` into
+           the skid register, a port budget),
+           hold +8.8 ps by the router's timer,
+           0 violations
+Area       13,250.1 um2 of cells, 69.84% of the
+           core with the memories
+SLVT       11.9% of cells
+Hold bufs  3.53% (6,756 cells)
+Skew       15.3 ps slow, 13.5 fast
+Clock      57.0 ps worst transition
+=========  ====================================
+
+``make lane-own`` passed: the floorplan check (14 of 14), shares, tree, the
+flush of the seven chains (2,152 or 2,153 flip-flops) and the proof of the
+routed netlist. ``make lane-views`` wrote the LEF and the SS and FF views
+into ``handoff/lane``. The DEF is ``847bc2bc``, the GDS ``6b765f96`` and the
+parasitics ``0b1041be``. The whole sign-off on ``lane-7`` is
+``signoff-lane-7``.

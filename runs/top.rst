@@ -753,3 +753,38 @@ stale lane GDS: ``make top-route`` had been run alone, and the top's copy of
 the lane's GDS and typical view come from ``make top-lane-views``, which
 ``make top-signoff`` and CI run and that run did not. The copy was
 ``lane-5``'s, which no run of the lane had judged with ``lane-6``'s.
+
+``top-15``: the top on ``lane-7``
+---------------------------------
+
+The floorplan step derived the outline from ``lane-7``'s abstract: die
+423.144 x 169.258 um (71,620.5 um2, 2.500:1), core 418.5 x 164.7 um,
+lanes at (6.480, 8.640) R0 and (233.280, 8.640) MY, a middle region of
+43.416 um and a north band of 22.95 um. The core now starts 43 sites in,
+because the lane's straps stand 2.592 um from its edge. All 23 rules of
+``make top-check-floorplan`` pass.
+
+With one ``BUFx4`` in front of the top's registers, as for ``top-14``, they
+came out 27 to 30 ps after the lanes' registers: flat spread 43.9 ps at SS
+and 41.4 ps at FF, and flat hold -9.0 ps at FF into the reset sampler. With
+no buffer there (``TOP_REGISTER_DELAY_BUFFER`` empty) ``make levels`` gives:
+
+====================  ==========================================
+Figure                ``top-15``
+====================  ==========================================
+Router's timer        setup +26.6 ps, hold +8.5 ps
+Flat timing           setup +5.4 ps, hold +8.5 ps at FF;
+                      boundary +30.6 ps and +34.4 ps
+``clk`` spread, flat  21.6 ps at SS, 25.5 ps at FF over 34,069
+                      sinks (bound 30)
+Register clock        +9.0 ps SS, +13.7 ps FF, mean against
+                      mean
+Shares                hold buffers 5.24% flat (14.48% of the
+                      top's own), SLVT 11.2% flat
+Summed drop           1.88% worst at a lane
+====================  ==========================================
+
+The routed top netlist is proved equal to its synthesis record (``make
+top-equivalence-final``). ``make handoff-dual`` wrote the views into
+``handoff/dual``. The DEF is ``3bded91a`` and the merged GDS ``76a8834b``.
+The whole sign-off on ``top-15`` is ``signoff-top-6``.
