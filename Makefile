@@ -132,6 +132,7 @@ ci-released: synth report-synth equivalence check-floorplan early-placed scan-si
     pin-order-selftest manifest-selftest
 
 ci-dual-bench: dual-rtl dual-bench dual-own-bench-ci lane-bench lane-survivor-bench lane-survivor-bench-selftest dual-packer \
+    unit-sorted-queue unit-sorted-queue-selftest \
     dual-boundary dual-boundary-selftest unit-line-refusal
 
 # The routed checks of both levels go side by side once the top is routed.
