@@ -31,16 +31,18 @@ Outline and pins
 ----------------
 
 ================================  ===========================================
-Item                              Trial value
+Item                              Value
 ================================  ===========================================
-Die                               417.528 x 167.011 um (2.5:1), long edge north
-Lane                              177.768 x 131.760 um, at x 6.480 (R0) and
+Die                               423.144 x 169.258 um (2.5:1), long edge
+                                  north, 71,620.5 um2
+Lane                              183.384 x 135.270 um, at x 6.480 (R0) and
                                   233.280 um (MY), y 8.640 um
-North band                        24.30 um deep, port registers under the pins
-Middle region                     49.032 um wide, between the lanes
+North band                        22.95 um deep, port registers under the pins
+Middle region                     43.416 um wide, between the lanes
 ================================  ===========================================
 
-The outline is a trial figure and is fixed at the derivative's RTL freeze.
+The outline was fixed at the RTL freeze of the sorted-entry queue (Plan,
+section Top floorplan).
 The north edge keeps A0's port stack order (triangle slot 0, the node port,
 triangle slot 1, west to east) on M5, and the AXI4-Lite, interrupt and scan
 pins stay on the west edge, at its south end. Slot 1 keeps the bit order of

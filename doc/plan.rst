@@ -5,6 +5,8 @@ Amla-BVH is one flat block on ASAP7 with about 80,000 cells. It was planned
 with two lanes and 18 SRAMs, nine in each lane; the lane count that comes
 nearer the cell estimate is one, so it is built with one lane and nine SRAMs
 (section One lane), and the figures for two lanes below are kept as planned.
+The dual-lane derivative, built later, has a tenth memory in each lane
+(section Lane outline).
 Its core clock runs at 1.40 GHz at the slow corner (SS,
 0.63 V, 100 C). This page adds the outline, pins, macro placement, clock
 trees, power grid and timing budgets to the specification, which gives the

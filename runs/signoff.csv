@@ -83,15 +83,15 @@ amla_lane,bench_cycles,3787
 amla_lane,bench_traffic_end_ns,2202
 amla_lane,bench_traffic_start_ns,301
 amla_lane,bench_triangles_per_kcycle,1921
-amla_lane,cell_area_um2,12635.8
-amla_lane,core_area_um2,22744.8
-amla_lane,die_area_um2,23422.7
+amla_lane,cell_area_um2,13250.1
+amla_lane,core_area_um2,24079.6
+amla_lane,die_area_um2,24806.4
 amla_lane,excepted_endpoints,0
 amla_lane,exceptions,2
-amla_lane,hold_slack_ns,0.005121
+amla_lane,hold_slack_ns,0.008477
 amla_lane,period_ns,0.714
-amla_lane,power_mw,123.794
-amla_lane,setup_slack_ns,0.027943
-amla_lane,synth_cells,68936
-amla_lane,timed_endpoints,60024
-amla_lane,wire_length_um,492191
+amla_lane,power_mw,135.878
+amla_lane,setup_slack_ns,0.007241
+amla_lane,synth_cells,71080
+amla_lane,timed_endpoints,62660
+amla_lane,wire_length_um,530065
