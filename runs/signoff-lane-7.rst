@@ -41,5 +41,5 @@ that nothing failed under it. The survivors are 0 and 6 (redundant logic),
 and 29 (a first beat admitted without room, 28 before); the control draw
 leaves 93, the encoder's condition for moving a job to its waiting
 register stuck at 1, which was not analysed. The idle read of record
-buffer 1's ID memory (survivor 18 before) is caught now: the record store
-reads only at the builder's edges and keeps the words it read.
+buffer 1's ID memory (survivor 18 before) is not among the survivors of
+this draw; the record store now reads only at the builder's edges.
