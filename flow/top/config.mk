@@ -122,6 +122,8 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # Clock tree, routing and finishing
 include $(TOP_LAYOUT_DIR)/clock_tree.mk
 include $(LAYOUT_DIR)/global_route.mk
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_LAYOUT_DIR)/global_route_start.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_LAYOUT_DIR)/global_route_done.tcl
 include $(TOP_LAYOUT_DIR)/detail_route.mk
 
 # Runs

@@ -172,7 +172,8 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_LAYOUT_WORK)/grt.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) \
-	    $(addprefix flow/,global_route.mk global_route_start.tcl global_route_done.tcl delay_cells.tcl report_timing.tcl), \
+	    $(addprefix flow/,global_route.mk global_route_start.tcl global_route_done.tcl delay_cells.tcl report_timing.tcl) \
+	    $(TOP_LAYOUT_DIR)/global_route_start.tcl $(TOP_LAYOUT_DIR)/global_route_done.tcl, \
 	    $(PLACE_ROUTE_VERSION))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_LAYOUT_WORK)/grt.sha256
