@@ -788,3 +788,17 @@ The routed top netlist is proved equal to its synthesis record (``make
 top-equivalence-final``). ``make handoff-dual`` wrote the views into
 ``handoff/dual``. The DEF is ``3bded91a`` and the merged GDS ``76a8834b``.
 The whole sign-off on ``top-15`` is ``signoff-top-6``.
+
+``top-16``: M7 in the strips
+----------------------------
+
+``signoff-top-6`` failed one transition on ``top-15``: 114.5 ps at SS against
+100 at the end of a 133 um wire on M5 down the strip west of lane 0, which
+holds no rows for a repeater. A double-width rule on such nets was tapered to
+the default width by the detailed router (115.8 ps). ``top-16`` blocks M3
+and M5 over both strips during the global route only, so that vertical wires
+there take M7, whose resistance a micron is about two thirds of M5's. On the
+routed ``top-16`` (DEF ``fc57da80``, GDS ``59c44b26``) ``signoff run --only
+electrical,slack,routing`` passes: worst slew 90.4 ps at SS, setup +41.4 ps,
+hold +8.6 ps at FF, no router violation. ``make handoff-dual`` wrote its
+views. The whole run and ``make levels`` were not made again on it.
