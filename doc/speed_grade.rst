@@ -74,8 +74,8 @@ RTL changes
 
 Each patch names the path of the table that calls for it, or the failing
 run. No change adds a cycle anywhere. Every timing change keeps the function
-of its unit at every output in every cycle, against the one-lane block's B1
-RTL, which carries the capture change too.
+of its unit at every output in every cycle, against the one-lane RTL, which
+carries the capture ports and the eight job entries too.
 
 ===============================  ===============================================  =================  ============
 Patch                            Change                                           Registers          Path
@@ -98,9 +98,6 @@ Patch                            Change                                         
                                  and ``item_node`` in registers. The scale
                                  exponents are worked out from every set's box
                                  before the pick.
-``amla_builder``,                Two capture ports take any two sets of a step,   4 fewer in the     none (the
-``amla_builder_lookahead``       as in B1 (Builder and encoder page, section      lookahead's        ``capture``
-                                 Capture and jobs).                               counts             runs)
 ===============================  ===============================================  =================  ============
 
 The compare and select of each sorter stage and the merge and close
@@ -187,10 +184,10 @@ routed netlists as well, with the workload at 956 triangles per kcycle.
 Sign-off proves the synthesized netlist equal to the speed grade's RTL, and
 ``make 1g6-equivalence-final`` proves the routed netlist equal to it.
 
-Each changed unit is compared with the one-lane block's unit of B1, the
-released RTL with the capture ECO (``make b1-rtl``). The units whose
+Each changed unit is compared with the one-lane block's unit in ``rtl/``,
+which carries the capture ports and the eight job entries. The units whose
 registers moved get a sequential proof (``make 1g6-proofs``): a miter that
-holds the B1 copy, with its module names prefixed ``released_``, and
+holds the one-lane copy, with its module names prefixed ``released_``, and
 the speed grade's copy, drives both from the same inputs after a common
 reset and asserts that their outputs agree. The quantizer and the lane move
 no register, so they are compared register by register instead

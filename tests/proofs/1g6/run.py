@@ -2,7 +2,7 @@
 """Sequential proofs of the speed grade's units against the released units
 
 Each proof is a miter of two copies of a unit: the one-lane block's unit
-(the released RTL with the B1 ECO's patches), with its modules renamed, and
+(in rtl/, with the capture ports and eight job entries), with its modules renamed, and
 the speed grade's unit. The survivor proof compares the
 speed grade's unit with a renamed copy of itself that carries one mutant of
 the sign-off run's draw instead.
