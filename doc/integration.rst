@@ -159,30 +159,30 @@ uncertainty.
 Ports               Setup, SS      Hold, FF      Hold, FF      Hold, SS
                     A0 and B0      A0            B0            B0
 ==================  =============  ============  ============  ============
-Triangle inputs     +42.9 ps       +25.2 ps      +20.3 ps      +52.5 ps
-``tri0_ready``      +184.6 ps      +63.0 ps      +58.0 ps      +111.9 ps
-``node_ready``      +93.4 ps       +25.8 ps      +20.8 ps      +48.8 ps
-Node outputs        +128.1 ps      +24.5 ps      +19.5 ps      +53.6 ps
-AXI4-Lite inputs    +502.9 ps      +10.1 ps      +5.1 ps       +22.9 ps
-AXI4-Lite outputs   +343.9 ps      +40.5 ps      +35.5 ps      +75.2 ps
-``irq``             +879.5 ps      +44.2 ps      +39.2 ps      +83.3 ps
-Resets              +99.3 ps       +18.2 ps      +13.2 ps      +47.7 ps
-Scan inputs         +118.2 ps      +23.4 ps      +18.4 ps      +64.2 ps
-Scan outputs        +151.0 ps      +23.0 ps      +18.0 ps      +67.8 ps
+Triangle inputs     +90.6 ps       +24.5 ps      +19.5 ps      +41.6 ps
+``tri0_ready``      +103.0 ps      +103.2 ps     +98.2 ps      +186.3 ps
+``node_ready``      +101.9 ps      +31.8 ps      +26.8 ps      +51.1 ps
+Node outputs        +163.1 ps      +34.9 ps      +29.9 ps      +59.2 ps
+AXI4-Lite inputs    +507.5 ps      +8.7 ps       +3.6 ps       +23.6 ps
+AXI4-Lite outputs   +514.0 ps      +38.3 ps      +33.3 ps      +73.2 ps
+``irq``             +859.8 ps      +52.6 ps      +47.6 ps      +100.6 ps
+Resets              +73.1 ps       +15.9 ps      +10.9 ps      +39.6 ps
+Scan inputs         +75.0 ps       +23.5 ps      +18.5 ps      +71.6 ps
+Scan outputs        +124.5 ps      +22.7 ps      +17.7 ps      +64.2 ps
 ==================  =============  ============  ============  ============
 
 The slack tables come from the router's timer, which times an output against
 the early clock arrival at its register for setup and the late one for hold,
 where the sign-off timer takes the late arrival for setup and the early one
 for hold. The output rows therefore read lower than sign-off: the worst
-output hold at the fast corner is +23.0 ps in the A0 table and +42.0 ps, to
-``scan_out[0]``, in A0's sign-off. Sign-off's own port checks, the output
+output hold at the fast corner is +22.7 ps in the A0 table and +44.3 ps, to
+``scan_out[14]``, in A0's sign-off (``signoff-5``). Sign-off's own port checks, the output
 setup and hold items of its slack check and the port skew items of its clock
 check, passed in both revisions' runs, and the port registers of ``clk`` lie
-within 7.0 ps of their mean arrival. The setup column gives B0's figures,
+within 12.0 ps of their mean arrival. The setup column gives B0's figures,
 which are A0's or 0.1 ps below them.
 
-The AXI4-Lite inputs hold by 5.1 ps in B0 at the fast corner, with 58 input
+The AXI4-Lite inputs hold by 3.6 ps in B0 at the fast corner, with 61 input
 paths within 20 ps. Their minimum outside delay is 0, so an input that
 changes earlier than the mean clock arrival at the block's registers, for
 instance because your ``s_axi_aclk`` arrives late against the block's, eats
