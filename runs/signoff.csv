@@ -67,18 +67,18 @@ amla_bvh_dual,bench_cycles,3787
 amla_bvh_dual,bench_traffic_end_ns,2202
 amla_bvh_dual,bench_traffic_start_ns,301
 amla_bvh_dual,bench_triangles_per_kcycle,1921
-amla_bvh_dual,cell_area_um2,4910.78
+amla_bvh_dual,cell_area_um2,4913.59
 amla_bvh_dual,core_area_um2,68926.9
 amla_bvh_dual,die_area_um2,71620.5
 amla_bvh_dual,excepted_endpoints,0
 amla_bvh_dual,exceptions,2
-amla_bvh_dual,hold_slack_ns,0.008389
+amla_bvh_dual,hold_slack_ns,0.00861
 amla_bvh_dual,period_ns,0.714
-amla_bvh_dual,power_mw,287.069
-amla_bvh_dual,setup_slack_ns,0.035848
+amla_bvh_dual,power_mw,287.08
+amla_bvh_dual,setup_slack_ns,0.041379
 amla_bvh_dual,synth_cells,19045
 amla_bvh_dual,timed_endpoints,25406
-amla_bvh_dual,wire_length_um,363116
+amla_bvh_dual,wire_length_um,363136
 amla_lane,bench_cycles,3787
 amla_lane,bench_traffic_end_ns,2202
 amla_lane,bench_traffic_start_ns,301

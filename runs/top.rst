@@ -801,4 +801,5 @@ there take M7, whose resistance a micron is about two thirds of M5's. On the
 routed ``top-16`` (DEF ``fc57da80``, GDS ``59c44b26``) ``signoff run --only
 electrical,slack,routing`` passes: worst slew 90.4 ps at SS, setup +41.4 ps,
 hold +8.6 ps at FF, no router violation. ``make handoff-dual`` wrote its
-views. The whole run and ``make levels`` were not made again on it.
+views. Its whole run ``signoff-top-7`` (``signoff-top-7.rst``) ends open
+on the listed drc tool item alone, and ``make levels`` passes on it.
