@@ -125,7 +125,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-function: model function smoke two-lane own-capture capture-selftest jobs-selftest
+ci-function: model function smoke two-lane own-capture capture-selftest jobs-selftest encoder-waiting-selftest
 
 ci-released: synth report-synth equivalence check-floorplan early-placed scan-sim xcheck \
     layout-checks equivalence-final b0 released-checks-beside pin-order \

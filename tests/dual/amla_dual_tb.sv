@@ -1145,11 +1145,12 @@ module amla_dual_tb;
             "jobs": return group == 1 ? "full chunks of small boxes" : "quad patches";
             "bubbles_burst": return "deep trees closing early";
             "jobs_held": return group == 1 ? "deep trees" : "equal keys and clusters";
+            "encoder_waiting": return "node boxes waiting behind leaf writes";
             default: return $sformatf("set %0d", group);
         endcase
     endfunction
 
-    // bubbles, bubbles_records, bubbles_burst, capture, capture_mix, jobs: every stop inside a chunk with node_ready high fails
+    // bubbles, bubbles_records, bubbles_burst, capture, capture_mix, jobs, encoder_waiting: every stop inside a chunk with node_ready high fails
     task automatic run_bubbles();
         int sets;
         count_bubbles = 1;
@@ -1283,7 +1284,8 @@ module amla_dual_tb;
                 shuffle_bases = 1;
                 queue_leads = test_name == "descriptor_queue";
             end
-            "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs", "rate": begin
+            "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs", "encoder_waiting",
+            "rate": begin
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
@@ -1304,7 +1306,8 @@ module amla_dual_tb;
             "descriptor_edge": run_descriptor_edge();
             "descriptor_held", "jobs_held": stream_chunks();
             "descriptor_queue": run_descriptor_queue();
-            "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs": run_bubbles();
+            "bubbles", "bubbles_records", "bubbles_burst", "capture", "capture_mix", "jobs", "encoder_waiting":
+                run_bubbles();
             "rate": run_rate();
             default: begin
             end

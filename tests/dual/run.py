@@ -18,10 +18,10 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 import simulator  # noqa: E402
 import geometry  # noqa: E402
 from amla_model import Build, Descriptor, float_bits, line_words, MAGIC, CHUNK_LIMIT  # noqa: E402
-from generate import point_at_key  # noqa: E402
+from generate import key_of_digits, point_at_key  # noqa: E402
 
 RUNS = ["descriptor_edge", "descriptor_held", "descriptor_queue", "bubbles", "bubbles_records", "bubbles_burst",
-        "capture", "capture_mix", "jobs", "jobs_held", "rate"]
+        "capture", "capture_mix", "jobs", "jobs_held", "encoder_waiting", "rate"]
 SEEDS = {"descriptor_held": list(range(1, 9)), "descriptor_queue": list(range(1, 5))}
 DEFAULT_FILES = "build/dual/rtl/files.f"
 PERIOD = "+period_ns=0.714"
@@ -40,6 +40,7 @@ CORNER_EVERY = 96
 SURFACES = ["tilted plane", "sphere", "heightfield", "axis-aligned plane"]
 FIXED_BOX = Descriptor([float_bits(0.0)] * 3, 10, 0, 0)
 QUEUE_LEAD = 1
+WAITING_CHUNKS = 16
 
 
 class Chunk:
@@ -229,6 +230,47 @@ def box_chunk(lane, group, number):
     return Chunk(lane, group, identified(triangles, lane, number), FIXED_BOX)
 
 
+def waiting_keys(top, first, repeat):
+    """Keys of one unit of a waiting chunk, with digit 9 at top and digit 8 at first and first + 1."""
+    keys = []
+
+    # Five full nodes in five steps
+    for level in range(7, 2, -1):
+        upper = {digit: 7 for digit in range(level + 1, 8)}
+        keys += [key_of_digits({9: top, 8: first, **upper, level: value}) for value in range(7)]
+    upper = {digit: 7 for digit in range(3, 8)}
+    keys += [key_of_digits({9: top, 8: first, **upper, 2: value}) for value in range(8)]
+    if repeat:
+        keys.append(keys[0])
+
+    # Two-slot node at level 2
+    keys += [key_of_digits({9: top, 8: first + 1, 3: 0, 2: value}) for value in range(7)]
+    keys += [key_of_digits({9: top, 8: first + 1, 3: 0, 2: 7, 1: value}) for value in range(2)]
+
+    # Four-slot, two-slot and spilled nodes at level 1
+    for cell, count in enumerate((3, 3, 4, 2, 1)):
+        keys += [key_of_digits({9: top, 8: first + 1, 3: 1, 1: cell, 0: value}) for value in range(count)]
+    return keys
+
+
+def waiting_chunk(lane, group, number):
+    """Three units of keys whose node boxes wait behind leaf writes, then 48 single keys.
+
+    A unit first closes five full nodes in five steps: seven single keys stay open at each of levels 7 to 3 until
+    a full level-2 set closes them. The encoder is still busy with them when the unit's next four nodes are in
+    the job queue: a two-slot node at level 2, then a four-slot node, a two-slot node and a spill at level 1,
+    each of whose own boxes goes to the memory of the same leaf parity. The encoder takes the four back to back
+    while the leaf writes alternate between the memories. The first box waits for a leaf write, the next two
+    wait while the box before them is written, and the spill's box is due while the box of the two-slot node
+    still waits. Bit u of the number repeats the first key of unit u, which moves the rest of the chunk by one
+    cycle against the leaf writes. The single keys keep the leaf writes going through the last unit."""
+    keys = []
+    for unit in range(3):
+        keys += waiting_keys(number % 2, 2 * unit, (number >> unit) & 1)
+    keys += [key_of_digits({9: number % 2, 8: 7, 2: high, 1: low}) for high in range(6) for low in range(8)]
+    return keyed_chunk(lane, group, number, keys)
+
+
 def edge_chunk(number):
     """Eight triangles in three pairs of equal keys and two single keys, so that the tree has several nodes."""
     rng = random.Random(f"dual edge {number}")
@@ -310,6 +352,9 @@ def chunks_of(name):
         # Lane 0 alone with the node port held off at random, so that the job queue fills behind dense trees
         chunks = [dense_chunk(0, 0, 3000 + number, (90, 134)) for number in range(40)]
         chunks += [deep_chunk(0, 1, 3000 + number, (90, 134)) for number in range(40)]
+    elif name == "encoder_waiting":
+        # Lane 0 alone, so that the one-lane RTL runs it too
+        chunks = [waiting_chunk(0, 0, number) for number in range(WAITING_CHUNKS)]
     elif name == "rate":
         chunks = [surface_chunk(lane, 0, 200 + number) for number in range(14) for lane in range(2)]
     return chunks
