@@ -43,7 +43,9 @@ EARLY_LANE_LIBERTY_tt := $(subst _SS_,_TT_,$(LIBERTY))
 top-lane-views: $(EARLY_LANE)/amla_lane.lef $(EARLY_LANE)/amla_lane_ss.lib $(EARLY_LANE)/amla_lane_ff.lib \
     $(EARLY_LANE)/amla_lane_tt.lib $(EARLY_LANE)/amla_lane.gds
 
-$(EARLY_LANE)/trial.sha256: FORCE
+# The trial is the lane's own routed layout unless LANE_TRIAL names another,
+# so the lane is routed and its parasitics written first.
+$(EARLY_LANE)/trial.sha256: $(if $(filter $(LANE_LAYOUT_WORK),$(LANE_TRIAL)),$(LANE_GDS) $(LANE_SPEF)) FORCE
 	$(call stamp,$(LANE_TRIAL_RESULTS)/6_final.odb $(LANE_TRIAL_RESULTS)/6_final.spef \
 	    $(wildcard $(LANE_TRIAL)/final.gds) $(LANE_TRIAL_SDC) \
 	    scripts/model_sdc.py scripts/write_timing_view.tcl scripts/write_abstract.tcl scripts/early_lane_views.py,$(LAYOUT_VERSION))
