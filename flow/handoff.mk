@@ -184,10 +184,12 @@ $$(HANDOFF_OUT_$(1))/$$(HANDOFF_NAME_$(1)).v.gz: $$($(2)_NETLIST)
 # Copy the views into the repository
 # Only the views, the constraints and the lists are kept. The databases, the
 # GDS, the parasitics and the netlist stay in the build folder, and the
-# manifest gives their hashes.
+# manifest gives their hashes. Each view is renamed into place, because
+# other groups of make signoff read committed views while it runs.
 $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_VIEWS_$(1))): $(HANDOFF_DIR)/$(1)/%: $$(HANDOFF_OUT_$(1))/%
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $$< $$@.new
+	mv $$@.new $$@
 
 # List the pins as built
 pin-order-$(1): $(HANDOFF_DIR)/$(1)/pin_order.csv
