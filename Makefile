@@ -104,6 +104,7 @@ include tests/dual/dual_own.mk
 include tests/unit/sorted_queue/sorted_queue.mk
 include tests/proofs/proofs.mk
 include flow/top/top.mk
+include eco/b1/b1.mk
 
 # Model, testbench and sign-off
 include signoff/signoff.mk

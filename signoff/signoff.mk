@@ -160,36 +160,74 @@ scan-sim-b0: b0
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(abspath $(B0_NETLIST)) SCAN_DIR=$(BUILD)/scan-b0
 
 # Run the whole sign-off and the project's own checks
-# make signoff rebuilds A0, B0 and both revisions' hand-off views, runs the
-# whole sign-off of each revision against its own limits, and then the
-# project's own checks. SIGNOFF_ARGS passes options such as --release or
-# --record to both runs, which go one at a time to bound the memory.
+# make signoff rebuilds every level from the committed files, runs the whole
+# sign-off of each against its own limits, and then the project's own
+# checks. Four groups run side by side, each a make of its own with its
+# stages in order, as in make ci: the released design (A0 and B0), the
+# dual-lane derivative (the lane first, then the top), the speed grade and
+# B1. A group that fails leaves the others to finish, and make signoff then
+# fails. The derivative's RTL copy is made once before the groups start.
+# B1's pins are held to A0's once both are built. SIGNOFF_ARGS passes
+# options such as --release or --record to every whole run. Each run takes
+# SIGNOFF_CORES cores; with --record the groups run one at a time, because
+# every run with it rewrites runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES := 4
 
-signoff-run: a0 b0 handoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a0
-	signoff run $(SIGNOFF_B0_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b0
+# One whole run at a time
+# A whole run's largest process holds over 10 GB, and two whole runs beside
+# the other groups' layouts ran out of memory, so the whole runs take turns
+# on a lock in the sign-off folder while the groups' builds and own checks
+# go on beside them.
+SIGNOFF_WHOLE = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/whole-run.lock signoff run
+SIGNOFF_GROUPS := signoff-released signoff-dual signoff-1g6 signoff-b1
+SIGNOFF_GROUP_JOBS ?= $(if $(filter --record,$(SIGNOFF_ARGS)),1,$(words $(SIGNOFF_GROUPS)))
+
+.PHONY: $(SIGNOFF_GROUPS)
+
+signoff:
+	$(MAKE) --no-print-directory dual-rtl
+	$(MAKE) --no-print-directory --keep-going -j$(SIGNOFF_GROUP_JOBS) $(SIGNOFF_GROUPS)
+	$(MAKE) --no-print-directory b1-pin-order
+
+signoff-released:
+	$(MAKE) --no-print-directory -j1 signoff-run signoff-own
+
+signoff-dual:
+	$(MAKE) --no-print-directory -j1 signoff-dual-run signoff-dual-own
+
+signoff-1g6:
+	$(MAKE) --no-print-directory -j1 signoff-1g6-run signoff-1g6-own
+
+signoff-b1:
+	$(MAKE) --no-print-directory -j1 signoff-b1-run b1-own handoff-sdc-check-b1
+
+# Sign-off of A0 and B0
+# Each run compares the hand-off views of its revision with those it
+# rebuilds, so the views are built first.
+signoff-run: a0 b0 handoff-a0 handoff-b0
+	$(SIGNOFF_WHOLE) $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a0
+	$(SIGNOFF_WHOLE) $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b0
 
 signoff-own: scan-sim scan-sim-b0 xcheck check-floorplan clock-report hold-report report-synth \
     equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
-    manifest-selftest handoff-sdc-check handoff-sdc-check-selftest handoff-sdc-check-dual-selftest
+    manifest-selftest handoff-sdc-check-a0 handoff-sdc-check-b0 handoff-sdc-check-selftest
 
 # Sign-off of the dual-lane derivative
 # The lane's whole run goes first, since the top's levels check stands on
 # it, and the checks over both levels read the lane's drop from that run.
 signoff-dual-run:
-	$(MAKE) --no-print-directory lane-signoff LANE_SIGNOFF_ARGS="-j 4 $(SIGNOFF_ARGS)"
-	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS="-j 4 $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory lane-signoff LANE_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory top-signoff TOP_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)"
 
 signoff-dual-own: dual-bench lane-bench lane-own lane-own-selftest top-equivalence-final top-equivalence-selftest \
-    top-check-floorplan top-check-floorplan-selftest levels levels-selftest
+    top-check-floorplan top-check-floorplan-selftest levels levels-selftest handoff-dual handoff-sdc-check-dual \
+    handoff-sdc-check-dual-selftest
 
 # Sign-off of the 1.60 GHz speed grade
 signoff-1g6-run: 1g6-eco 1g6-handoff
-	signoff run $(SIGNOFF_1G6_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/1g6
+	$(SIGNOFF_WHOLE) $(SIGNOFF_1G6_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/1g6
 
 signoff-1g6-own: 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-own 1g6-equivalence-final \
     1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest 1g6-register-equivalence \
     1g6-register-equivalence-selftest 1g6-proofs 1g6-proofs-selftest
-
-signoff: signoff-run signoff-own signoff-dual-run signoff-dual-own signoff-1g6-run signoff-1g6-own

@@ -1,8 +1,3 @@
-# One-lane block, B1 capture ECO
-# The one-lane RTL now carries these patches, so this file is no longer
-# included in the build. Its targets run at commit 2ae8ef5, the last whose
-# rtl folder holds the frozen RTL.
-
 # One-lane block, B1 capture ECO: RTL
 
 .PHONY: b1-rtl
@@ -12,7 +7,7 @@ B1_RTL := $(B1_DIR)/rtl
 B1_PATCHES := $(sort $(wildcard eco/b1/*.patch))
 B1_FILES := $(B1_RTL)/files.f
 
-# Copy the frozen RTL and apply the ECO's patches
+# Copy the one-lane RTL and apply the patches that give B1's RTL
 # As for the derivative, a hunk that needs fuzz or an offset fails.
 b1-rtl: $(B1_FILES)
 
@@ -79,13 +74,33 @@ b1-early: b1-place
 	$(call signoff_verdict,$(SIGNOFF_OUT)/b1-early.log)
 
 # B1's own checks: floorplan, scan flush, reset check, clock and hold
-# buffer reports, the repaired netlist's proof, the ECO report, the pins
-# against A0's and the capture runs
-.PHONY: b1-own
+# buffer reports, the repaired netlist's proof, the ECO report and the
+# capture runs. b1-pin-order holds its pins to A0's, so it reads A0's
+# routed layout as well.
+.PHONY: b1-own b1-own-capture b1-pin-order
 
 b1-own: b1-layout b1-equivalence-final b1-eco-report b1-own-capture
 	$(B1_MAKE) check-floorplan scan-sim-b0 xcheck clock-report hold-report
+
+b1-pin-order: b1-layout $(A0_DEF)
 	python3 scripts/pin_order.py --def $(A0_DEF) --same-as $(B1_DEF)
+
+# Lane 0 alone behind the chunks of the capture runs, which B1's capture
+# ports serve, and of jobs_held
+B1_OWN_RUNS := capture capture_mix jobs_held
+
+b1-own-capture: $(B1_FILES)
+	$(TEST_ENV) python3 tests/dual/run.py --files $(B1_FILES) --build $(TESTS_DIR)/b1-own-capture $(B1_OWN_RUNS)
+
+# The other own runs of the one-lane RTL on B1, a listed miss: B1's job
+# queue of six entries stops the lane inside chunks in jobs (1 bubble of 2
+# cycles) and in encoder_waiting (36 bubbles, 51 cycles), which the eight
+# entries of A0 and B0 mend. It is no part of make signoff.
+.PHONY: b1-own-jobs
+
+b1-own-jobs: $(B1_FILES)
+	$(TEST_ENV) python3 tests/dual/run.py --files $(B1_FILES) --build $(TESTS_DIR)/b1-own-jobs \
+	    $(filter-out $(B1_OWN_RUNS),$(CAPTURE_RUNS))
 
 # Count the cells that the repair added and moved
 # The note stays in the build folder, because handoff/b0 keeps B0's own.
@@ -124,13 +139,11 @@ b1-layout-checks: b1-layout
 	    --out $(SIGNOFF_OUT)/b1-layout 2>&1 | tee $(SIGNOFF_OUT)/b1-layout.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/b1-layout.log)
 
-# Whole sign-off of B1, after the released revisions' in make signoff
+# Whole sign-off of B1, a group of make signoff
 .PHONY: signoff-b1-run
 
 signoff-b1-run: b1-layout handoff-b1
-	signoff run signoff/$(TOP)_b1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b1
-
-signoff: signoff-b1-run b1-own
+	$(SIGNOFF_WHOLE) signoff/$(TOP)_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b1
 
 # Time B1's stand-alone constraints with the other revisions
 handoff-sdc-check: handoff-sdc-check-b1

@@ -326,4 +326,4 @@ $(addprefix $(LANE_HANDOFF)/,$(notdir $(LANE_VIEW_FILES))): $(LANE_HANDOFF)/%: $
 LANE_SIGNOFF_ARGS ?=
 
 lane-signoff: lane-route lane-views
-	signoff run signoff/$(LANE_TOP).toml $(LANE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane
+	$(SIGNOFF_WHOLE) signoff/$(LANE_TOP).toml $(LANE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane
