@@ -174,12 +174,22 @@ scan-sim-b0: b0
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 
-# One whole run at a time
-# A whole run's largest process holds over 10 GB, and two whole runs beside
-# the other groups' layouts ran out of memory, so the whole runs take turns
-# on a lock in the sign-off folder while the groups' builds and own checks
-# go on beside them.
-SIGNOFF_WHOLE = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/whole-run.lock signoff run
+# Whole runs in SIGNOFF_SLOTS slots
+# A whole run's largest process holds up to 10 GB, and two whole runs beside
+# three layouts ran out of memory, so the whole runs of the groups take
+# turns on slots, while the groups' builds and own checks go on beside them.
+# Each slot is a lock file in the sign-off folder. flock gives 75 while a
+# slot is taken; any other code is the run's own. Arguments: the run's
+# configuration and options.
+SIGNOFF_SLOTS := 2
+
+signoff_whole = mkdir -p $(SIGNOFF_OUT); \
+    while :; do \
+        for slot in $(shell seq $(SIGNOFF_SLOTS)); do \
+            flock -n -E 75 $(SIGNOFF_OUT)/whole-run-$$slot.lock signoff run $(1) && exit 0 || { status=$$?; [ $$status = 75 ] || exit $$status; }; \
+        done; \
+        sleep 20; \
+    done
 SIGNOFF_GROUPS := signoff-released signoff-dual signoff-1g6 signoff-b1
 SIGNOFF_GROUP_JOBS ?= $(if $(filter --record,$(SIGNOFF_ARGS)),1,$(words $(SIGNOFF_GROUPS)))
 
@@ -206,8 +216,8 @@ signoff-b1:
 # Each run compares the hand-off views of its revision with those it
 # rebuilds, so the views are built first.
 signoff-run: a0 b0 handoff-a0 handoff-b0
-	$(SIGNOFF_WHOLE) $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a0
-	$(SIGNOFF_WHOLE) $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b0
+	$(call signoff_whole,$(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a0)
+	$(call signoff_whole,$(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b0)
 
 signoff-own: scan-sim scan-sim-b0 xcheck check-floorplan clock-report hold-report report-synth \
     equivalence-final equivalence-b0 eco-report eco-report-selftest pin-order pin-order-selftest \
@@ -226,7 +236,7 @@ signoff-dual-own: dual-bench lane-bench lane-own lane-own-selftest top-equivalen
 
 # Sign-off of the 1.60 GHz speed grade
 signoff-1g6-run: 1g6-eco 1g6-handoff
-	$(SIGNOFF_WHOLE) $(SIGNOFF_1G6_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/1g6
+	$(call signoff_whole,$(SIGNOFF_1G6_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/1g6)
 
 signoff-1g6-own: 1g6-bench 1g6-reset-sweep 1g6-reset-sweep-selftest 1g6-own 1g6-equivalence-final \
     1g6-equivalence-selftest 1g6-memory-inputs 1g6-memory-inputs-selftest 1g6-register-equivalence \

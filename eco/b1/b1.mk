@@ -143,7 +143,7 @@ b1-layout-checks: b1-layout
 .PHONY: signoff-b1-run
 
 signoff-b1-run: b1-layout handoff-b1
-	$(SIGNOFF_WHOLE) signoff/$(TOP)_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b1
+	$(call signoff_whole,signoff/$(TOP)_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b1)
 
 # Time B1's stand-alone constraints with the other revisions
 handoff-sdc-check: handoff-sdc-check-b1

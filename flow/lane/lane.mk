@@ -326,4 +326,4 @@ $(addprefix $(LANE_HANDOFF)/,$(notdir $(LANE_VIEW_FILES))): $(LANE_HANDOFF)/%: $
 LANE_SIGNOFF_ARGS ?=
 
 lane-signoff: lane-route lane-views
-	$(SIGNOFF_WHOLE) signoff/$(LANE_TOP).toml $(LANE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane
+	$(call signoff_whole,signoff/$(LANE_TOP).toml $(LANE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane)

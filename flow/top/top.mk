@@ -208,7 +208,7 @@ $(TOP_LAYOUT_WORK)/final.def $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.v 6
 TOP_SIGNOFF_ARGS ?=
 
 top-signoff: top-route top-lane-views
-	$(SIGNOFF_WHOLE) signoff/$(TOP)_dual.toml $(TOP_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+	$(call signoff_whole,signoff/$(TOP)_dual.toml $(TOP_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top)
 
 # Pictures of the placed top and its congestion, drawn by OpenROAD
 top-picture: $(TOP_RESULTS)/3_place.odb scripts/layout_image.tcl
